@@ -151,8 +151,8 @@ Sources and operands
 
 Every stage offers two source words to the operand network for each thread, both held between active rotations:
 
-- result word: thread ``t``'s result of the stage's latest active rotation no later than ``r - 2``. A stage's result reaches any stage's operands exactly two rotations after the rotation that issued it.
-- memory read word: lane ``t`` of the stage's latest read row no later than rotation ``r``, so the row read in rotation ``r`` is seen in the same rotation.
+- result word: the stage's result register as it stands in thread ``t``'s cycle of rotation ``r``. While the stage was active in rotation ``r - 2``, that is thread ``t``'s result of rotation ``r - 2``, so a result reaches any stage's operands exactly two rotations after the rotation that issued it. Otherwise it is the last result that the stage produced, whichever thread issued it.
+- memory read word: lane ``t`` of the stage's latest read row no later than rotation ``r``, so the row read in rotation ``r`` is seen in the same rotation, and the last row read stays visible once the stage is idle.
 
 Both are 0 after reset until the stage first produces them. Only slot R loads the memory read word; AXI reads never change it.
 
@@ -190,7 +190,7 @@ The addend of FMA, IADD, ISUB and SAD is chosen per thread from ``ADD_SEL``, rep
    * - 3
      - zero
 
-The own result is the accumulate loop: in iteration ``j`` it is the thread's result of iteration ``j - 1``, and in iteration 0 whatever the thread last produced.
+The own result is the accumulate loop: in iteration ``j`` it is the thread's result of iteration ``j - 1``. In iteration 0 it is the stage's result register as it stands, which is why ``INIT0_SEL`` and ``INIT1_SEL`` exist.
 
 Operations
 ~~~~~~~~~~
