@@ -1,0 +1,426 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from operations import (FMA, IADD, ISUB, AND, OR, XOR, SHL, SHR, SRA, SAD, PASS,
+                        float_to_bf16, float_to_fp32, decode_bf16, floor_log2)
+from array_model import (THREADS, LOOP, DELAY, RADDR, WADDR, STAGE_ENABLE, INFO, STATUS, IRQ, IRQ_ENABLE,
+                         START, stage_base, opcfg, opcfg_offset, imm_offset, lanes_to_row, row_to_lanes)
+from script import Script
+
+STAGES = 6
+OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+ZERO_CODE = 15
+IMM_CODE = 14
+
+
+def memory_code(destination, source, stages=STAGES):
+    return 2 * ((destination - source) % stages) + 1
+
+
+def result_code(destination, source, stages=STAGES):
+    return 2 * ((destination - source) % stages)
+
+
+def configure(script, stage, n0=1, n1=1, delay=0, rbase=0, rstride0=0, rstride1=0,
+              wbase=0, wstride1=0, target=0, threads=()):
+    base = stage_base(stage)
+    script.set(base + LOOP, (n0 - 1) | (n1 - 1) << 8)
+    script.set(base + DELAY, delay)
+    script.set(base + RADDR, rbase | rstride0 << 8 | rstride1 << 16)
+    script.set(base + WADDR, wbase | wstride1 << 8 | target << 16)
+    for thread, entry in enumerate(threads):
+        word, imm = entry if isinstance(entry, tuple) else (entry, 0)
+        script.set(base + opcfg_offset(thread), word)
+        script.set(base + imm_offset(thread), imm)
+
+
+def read_results(script, stage, row, count):
+    script.read(stage, row, count)
+
+
+# floating-point test data
+
+def random_bf16(rng, centre=127, spread=20):
+    pick = rng.random()
+    sign = rng.getrandbits(1) << 15
+    if pick < 0.04:
+        return sign
+    if pick < 0.08:
+        return sign | rng.randrange(1, 0x80)
+    if pick < 0.10:
+        return sign | 0x7F80
+    if pick < 0.12:
+        return sign | 0x7F80 | rng.randrange(1, 0x80)
+    if pick < 0.22:
+        exponent = rng.randrange(1, 255)
+    else:
+        exponent = max(1, min(254, centre + rng.randint(-spread, spread)))
+    return sign | exponent << 7 | rng.getrandbits(7)
+
+
+def addend_near(rng, a, b):
+    """FP32 addend whose exponent lies near the product's, to exercise alignment and cancellation."""
+    pick = rng.random()
+    sign = rng.getrandbits(1) << 31
+    if pick < 0.05:
+        return sign
+    if pick < 0.10:
+        return sign | rng.randrange(1, 0x800000)
+    if pick < 0.12:
+        return sign | 0x7F800000
+    if pick < 0.13:
+        return sign | 0x7F800000 | rng.randrange(1, 0x800000)
+    x, y = decode_bf16(a), decode_bf16(b)
+    if x.kind != "finite" or y.kind != "finite":
+        return sign | rng.randrange(0x3F000000, 0x40000000)
+    product = x.magnitude * y.magnitude
+    exponent = floor_log2(product) + 127
+    if pick < 0.30:
+        # near cancellation: the negated product, rounded, with a few low bits disturbed
+        negated = (x.sign ^ y.sign ^ 1) << 31
+        if 1 <= exponent <= 254:
+            mantissa = int((product / 2 ** (exponent - 127) - 1) * (1 << 23))
+            return negated | exponent << 23 | (mantissa ^ rng.getrandbits(3))
+    exponent = exponent + rng.randint(-30, 30)
+    if not 1 <= exponent <= 254:
+        exponent = rng.randrange(100, 150)
+    return sign | exponent << 23 | rng.getrandbits(23)
+
+
+FMA_CORNERS = [
+    (0x3FC0, 0x4000, 0x3E800000),
+    (0x3380, 0x3F80, 0x3F800000),
+    (0x3380, 0x3F80, 0x3F800001),
+    (0x3381, 0x3F80, 0x3F800000),
+    (0x3380, 0xBF80, 0x3F800000),
+    (0x3380, 0xBF80, 0x3F800001),
+    (0x3FFF, 0x3FFF, 0x4B800000),
+    (0x3F81, 0x3F81, 0xBF820000),
+    (0x8000, 0x3F80, 0x80000000),
+    (0x8000, 0x3F80, 0x00000000),
+    (0x0000, 0xBF80, 0x80000000),
+    (0x0000, 0x3F80, 0x80000000),
+    (0x3F80, 0x3F80, 0xBF800000),
+    (0xBF80, 0x3F80, 0x3F800000),
+    (0x0001, 0x3F80, 0x80000000),
+    (0x8001, 0x3F80, 0x80000000),
+    (0x807F, 0x7F7F, 0x80000000),
+    (0x0000, 0x3F80, 0x00000001),
+    (0x0000, 0x3F80, 0x807FFFFF),
+    (0x3F80, 0x3F80, 0x00400000),
+    (0x3F80, 0x007F, 0x3F800000),
+    (0x1F80, 0x2000, 0x00000000),
+    (0x9F80, 0x2000, 0x00000000),
+    (0x9F80, 0x2000, 0x80000000),
+    (0x2000, 0x2000, 0x00000000),
+    (0x2000, 0xA000, 0x01000000),
+    (0x2000, 0xA000, 0x00800000),
+    (0x2080, 0x2000, 0x80800000),
+    (0x7FC1, 0x3F80, 0x3F800000),
+    (0x3F80, 0xFF81, 0x3F800000),
+    (0x3F80, 0x3F80, 0x7F800001),
+    (0x3F80, 0x3F80, 0xFFC00000),
+    (0x7F80, 0x0000, 0x3F800000),
+    (0x0001, 0xFF80, 0x3F800000),
+    (0x7F80, 0x3F80, 0xFF800000),
+    (0x7F80, 0x3F80, 0x3F800000),
+    (0xFF80, 0x3F80, 0x40A00000),
+    (0x3F80, 0x3F80, 0xFF800000),
+    (0x7F80, 0x7F80, 0x7F800000),
+    (0xFF80, 0x7F80, 0x7F800000),
+    (0x7F80, 0x0001, 0x00000000),
+    (0x7F7F, 0x4000, 0x00000000),
+    (0xFF7F, 0x4000, 0x00000000),
+    (0x7300, 0x3F80, 0x7F7FFFFF),
+    (0x7280, 0x3F80, 0x7F7FFFFF),
+    (0xF300, 0x3F80, 0xFF7FFFFF),
+    (0x7F7F, 0x7F7F, 0xFF800000),
+    (0x7F7F, 0x3F80, 0xFF7F0000),
+    (0x0080, 0x0080, 0x00800000),
+    (0x0080, 0x3F00, 0x00000000),
+    (0x0080, 0x3F80, 0x80000000),
+    (0x4B80, 0x3F80, 0x3F800000),
+    (0x4B80, 0x3F80, 0x3FC00000),
+    (0x4B80, 0x3F80, 0x40400000),
+    (0xCB80, 0x3F80, 0xBFC00000),
+    (0x3FFF, 0xBFFF, 0x407E0100),
+    (0x3FFF, 0x3FFF, 0xC07E0100),
+    (0x4040, 0x4040, 0xC1100000),
+    (0x3F80, 0x3F80, 0x33800000),
+    (0x3F80, 0x3F80, 0x33800001),
+    (0x3F80, 0x3F80, 0xB3800000),
+    (0x3F81, 0x3F80, 0xB4000000),
+    (0x5F00, 0x5F00, 0x00000000),
+    (0x5F80, 0x5F80, 0x00000000),
+]
+
+
+def fma_nest(script, rng, rows):
+    stages = script.stages
+    script.comment("FMA: corner cases in the high halves of rows 00 to 0f, random vectors after them")
+    a_words, b_words, c_words = [], [], []
+    corners = list(FMA_CORNERS)
+    for row in range(rows):
+        a_lanes, b_lanes, c_lanes = [], [], []
+        for lane in range(THREADS):
+            index = row * THREADS + lane
+            if index < len(corners):
+                a_high, b_high, c = corners[index]
+            else:
+                a_high, b_high = random_bf16(rng), random_bf16(rng)
+                c = addend_near(rng, a_high, b_high)
+            a_low, b_low = random_bf16(rng), random_bf16(rng)
+            a_lanes.append(a_high << 16 | a_low)
+            b_lanes.append(b_high << 16 | b_low)
+            c_lanes.append(c)
+        a_words.append(a_lanes)
+        b_words.append(b_lanes)
+        c_words.append(c_lanes)
+    script.write_lanes(0, 0, a_words)
+    script.write_lanes(1, 0, b_words)
+    script.write_lanes(2, 0, c_words)
+
+    # every unit reads A, B and C from the memories of stages 0, 1 and 2
+    halves = [(1, 1), (0, 0), (1, 0), (0, 1)]
+    for stage in range(4):
+        a_code, b_code, c_code = (memory_code(stage, source) for source in range(3))
+        half_a, half_b = halves[stage]
+        word = opcfg(FMA, a_code, b_code, c_code, half_a, half_b, add_sel=0, init0_sel=0, init1_sel=0, wb_mode=1)
+        configure(script, stage, 1, rows, rstride1=1, wbase=0x80, wstride1=1, target=1, threads=[word] * 4)
+
+    a_code, b_code, c_code = (memory_code(4, source) for source in range(3))
+    threads = [
+        (opcfg(FMA, IMM_CODE, b_code, c_code, 0, 1, add_sel=1, init0_sel=1, init1_sel=1, wb_mode=1), 0x3FC0BF81),
+        (opcfg(FMA, a_code, IMM_CODE, c_code, 1, 0, add_sel=0, init0_sel=0, init1_sel=0, wb_mode=1), 0x41A0C2F7),
+        (opcfg(FMA, 2 * stages, b_code, c_code, 0, 1, add_sel=0, init0_sel=0, init1_sel=0, wb_mode=1), 0),
+        (opcfg(FMA, a_code, b_code, c_code, 0, 1, add_sel=3, init0_sel=3, init1_sel=3, wb_mode=1), 0),
+    ]
+    configure(script, 4, 1, rows, rstride1=1, wbase=0x80, wstride1=1, target=1, threads=threads)
+
+    # accumulate four products on top of operand C or zero
+    a_code, b_code, c_code = (memory_code(5, source) for source in range(3))
+    threads = []
+    for thread, init in enumerate([0, 1, 3, 0]):
+        threads.append(opcfg(FMA, a_code, b_code, c_code, thread & 1, thread >> 1,
+                             add_sel=2, init0_sel=init, init1_sel=init, wb_mode=2))
+    configure(script, 5, 4, rows // 4, rstride0=1, rstride1=4, wbase=0x80, wstride1=1, target=1, threads=threads)
+
+    script.set(STAGE_ENABLE, (1 << stages) - 1)
+    script.start()
+    script.wait_done(0x2000)
+    script.check_status()
+    for stage in range(5):
+        read_results(script, stage, 0x80, rows)
+    read_results(script, 5, 0x80, rows // 4)
+
+
+INTEGER_CORNERS = [0x00000000, 0xFFFFFFFF, 0x80000000, 0x7FFFFFFF, 0x00000001, 0x0000001F, 0x00000020, 0xFFFFFFE1]
+
+
+def integer_word(rng):
+    if rng.random() < 0.2:
+        return rng.choice(INTEGER_CORNERS)
+    if rng.random() < 0.2:
+        return rng.getrandbits(8) * 0x01010101 ^ rng.getrandbits(32) & 0x80808080
+    return rng.getrandbits(32)
+
+
+def integer_nest(script, rng, rows):
+    stages = script.stages
+    script.comment("integer, logic, shift, SAD, PASS and reserved operations, with network hops and immediates")
+    script.write_lanes(0, 0, [[integer_word(rng) for _ in range(THREADS)] for _ in range(rows)])
+    script.write_lanes(1, 0, [[integer_word(rng) for _ in range(THREADS)] for _ in range(rows)])
+    script.write_lanes(2, 0, [[integer_word(rng) for _ in range(THREADS)] for _ in range(rows)])
+
+    def word(stage, op, a=0, b=1, c=2, add_sel=0, init=None, half=0):
+        codes = [memory_code(stage, x) if x < 3 else x for x in (a, b, c)]
+        init = add_sel if init is None else init
+        return opcfg(op, codes[0], codes[1], codes[2], half & 1, half >> 1,
+                     add_sel=add_sel, init0_sel=init, init1_sel=init, wb_mode=2 if stage == 3 else 1)
+
+    plan = {
+        0: [word(0, IADD), (word(0, IADD, b=IMM_CODE, add_sel=1, half=3), 0x00010001),
+            word(0, ISUB, half=1), word(0, ISUB, add_sel=2, init=1)],
+        1: [word(1, AND), word(1, OR, half=2), word(1, XOR), word(1, PASS, half=3)],
+        2: [word(2, SHL), word(2, SHR), word(2, SRA), (word(2, SHL, b=IMM_CODE), 0xFFFFFFE4)],
+        3: [word(3, SAD), word(3, SAD, add_sel=2, init=1), word(3, SAD, add_sel=3),
+            (word(3, SRA, b=IMM_CODE), 0x0000003F)],
+        4: [word(4, 11), word(4, 12), word(4, 13), word(4, 14)],
+        5: [word(5, 15),
+            opcfg(PASS, result_code(5, 0), wb_mode=1),
+            opcfg(IADD, result_code(5, 3), memory_code(5, 2), ZERO_CODE, add_sel=0, wb_mode=1),
+            (opcfg(XOR, result_code(5, 5), IMM_CODE, 2 * stages + 1, add_sel=0, wb_mode=1), 0xA5A5A5A5)],
+    }
+    for stage, threads in plan.items():
+        n0 = 4 if stage == 3 else 1
+        configure(script, stage, n0, rows // n0, rstride0=1, rstride1=n0, wbase=0xA0, wstride1=1, target=1,
+                  threads=threads)
+    script.start()
+    script.wait_done(0x2000)
+    script.check_status()
+    for stage in range(stages):
+        read_results(script, stage, 0xA0, rows // 4 if stage == 3 else rows)
+
+
+def build_ops():
+    script = Script("operation corner cases and random vectors through the array")
+    rng = random.Random(0x0C4AC0)
+    script.apbr(INFO, 4 << 4 | script.stages, 0xFF)
+    script.apbr(STATUS, 0, 0xFF07)
+    script.mark("fma")
+    fma_nest(script, rng, 48)
+    script.clear_irq()
+    script.mark("integer")
+    integer_nest(script, rng, 32)
+    script.clear_irq()
+    script.mark("ops_done")
+    return script
+
+
+# convolution
+
+CONV_CHANNELS = 4
+CONV_ROWS = 8
+CONV_OUTPUTS = 16
+DATA_STAGES = (0, 1, 2)
+WEIGHT_STAGE = 3
+RESULT_BASE = 0x80
+WEIGHT_BASES = (0x00, 0x40)
+
+
+def conv_value(rng):
+    sign = rng.getrandbits(1)
+    return float_to_bf16((-1) ** sign * rng.uniform(0.125, 2.0))
+
+
+def conv_layout(stages):
+    """Each data stage feeds the high half to stage 2d and the low half to stage 2d + 1."""
+    units = []
+    for unit in range(stages):
+        units.append((DATA_STAGES[unit // 2], 1 - unit % 2))
+    return units
+
+
+def conv_tile_rows(tile, data_index):
+    """Row c + 4 dx + 12 y of a data stage, lane t holds columns 8 d + t + dx (high) and 8 d + 4 + t + dx (low)."""
+    rows = []
+    for y in range(CONV_ROWS + 2):
+        for dx in range(3):
+            for channel in range(CONV_CHANNELS):
+                lanes = []
+                for thread in range(THREADS):
+                    high = tile[channel][y][8 * data_index + thread + dx]
+                    low = tile[channel][y][8 * data_index + 4 + thread + dx]
+                    lanes.append(high << 16 | low)
+                rows.append(lanes)
+    return rows
+
+
+def conv_weight_rows(weights):
+    rows = []
+    for dy in range(3):
+        for dx in range(3):
+            for channel in range(CONV_CHANNELS):
+                value = weights[channel][dy][dx]
+                rows.append([value << 16 | value] * THREADS)
+    return rows
+
+
+def conv_configure(script, output):
+    taps = 9 * CONV_CHANNELS
+    for unit, (data_stage, half) in enumerate(conv_layout(script.stages)):
+        word = opcfg(FMA, memory_code(unit, data_stage), memory_code(unit, WEIGHT_STAGE), ZERO_CODE, half, 1,
+                     add_sel=2, init0_sel=1, init1_sel=1, wb_mode=2)
+        threads = [word] * THREADS
+        if unit == WEIGHT_STAGE:
+            configure(script, unit, taps, CONV_ROWS, rbase=WEIGHT_BASES[output % 2], rstride0=1,
+                      wbase=RESULT_BASE + CONV_ROWS * (output % 2), wstride1=1, target=1, threads=threads)
+        elif unit in DATA_STAGES:
+            configure(script, unit, taps, CONV_ROWS, rstride0=1, rstride1=3 * CONV_CHANNELS,
+                      wbase=RESULT_BASE + CONV_ROWS * (output % 2), wstride1=1, target=1, threads=threads)
+        else:
+            configure(script, unit, taps, CONV_ROWS, rbase=0xC0, rstride0=0, rstride1=0,
+                      wbase=RESULT_BASE + CONV_ROWS * (output % 2), wstride1=1, target=1, threads=threads)
+
+
+def conv_drain(script, output):
+    for stage in range(script.stages):
+        script.read(stage, RESULT_BASE + CONV_ROWS * (output % 2), CONV_ROWS)
+
+
+def build_conv():
+    script = Script("sustained 3x3 convolution, input tile resident, weights loaded during the previous nest")
+    stages = script.stages
+    rng = random.Random(0x3C3)
+    width = 4 * 2 * len(DATA_STAGES) + 2
+    tile = [[[conv_value(rng) for _ in range(width)] for _ in range(CONV_ROWS + 2)] for _ in range(CONV_CHANNELS)]
+    weights = [[[[conv_value(rng) for _ in range(3)] for _ in range(3)] for _ in range(CONV_CHANNELS)]
+               for _ in range(CONV_OUTPUTS)]
+    taps = 9 * CONV_CHANNELS
+    useful = CONV_OUTPUTS * taps * CONV_ROWS * stages * THREADS
+    script.emit("USEFUL %x" % useful)
+
+    # tile and first weights, before the first start
+    script.mark("conv_load")
+    for index, stage in enumerate(DATA_STAGES):
+        script.write_lanes(stage, 0, conv_tile_rows(tile, index))
+    script.write_lanes(WEIGHT_STAGE, WEIGHT_BASES[0], conv_weight_rows(weights[0]))
+
+    # idle units read a constant row so that their memory read word stays defined
+    for stage in range(stages):
+        if stage not in DATA_STAGES and stage != WEIGHT_STAGE:
+            script.write_lanes(stage, 0xC0, [[0] * THREADS])
+    conv_configure(script, 0)
+    script.set(STAGE_ENABLE, (1 << stages) - 1)
+
+    script.mark("conv_run")
+    script.start()
+    for output in range(1, CONV_OUTPUTS):
+        if output > 1:
+            script.wait_taken(0x400)
+        script.write_lanes(WEIGHT_STAGE, WEIGHT_BASES[output % 2], conv_weight_rows(weights[output]))
+        if output > 1:
+            conv_drain(script, output - 2)
+        conv_configure(script, output)
+        script.start()
+    script.wait_taken(0x400)
+    conv_drain(script, CONV_OUTPUTS - 2)
+    script.wait_done(0x1000)
+    script.mark("conv_end")
+    script.check_status()
+    conv_drain(script, CONV_OUTPUTS - 1)
+
+    check_conv(script, tile, weights)
+    return script
+
+
+def check_conv(script, tile, weights):
+    """Recompute the outputs directly, in the units' order of accumulation, and compare with the drained rows."""
+    from operations import fma as fused
+    taps = [(dy, dx, channel) for dy in range(3) for dx in range(3) for channel in range(CONV_CHANNELS)]
+    for output in (CONV_OUTPUTS - 2, CONV_OUTPUTS - 1):
+        for unit, (data_index, half) in enumerate(conv_layout(script.stages)):
+            for y in range(CONV_ROWS):
+                lanes = row_to_lanes(script.array.memory[unit][RESULT_BASE + CONV_ROWS * (output % 2) + y])
+                for thread in range(THREADS):
+                    x = 8 * data_index + 4 * (1 - half) + thread
+                    total = 0
+                    for dy, dx, channel in taps:
+                        total = fused(tile[channel][y + dy][x + dx], weights[output][channel][dy][dx], 0, 0, total)
+                    if total != lanes[thread]:
+                        raise AssertionError("convolution output %d unit %d y %d lane %d" % (output, unit, y, thread))
+
+
+def main():
+    os.makedirs(OUTPUT, exist_ok=True)
+    for name, builder in (("ops", build_ops), ("conv", build_conv)):
+        script = builder()
+        script.finish(os.path.join(OUTPUT, name + ".txt"))
+        print("%s: %d lines, %d nests" % (name, len(script.lines), script.nest_count))
+
+
+if __name__ == "__main__":
+    main()
