@@ -282,13 +282,13 @@ def build_ops():
 
 # convolution
 
-CONV_CHANNELS = 4
+CONV_CHANNELS = 8
 CONV_ROWS = 8
-CONV_OUTPUTS = 16
+CONV_OUTPUTS = 12
 DATA_STAGES = (0, 1, 2)
 WEIGHT_STAGE = 3
-RESULT_BASE = 0x80
-WEIGHT_BASES = (0x00, 0x40)
+RESULT_BASE = 0xF0
+WEIGHT_BASES = (0x00, 0x80)
 
 
 def conv_value(rng):
@@ -305,7 +305,7 @@ def conv_layout(stages):
 
 
 def conv_tile_rows(tile, data_index):
-    """Row c + 4 dx + 12 y of a data stage, lane t holds columns 8 d + t + dx (high) and 8 d + 4 + t + dx (low)."""
+    """Row c + C dx + 3 C y of a data stage, lane t holds columns 8 d + t + dx (high) and 8 d + 4 + t + dx (low)."""
     rows = []
     for y in range(CONV_ROWS + 2):
         for dx in range(3):
@@ -388,7 +388,7 @@ def build_conv():
         script.start()
     script.wait_taken(0x400)
     conv_drain(script, CONV_OUTPUTS - 2)
-    script.wait_done(0x1000)
+    script.wait_done(0x2000)
     script.mark("conv_end")
     script.check_status()
     conv_drain(script, CONV_OUTPUTS - 1)
