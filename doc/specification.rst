@@ -1,0 +1,415 @@
+Specification
+=============
+
+Chaco-CGRA is a linear-array reconfigurable accelerator for a camera and edge-inference SoC, hardened as one flat ASAP7 macro named ``chaco_cgra``. The array has ``STAGE_COUNT`` stages (S below, default 6, legal 4 to 7). Each stage has one execution unit shared by four threads in strict rotation, one address generator that runs a two-deep loop nest from one start, and one 256x128 local memory. An operand network at the center of the block feeds each stage's three operands from every stage's result word and memory read word. The host configures the array over APB on its own clock, and the SoC's DMA engine loads and drains the local memories over a 128-bit AXI4 slave on the compute clock.
+
+The array follows the linear array of "Development and Evaluation of a Linear Array Accelerator with Multithreading" (Kikutani, NAIST, 2019): the four-way time-multiplexed unit with a pipelined floating-point path and one memory row serving four threads (section 3.3), the hop of eight cycles from one unit to the next (section 4.2.1), and the two-deep loop nest with ``LOOP0``, ``LOOP1``, ``INIT0``, ``INIT1`` and read-modify-write of partial sums through the unit's own result (section 4.2.2).
+
+While a nest runs, every enabled stage executes one operation per cycle, so six stages at 850 MHz give 5.1 GFMA/s. While the array is idle, the AXI slave moves one 16-byte beat per cycle in each direction, 13.6 GB/s. What is seen at the ports and registers is specified in 'Interface', which this document does not repeat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``chaco_cgra``
+     - both
+     - top level: ports, reset synchronizers, handshake output gating
+   * - reset synchronizers (two)
+     - ``clk``, ``pclk``
+     - asynchronous assertion, release after two flops, bypassed by ``scan_mode``
+   * - APB slave and register bridge
+     - ``pclk`` and ``clk``
+     - APB protocol, request and acknowledge crossing to the register bus
+   * - AXI slave
+     - ``clk``
+     - address, data and response channels, burst checks, load and drain requests to the array
+   * - ``cgra_array``
+     - ``clk``
+     - registers, start and done control, operand network, stages
+   * - stage
+     - ``clk``
+     - address generator, execution unit (``exec_unit``), local memory arbiter and wrapper (``sram_256x128``), write-back
+   * - ``clock_gate``
+     - ``clk``
+     - wrapper of the ASAP7 cell ``ICGx1_ASAP7_75t_L``
+
+The register bridge reaches ``cgra_array`` over a one-cycle register bus (request, write, 12-bit address, 32-bit data), which acknowledges exactly one cycle after the request with read data and an error flag. The error flag covers an unmapped address, a stage at or above S and a refused start. The AXI slave passes only good beats and legal bursts to the array as load and drain requests (stage, row, data). Their ready signals come from registers and do not depend on the request. The array reports each load beat once it is written into the memory, in acceptance order, and returns drain data in acceptance order after at least two cycles with no backpressure. The AXI slave therefore keeps no more drain requests outstanding than it can buffer, and sends a write response only after every good beat of the burst has been written.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - logic
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - stages, operand network, local memories, AXI slave, control, ``clk`` half of the register bridge
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - APB slave, ``pclk`` half of the register bridge
+
+The two clocks are asynchronous in ``func``. In ``shift`` the tester drives both at 100 MHz in phase, and they are timed as one clock.
+
+Each domain has an active-low reset (``rst_n`` for ``clk``, ``presetn`` for ``pclk``), asserted asynchronously and released through a two-flop synchronizer. Every other flop uses the synchronous active-high reset from its domain's synchronizer, because no ASAP7 scan flop has an asynchronous reset. Flops that hold state have a defined reset value. Datapath pipeline registers whose contents no output sees before they are loaded go without reset, and the result and memory read word registers are reset because the operand network reads them.
+
+The handshake outputs ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``apb_pready`` are each gated by the asynchronously asserted output of their domain's reset synchronizer. They fall with the reset pin, so no transfer completes on the edge where the synchronous reset takes effect. A burst in flight when ``rst_n`` falls is lost, and the AXI master must be idle or reset with the block.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the other domain working, with the port behaviour given in 'Interface'. The register bridge is the only logic that spans both domains, and it is built so that no access is replayed or invented by a reset of either side:
+
+- Each half of the bridge is held in reset while its own reset or the other domain's reset is asserted.
+- The other domain's reset is captured by a flop with asynchronous assertion, followed by two ordinary flops of the receiving clock. The capture holds until the receiving clock has sampled it, so a pulse of any length, even one shorter than a period of the receiving clock, reaches the receiving half for at least two of its cycles. No logic of the running domain sees the foreign reset before those two flops.
+- Each half stays in reset until the other half confirms, through a synchronizer, that it has been reset and is idle. A short ``rst_n`` pulse while the ``pclk`` half has a request raised therefore clears the request before either half leaves reset.
+- While the ``clk`` half is in reset, an APB access completes at once with ``apb_pslverr`` and has no effect.
+
+Clock gates during reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage clock gate is forced open while ``rst`` is asserted and for two ``clk`` cycles after it is released. A gate that stayed closed would leave the synchronously reset flops behind it with their old values, because they see no clock edge while ``rst`` is high.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - effect
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan chains shift; reset synchronizers pass the pins through; every local memory chip enable held low; every clock gate open
+
+Stage pipeline
+--------------
+
+Thread ``t`` issues in the cycles where the global rotation counter equals ``t``. Every stage shares the counter, so in any cycle every result register and every memory read word belongs to the same thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - cycle
+     - place
+     - work
+   * - ``RES`` of the source stage
+     - 0
+     - source stage
+     - result word of thread ``t``
+   * - ``OPR``
+     - 1
+     - center
+     - operand select, three 32-bit operands
+   * - ``X1``
+     - 2
+     - stage
+     - wire from the center, immediate, zero and BF16 half select
+   * - ``X2``, ``X3``
+     - 3, 4
+     - stage
+     - 8x8 significand product and exponent sum, integer add, logic and shift, SAD byte differences
+   * - ``X4``
+     - 5
+     - stage
+     - addend select (operand C, zero or the stage's own ``RES``), exponent compare, alignment
+   * - ``X5``
+     - 6
+     - stage
+     - wide add, leading-zero anticipation
+   * - ``X6``
+     - 7
+     - stage
+     - normalization
+   * - ``RES``
+     - 8
+     - stage
+     - rounding, special cases, result select
+
+A result therefore reaches any stage's operands two rotations after the rotation that issued it, the eight-cycle hop of the reference design. The accumulate loop runs from ``RES`` through ``X4``, ``X5`` and ``X6`` back to ``RES`` in four cycles, so thread ``t`` adds its result of the previous rotation into its next operation with no stall. ``RES`` loads only when an issued operation reaches it, and otherwise holds its value. Every operation has the same latency. The arithmetic of each operation, including rounding, flushing and NaN rules, is given in 'Interface'.
+
+A stage's memory read word has no such delay. A stage ``k`` hops downstream that uses both an upstream stage's result and that stage's memory read word sees the memory word ``2k`` rotations ahead of the result, and a stale word once the upstream nest has ended. Mappings must allow for this skew.
+
+Configuration and nests
+-----------------------
+
+Each thread's configuration holds its operation, three operand selects, BF16 half selects, a 32-bit immediate, the addend choice for ordinary and first iterations and a write-back mode. Each stage holds its loop bounds, start delay, read address and write-back address. Every field that a running nest reads, the address generator's included, has a shadow copy. The host writes the shadows over APB at any time, and a start copies them into the active registers at a rotation boundary.
+
+The address generator gives one row per rotation from a base, two strides and the loop indices, and raises ``INIT0`` on the first iteration of the inner loop and ``INIT1`` on the first iteration of the nest. Each stage begins its nest a configured number of rotations after the array start, so a chain of stages lines up with the eight-cycle hop.
+
+A start written while the array is idle is taken at once. A start written while a nest runs is held, one deep, and taken in the cycle after the running nest ends, with the shadows as they stand then. Consecutive nests therefore lose only the pipeline's drain and fill, not the host's turnaround. A start written while one is already held is refused. The host must not write the shadows while a start is held.
+
+A stage finishes when its last write-back has taken effect, and a nest ends when every enabled stage has finished. The end of each nest counts up ``STATUS.NESTS`` and sets the sticky bit ``IRQ.NEST_DONE``, which drives the level output ``irq`` when enabled until the host clears it. ``done`` is high while no nest runs and no start is held, so between a nest and a held start it is high for one cycle only. A host follows consecutive nests by ``irq`` and ``STATUS.NESTS``.
+
+Operand network
+---------------
+
+For destination stage ``d``, each of the three operand selects picks one of ``2 x S`` sources, the result word or the memory read word of stage ``(d - k) mod S`` for ring distance ``k`` from 0 to ``S - 1``. The codes for zero and for the thread's immediate are applied in the stage ahead of ``X1``. With six stages, 384 source bits feed 576 operand bits through 32-bit multiplexers of twelve sources each. The selects change every cycle with the thread, so the select of cycle ``n + 1`` is registered at the center in cycle ``n``.
+
+The multiplexers and the ``OPR`` registers sit together in one central region. The path from any ``RES`` or memory read word register to any ``OPR`` register, the wire across the block included, is one cycle, and so is the path from ``OPR`` to each stage's ``X1``. The worst slack and the longest routed net of the network are reported apart from the rest of the block.
+
+Local memory
+------------
+
+Each stage owns one ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge on M4, read data 218 ps after the clock at the typical corner, no write mask), behind the wrapper ``sram_256x128``. Read data is valid in the cycle after the read and is captured then. A lane is 32 bits, and lane ``t`` of the thread row is thread ``t``'s memory read word.
+
+While a nest runs, each rotation has four fixed slots in every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - use
+   * - R
+     - thread row read
+   * - L
+     - one AXI load beat
+   * - D
+     - one AXI drain beat
+   * - W
+     - write-back of one row of results
+
+Every stage's slots fall in the same cycles and an AXI burst stays inside one memory, so while the array runs the whole array takes one load beat and one drain beat per rotation. While the array is idle, each memory takes one access per cycle, and a load and a drain to the same stage take alternate cycles.
+
+One arbiter drives each memory. It changes from the idle schedule to the slot schedule at a rotation boundary when a start is taken, and every beat already accepted waits for its slot, so no AXI beat meets a thread read.
+
+Write-back has two targets. In read-modify-write, the row read in slot R is written back in slot W of a later rotation, and lanes whose thread does not write in that iteration keep the value read. A row written this way must not be read again for four rotations, because a closer read returns the old value, and a distance of one rotation uses the accumulate loop instead. With the second base as target, the whole row is written with all four threads' results, and thread 0's write-back mode decides for the stage.
+
+The kit's simulation model of the macro ORs each write into the old row and drives X on its read data without a chip enable. Every simulation of the project uses its own model of the macro, with the kit's pins and a plain write.
+
+Host interfaces
+---------------
+
+The AXI slave keeps its input and output registers next to the pins. It accepts the next burst's address during the current burst and moves one beat per cycle in each direction while the array is idle, as long as the two directions use different memories. While the array runs, a beat for stage ``s`` waits for that stage's slot L or D. Address bits [14:12] select the stage and [11:4] the row, so each memory is one 4 KB page. Only full beats with all strobes set are written. The response to every other request is given in 'Interface'.
+
+The APB slave runs on ``pclk``. Each access crosses to ``clk`` through a request and acknowledge handshake with two-flop synchronizers, and the ``pclk`` half holds address and data stable until the acknowledge returns. Configuration, loop bounds, start, status and interrupt registers sit on the ``clk`` side. ``done`` and ``irq`` are registered outputs on ``clk``.
+
+Decisions made in 'Interface'
+-----------------------------
+
+'Interface' fixes the following, and the RTL, the reference model and the testbench follow it:
+
+- Stage ``s`` runs iteration ``j`` of its nest in rotation ``DELAY + j``, and is idle before and after. The loop indices, read row and flags follow from ``j``.
+- Between active rotations both source words of a stage hold their last values, and after reset both are 0. Only slot R loads the memory read word, never an AXI read.
+- Operand codes at or above ``2 x S``, other than the immediate, give zero. The addend comes from ``ADD_SEL``, replaced on first iterations by ``INIT0_SEL`` and ``INIT1_SEL``, with ``INIT1_SEL`` taking precedence. In iteration 0 the own result is the result register as it stands.
+- Reserved operation codes give zero, and ``WB_MODE`` 3 acts as 0.
+- A read-modify-write row is written only when some lane changes, and its write takes effect after the read of iteration ``j + 3`` and before that of ``j + 4``.
+- A nest with no enabled stage ends at once. ``done`` is low from reset until the first nest ends. ``STATUS.NESTS`` counts modulo 256.
+- A refused start ends with ``apb_pslverr``, keeps the held start and sets ``IRQ.START_ERROR``.
+- ``apb_paddr[1:0]`` are ignored, unused bits read 0, and an unmapped address or a stage at or above S ends with ``apb_pslverr``.
+- An illegal AXI burst (FIXED or WRAP, narrow, unaligned, stage at or above S) is accepted in full and writes nothing, or reads zero, with SLVERR. A beat of a legal write burst with any strobe clear is not written and turns the burst's response into SLVERR. ``axi_wlast`` is ignored, the length comes from the address channel, and responses keep the order of the addresses.
+- Where two requests meet on one row, the outcome or the freedom of order is as listed there, in rotation steps while a nest runs.
+- A reset of one domain keeps the memory contents, except a row whose write was under way, and the other domain goes on. After ``rst_n`` is released, APB accesses end with ``apb_pslverr`` for at most eight ``pclk`` cycles.
+
+Test and clock gating
+---------------------
+
+Full scan covers every flop except the reset synchronizers and the captures of the foreign resets, which have asynchronous assertion. Scan flops are ASAP7 ``SDFH``, whose only output is inverted, so the data inverts at every flop of a chain. There are eight chains whose lengths differ by at most one. The flops are swapped after the floorplan and stitched by location after the first global placement. The ``pclk`` flops join one chain behind a lockup latch, and no chain ends on the first flop of a synchronizer. The local memories are not scanned, and ``scan_mode`` holds their chip enables low.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``clock_gate``, with the test enable on ``scan_en``. One gate serves each stage's datapath and is open while the stage's nest or its write-back runs, during reset as stated above, and in shift. Synthesis infers further gates on enable-loaded registers.
+
+Floorplan
+---------
+
+Starting utilization is the cell area of the scan netlist plus the SRAM area, over the core area. It is 46% and fixes the outline at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - SRAM area, six stages
+     - 6 x 16.72 x 84 = 8,427 um2
+   * - scan netlist cell area, planning estimate
+     - 7,600 um2
+   * - core area at 46%
+     - (7,600 + 8,427) / 0.46 = 34,800 um2
+   * - core outline at 1:1
+     - 187 x 187 um
+   * - scan netlist cell area, measured
+     - not yet measured
+   * - frozen core and die outline
+     - to be measured at RTL freeze
+
+The aspect ratio is between 1:1 and 1.2:1. The outline from the measured scan netlist replaces the estimate above when the limits take the outline.
+
+Macros
+~~~~~~
+
+The SRAMs lie at the periphery and the network region at the center. Each stage's logic lies between its SRAM and the center. Stages 0 and 1 stand on the west edge, stages 4 and 5 on the east edge, and stages 2 and 3 at the north edge, so the ring order runs round the block. Every SRAM stands upright, in orientation R0, MX, MY or R180, because the process has one gate direction and a macro turned by 90 degrees cannot be built. The macro's pin edge is its west edge in R0 and MX, and its east edge in MY and R180. Each SRAM is oriented so that its pin edge faces an open channel toward its stage's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - orientation
+     - pin edge faces
+     - lower-left corner (um)
+   * - 0
+     - west
+     - MY or R180
+     - east
+     - to be measured
+   * - 1
+     - west
+     - MY or R180
+     - east
+     - to be measured
+   * - 2
+     - north
+     - to be measured
+     - to be measured
+     - to be measured
+   * - 3
+     - north
+     - to be measured
+     - to be measured
+     - to be measured
+   * - 4
+     - east
+     - R0 or MX
+     - west
+     - to be measured
+   * - 5
+     - east
+     - R0 or MX
+     - west
+     - to be measured
+
+The halo round each SRAM and the width of the channels at their pin edges are to be measured from the floorplan. If synthesis selects another stage count, the arrangement is redesigned around the same data flow. A seventh SRAM cannot stand in a south corner beside a full side column, since two upright macros and a third take 3 x 84 = 252 um, more than the edge of about 200 um that seven stages give at 46% with the same cell area per stage.
+
+Pins
+~~~~
+
+All 465 pins, the clocks included, are on the south edge. The AXI slave, the APB slave and the register bridge sit at the middle of the south edge, where the pins are grouped by interface with ``clk`` at the center.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+   * - AXI4 slave
+     - 360
+   * - APB
+     - 81
+   * - clocks and resets
+     - 4
+   * - ``done``, ``irq``
+     - 2
+   * - scan
+     - 18
+
+A vertical pin layer such as M5, whose pitch is 48 nm, has about 3,900 tracks along a 187 um edge, so the pin field can be far narrower than the edge. Its layer and extent are to be measured from the floorplan.
+
+Clocking
+--------
+
+The clock enters at the middle of the south edge, runs on a trunk to the center and branches from there to the six stage regions, the network region and the host interfaces. The SRAM clock pins are balanced with the flops of their own stage. Every flop and SRAM clock pin is reached within 350 ps at SS and at FF, with skew within 80 ps. The measured figures are in 'Integration'.
+
+Power grid
+----------
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, whose M9 straps are the block's supply pins. The static drop is at most 2% on each rail, 14 mV of the typical 0.70 V supply, measured from the M9 straps at the power of the workload run with 3.5 mW for each SRAM (21 mW for six). The drop in the SoC's grid down to the straps is the SoC's share and adds to this one.
+
+Timing budgets
+--------------
+
+The slow corner is SS, 0.63 V, 100 C. Setup uncertainty is 35 ps and hold uncertainty 10 ps. A derate of 5% applies early and late to cells and nets, and 10% to the SRAMs, which have a typical view only. Hold is checked at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register-to-register path at SS
+     - ps
+   * - period
+     - 1,176
+   * - less setup uncertainty
+     - 1,141
+   * - path delay at a 5% late derate, 1,141 / 1.05
+     - 1,087
+   * - ``SDFH`` clock to output and setup (kit Liberty, SS)
+     - about 100
+   * - logic and wire, before clock effects
+     - about 990
+
+The RTL is pipelined for about 900 ps of logic per stage, which keeps about 90 ps for the derate on the diverging branches of the clock tree (10% of the diverging insertion, at most 35 ps) and the local skew. A path from an SRAM starts 218 x 1.10 = 240 ps after the clock, which leaves (1,141 - 240) / 1.05 = 858 ps to the capturing register.
+
+Port budgets count from the mean clock arrival at the registers. What remains inside the block is the period less the setup uncertainty and the outside delay, at a 5% late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside delay (ps)
+     - inside (ps)
+     - use
+   * - AXI inputs
+     - 470
+     - (1,176 - 35 - 470) / 1.05 = 639, about 615 to the register after its setup
+     - input register within a few microns of the pin
+   * - AXI outputs
+     - 470
+     - 639 from the clock pin of the last register, clock to output included
+     - output register within a few microns of the pin
+   * - ``done``, ``irq``
+     - 530
+     - (1,176 - 35 - 530) / 1.05 = 582
+     - registered output near the pin
+   * - APB inputs and outputs
+     - 5,000 against ``pclk``
+     - (10,000 - 35 - 5,000) / 1.05 = 4,729
+     - 
+   * - scan ports in ``shift``
+     - 5,000 against ``clk``
+     - 4,729
+     - 
+
+The minimum input delay is 0, so every input path needs the hold uncertainty plus the capturing flop's hold time at FF, and the input registers beside the pins take hold buffers. In ``shift``, ``scan_in`` and ``scan_en`` have an input delay of at most 5.0 ns and ``scan_out`` an output delay of at most 5.0 ns, against ``clk``, with a minimum of 0. The other ports keep their share of the period from ``func``: 4.0 ns for AXI, 4.5 ns for ``done`` and ``irq`` and 5.0 ns for APB. ``scan_mode`` is held by case analysis.
+
+Every crossing between ``pclk`` and ``clk`` and each reset input is bounded by a maximum delay of one ``clk`` period, 1.176 ns, without clock latency and with no hold check. The paths from ``rst_n`` and ``presetn`` through the synchronizers' asynchronous assertion to the gated handshake outputs are bounded in the same way.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - clock at SS, 0.63 V, 100 C, 5% OCV
+     - 850 MHz, setup and hold met, hold also at FF
+   * - clock insertion delay at SS and FF
+     - at most 350 ps to every flop and SRAM clock pin
+   * - clock skew
+     - at most 80 ps
+   * - SLVT share
+     - at most 35% of cells
+   * - static drop
+     - at most 2% per rail
+   * - sustained 3x3 convolution with loads overlapped
+     - at least 95% of one FMA per stage per cycle
+   * - AXI beats to an idle array, load and drain
+     - 100% of cycles over one 256-beat INCR burst
+   * - scan
+     - eight chains, lengths within one
+
+The convolution's mapping and the derivation of its efficiency are in 'Mapping'. Two rules bound it: a nest's loads must fit into its rotations at one beat per rotation for the whole array, and the next nest is started by the held start, not by the host after ``done``. How each target is checked is in 'Verification'.
