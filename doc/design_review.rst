@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it, and the revised plan was reviewed again in the same way. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the review of the revised plan. Every fix stands in 'Specification' or 'Interface'. Bench runs are named as in 'Verification'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - With one load slot per rotation for the whole array, a mapping that reloads data and weights for each stage pair needs 468 beats in a 288-rotation nest at four input channels, so it cannot exceed 86% of the FMA rate.
+     - A nest's loads must fit into its rotations at one beat per rotation. The reference mapping keeps the input tile resident and reloads only one weight stage, which feeds all six units.
+     - run ``workload`` (``conv_efficiency_pct`` of at least 95, load beats per nest printed), derivation in 'Mapping'
+   * - DR-2
+     - high
+     - A start that the host can write only after ``done`` costs 35 to 70 cycles of APB turnaround, more than 5% of a 1,188-cycle nest.
+     - A start written while a nest runs is held, one deep, and taken when the nest ends. A second one is refused with ``apb_pslverr`` and a sticky bit.
+     - run ``workload`` (held start for every nest after the first), run ``registers`` (refused start)
+   * - DR-3
+     - high
+     - ``rst_n`` alone in mid-handshake makes the ``clk`` half of the register bridge replay the last access or start a nest, ``presetn`` alone makes it invent an access to address 0, and ``apb_pready`` hangs while ``rst_n`` is held.
+     - Both halves of the bridge are held in reset while either reset is asserted. While the ``clk`` side is in reset, APB completes at once with ``apb_pslverr``.
+     - runs ``reset_clk`` and ``reset_pclk``, each with a reset in mid-access and an access in the first cycle after it ends
+   * - DR-4
+     - high
+     - A start taken while stage 0 drains at one beat per cycle moves an accepted drain beat into thread 0's first slot R, and one of the two gets the other's row.
+     - One arbiter per SRAM changes to the slot schedule at a rotation boundary when a start is taken, and accepted beats wait for their slots.
+     - run ``start_mid_burst`` (every beat and every thread result checked)
+   * - DR-5
+     - medium
+     - Writing a base or a start during a nest changes the running nest, because the address generator's fields were not shadowed.
+     - Every field that a nest reads has a shadow copy.
+     - run ``registers`` (every shadow of the next nest written during the current one, both nests checked)
+   * - DR-6
+     - medium
+     - ``axi_wready`` from a flop with synchronous reset, like the other handshake outputs and ``apb_pready``, is still 1 on the edge where ``rst_n`` takes effect, so the master retires a beat that the slave drops.
+     - Every handshake output is gated by its domain's asynchronously asserted reset. A burst in flight at reset is lost.
+     - runs ``reset_clk`` and ``reset_pclk`` (resets falling between clock edges in mid-burst and mid-access, no handshake completed after the pin falls)
+   * - DR-7
+     - medium
+     - A read-modify-write row read again one to three rotations later returns the value from before the pending write-back, and updates are lost.
+     - A row is read again no sooner than four rotations after its write-back. A closer read returns the old value, and a distance of one uses the accumulate loop.
+     - run ``write_back`` (distances 3 and 4, checked against the model, which flags the closer one)
+   * - DR-8
+     - medium
+     - Writing back to the second base with different thread modes overwrites the other lanes of the target row with lanes of the row read in slot R.
+     - Per-lane write-back applies only to read-modify-write. Writing to the second base writes the whole row.
+     - run ``write_back`` (mixed thread modes with both targets)
+   * - DR-9
+     - medium
+     - An outline sized from the area after repair gives 42 to 43% starting utilization, and the first U with the north pair between the side columns needs 205 um of width.
+     - Utilization counts the scan netlist's cells and the SRAMs. The arrangement is redesigned (DR-14).
+     - floorplan check (utilization, aspect, macro positions and orientations, pin sides)
+   * - DR-10
+     - medium
+     - With seven stages the six-place arrangement holds no seventh SRAM at 46%.
+     - The floorplan is redesigned for the stage count that synthesis selects. A south corner does not fit upright macros beside a full side column.
+     - floorplan check at the selected stage count
+   * - DR-11
+     - low
+     - A stage ``k`` hops downstream sees an upstream memory read word ``2k`` rotations ahead of the upstream result, and a stale word once that nest has ended.
+     - None needed in hardware. The skew is stated in the specification and mappings allow for it.
+     - run ``chain`` (two stages, checked against the model)
+   * - DR-12
+     - low
+     - A load and a drain to one stage while idle would need two SRAM accesses in one cycle.
+     - Each memory takes one access per cycle while idle, and a load and a drain to the same stage alternate.
+     - run ``axi_rate`` (simultaneous load and drain to one stage and to two stages)
+   * - DR-13
+     - low
+     - The kit's SRAM model ORs each write into the old row and drives X without a chip enable, so a reloaded row reads back wrong.
+     - Every simulation uses the project's own model of the macro, named in the sign-off configuration.
+     - run ``axi_rate`` (a row written twice with different data)
+   * - DR-14
+     - high
+     - Two SRAMs turned by 90 degrees cannot be made in a process with one gate direction.
+     - Every SRAM stands upright (R0, MX, MY or R180). Stages 0 and 1 stay on the west edge, 4 and 5 on the east edge, and 2 and 3 stand upright at the north edge.
+     - floorplan check (orientations), DRC at sign-off
+   * - DR-15
+     - high
+     - A ``rst_n`` pulse of two ``clk`` periods while the ``pclk`` half has a start request raised lets the bridge perform an APB write after the reset.
+     - Each half of the bridge stays in reset until the other half confirms, through a synchronizer, that it has been reset and is idle.
+     - run ``reset_short`` (reset pulses shorter than one ``pclk`` period)
+   * - DR-16
+     - medium
+     - With a held start, ``done`` is high for one cycle between nests, so a host that polls it misses nests.
+     - ``IRQ.NEST_DONE`` is sticky and cleared by writing 1, and drives the level output ``irq``. ``STATUS.NESTS`` counts completed nests, and the level of ``done`` is defined.
+     - run ``irq``
+   * - DR-17
+     - high
+     - A reset of one domain, taken asynchronously into the domain that keeps running, disturbs flops of that domain at an arbitrary point in its cycle.
+     - The foreign reset is captured by a flop with asynchronous assertion followed by two ordinary flops of the receiving clock, and stretched.
+     - runs ``reset_clk``, ``reset_pclk`` and ``reset_short``, crossing check at sign-off
+   * - DR-18
+     - high
+     - A stage clock gate that is closed during reset leaves the synchronously reset flops behind it with their old values.
+     - Every stage clock gate is forced open while ``rst`` is asserted and for two cycles after.
+     - run ``reset_clk`` (reset in mid-nest), assertion on the gate enable, mutants
