@@ -1,0 +1,157 @@
+Integration
+===========
+
+Chaco-CGRA is delivered as one flat hard macro, ``chaco_cgra``, built for ASAP7. The SoC places two copies beside its application cores. Each copy is configured by the host over APB and loaded and drained by the SoC's DMA engine over its AXI4 slave, with the interconnect bridge abutting the block. Ports, registers and the behaviour at the ports are specified in 'Interface', and the design in 'Specification'.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the routed block, merged with the cell and SRAM layouts
+   * - LEF
+     - outline, pins, supply straps and obstructions
+   * - Liberty
+     - timing of the block at the slow (SS, 0.63 V, 100 C), fast and typical corners, one file for each corner
+   * - netlist
+     - the final Verilog netlist, with scan chains and clock tree
+   * - SPEF
+     - parasitics extracted from the routed block (the kit has one set of extraction rules)
+   * - SDC
+     - constraints for the modes ``func`` and ``shift``
+
+Each Liberty view is written in a session that has only its own corner loaded, because a session with several corners gives every view the slow clock-to-output and hides hold misses at the top. The SRAM macros have a typical view only and are derated by 10%, so every figure of a path through an SRAM is an estimate.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die outline
+     - to be measured at RTL freeze
+   * - aspect ratio
+     - between 1:1 and 1.2:1
+   * - signal pins
+     - 465, all on the south edge, grouped by interface with ``clk`` at the center
+   * - signal layers
+     - M1 to M7
+   * - supply pins
+     - ``VDD`` and ``VSS`` straps on M9
+   * - pin positions and layer
+     - as in the LEF
+
+Supplies
+--------
+
+M8 and M9 carry only the block's power mesh, and its M9 straps are the supply pins. The SoC's grid joins the straps from above. The block's own static drop is at most 2% on each rail from the straps inward, and the drop of the SoC's grid down to the straps comes on top of it and is the SoC's share of the limit.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - use
+   * - ``clk``
+     - compute clock, 850 MHz, for the array, the AXI slave, ``done`` and ``irq``
+   * - ``pclk``
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - reset of the ``clk`` domain, active low
+   * - ``presetn``
+     - reset of the ``pclk`` domain, active low
+
+Both resets may be asserted at any time and for any length, and are synchronized inside the block, so the SoC needs no reset synchronizer of its own for them. Each domain can be reset alone, with the effects listed in 'Interface'. An AXI burst in flight when ``rst_n`` falls is lost, so the DMA engine must be idle or reset together with the block.
+
+The SoC balances ``clk`` to this block against the two neighbours that share the DMA path, without adding delay in front of the block. The insertion delay below is the figure to balance against. Both copies of the array are the same macro and have the same insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay, least to greatest (ps)
+     - skew (ps)
+     - limit
+   * - SS, 0.63 V, 100 C
+     - not yet measured
+     - not yet measured
+     - 350 ps insertion, 80 ps skew
+   * - FF
+     - not yet measured
+     - not yet measured
+     - 350 ps insertion, 80 ps skew
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - drive and load assumed
+   * - ``axi_*``
+     - 470 ps input and output delay, against ``clk``
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+   * - ``done``, ``irq``
+     - 530 ps output delay, against ``clk``
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+   * - ``apb_*``
+     - 5 ns input and output delay, against ``pclk``
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+   * - ``clk``, ``pclk``
+     -
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``scan_in``, ``scan_en``, ``scan_out`` in ``shift``
+     - 5 ns, against ``clk``
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+
+Input delays have a minimum of 0, and every port keeps its hold check inside the block. The resets are asynchronous inputs and ``scan_mode`` is static.
+
+Scan
+----
+
+In functional operation ``scan_mode`` and ``scan_en`` must be tied or driven to 0. In ``shift`` both are 1, and the tester drives ``clk`` and ``pclk`` at 100 MHz in phase. ``scan_mode`` then passes both resets straight through to the logic, holds every local memory's chip enable low and opens every clock gate while ``scan_en`` is 1. The local memories keep their contents through a shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 8, from ``scan_in[i]`` to ``scan_out[i]``
+   * - length of each chain
+     - not yet measured
+   * - inversion from ``scan_in[i]`` to ``scan_out[i]``
+     - not yet measured
+
+Every scan flop has only an inverted output, so whether a chain inverts depends on the number of flops in it. One chain also holds the ``pclk`` flops, behind a lock-up latch that absorbs the skew between the two clock trees.
+
+Power
+-----
+
+Power is taken at the typical corner with the activity of the testbench's sustained convolution run (see 'Verification').
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - total power
+     - not yet measured
+   * - clock network
+     - not yet measured
+   * - leakage
+     - not yet measured
+   * - SRAMs, assumed for the drop analysis
+     - 6 x 3.5 = 21 mW
+   * - static drop, worst rail
+     - not yet measured
