@@ -414,9 +414,256 @@ def check_conv(script, tile, weights):
                         raise AssertionError("convolution output %d unit %d y %d lane %d" % (output, unit, y, thread))
 
 
+
+# directed scenarios of the design review
+
+def random_rows(rng, count):
+    return [[rng.getrandbits(32) for _ in range(THREADS)] for _ in range(count)]
+
+
+def registers_section(script):
+    script.comment("shadow read-back, unmapped addresses and a stage at or above STAGE_COUNT")
+    base = stage_base(1)
+    masks = [(LOOP, 0xFFFF), (DELAY, 0xFF), (RADDR, 0xFFFFFF), (WADDR, 0x1FFFF),
+             (opcfg_offset(2), 0x3FFFFFF), (imm_offset(2), 0xFFFFFFFF)]
+    for offset, mask in masks:
+        script.apbw(base + offset, 0xFFFFFFFF)
+        script.written[base + offset] = mask
+        script.array.register_write(base + offset, mask)
+        script.apbr(base + offset, mask)
+    script.apbw(STAGE_ENABLE, 0xFFFFFFFF)
+    script.written[STAGE_ENABLE] = (1 << script.stages) - 1
+    script.array.register_write(STAGE_ENABLE, (1 << script.stages) - 1)
+    script.apbr(STAGE_ENABLE, (1 << script.stages) - 1)
+    script.apbr(START, 0)
+    for address in (0x018, 0x0FC, base + 0x18, base + 0x48, stage_base(script.stages), stage_base(script.stages) + 0x10):
+        script.apbwe(address, 0x12345678)
+    script.apbr(base + LOOP, 0xFFFF)
+    script.apbr(IRQ_ENABLE, 0, 3)
+    script.apbw(IRQ_ENABLE, 3)
+    script.apbr(IRQ_ENABLE, 3, 3)
+    script.apbw(IRQ_ENABLE, 0)
+
+
+def reload_section(script, rng):
+    script.comment("a row written twice reads back the second data, single beats and a burst")
+    script.write(5, 0x40, [(1 << 128) - 1])
+    script.write(5, 0x40, [0x0123456789ABCDEF00FF00FF5A5A0000])
+    script.read(5, 0x40, 1)
+    script.write(5, 0x41, [(1 << 128) - 1] * 4)
+    script.write(5, 0x41, [lanes_to_row(lanes) for lanes in random_rows(rng, 4)])
+    script.read(5, 0x40, 5)
+    script.write(5, 0x41, [0] * 2)
+    script.read(5, 0x41, 2)
+
+
+def rmw_distance_section(script, rng):
+    script.comment("read-modify-write read again after 3 rotations (old value) and after 4 rotations (new value)")
+    for stage, n0 in ((0, 3), (1, 4), (2, 5)):
+        script.write_lanes(stage, 0x10, random_rows(rng, n0))
+        threads = [(opcfg(IADD, 1, IMM_CODE, ZERO_CODE, add_sel=1, init0_sel=1, init1_sel=1, wb_mode=1), 1 << (8 * t))
+                   for t in range(THREADS)]
+        configure(script, stage, n0, 5, rbase=0x10, rstride0=1, threads=threads)
+    script.set(STAGE_ENABLE, 0x7)
+    script.start(allow=("within three",))
+    script.wait_done(0x400)
+    for stage, n0 in ((0, 3), (1, 4), (2, 5)):
+        script.read(stage, 0x10, n0)
+
+
+def write_back_modes_section(script, rng):
+    script.comment("mixed thread write-back modes, read-modify-write and second base")
+    for stage in range(5):
+        script.write_lanes(stage, 0x20, random_rows(rng, 6))
+        script.write_lanes(stage, 0x30, random_rows(rng, 4))
+
+    def thread(mode, imm):
+        return opcfg(IADD, 1, IMM_CODE, ZERO_CODE, add_sel=1, init0_sel=1, init1_sel=1, wb_mode=mode), imm
+
+    plans = {
+        0: (0, [1, 0, 2, 3]),
+        1: (1, [2, 1, 0, 3]),
+        2: (1, [1, 0, 0, 0]),
+        3: (1, [0, 1, 2, 1]),
+        4: (0, [0, 3, 0, 3]),
+    }
+    for stage, (target, modes) in plans.items():
+        threads = [thread(mode, 0x1000 * (stage + 1) + t + 1) for t, mode in enumerate(modes)]
+        configure(script, stage, 3, 2, rbase=0x20, rstride0=1, rstride1=3, wbase=0x31, wstride1=2, target=target,
+                  threads=threads)
+    script.set(STAGE_ENABLE, 0x1F)
+    script.start()
+    script.wait_done(0x400)
+    for stage in range(5):
+        script.read(stage, 0x20, 6)
+        script.read(stage, 0x30, 4)
+
+
+def init_section(script, rng):
+    script.comment("INIT0 and INIT1 addends with delays, and the own result in iteration 0")
+    script.write_lanes(1, 0x50, random_rows(rng, 3))
+    script.write_lanes(3, 0x50, [[float_to_bf16(rng.uniform(-2, 2)) << 16 | float_to_bf16(rng.uniform(-2, 2))
+                                  for _ in range(THREADS)] for _ in range(10)])
+    a1, a3 = memory_code(1, 1), memory_code(1, 3)
+    threads = [
+        (opcfg(IADD, a1, ZERO_CODE, IMM_CODE, add_sel=2, init0_sel=0, init1_sel=1, wb_mode=2), 0x100),
+        (opcfg(FMA, a3, a3, IMM_CODE, 1, 0, add_sel=2, init0_sel=0, init1_sel=1, wb_mode=2), 0x3F800000),
+        (opcfg(IADD, a1, ZERO_CODE, IMM_CODE, add_sel=2, init0_sel=0, init1_sel=2, wb_mode=2), 0x10000),
+        (opcfg(SAD, a1, IMM_CODE, IMM_CODE, add_sel=2, init0_sel=0, init1_sel=3, wb_mode=2), 0x01020304),
+    ]
+    configure(script, 1, 3, 4, delay=3, rbase=0x50, rstride0=1, wbase=0x58, wstride1=1, target=1, threads=threads)
+    b3 = memory_code(3, 3)
+    threads = [
+        (opcfg(FMA, b3, b3, ZERO_CODE, 0, 1, add_sel=2, init0_sel=t & 1, init1_sel=2 * (t >> 1) + 1, wb_mode=2 - (t == 3)),
+         0) for t in range(THREADS)]
+    configure(script, 3, 2, 5, delay=1, rbase=0x50, rstride0=1, rstride1=2, threads=threads)
+    script.set(STAGE_ENABLE, 0x0A)
+    script.start()
+    script.wait_done(0x400)
+    script.read(1, 0x58, 4)
+    script.read(3, 0x50, 10)
+
+
+def subset_section(script, rng):
+    script.comment("stage subsets: disabled stages keep their memories and hold their result and memory words")
+    for stage in range(script.stages):
+        script.write_lanes(stage, 0x60, random_rows(rng, 10))
+    for stage in range(script.stages):
+        threads = [opcfg(XOR, 1, result_code(stage, (stage - 1) % script.stages), memory_code(stage, (stage - 1) % script.stages),
+                         add_sel=0, wb_mode=1),
+                   opcfg(PASS, result_code(stage, (stage - 2) % script.stages), wb_mode=1),
+                   opcfg(PASS, memory_code(stage, (stage - 2) % script.stages), wb_mode=1),
+                   opcfg(IADD, 1, memory_code(stage, (stage + 1) % script.stages), result_code(stage, (stage + 1) % script.stages),
+                         add_sel=0, wb_mode=1)]
+        configure(script, stage, 2, 2, rbase=0x60, rstride0=1, rstride1=2, wbase=0x68, wstride1=1, target=1,
+                  threads=threads)
+    for mask in (0x1A, 0x21):
+        script.set(STAGE_ENABLE, mask)
+        script.start()
+        script.wait_done(0x400)
+        for stage in range(script.stages):
+            script.read(stage, 0x60, 10)
+    script.comment("a nest with no enabled stage ends at once")
+    script.set(STAGE_ENABLE, 0)
+    script.start()
+    script.wait_done(0x100)
+    script.check_status()
+
+
+def chain_section(script, rng):
+    script.comment("two-stage chain: the memory word of stage 0 arrives 2k rotations ahead of its result, then stays")
+    script.write_lanes(0, 0x70, random_rows(rng, 8))
+    configure(script, 0, 1, 8, rbase=0x70, rstride1=1, threads=[opcfg(PASS, 1)] * 4)
+    configure(script, 1, 1, 8, delay=2, rbase=0x70, wbase=0x78, wstride1=1, target=1,
+              threads=[opcfg(PASS, result_code(1, 0), wb_mode=1), opcfg(PASS, memory_code(1, 0), wb_mode=1)] * 2)
+    configure(script, 2, 1, 8, delay=4, rbase=0x70, wbase=0x78, wstride1=1, target=1,
+              threads=[opcfg(PASS, result_code(2, 1), wb_mode=1), opcfg(PASS, memory_code(2, 0), wb_mode=1)] * 2)
+    script.set(STAGE_ENABLE, 0x07)
+    script.start()
+    script.wait_done(0x400)
+    script.read(1, 0x78, 8)
+    script.read(2, 0x78, 8)
+
+
+def shadow_section(script, rng):
+    """Every shadow of the next nest is written while a long nest runs, then starts are held and refused."""
+    stages = script.stages
+    script.comment("every shadow written while a nest runs, a held start, and a refused second start")
+    for stage in range(stages):
+        script.write_lanes(stage, 0x00, [[float_to_bf16(rng.uniform(-1, 1)) << 16 | rng.getrandbits(16)
+                                          for _ in range(THREADS)] for _ in range(32)])
+
+    # long nest: 80 x 32 rotations, longer than the shadow writes below at about 130 cycles an access
+    for stage in range(stages):
+        threads = []
+        for t in range(THREADS):
+            if t & 1:
+                threads.append((opcfg(FMA, 1, IMM_CODE, ZERO_CODE, 1, 1, add_sel=2, init0_sel=1, init1_sel=1, wb_mode=2),
+                                0x3C003C00))
+            else:
+                threads.append((opcfg(IADD, 1, IMM_CODE, ZERO_CODE, add_sel=2, init0_sel=1, init1_sel=1, wb_mode=2),
+                                stage * 16 + t))
+        configure(script, stage, 32, 80, rstride0=1, wbase=0x80, wstride1=1, target=1, threads=threads)
+    script.set(STAGE_ENABLE, (1 << stages) - 1)
+    script.start()
+    first_nests = script.nest_count
+    first_line = len(script.lines)
+
+    # second nest: every shadow changes
+    for stage in range(stages):
+        threads = []
+        for t in range(THREADS):
+            threads.append((opcfg([SAD, ISUB, XOR, FMA][t], memory_code(stage, (stage + 1) % stages), 1, IMM_CODE, t & 1, 1,
+                                  add_sel=1 + (t == 0), init0_sel=0, init1_sel=3, wb_mode=1 if t == 0 else 3),
+                            0x3F800000 + 0x10 * stage + t))
+        configure(script, stage, 4, 3, delay=stage + 1, rbase=0x01, rstride0=2, rstride1=3,
+                  wbase=0xD8 + 4 * stage, wstride1=1 + (stage & 1), target=1, threads=threads)
+    script.set(STAGE_ENABLE, (1 << stages) - 1 - 2)
+    changed = {int(line.split()[1], 16) for line in script.lines[first_line:] if line.startswith("APBW")}
+    every = {STAGE_ENABLE} | {stage_base(stage) + offset for stage in range(stages)
+                              for offset in [LOOP, DELAY, RADDR, WADDR] + [opcfg_offset(t) for t in range(THREADS)]
+                              + [imm_offset(t) for t in range(THREADS)]}
+    if changed != every:
+        raise AssertionError("shadows not rewritten: %s" % sorted(every - changed))
+    script.apbr(STATUS, 1, 3)
+    script.start()
+    script.apbr(STATUS, 3, 3)
+    script.refused_start()
+    script.apbr(IRQ, 2, 2)
+    script.apbr(STATUS, 3, 3)
+    script.apbw(IRQ_ENABLE, 2)
+    script.emit("WAITIRQ 20")
+    script.apbw(IRQ, 2)
+    script.apbr(IRQ, 0, 2)
+    script.apbw(IRQ_ENABLE, 0)
+    script.wait_taken(0x200)
+    script.wait_done(0x800)
+    script.check_status()
+    if script.nest_count != first_nests + 1:
+        raise AssertionError("nest count")
+    for stage in range(stages):
+        script.read(stage, 0x80, 80)
+    for stage in range(stages):
+        if stage != 1:
+            for i1 in range(3):
+                script.read(stage, 0xD8 + 4 * stage + i1 * (1 + (stage & 1)), 1)
+
+
+def build_review():
+    script = Script("directed scenarios: registers, reload, read-modify-write distance, write-back modes, INIT1, subsets, chain")
+    rng = random.Random(0x5EED)
+    script.mark("registers")
+    registers_section(script)
+    script.mark("reload")
+    reload_section(script, rng)
+    script.mark("rmw_distance")
+    rmw_distance_section(script, rng)
+    script.check_status()
+    script.clear_irq()
+    script.mark("write_back_modes")
+    write_back_modes_section(script, rng)
+    script.mark("init")
+    init_section(script, rng)
+    script.mark("subsets")
+    subset_section(script, rng)
+    script.mark("chain")
+    chain_section(script, rng)
+    script.mark("review_done")
+    return script
+
+
+def build_shadows():
+    script = Script("every shadow written while a nest runs, with held and refused starts")
+    rng = random.Random(0x5AD0)
+    script.mark("shadows")
+    shadow_section(script, rng)
+    script.mark("shadows_done")
+    return script
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
-    for name, builder in (("ops", build_ops), ("conv", build_conv)):
+    for name, builder in (("ops", build_ops), ("conv", build_conv), ("review", build_review), ("shadows", build_shadows)):
         script = builder()
         script.finish(os.path.join(OUTPUT, name + ".txt"))
         print("%s: %d lines, %d nests" % (name, len(script.lines), script.nest_count))
