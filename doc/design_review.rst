@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work began, by work
      - high
      - A start that the host can write only after ``done`` costs 35 to 70 cycles of APB turnaround, more than 5% of a 1,188-cycle nest.
      - A start written while a nest runs is held, one deep, and taken when the nest ends. A second one is refused with ``apb_pslverr`` and a sticky bit.
-     - run ``workload`` (held start for every nest after the first), run ``registers`` (refused start)
+     - run ``workload`` (held start for every nest after the first), run ``shadows`` (refused start)
    * - DR-3
      - high
      - ``rst_n`` alone in mid-handshake makes the ``clk`` half of the register bridge replay the last access or start a nest, ``presetn`` alone makes it invent an access to address 0, and ``apb_pready`` hangs while ``rst_n`` is held.
@@ -31,12 +31,12 @@ The plan was reviewed against the requirements before design work began, by work
      - high
      - A start taken while stage 0 drains at one beat per cycle moves an accepted drain beat into thread 0's first slot R, and one of the two gets the other's row.
      - One arbiter per SRAM changes to the slot schedule at a rotation boundary when a start is taken, and accepted beats wait for their slots.
-     - run ``start_mid_burst`` (every beat and every thread result checked)
+     - run ``start_in_burst`` (every beat and every thread result checked)
    * - DR-5
      - medium
      - Writing a base or a start during a nest changes the running nest, because the address generator's fields were not shadowed.
      - Every field that a nest reads has a shadow copy.
-     - run ``registers`` (every shadow of the next nest written during the current one, both nests checked)
+     - run ``shadows`` (every shadow of the next nest written during the current one, both nests checked)
    * - DR-6
      - medium
      - ``axi_wready`` from a flop with synchronous reset, like the other handshake outputs and ``apb_pready``, is still 1 on the edge where ``rst_n`` takes effect, so the master retires a beat that the slave drops.
@@ -46,12 +46,12 @@ The plan was reviewed against the requirements before design work began, by work
      - medium
      - A read-modify-write row read again one to three rotations later returns the value from before the pending write-back, and updates are lost.
      - A row is read again no sooner than four rotations after its write-back. A closer read returns the old value, and a distance of one uses the accumulate loop.
-     - run ``write_back`` (distances 3 and 4, checked against the model, which flags the closer one)
+     - run ``review`` (distances 3 and 4, checked against the model, which flags the closer one)
    * - DR-8
      - medium
      - Writing back to the second base with different thread modes overwrites the other lanes of the target row with lanes of the row read in slot R.
      - Per-lane write-back applies only to read-modify-write. Writing to the second base writes the whole row.
-     - run ``write_back`` (mixed thread modes with both targets)
+     - run ``review`` (mixed thread modes with both targets)
    * - DR-9
      - medium
      - An outline sized from the area after repair gives 42 to 43% starting utilization, and the first U with the north pair between the side columns needs 205 um of width.
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work began, by work
      - low
      - A stage ``k`` hops downstream sees an upstream memory read word ``2k`` rotations ahead of the upstream result, and a stale word once that nest has ended.
      - None needed in hardware. The skew is stated in the specification and mappings allow for it.
-     - run ``chain`` (two stages, checked against the model)
+     - run ``review`` (a two-stage chain, checked against the model)
    * - DR-12
      - low
      - A load and a drain to one stage while idle would need two SRAM accesses in one cycle.
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work began, by work
      - low
      - The kit's SRAM model ORs each write into the old row and drives X without a chip enable, so a reloaded row reads back wrong.
      - Every simulation uses the project's own model of the macro, named in the sign-off configuration.
-     - run ``axi_rate`` (a row written twice with different data)
+     - run ``review`` (a row written twice with different data)
    * - DR-14
      - high
      - Two SRAMs turned by 90 degrees cannot be made in a process with one gate direction.

@@ -1,0 +1,230 @@
+Verification
+============
+
+The block is verified against 'Interface' by a reference model, a self-checking top-level testbench that plays the model's command files and adds directed sequences of its own, and the sign-off checks. The testbench is written from the specification, independently of the RTL. Scripts of the project cover the targets that the sign-off command does not measure.
+
+Reference model
+---------------
+
+The reference model in ``model/`` is written in Python from 'Interface', before and apart from the RTL. It has three parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - content
+   * - ``operations.py``
+     - every operation bit for bit, including the FMA's exact product, single rounding, flushing and canonical NaN
+   * - ``array_model.py``
+     - registers and shadows, nests in rotation steps, the address generator, both source words of every stage with their hop, write-back and the time at which it takes effect, and the local memories
+   * - ``script.py``, ``gen_cases.py``
+     - the writer of command files, which applies each command to the model as it writes it, and the generator of every file in ``tests/cases``
+
+The writer refuses a sequence whose outcome 'Interface' leaves free, such as an AXI access to a row that a running nest reads or writes, or a shadow write while a start may be held. It also flags a read-modify-write read closer than four rotations and a stale upstream memory word, so that a test shows these cases only where it means to. ``python3 model/test_model.py`` checks the model against hand-worked cases, and ``python3 model/gen_cases.py`` rebuilds the command files for ``STAGE_COUNT`` = 6.
+
+Command files
+-------------
+
+A command file in ``tests/cases`` is generated, played from a fresh reset, and has one command a line. Fields are separated by single spaces, numbers are hexadecimal without a prefix, counts included, and a line that starts with ``#`` is a comment. Beats are 32 hexadecimal digits, bits 127 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - action of the testbench
+   * - ``APBW addr data``
+     - APB write, ``apb_pslverr`` expected 0
+   * - ``APBWE addr data``
+     - APB write, ``apb_pslverr`` expected 1
+   * - ``APBR addr expect mask``
+     - APB read, ``(rdata & mask) == expect``
+   * - ``POLL addr expect mask polls``
+     - APB reads until ``(rdata & mask) == expect``, failing after ``polls`` reads
+   * - ``WRITE addr beats``
+     - INCR write burst of full beats (size 4, all strobes), the beats on the next lines, ``OKAY`` expected
+   * - ``READ addr beats``
+     - INCR read burst, the expected beats on the next lines, ``OKAY`` expected
+   * - ``WAITDONE cycles``
+     - wait until ``done`` is 1, failing after ``cycles`` ``clk`` cycles
+   * - ``WAITIRQ cycles``
+     - wait until ``irq`` is 1, failing after ``cycles`` ``clk`` cycles
+   * - ``IDLE cycles``
+     - wait ``cycles`` ``clk`` cycles
+   * - ``USEFUL count``
+     - useful FMAs of the workload, for its efficiency figure
+   * - ``MARK name``
+     - print a marker line
+   * - ``END``
+     - end of the file, which must be present
+
+Commands run one after another. Traffic that overlaps, illegal AXI requests and resets at chosen instants are directed sequences in the testbench, which takes its expected data from the same rules.
+
+Testbench runs
+--------------
+
+The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every run starts with a reset and a check of ``INFO``, has a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 seconds, because gate-level simulation and mutants repeat them many times. Findings of 'Design review' are named by their ids.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 50 18
+
+   * - run
+     - source
+     - what it covers
+     - findings
+   * - ``workload``
+     - ``conv.txt``
+     - the sustained 3x3 convolution with loads and drains overlapped and a held start for every nest after the first, checked to the last result; prints ``FIGURE conv_efficiency_pct`` and the load beats of each nest, and gives the activity for power
+     - DR-1, DR-2
+   * - ``axi_rate``
+     - directed
+     - one 256-beat INCR load and one drain to an idle array, printing ``FIGURE axi_load_beat_pct`` and ``FIGURE axi_drain_beat_pct``; a load and a drain at once to one stage and to two stages
+     - DR-12
+   * - ``ops``
+     - ``ops.txt``
+     - every operation, FMA corner cases and random vectors in every half combination, immediates and zero selects, result-word hops and accumulation
+     -
+   * - ``review``
+     - ``review.txt``
+     - shadow read-back, unmapped addresses, a row reloaded with other data, read-modify-write at distances 3 and 4, mixed write-back modes with both targets, ``INIT1``, stage subsets, a two-stage chain
+     - DR-7, DR-8, DR-11, DR-13
+   * - ``axi_errors``
+     - directed
+     - FIXED and WRAP bursts, narrow sizes, unaligned addresses, partial strobes, a stage at or above S, an early ``axi_wlast``, IDs and response order
+     -
+   * - ``start_in_burst``
+     - directed
+     - a start taken in the middle of a full-rate load burst and of a full-rate drain burst, every beat and every thread result checked
+     - DR-4
+   * - ``shadows``
+     - directed
+     - every shadow of the next nest written while the current nest runs, both nests checked; a second held start refused
+     - DR-2, DR-5
+   * - ``regs``
+     - directed
+     - reset values and access types of every register, ``apb_paddr[1:0]`` ignored
+     -
+   * - ``irq``
+     - directed
+     - ``IRQ.NEST_DONE`` and ``IRQ.START_ERROR`` set, enabled, held as a level on ``irq`` and cleared by writing 1; ``STATUS.NESTS``; ``done`` low after reset and high for one cycle between a nest and a held start
+     - DR-16
+   * - ``reset_clk``
+     - directed
+     - ``rst_n`` alone, falling between clock edges in the middle of an APB access, an AXI burst and a nest; no handshake completes after the pin falls; APB ends with ``apb_pslverr`` meanwhile; an access in the first cycle after the reset ends; every register at its reset value after a reset in mid-nest
+     - DR-3, DR-6, DR-17, DR-18
+   * - ``reset_pclk``
+     - directed
+     - ``presetn`` alone in the middle of an APB access while a nest and AXI traffic go on; no access replayed or invented; an access in the first cycle after the reset ends
+     - DR-3, DR-6, DR-17
+   * - ``reset_short``
+     - directed
+     - ``rst_n`` pulses of two ``clk`` periods, shorter than one ``pclk`` period, while the ``pclk`` half holds a start request, and ``presetn`` pulses shorter than one ``clk`` period; no access performed after the pulse
+     - DR-15, DR-17
+
+An assertion in the stage checks that its clock gate's enable is 1 in every cycle where ``rst`` is asserted and in the two cycles after (DR-18). The testbench asserts that no AXI or APB handshake completes while the corresponding reset pin is low.
+
+The figures become goals of the sign-off configuration. ``conv_efficiency_pct`` is 100 times the useful FMAs divided by S times the ``clk`` cycles from the first ``START`` write to the last ``done``, and its target is 95. ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` are 100 times the beats of one 256-beat burst to an idle array divided by the cycles from its first to its last data handshake inclusive, and their target is 100.
+
+Coverage and mutants
+--------------------
+
+The sign-off command runs every testbench run on the RTL, on the synthesized netlist and on the final netlist, the netlists from three random starts and from all ones. It also measures coverage and draws mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - bar
+     - from
+   * - lines and branches of the RTL, all runs together
+     - 90% each
+     - RTL freeze
+   * - toggles of RTL with no procedure or branch
+     - 85% of named bits
+     - RTL freeze
+   * - mutants over all modules
+     - 26 of 30 caught
+     - first landing whose testbench passes
+   * - mutants in control logic (state machines, counters, enables, resets, one-bit outputs)
+     - 14 of 20 caught
+     - first landing whose testbench passes
+
+A surviving mutant is answered with a better test. A coverage exclusion names what it excludes and gives its reason. The mutant that drops the forced opening of a stage clock gate during reset must be caught by ``reset_clk``.
+
+Continuous integration
+----------------------
+
+Every landing runs the sign-off command's lock, design and bench checks, mutants once a testbench has passed and coverage from RTL freeze on, then the flow through global placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL. The floorplan check below runs on the placed design. A miss fails the landing unless it stands in ``signoff/pending`` with its figure.
+
+Project checks
+--------------
+
+These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the key given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - check
+     - what it does
+     - limit
+     - key
+   * - scan shift simulation
+     - runs the final netlist in ``shift`` with the simulator, flushes a pattern through each of the eight chains from ``scan_in`` to ``scan_out``, and checks each chain's length and inversion against its stitching, with every SRAM chip enable low throughout
+     - eight chains, lengths within one
+     - ``scan_shift``
+   * - four-state simulation
+     - runs a short four-state simulation of the RTL and of the final netlist through each reset, both together and each alone, and checks that no control output (``done``, ``irq``, the AXI ready, valid and response outputs, ``apb_pready``, ``apb_pslverr``) is unknown after the reset
+     - no unknown value
+     - ``four_state``
+   * - insertion delay and skew
+     - reads the routed block with extracted parasitics at SS and at FF and reports the least and greatest clock arrival at every flop and every SRAM clock pin, since the sign-off clock figures leave out macro pins
+     - 350 ps, 80 ps
+     - ``clock_insertion``
+   * - SLVT share
+     - counts SLVT cells over all cells of the final netlist, with the LVT and RVT counts beside it
+     - 35%
+     - ``slvt_share``
+   * - operand network
+     - reports the worst setup and hold slack of the paths into and out of the ``OPR`` registers, and the longest routed net of the network, apart from the rest of the block
+     - no negative slack
+     - ``operand_network``
+   * - floorplan check
+     - holds the placed design and the flow's settings to the floorplan: starting utilization, aspect ratio, SRAM edges and orientations (R0, MX, MY or R180 only), keep-outs, pins on the south edge, supply pins on M9, signal layers M1 to M7, scan chains and their lengths
+     - as in 'Specification'
+     - ``floorplan``
+
+Flat timing across a hierarchy does not apply, because the block is hardened flat.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - model self-test
+     - not yet run
+   * - testbench runs on RTL
+     - not yet run
+   * - gate-level runs
+     - not yet run
+   * - coverage
+     - not yet measured
+   * - mutants
+     - not yet measured
+   * - equivalence
+     - not yet run
+   * - scan shift simulation
+     - not yet run
+   * - four-state simulation
+     - not yet run
+   * - insertion delay and skew at SS and FF
+     - not yet measured
+   * - SLVT share
+     - not yet measured
+   * - operand network slack and longest net
+     - not yet measured
+   * - floorplan check
+     - not yet run
