@@ -4,6 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import operations
 from operations import (FMA, IADD, ISUB, AND, OR, XOR, SHL, SHR, SRA, SAD, PASS,
                         float_to_bf16, float_to_fp32, decode_bf16, floor_log2)
 from array_model import (THREADS, LOOP, DELAY, RADDR, WADDR, STAGE_ENABLE, INFO, STATUS, IRQ, IRQ_ENABLE,
@@ -665,6 +666,8 @@ def main():
     os.makedirs(OUTPUT, exist_ok=True)
     for name, builder in (("ops", build_ops), ("conv", build_conv), ("review", build_review), ("shadows", build_shadows)):
         script = builder()
+        if operations.tiny_window_hits:
+            raise AssertionError("a result lies just below 2^-126, where the flush depends on tininess detection")
         script.finish(os.path.join(OUTPUT, name + ".txt"))
         print("%s: %d lines, %d nests" % (name, len(script.lines), script.nest_count))
 

@@ -2,6 +2,10 @@ from fractions import Fraction
 
 MASK32 = 0xFFFFFFFF
 CANONICAL_NAN = 0x7FC00000
+MIN_NORMAL = Fraction(2) ** -126
+
+# results whose flush to zero depends on how tininess is detected; generated cases must have none
+tiny_window_hits = []
 
 FMA = 0
 IADD = 1
@@ -118,6 +122,8 @@ def fma(a_word, b_word, half_a, half_b, addend_word):
     if product_sign:
         product = -product
     exact = product + c.signed()
+    if MIN_NORMAL - Fraction(2) ** -150 <= abs(exact) < MIN_NORMAL:
+        tiny_window_hits.append((a_word, b_word, half_a, half_b, addend_word))
     if exact == 0:
         if product_kind == "zero" and c.kind == "zero" and product_sign and c.sign:
             return 0x80000000

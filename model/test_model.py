@@ -1,10 +1,13 @@
 import os
+import random
+import struct
 import sys
 import unittest
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from operations import execute, fma, FMA, IADD, ISUB, SHL, SHR, SRA, SAD, PASS
+from operations import decode_bf16, decode_fp32, execute, fma, FMA, IADD, ISUB, SHL, SHR, SRA, SAD, PASS
 from array_model import Array, STAGE_ENABLE, stage_base, opcfg, LOOP, RADDR, WADDR, DELAY, lanes_to_row
 
 ONE = 0x3F80
@@ -69,6 +72,24 @@ class FusedMultiplyAdd(unittest.TestCase):
         self.check(0xFF7F, TWO, 0x00000000, 0xFF800000)
         self.check(0x7300, ONE, 0x7F7FFFFF, 0x7F800000)
         self.check(0x7280, ONE, 0x7F7FFFFF, 0x7F7FFFFF)
+
+
+class RoundingAgainstHost(unittest.TestCase):
+    def test_random_sums(self):
+        # where the exact sum fits a double, the host's conversion to single gives the same nearest-even result
+        rng = random.Random(7)
+        compared = 0
+        for _ in range(20000):
+            a = rng.getrandbits(1) << 15 | rng.randrange(100, 160) << 7 | rng.getrandbits(7)
+            b = rng.getrandbits(1) << 15 | rng.randrange(100, 160) << 7 | rng.getrandbits(7)
+            c = rng.getrandbits(1) << 31 | rng.randrange(90, 170) << 23 | rng.getrandbits(23)
+            exact = decode_bf16(a).signed() * decode_bf16(b).signed() + decode_fp32(c).signed()
+            if exact == 0 or Fraction(float(exact)) != exact:
+                continue
+            expected = struct.unpack("<I", struct.pack("<f", float(exact)))[0]
+            self.assertEqual(fma(a, b, 0, 0, c), expected)
+            compared += 1
+        self.assertGreater(compared, 5000)
 
 
 class IntegerOperations(unittest.TestCase):
