@@ -254,53 +254,57 @@ The aspect ratio is between 1:1 and 1.2:1. The outline from the measured scan ne
 Macros
 ~~~~~~
 
-The SRAMs lie at the periphery and the network region at the center. Each stage's logic lies between its SRAM and the center. Stages 0 and 1 stand on the west edge, stages 4 and 5 on the east edge, and stages 2 and 3 at the north edge, so the ring order runs round the block. Every SRAM stands upright, in orientation R0, MX, MY or R180, because the process has one gate direction and a macro turned by 90 degrees cannot be built. The macro's pin edge is its west edge in R0 and MX, and its east edge in MY and R180. Each SRAM is oriented so that its pin edge faces an open channel toward its stage's logic.
+The SRAMs lie at the periphery and the network region at the center. Each stage's logic lies between its SRAM and the center. Every SRAM stands upright, in orientation R0, MX, MY or R180, because the process has one gate direction and a macro turned by 90 degrees cannot be built. The macro's pin edge is its west edge in R0 and MX, and its east edge in MY and R180, and each SRAM is oriented so that its pin edge faces its stage's logic.
+
+Stages 0 and 1 form a column at the north end of the west edge, stages 4 and 5 a column at the north end of the east edge, and stages 2 and 3 stand back to back at the middle of the north edge, so the ring order runs round the block. The north pair faces outward, stage 2 toward the west and stage 3 toward the east.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - edge
+     - place
      - orientation
      - pin edge faces
      - lower-left corner (um)
    * - 0
-     - west
-     - MY or R180
+     - west edge, lower
+     - R180
      - east
      - to be measured
    * - 1
-     - west
-     - MY or R180
+     - west edge, upper
+     - MY
      - east
      - to be measured
    * - 2
-     - north
-     - to be measured
-     - to be measured
+     - north edge, west of the middle
+     - R0
+     - west
      - to be measured
    * - 3
-     - north
-     - to be measured
-     - to be measured
+     - north edge, east of the middle
+     - MY
+     - east
      - to be measured
    * - 4
-     - east
-     - R0 or MX
+     - east edge, upper
+     - R0
      - west
      - to be measured
    * - 5
-     - east
-     - R0 or MX
+     - east edge, lower
+     - MX
      - west
      - to be measured
 
-The halo round each SRAM and the width of the channels at their pin edges are to be measured from the floorplan. If synthesis selects another stage count, the arrangement is redesigned around the same data flow. A seventh SRAM cannot stand in a south corner beside a full side column, since two upright macros and a third take 3 x 84 = 252 um, more than the edge of about 200 um that seven stages give at 46% with the same cell area per stage.
+Each SRAM keeps a halo of 2.16 um (eight rows). A side column needs 2 x 84 + 2 x 2.16 = 172.3 um, and with a margin of 10 um the core is at least 182.3 um high. The square core of about 187 um that 46% gives holds it.
+
+If synthesis selects another stage count, the arrangement is redesigned around the same data flow. A seventh SRAM cannot stand in a south corner below a side column, because two upright macros and a third take 3 x 84 = 252 um, more than the edge of about 200 um that seven stages give at 46% with the same cell area per stage.
 
 Pins
 ~~~~
 
-All 465 pins, the clocks included, are on the south edge. The AXI slave, the APB slave and the register bridge sit at the middle of the south edge, where the pins are grouped by interface with ``clk`` at the center.
+All 465 pins, the clocks included, are on the south edge. The AXI slave, the APB slave and the register bridge sit at the middle of the south edge. From west to east the pins run APB with ``pclk`` and ``presetn``, the AXI write channels, ``clk`` and ``rst_n``, the AXI read channels, ``done`` and ``irq``, and the scan ports.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +322,7 @@ All 465 pins, the clocks included, are on the south edge. The AXI slave, the APB
    * - scan
      - 18
 
-A vertical pin layer such as M5, whose pitch is 48 nm, has about 3,900 tracks along a 187 um edge, so the pin field can be far narrower than the edge. Its layer and extent are to be measured from the floorplan.
+The pins alternate between M5 and M3 at a pitch of 0.192 um, so the field is 464 x 0.192 = 89.1 um wide, with ``clk`` at the middle of the edge.
 
 Clocking
 --------
