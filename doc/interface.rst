@@ -238,7 +238,7 @@ Operations
      - reserved
      - zero
 
-For FMA the BF16 operands are the high half (bits 31 to 16) of A or B when ``HALF_A`` or ``HALF_B`` is 1, else the low half. The addend is FP32. The arithmetic is as follows:
+For FMA the BF16 operands are the high half (bits 31 to 16) of A or B when ``HALF_A`` or ``HALF_B`` is 1, else the low half. The addend is FP32, and a zero addend (select 1 or 3) is +0. ``HALF_A`` and ``HALF_B`` have no effect on other operations. The arithmetic is as follows:
 
 - The product of the two BF16 values is exact, the sum with the addend is exact, and the result is rounded once to FP32, to nearest with ties to even.
 - A subnormal input (BF16 operand or FP32 addend) is taken as zero of the same sign.
@@ -254,7 +254,7 @@ Write-back
 
 Each thread's ``WB_MODE`` is 0 (never), 1 (every iteration) or 2 (iterations with ``i0 = N0 - 1``). A stage writes at most one row per rotation, in slot W.
 
-- ``WB_TARGET`` = 0, read-modify-write: the row of iteration ``j`` is written at ``row(j)``. Lane ``t`` takes thread ``t``'s result when that thread's mode selects the iteration, and keeps the value read in iteration ``j`` otherwise. The row is written when any lane changes.
+- ``WB_TARGET`` = 0, read-modify-write: the row of iteration ``j`` is written at ``row(j)``. Lane ``t`` takes thread ``t``'s result when that thread's mode selects the iteration, and keeps the value read in iteration ``j`` otherwise. The row is written when at least one thread's mode selects the iteration.
 - ``WB_TARGET`` = 1, second base: thread 0's mode decides for the whole stage, and the row ``(WBASE + i1 x WSTRIDE1) mod 256`` takes all four threads' results.
 
 The write of iteration ``j`` takes effect after the read of iteration ``j + 3`` and before the read of iteration ``j + 4``. A read of the same row one to three iterations later returns the value from before the write, and a read four or more iterations later returns the new value.
@@ -262,7 +262,7 @@ The write of iteration ``j`` takes effect after the read of iteration ``j + 3`` 
 Nests, start and done
 ~~~~~~~~~~~~~~~~~~~~~
 
-A stage finishes when its last iteration's write-back has taken effect. A nest ends when every enabled stage has finished. A nest with no enabled stage ends at once.
+A stage finishes when its last iteration's result has reached its result register and that iteration's write-back, if any, has taken effect. A nest ends when every enabled stage has finished. A nest with no enabled stage ends at once.
 
 - A start written while the array is idle is taken at once.
 - A start written while a nest runs is held. It is taken in the cycle after the running nest ends, with the shadow registers as they stand then. ``STATUS.HELD`` shows it. The shadows must not be written again until it is taken.
@@ -273,7 +273,7 @@ At the end of each nest ``STATUS.NESTS`` counts up and ``IRQ.NEST_DONE`` is set.
 Register map
 ------------
 
-Registers are 32 bits wide at word addresses on APB; ``apb_paddr[1:0]`` are ignored. Every field that a running nest reads is a shadow register: a read returns the shadow, and a start copies it into the active register. Unused bits read 0. An access to an address that is not listed, or to a stage at or above S, ends with ``apb_pslverr`` and has no effect.
+Registers are 32 bits wide at word addresses on APB; ``apb_paddr[1:0]`` are ignored. Writes to ``INFO`` and ``STATUS`` are ignored without an error. Every field that a running nest reads is a shadow register: a read returns the shadow, and a start copies it into the active register. Unused bits read 0. An access to an address that is not listed, or to a stage at or above S, ends with ``apb_pslverr`` and has no effect.
 
 Global registers
 ~~~~~~~~~~~~~~~~
