@@ -39,7 +39,7 @@ Outline and pins
    * - aspect ratio
      - between 1:1 and 1.2:1
    * - signal pins
-     - 465, all on the south edge, grouped by interface with ``clk`` at the center
+     - 465, all on the south edge, grouped by interface with ``clk`` at the middle of the edge
    * - signal layers
      - M1 to M7
    * - supply pins

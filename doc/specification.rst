@@ -63,7 +63,7 @@ The two clocks are asynchronous in ``func``. In ``shift`` the tester drives both
 
 Each domain has an active-low reset (``rst_n`` for ``clk``, ``presetn`` for ``pclk``), asserted asynchronously and released through a two-flop synchronizer. Every other flop uses the synchronous active-high reset from its domain's synchronizer, because no ASAP7 scan flop has an asynchronous reset. Flops that hold state have a defined reset value. Datapath pipeline registers whose contents no output sees before they are loaded go without reset, and the result and memory read word registers are reset because the operand network reads them.
 
-The handshake outputs ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``apb_pready`` are each gated by the asynchronously asserted output of their domain's reset synchronizer. They fall with the reset pin, so no transfer completes on the edge where the synchronous reset takes effect. A burst in flight when ``rst_n`` falls is lost, and the AXI master must be idle or reset with the block.
+The handshake outputs ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``apb_pready`` are each gated by their domain's reset pin. They fall with the pin, so no transfer completes on the edge where the synchronous reset takes effect. A burst in flight when ``rst_n`` falls is lost, and the AXI master must be idle or reset with the block.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +389,7 @@ Port budgets count from the mean clock arrival at the registers. What remains in
 
 The minimum input delay is 0, so every input path needs the hold uncertainty plus the capturing flop's hold time at FF, and the input registers beside the pins take hold buffers. In ``shift``, ``scan_in`` and ``scan_en`` have an input delay of at most 5.0 ns and ``scan_out`` an output delay of at most 5.0 ns, against ``clk``, with a minimum of 0. The other ports keep their share of the period from ``func``: 4.0 ns for AXI, 4.5 ns for ``done`` and ``irq`` and 5.0 ns for APB. ``scan_mode`` is held by case analysis.
 
-Every crossing between ``pclk`` and ``clk`` and each reset input is bounded by a maximum delay of one ``clk`` period, 1.176 ns, without clock latency and with no hold check. The paths from ``rst_n`` and ``presetn`` through the synchronizers' asynchronous assertion to the gated handshake outputs are bounded in the same way.
+Every crossing between ``pclk`` and ``clk`` and each reset input is bounded by a maximum delay of one ``clk`` period, 1.176 ns, without clock latency and with no hold check. The paths from ``rst_n`` and ``presetn`` to the gated handshake outputs are bounded in the same way.
 
 Targets
 -------
