@@ -300,7 +300,7 @@ module exec_unit (
   always_ff @(posedge clk) begin
     if (x3_valid) begin
       x4_fma <= x3_fma;
-      x4_x <= x3_fma ? {16'd0, x3_product} : x3_int;
+      x4_x <= x3_fma ? {4'd0, x3_product, 12'd0} : x3_int;
       if (x3_fma) begin
         x4_y <= addend_window;
       end else if (x3_int_addend) begin
@@ -326,7 +326,7 @@ module exec_unit (
   logic        negative;
   logic [54:0] magnitude;
 
-  assign x_window = x4_fma ? {27'd0, x4_x[15:0], 12'd0} : {23'd0, x4_x};
+  assign x_window = {23'd0, x4_x};
   assign sum = x_window + x4_y;
   assign diff_xy = {1'b0, x_window} - {1'b0, x4_y};
   assign diff_yx = x4_y - x_window;
@@ -409,7 +409,7 @@ module exec_unit (
     if (x4_valid) begin
       x5_fma <= x4_fma;
       x5_magnitude <= magnitude;
-      x5_lead_zeros <= x4_fma ? lead_zeros : 6'd0;
+      x5_lead_zeros <= x4_fma ? lead_zeros : 6'd23;
       x5_zero <= magnitude_zero;
       x5_sign <= x4_sign ^ negative;
       x5_base_exp <= x4_base_exp;
@@ -420,7 +420,7 @@ module exec_unit (
     end
   end
 
-  // normalization
+  // normalization, integer results move to the top 32 bits
   logic [54:0] normalized;
   logic [10:0] exponent;
 
@@ -430,9 +430,9 @@ module exec_unit (
   // x6
   logic        x6_valid;
   logic        x6_fma;
-  logic [54:0] x6_normalized;
+  logic [31:0] x6_top;
+  logic        x6_low_sticky;
   logic [7:0]  x6_exp;
-  logic [7:0]  x6_exp_inc;
   logic        x6_overflow;
   logic        x6_overflow_inc;
   logic        x6_underflow;
@@ -455,9 +455,9 @@ module exec_unit (
   always_ff @(posedge clk) begin
     if (x5_valid) begin
       x6_fma <= x5_fma;
-      x6_normalized <= normalized;
+      x6_top <= normalized[54:23];
+      x6_low_sticky <= normalized[22:0] != 23'd0;
       x6_exp <= exponent[7:0];
-      x6_exp_inc <= exponent[7:0] + 8'd1;
       x6_overflow <= !exponent[10] && (exponent[9:0] >= 10'd255);
       x6_overflow_inc <= !exponent[10] && (exponent[9:0] >= 10'd254);
       x6_underflow <= exponent[10] || (exponent == 11'd0);
@@ -483,9 +483,9 @@ module exec_unit (
   logic [31:0] fma_result;
   logic [31:0] result_next;
 
-  assign significand = x6_normalized[54:31];
-  assign guard = x6_normalized[30];
-  assign sticky = x6_normalized[29:0] != 30'd0;
+  assign significand = x6_top[31:8];
+  assign guard = x6_top[7];
+  assign sticky = (x6_top[6:0] != 7'd0) || x6_low_sticky;
   assign round_up = guard && (sticky || significand[0]);
   assign rounded = {1'b0, significand} + {24'd0, round_up};
   assign carry = rounded[24];
@@ -505,11 +505,11 @@ module exec_unit (
     end else if (underflow) begin
       fma_result = {x6_sign, 31'd0};
     end else begin
-      fma_result = {x6_sign, carry ? x6_exp_inc : x6_exp, rounded[22:0]};
+      fma_result = {x6_sign, x6_exp + {7'd0, carry}, rounded[22:0]};
     end
   end
 
-  assign result_next = x6_fma ? fma_result : x6_normalized[31:0];
+  assign result_next = x6_fma ? fma_result : x6_top;
 
   // res
   always_ff @(posedge clk) begin
