@@ -13,27 +13,42 @@ Units
 .. list-table::
    :header-rows: 1
 
-   * - unit
+   * - module
      - clock
      - function
    * - ``chaco_cgra``
      - both
-     - top level: ports, reset synchronizers, handshake output gating
-   * - reset synchronizers (two)
+     - top level: ports, reset synchronizers, bridge, AXI slave and array
+   * - ``reset_sync``
      - ``clk``, ``pclk``
-     - asynchronous assertion, release after two flops, bypassed by ``scan_mode``
-   * - APB slave and register bridge
-     - ``pclk`` and ``clk``
-     - APB protocol, request and acknowledge crossing to the register bus
-   * - AXI slave
+     - asynchronous assertion, release after two flops, bypassed by ``scan_mode``; also captures the other domain's reset in the bridge
+   * - ``sync_2ff``
+     - ``clk``, ``pclk``
+     - two-flop synchronizer
+   * - ``apb_slave``
+     - ``pclk``
+     - APB protocol
+   * - ``reg_bridge_pclk``, ``reg_bridge_clk``
+     - ``pclk``, ``clk``
+     - the two halves of the request and acknowledge crossing to the register bus
+   * - ``axi_slave``
      - ``clk``
-     - address, data and response channels, burst checks, load and drain requests to the array
+     - address, data and response channels, burst checks, load and drain requests, read buffer (with ``axi_skid`` and ``axi_fifo``)
    * - ``cgra_array``
      - ``clk``
-     - registers, start and done control, operand network, stages
-   * - stage
+     - the array: control, memory dispatch, operand network and stages
+   * - ``control``
      - ``clk``
-     - address generator, execution unit (``exec_unit``), local memory arbiter and wrapper (``sram_256x128``), write-back
+     - register decode, rotation counter, start, held start, nest end, ``done``, ``irq``, clock gate forcing
+   * - ``memory_dispatch``
+     - ``clk``
+     - load and drain queues, slot choice for each memory
+   * - ``operand_network``
+     - ``clk``
+     - operand selects and ``OPR`` registers
+   * - ``stage``
+     - ``clk``
+     - one stage: ``stage_config`` (shadows and active configuration), ``address_generator``, ``exec_unit``, ``memory_port`` and its ``sram_256x128``, clock gate
    * - ``clock_gate``
      - ``clk``
      - wrapper of the ASAP7 cell ``ICGx1_ASAP7_75t_L``
