@@ -247,7 +247,7 @@ For FMA the BF16 operands are the high half (bits 31 to 16) of A or B when ``HAL
 - The result is the canonical quiet NaN ``0x7FC00000`` when any input is a NaN, when infinity is multiplied by zero, and when infinities of opposite signs are added. Other infinite cases follow IEEE 754.
 - An exact zero sum is +0, unless the product and the addend are both zeros of negative sign, which gives -0.
 
-Every operation has the same latency, nine cycles from the source registers to the stage's result register.
+Every operation has the same latency, eight cycles from the source registers to the stage's result register.
 
 Write-back
 ~~~~~~~~~~
@@ -364,6 +364,8 @@ A burst is legal when it is INCR, ``size`` is 4 (16 bytes), the address is align
      - ``len + 1`` beats of zero data, each with SLVERR
    * - ``axi_wlast`` on a beat other than the last
      - ignored; the burst length comes from ``axi_awlen``
+   * - INCR burst running past row 255, which AXI4 forbids because it crosses a 4 KB page
+     - the row address wraps to row 0 of the same memory
 
 IDs are returned as received. Write responses and read bursts complete in the order in which their addresses were accepted. The slave takes the next burst's address while the current burst's data moves.
 
