@@ -25,13 +25,13 @@ module exec_unit (
   localparam logic [3:0] OP_SAD  = 4'd9;
   localparam logic [3:0] OP_PASS = 4'd10;
 
-  // The FMA sum is formed in a 55-bit window. The product sits at bits 27:12,
-  // and the addend is shifted right from bits 53:30 by the exponent difference,
-  // with everything below bit 1 collected into a sticky bit at bit 0. An addend
-  // more than 18 places above the product stays at bits 53:30, where the product
-  // only sets the round and sticky bits, as it would at its true place.
+  // the fma sum is formed in a 55-bit window with the product at bits 27:12.
+  // the addend is shifted right from bits 53:30, and whatever falls below bit 1
+  // becomes a sticky bit at bit 0. an addend more than 18 places above the
+  // product stays at bits 53:30, where the product still only reaches the
+  // round and sticky bits.
 
-  // x1: capture
+  // x1 capture
   logic        x1_valid;
   logic [3:0]  x1_op;
   logic        x1_half_a;
