@@ -1,0 +1,129 @@
+TOP := chaco_cgra
+BUILD := build
+SYNTH := $(BUILD)/synth
+LAYOUT := $(BUILD)/layout
+EQUIV := $(BUILD)/equiv
+SIM := $(BUILD)/sim
+STAMPS := $(BUILD)/stamps
+
+# layout results, built by flow/layout.mk
+PLACED_DEF := $(LAYOUT)/$(TOP)_placed.def
+PLACED_NETLIST := $(LAYOUT)/$(TOP)_placed.v
+FINAL_DEF := $(LAYOUT)/$(TOP).def
+FINAL_NETLIST := $(LAYOUT)/$(TOP).v
+GDS := $(LAYOUT)/$(TOP).gds
+
+CONFIG := signoff/$(TOP).toml
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v
+
+# synthesis takes the rtl's own parameters unless a trial names others (STAGE_COUNT=5)
+SYNTH_PARAMETERS ?=
+
+# checks of the project's own that make signoff runs beside the sign-off command
+OWN_CHECKS := sim-4state
+
+.PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final early \
+	signoff-ci ci signoff clean FORCE
+
+all: synth
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# A stamp holds the md5 of its inputs and is rewritten only when that changes, so a stage runs again
+# on a change of content and never on a bare change of time.
+stamp = @mkdir -p $(@D); { md5sum $(1); echo '$(2)'; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# $(call bench,folder,command): one run for each entry of the bench's plusargs, which passes when its
+# last line is BENCH PASS
+define bench
+@mkdir -p $(1); rm -f $(1)/failed; \
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+while read -r arguments; do \
+	log=$(1)/$$(echo "$$arguments" | tr -c 'a-zA-Z0-9\n' '_').log; \
+	$(2) > $$log 2>&1; \
+	if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "pass $$arguments"; \
+	else echo "FAIL $$arguments, see $$log"; echo "$$arguments" >> $(1)/failed; fi; \
+done; test ! -e $(1)/failed
+endef
+
+# synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(DESIGN_FILES) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(SYNTH_PARAMETERS))
+
+$(SYNTH)/$(TOP).v: $(STAMPS)/synth
+	rm -rf $(SYNTH)
+	mkdir -p $(SYNTH)
+	$(call synthesize,$(TOP),$(SYNTH),constraints/func.sdc,$(SYNTH_PARAMETERS),$(DESIGN_FILES))
+	grep -h "FLOW-040\|^cells\|^registers\|^area\|slack" $(SYNTH)/synth.log $(SYNTH)/results.txt
+
+synth: $(SYNTH)/$(TOP).v
+
+# simulation
+$(STAMPS)/bench: FORCE
+	$(call stamp,$(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS) design.json,$(shell verilator --version) $(SIM_VERSION))
+
+$(SIM)/files.f: $(STAMPS)/bench
+	mkdir -p $(@D)
+	printf '%s\n' $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $@
+
+$(SIM)/verilator/V$(BENCH_TOP): $(SIM)/files.f
+	rm -rf $(@D)
+	verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) --top-module $(BENCH_TOP) -Mdir $(@D) \
+		-f $(SIM)/files.f > $(SIM)/verilator.log 2>&1
+
+sim-verilator: $(SIM)/verilator/V$(BENCH_TOP)
+	$(call bench,$(SIM)/verilator,$(SIM)/verilator/V$(BENCH_TOP) $$arguments +period_ns=$(BENCH_PERIOD))
+
+sim-4state: $(SIM)/files.f
+	$(call bench,$(SIM)/4state,$(call simulate_4state,$(BENCH_TOP),$(SIM)/files.f,$$arguments +period_ns=$(BENCH_PERIOD)))
+
+sim: sim-verilator sim-4state
+
+# equivalence with the rtl: $(call equivalence,name,netlist)
+define equivalence
+rm -rf $(EQUIV)/$(1)
+mkdir -p $(EQUIV)/$(1)/in
+$(call equiv_reference,$(TOP),$(DESIGN_FILES),$(EQUIV)/$(1)/in/ref.v)
+$(call equiv_prepare,$(2),$(EQUIV)/$(1))
+cp -r $(SYNTH)/hints $(EQUIV)/$(1)/in/hints
+$(call equiv_job,$(TOP),$(EQUIV)/$(1))
+$(call equiv_run,$$(realpath $(EQUIV)/$(1))) || { tail -n 5 $(EQUIV)/$(1)/equiv.log; exit 1; }
+tail -n 1 $(EQUIV)/$(1)/equiv.log
+touch $(EQUIV)/$(1)/passed
+endef
+
+$(EQUIV)/synth/passed: $(SYNTH)/$(TOP).v
+	$(call equivalence,synth,$(SYNTH)/$(TOP).v)
+
+$(EQUIV)/placed/passed: $(PLACED_NETLIST) $(SYNTH)/$(TOP).v
+	$(call equivalence,placed,$(PLACED_NETLIST))
+
+$(EQUIV)/final/passed: $(FINAL_NETLIST) $(SYNTH)/$(TOP).v
+	$(call equivalence,final,$(FINAL_NETLIST))
+
+equiv-synth: $(EQUIV)/synth/passed
+equiv-placed: $(EQUIV)/placed/passed
+equiv-final: $(EQUIV)/final/passed
+
+# sign-off
+signoff-ci:
+	signoff run $(CONFIG) --only lock,design,bench
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+ci: signoff-ci early equiv-placed check-floorplan
+
+signoff: $(FINAL_DEF) $(GDS) $(SYNTH)/$(TOP).v equiv-final $(OWN_CHECKS)
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM) $(STAMPS)

@@ -1,0 +1,25 @@
+include = "signoff/chaco_cgra.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/chaco_cgra.v"
+def = "build/layout/chaco_cgra.def"
+gds = "build/layout/chaco_cgra.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
