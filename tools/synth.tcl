@@ -45,3 +45,24 @@ report_cell_usage > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 200 -format end > $out/endpoints.txt
 report_checks -path_count 20 > $out/paths.txt
+
+# the operand network apart from the rest
+set network [get_pins -quiet u_array.u_network.*/D]
+if {[llength $network]} {
+    report_checks -path_count 20 -format end -to $network > $out/network_endpoints.txt
+    report_checks -path_count 4 -to $network > $out/network_paths.txt
+}
+
+# threshold mix
+set counts [dict create]
+foreach cell [get_cells *] {
+    regexp {_(L|SL|R)$} [get_property $cell ref_name] -> flavor
+    if {![info exists flavor]} { set flavor macro }
+    dict incr counts $flavor
+    unset flavor
+}
+set channel [open $out/vt.txt w]
+dict for {flavor count} $counts {
+    puts $channel [format "%-6s %7d %5.1f%%" $flavor $count [expr {100.0 * $count / [llength [get_cells *]]}]]
+}
+close $channel

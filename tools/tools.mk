@@ -14,10 +14,6 @@ KIT_LIBS := $(foreach vt,LVT RVT SLVT,\
 # $(call synthesize,top,out folder,sdc,parameters,files)
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5) > $(2)/synth.log 2>&1
 
-# $(call layout,script,log): the layout scripts are OpenROAD Tcl
-layout = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(2) $(1)
-
 # $(call simulate_4state,top,file list,plusargs)
 simulate_4state = poppy sim -f $(2) --top $(1) --threads $(SIM_THREADS) $(3)
 
