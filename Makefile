@@ -7,11 +7,13 @@ SIM := $(BUILD)/sim
 STAMPS := $(BUILD)/stamps
 
 # layout results, built by flow/layout.mk
-PLACED_DEF := $(LAYOUT)/$(TOP)_placed.def
-PLACED_NETLIST := $(LAYOUT)/$(TOP)_placed.v
-FINAL_DEF := $(LAYOUT)/$(TOP).def
-FINAL_NETLIST := $(LAYOUT)/$(TOP).v
-GDS := $(LAYOUT)/$(TOP).gds
+PLACED_DB := $(LAYOUT)/6_place.odb
+PLACED_DEF := $(LAYOUT)/6_place.def
+PLACED_NETLIST := $(LAYOUT)/6_place.v
+FINAL_DB := $(LAYOUT)/final.odb
+FINAL_DEF := $(LAYOUT)/final.def
+FINAL_NETLIST := $(LAYOUT)/final.v
+GDS := $(LAYOUT)/final.gds
 
 CONFIG := signoff/$(TOP).toml
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -42,14 +44,15 @@ stamp = @mkdir -p $(@D); { md5sum $(1); echo '$(2)'; } > $@.new; \
 FORCE:
 
 # $(call bench,folder,command): one run for each entry of the bench's plusargs, which passes when its
-# last line is BENCH PASS
+# last line before the simulator's own report is BENCH PASS and no line says BENCH FAIL
 define bench
 @mkdir -p $(1); rm -f $(1)/failed; \
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
 while read -r arguments; do \
 	log=$(1)/$$(echo "$$arguments" | tr -c 'a-zA-Z0-9\n' '_').log; \
 	$(2) > $$log 2>&1; \
-	if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "pass $$arguments"; \
+	if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+		echo "pass $$arguments"; \
 	else echo "FAIL $$arguments, see $$log"; echo "$$arguments" >> $(1)/failed; fi; \
 done; test ! -e $(1)/failed
 endef
@@ -103,10 +106,10 @@ endef
 $(EQUIV)/synth/passed: $(SYNTH)/$(TOP).v
 	$(call equivalence,synth,$(SYNTH)/$(TOP).v)
 
-$(EQUIV)/placed/passed: $(PLACED_NETLIST) $(SYNTH)/$(TOP).v
+$(EQUIV)/placed/passed: $(PLACED_DB) $(SYNTH)/$(TOP).v
 	$(call equivalence,placed,$(PLACED_NETLIST))
 
-$(EQUIV)/final/passed: $(FINAL_NETLIST) $(SYNTH)/$(TOP).v
+$(EQUIV)/final/passed: $(FINAL_DB) $(SYNTH)/$(TOP).v
 	$(call equivalence,final,$(FINAL_NETLIST))
 
 equiv-synth: $(EQUIV)/synth/passed
@@ -117,12 +120,12 @@ equiv-final: $(EQUIV)/final/passed
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench
 
-early: $(PLACED_DEF)
+early: $(PLACED_DB)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-ci: signoff-ci early equiv-placed check-floorplan
+ci: signoff-ci early equiv-placed layout-check
 
-signoff: $(FINAL_DEF) $(GDS) $(SYNTH)/$(TOP).v equiv-final $(OWN_CHECKS)
+signoff: $(FINAL_DB) $(GDS) $(SYNTH)/$(TOP).v equiv-final $(OWN_CHECKS)
 	signoff run $(CONFIG)
 
 clean:

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/chaco_cgra.v"
-def = "build/layout/chaco_cgra.def"
-gds = "build/layout/chaco_cgra.gds"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 [[mode]]
 name = "func"
