@@ -115,7 +115,6 @@ module axi_slave #(
   logic [3:0]   write_id;
   logic         write_legal;
   logic         write_error;
-  logic [8:0]   write_good;
   logic         response_space;
   logic         burst_valid;
   logic [7:0]   burst_left;
@@ -124,7 +123,6 @@ module axi_slave #(
   logic [3:0]   burst_id;
   logic         burst_legal;
   logic         burst_error;
-  logic [8:0]   burst_good;
   logic         beat_good;
   logic         beat_last;
   logic         write_end;
@@ -139,7 +137,6 @@ module axi_slave #(
   assign burst_id = write_active ? write_id : aw_id;
   assign burst_legal = write_active ? write_legal : aw_legal;
   assign burst_error = write_active ? write_error : ~aw_legal;
-  assign burst_good = write_active ? write_good : 9'd0;
 
   assign beat_good = burst_legal & (&beat_strb);
   assign beat_last = (burst_left == 8'd0);
@@ -167,7 +164,6 @@ module axi_slave #(
       write_id <= '0;
       write_legal <= 1'b0;
       write_error <= 1'b0;
-      write_good <= '0;
     end else if (aw_take && write_active) begin
       write_left <= aw_len;
       write_row <= aw_addr[11:4];
@@ -175,7 +171,6 @@ module axi_slave #(
       write_id <= aw_id;
       write_legal <= aw_legal;
       write_error <= ~aw_legal;
-      write_good <= '0;
     end else if (beat_take || aw_take) begin
       write_left <= burst_left - {7'd0, beat_take};
       write_row <= burst_row + {7'd0, beat_take};
@@ -183,7 +178,6 @@ module axi_slave #(
       write_id <= burst_id;
       write_legal <= burst_legal;
       write_error <= burst_error | (beat_take & ~beat_good);
-      write_good <= burst_good + {8'd0, beat_take & beat_good};
     end
   end
 
@@ -199,37 +193,44 @@ module axi_slave #(
     .out_data  ({load_stage, load_row, load_data})
   );
 
-  // write responses, released once every good beat has its load_done
+  // Write responses, released once every good beat has its load_done. Both
+  // counts run modulo 4096, and each response holds the good-beat count at
+  // its burst's end, so a release needs one subtraction and no update.
+  logic [11:0]  good_total;
+  logic [11:0]  done_total;
   logic         response_empty;
   logic         response_full;
   logic         response_release;
   logic [3:0]   response_id;
   logic         response_error;
-  logic [8:0]   response_good;
-  logic [10:0]  done_credit;
+  logic [11:0]  response_mark;
+  logic [11:0]  response_margin;
   logic         b_ready;
 
-  axi_fifo #(.WIDTH(14), .DEPTH(RESPONSE_DEPTH)) u_response_queue (
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      good_total <= '0;
+      done_total <= '0;
+    end else begin
+      good_total <= good_total + {11'd0, beat_take & beat_good};
+      done_total <= done_total + {11'd0, load_done};
+    end
+  end
+
+  axi_fifo #(.WIDTH(17), .DEPTH(RESPONSE_DEPTH)) u_response_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (write_end),
-    .push_data ({burst_id, burst_error | ~beat_good, burst_good + {8'd0, beat_good}}),
+    .push_data ({burst_id, burst_error | ~beat_good, good_total + {11'd0, beat_good}}),
     .pop       (response_release),
-    .head      ({response_id, response_error, response_good}),
+    .head      ({response_id, response_error, response_mark}),
     .empty     (response_empty),
     .full      (response_full),
     .count     (response_count)
   );
 
-  assign response_release = ~response_empty & (done_credit >= {2'b00, response_good}) & b_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      done_credit <= '0;
-    end else begin
-      done_credit <= done_credit + {10'd0, load_done} - (response_release ? {2'b00, response_good} : 11'd0);
-    end
-  end
+  assign response_margin = done_total - response_mark;
+  assign response_release = ~response_empty & ~response_margin[11] & b_ready;
 
   logic b_valid;
 
