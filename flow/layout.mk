@@ -1,0 +1,91 @@
+LAYOUT_DIR ?= build/layout
+LAYOUT_STAMPS ?= $(LAYOUT_DIR)/stamps
+LAYOUT_NETLIST ?= build/synth/chaco_cgra.v
+LAYOUT_SDC ?= constraints/flow.sdc
+LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON ?= python3
+
+include tools/layout.mk
+
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS LAYOUT_THREADS PLATFORM_DIR
+
+LAYOUT_INPUTS := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) constraints/func.sdc
+LAYOUT_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# $(call layout_stage,stage,script,inputs): a stage runs when the content of its inputs changes
+define layout_stage
+$(LAYOUT_STAMPS)/$(1): $(3) FORCE
+	$$(call stamp,$(2) $(3) $(LAYOUT_INPUTS),$(LAYOUT_THREADS) $(PLACE_AND_ROUTE_VERSION))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1)
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "$(1): log in $(LAYOUT_DIR)/$(1).log"
+	@start=$$$$(date +%s); \
+	if $$(call place_and_route,$(2),$(LAYOUT_DIR)/$(1).log) > $(LAYOUT_DIR)/$(1).out 2>&1; then \
+	  echo "$(1): $$$$(( $$$$(date +%s) - start )) s"; \
+	else \
+	  tail -n 20 $(LAYOUT_DIR)/$(1).out; rm -f $$@; exit 1; \
+	fi
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST)))
+$(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_pdn.odb))
+$(eval $(call layout_stage,4_place_global,flow/place_global.tcl,$(LAYOUT_DIR)/3_scan_swap.odb))
+$(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/4_place_global.odb))
+$(eval $(call layout_stage,6_place,flow/place.tcl,$(LAYOUT_DIR)/5_scan_stitch.odb))
+$(eval $(call layout_stage,7_cts,flow/cts.tcl,$(LAYOUT_DIR)/6_place.odb))
+$(eval $(call layout_stage,8_route,flow/route.tcl,$(LAYOUT_DIR)/7_cts.odb))
+$(eval $(call layout_stage,9_eco,flow/eco.tcl,$(LAYOUT_DIR)/8_route.odb))
+$(eval $(call layout_stage,10_final,flow/finish.tcl,$(LAYOUT_DIR)/9_eco.odb))
+
+# hand-off names
+$(LAYOUT_DIR)/chaco_cgra_placed.def $(LAYOUT_DIR)/chaco_cgra_placed.v: $(LAYOUT_DIR)/6_place.odb
+	cp $(LAYOUT_DIR)/6_place$(suffix $@) $@
+
+$(LAYOUT_DIR)/chaco_cgra.def $(LAYOUT_DIR)/chaco_cgra.v: $(LAYOUT_DIR)/10_final.odb
+	cp $(LAYOUT_DIR)/10_final$(suffix $@) $@
+
+$(LAYOUT_DIR)/chaco_cgra.gds: flow/gds_merge.py $(LAYOUT_DIR)/chaco_cgra.def
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(LAYOUT_DIR)/chaco_cgra.def -rd out=$@ \
+	  -rd platform=$(PLATFORM_DIR) > $(LAYOUT_DIR)/gds_merge.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds_merge.log; exit 1; }
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*.picture.log 2>&1
+
+.PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-place-global layout-scan-stitch layout-place \
+  layout-cts layout-route layout-eco layout-finish layout-gds layout-picture check-floorplan check-floorplan-bad
+layout: layout-gds layout-picture
+layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+layout-pdn: $(LAYOUT_DIR)/2_pdn.odb
+layout-scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
+layout-place-global: $(LAYOUT_DIR)/4_place_global.odb
+layout-scan-stitch: $(LAYOUT_DIR)/5_scan_stitch.odb
+layout-place: $(LAYOUT_DIR)/chaco_cgra_placed.def $(LAYOUT_DIR)/chaco_cgra_placed.v
+layout-cts: $(LAYOUT_DIR)/7_cts.odb
+layout-route: $(LAYOUT_DIR)/8_route.odb
+layout-eco: $(LAYOUT_DIR)/9_eco.odb
+layout-finish: $(LAYOUT_DIR)/chaco_cgra.def $(LAYOUT_DIR)/chaco_cgra.v
+layout-gds: $(LAYOUT_DIR)/chaco_cgra.gds
+layout-picture: $(LAYOUT_DIR)/6_place.png
+
+# floorplan and scan targets, held against the placed design
+check-floorplan: $(LAYOUT_DIR)/6_place.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(LAYOUT_DIR)/5_scan_stitch.def \
+	  --placed $(LAYOUT_DIR)/6_place.def $(addprefix --lef ,$(LAYOUT_LEFS))
+
+# the same check on a floorplan that breaks the targets must fail, and name each broken target
+check-floorplan-bad: scripts/check_floorplan.py tests/cases/floorplan_bad.def tests/cases/floorplan_bad.expect
+	@mkdir -p $(LAYOUT_DIR)
+	@$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start tests/cases/floorplan_bad.def \
+	  --placed tests/cases/floorplan_bad.def $(addprefix --lef ,$(LAYOUT_LEFS)) > $(LAYOUT_DIR)/check_bad.txt 2>&1; \
+	status=$$?; cat $(LAYOUT_DIR)/check_bad.txt; \
+	if [ $$status -eq 0 ]; then echo "the check passed a floorplan that breaks the targets"; exit 1; fi; \
+	for item in $$(grep -v '^#' tests/cases/floorplan_bad.expect); do \
+	  grep -q "^FAIL $$item:" $(LAYOUT_DIR)/check_bad.txt || { echo "the check missed $$item"; exit 1; }; \
+	done; \
+	echo "the check refused the bad floorplan on every expected target"

@@ -1,0 +1,91 @@
+set platform $::env(PLATFORM_DIR)
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set design chaco_cgra
+set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+
+# kit
+set site asap7sc7p5t
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_flavors {L SL}
+set sram_master fakeram_256x128
+set sram_lef $platform/lef/$sram_master.lef
+set sram_lib $platform/lib/NLDM/$sram_master.lib
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_cells {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# every corner the flow repairs; the SRAM has a typical view only
+set corners {slow fast}
+set corner_tag {slow SS fast FF}
+set sram_derate 0.10
+
+# floorplan
+set start_utilization 0.46
+set max_aspect 1.2
+set core_margin 1.08
+set macro_halo 2.16
+set sram_pattern {stage\D*(\d+)}
+set network_pattern {u_array.u_network.*}
+set network_registers {u_array.u_network.operand*}
+
+# macros, by stage: corner of the core, orientation that turns the pins toward the logic
+set sram_places {
+  0 {west  lower R180}
+  1 {west  upper MY}
+  2 {north left  R0}
+  3 {north right MY}
+  4 {east  upper R0}
+  5 {east  lower MX}
+}
+
+# pins on the south edge, west to east, with clk in the middle
+set pin_groups {
+  apb     {pclk presetn apb_*}
+  axi_w   {axi_aw* axi_w* axi_b*}
+  clock   {clk rst_n}
+  axi_r   {axi_ar* axi_r*}
+  status  {done irq}
+  test    {scan_mode scan_en scan_in* scan_out*}
+}
+set pin_layers {M5 M3}
+set pin_pitch 0.192
+
+# power grid
+set supply_layers {M8 M9}
+set rail_width 0.018
+set row_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# scan
+set chain_count 8
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_latch DLLx1_ASAP7_75t_L
+set test_clock_domain pclk
+set synchronizer_first_stage {*_sync.capture*}
+
+# placement
+set stitch_density 0.40
+set place_density 0.45
+set setup_margin 0.0
+set hold_margin 15
+
+# clock tree
+set clock_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set max_skew 60
+set sink_cluster_size 24
+set sink_cluster_diameter 40
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
