@@ -1923,6 +1923,7 @@ module chaco_cgra_tb;
       end
     join
     accepted = int'(write_handshakes - handshakes_before);
+    $display("rst_n fell after %0d of 64 write beats", accepted);
     axi_abort = 0;
     wait_clk(6);
     #0.31;
@@ -1964,6 +1965,47 @@ module chaco_cgra_tb;
     if (strange > 1)
       fail($sformatf("%0d rows of the cut burst hold neither the old nor the new data", strange));
     check_rows(0, 0, 64, "stage 0 after rst_n");
+
+    // rst_n while a write response and read data wait for their ready
+    for (int i = 0; i < 4; i++)
+      write_beats[i] = random_row();
+    fork
+      begin
+        bit accepted;
+        axi_send_aw(4'h7, row_addr(2, 0), 4, 3'd4, INCR, accepted);
+      end
+      begin
+        int sent;
+        axi_send_w(4, sent);
+      end
+      begin
+        bit accepted;
+        axi_send_ar(4'h8, row_addr(0, 0), 4, 3'd4, INCR, accepted);
+      end
+    join
+    wait_clk(30);
+    if (axi_bvalid !== 1'b1 || axi_rvalid !== 1'b1)
+      fail("no write response or read data waiting after 30 cycles");
+    #0.21;
+    rst_n = 1'b0;
+    wait_clk(4);
+    #0.3;
+    rst_n = 1'b1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      @(posedge clk);
+      if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        fail("write response or read data from before rst_n returned after it");
+    end
+    #(CLK_SKEW);
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    wait_pclk(12);
+    memory_known[2][0] = 0;
+    memory_known[2][1] = 0;
+    memory_known[2][2] = 0;
+    memory_known[2][3] = 0;
 
     // rst_n during an APB write, held long
     apb_write(REG_IRQ_ENABLE, 32'h3);
@@ -2161,7 +2203,7 @@ module chaco_cgra_tb;
     // presetn while a START write is in flight: long, then shorter than a clk period
     apb_write(REG_STAGE_ENABLE, 32'h0);
     /*verilator unroll_disable*/
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 17; k++) begin
       real offset;
       offset = 0.9 + 3.7 * (k % 8);
       apb_read(REG_STATUS, status);
@@ -2175,7 +2217,12 @@ module chaco_cgra_tb;
         end
         begin
           wait (apb_psel === 1'b1);
-          #(offset);
+          if (k == 16) begin
+            wait (apb_pready === 1'b1);
+            #0.7;
+          end
+          else
+            #(offset);
           presetn = 1'b0;
           if (k >= 8) begin
             apb_abort = 1;
@@ -2193,6 +2240,8 @@ module chaco_cgra_tb;
       join
       apb_abort = 0;
       apb_read(REG_STATUS, status);
+      $display("presetn %s %s into a START write: %0d nests", k >= 8 ? "pulse of 0.8 ns" : "held 2 pclk cycles",
+               k == 16 ? "0.7 ns after apb_pready rose" : $sformatf("%0.1f ns", offset), (int'(status[15:8]) - nests) & 255);
       if (((int'(status[15:8]) - nests) & 255) > 1)
         fail($sformatf("START write across a presetn pulse %0.1f ns into it ran %0d nests", offset, (int'(status[15:8]) - nests) & 255));
       nests = int'(status[15:8]);
@@ -2266,6 +2315,7 @@ module chaco_cgra_tb;
         else if (!slowed)
           beats_before++;
       end
+      $display("%s burst: start taken after %0d beats at full rate", drain ? "drain" : "load", beats_before + 1);
       if (beats_before < 2 || !slowed)
         fail($sformatf("%s burst: start not taken inside it (%0d beats at full rate before the first slower one, slowed %0d)",
                        drain ? "drain" : "load", beats_before, slowed));
