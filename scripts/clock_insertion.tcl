@@ -1,0 +1,85 @@
+source [file dirname [info script]]/kit.tcl
+
+set corner $::env(CHECK_CORNER)
+set report_file $::env(CHECK_REPORT)
+set max_insertion $::env(CHECK_MAX_INSERTION_PS)
+set max_skew $::env(CHECK_MAX_SKEW_PS)
+set lines {}
+set faults {}
+
+proc finish {} {
+  global lines faults corner report_file
+  foreach fault $faults { lappend lines "fault: $fault" }
+  lappend lines [expr {[llength $faults] ? "FAIL clock_insertion $corner" : "PASS clock_insertion $corner"}]
+  set out [open $report_file w]
+  puts $out [join $lines \n]
+  close $out
+  puts [join $lines \n]
+  exit [expr {[llength $faults] ? 1 : 0}]
+}
+
+if {[catch {
+  require_file $::env(CHECK_DEF) "layout"
+  read_kit_lef
+  read_kit_liberty $corner
+  read_def $::env(CHECK_DEF)
+  read_sdc $::env(CHECK_SDC)
+  source $platform/setRC.tcl
+  set_propagated_clock [all_clocks]
+  # insertion is a nominal figure of the corner, so the derates of the timing constraints stay out
+  unset_timing_derate
+  lappend lines "layout $::env(CHECK_DEF)"
+  lappend lines "corner $corner"
+  source [file dirname [info script]]/parasitics.tcl
+} message]} {
+  lappend faults "the timer could not run: $message"
+  finish
+}
+
+# sinks of the compute clock: register and latch clock pins, and the SRAM clock pins
+set sinks {}
+set counts [dict create register 0 latch 0 sram 0]
+foreach pin [all_registers -clock_pins -clock clk] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master]} continue
+  dict incr counts [expr {[string match D?L* $master] ? "latch" : "register"}]
+  lappend sinks $pin
+}
+foreach inst [get_cells -filter "ref_name == fakeram_256x128" *] {
+  lappend sinks [get_pins -of_objects $inst -filter "lib_pin_name == clk"]
+  dict incr counts sram
+}
+lappend lines "sinks of clk: [dict get $counts register] registers, [dict get $counts latch] latches, [dict get $counts sram] SRAMs (pclk sinks are not counted)"
+if {[dict get $counts register] == 0 || [dict get $counts sram] == 0} {
+  lappend faults "the clock reaches no register or no SRAM"
+  finish
+}
+
+set source_arrival [get_property [get_ports clk] arrival_max_rise]
+if {$source_arrival eq ""} { set source_arrival 0.0 }
+set latest -1e9
+set earliest 1e9
+foreach pin $sinks {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq ""} {
+    lappend faults "no clock arrival at [get_full_name $pin]"
+    continue
+  }
+  set late [expr {$late - $source_arrival}]
+  set early [expr {$early - $source_arrival}]
+  if {$late > $latest} { set latest $late; set latest_pin [get_full_name $pin] }
+  if {$early < $earliest} { set earliest $early; set earliest_pin [get_full_name $pin] }
+}
+if {$latest < 0} { finish }
+
+set skew [expr {$latest - $earliest}]
+lappend lines ""
+lappend lines "figure    ps       limit  pin"
+lappend lines [format "%-8s  %7.1f  %5s  %s" "largest" $latest "$max_insertion" $latest_pin]
+lappend lines [format "%-8s  %7.1f  %5s  %s" "smallest" $earliest "" $earliest_pin]
+lappend lines [format "%-8s  %7.1f  %5s  %s" "skew" $skew "$max_skew" "largest minus smallest insertion over all sinks"]
+lappend lines ""
+if {$latest > $max_insertion} { lappend faults [format "insertion %.1f ps is over %s ps" $latest $max_insertion] }
+if {$skew > $max_skew} { lappend faults [format "skew %.1f ps is over %s ps" $skew $max_skew] }
+finish

@@ -1,0 +1,139 @@
+# checks of the project's own, beside the sign-off command: each writes build/checks/NAME.rpt, which
+# ends with PASS or FAIL, and fails the target on FAIL
+
+CHECK_DIR ?= build/checks
+CHECK_LAYOUT_DIR ?= build/layout
+CHECK_SYNTH_NETLIST ?= build/synth/chaco_cgra.v
+CHECK_PLACED_NETLIST ?= $(CHECK_LAYOUT_DIR)/chaco_cgra_placed.v
+CHECK_PLACED_DEF ?= $(CHECK_LAYOUT_DIR)/chaco_cgra_placed.def
+CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT_DIR)/chaco_cgra.v
+CHECK_FINAL_DEF ?= $(CHECK_LAYOUT_DIR)/chaco_cgra.def
+CHECK_SDC ?= constraints/func.sdc
+# parasitics of the layout flow by corner; without them the routed wires are extracted afresh
+CHECK_SPEF_SS ?=
+CHECK_SPEF_FF ?=
+CHECK_PYTHON ?= python3
+# fault injection for check-faults: options of the scan shift, plusargs of the four-state bench, and
+# setup uncertainty added at the operand network
+CHECK_SCAN_OPTIONS ?=
+CHECK_PLUSARGS ?=
+CHECK_EXTRA_UNCERTAINTY_PS ?=
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# targets of the requirements
+CHECK_MAX_INSERTION_PS := 350
+CHECK_MAX_SKEW_PS := 80
+CHECK_MAX_SLVT_PCT := 35
+CHECK_NETWORK_PATTERN := *u_network.operand*
+CHECK_SOURCE_PATTERNS := *u_exec.result* *u_memory.memory_word*
+
+include tools/checks.mk
+
+.PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
+	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
+	check-slvt-share check-operand-network check-faults
+
+checks: check-scan-shift check-scan-shift-placed check-four-state check-clock-insertion check-slvt-share \
+	check-operand-network
+
+# $(call check_report,name): print the report and fail on its last line
+check_report = cat $(CHECK_DIR)/$(1).rpt; tail -n 1 $(CHECK_DIR)/$(1).rpt | grep -q '^PASS'
+
+# $(call scan_shift,name,netlist,options): shift patterns through every chain in shift mode
+define scan_shift
+@rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
+@{ $(CHECK_PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(2) \
+	--out $(CHECK_DIR)/$(1)/cells.v && \
+  $(CHECK_PYTHON) scripts/scan_shift.py prepare --netlist $(2) --bench tb/scan_shift_tb.sv $(3) \
+	--models $(CHECK_DIR)/$(1)/cells.v tb/models/fakeram_256x128.v --work $(CHECK_DIR)/$(1) && \
+  $(call check_simulate,scan_shift_tb,$(CHECK_DIR)/$(1)/files.f,$(CHECK_DIR)/$(1)/sim.log); \
+} > $(CHECK_DIR)/$(1)/prepare.log 2>&1; \
+$(CHECK_PYTHON) scripts/scan_shift.py analyze --name $(1) --work $(CHECK_DIR)/$(1) --status $$? \
+	--report $(CHECK_DIR)/$(1).rpt > /dev/null; $(call check_report,$(1))
+endef
+
+check-scan-shift:
+	$(call scan_shift,scan_shift,$(CHECK_FINAL_NETLIST),$(CHECK_SCAN_OPTIONS))
+
+check-scan-shift-placed:
+	$(call scan_shift,scan_shift_placed,$(CHECK_PLACED_NETLIST),$(CHECK_SCAN_OPTIONS))
+
+# $(call four_state,name,source options,plusargs): control outputs after reset, from an unknown start
+define four_state
+@rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
+@{ $(CHECK_PYTHON) scripts/four_state.py prepare $(2) --bench tb/xprop_tb.sv \
+	--files $(CHECK_DIR)/$(1)/files.f --plusargs $(3) && \
+  $(call check_simulate,xprop_tb,$(CHECK_DIR)/$(1)/files.f,$(CHECK_DIR)/$(1)/sim.log); \
+} > $(CHECK_DIR)/$(1)/prepare.log 2>&1; \
+$(CHECK_PYTHON) scripts/four_state.py analyze --name $(1) --log $(CHECK_DIR)/$(1)/sim.log --status $$? \
+	--report $(CHECK_DIR)/$(1).rpt > /dev/null; $(call check_report,$(1))
+endef
+
+check-four-state-rtl:
+	$(call four_state,four_state_rtl,--design design.json --models tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v,$(CHECK_PLUSARGS))
+
+check-four-state-synth:
+	@mkdir -p $(CHECK_DIR)/models
+	@$(CHECK_PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(CHECK_SYNTH_NETLIST) \
+	  --out $(CHECK_DIR)/models/synth_cells.v > $(CHECK_DIR)/models/synth.log 2>&1 || rm -f $(CHECK_DIR)/models/synth_cells.v
+	$(call four_state,four_state_synth,--netlist $(CHECK_SYNTH_NETLIST) --models $(CHECK_DIR)/models/synth_cells.v tb/models/fakeram_256x128.v,$(CHECK_PLUSARGS))
+
+check-four-state: check-four-state-rtl check-four-state-synth
+
+# $(call layout_check,name,script,variables): an OpenROAD Tcl check on the layout
+define layout_check
+@mkdir -p $(CHECK_DIR)
+@rm -f $(CHECK_DIR)/$(1).rpt
+@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(CHECK_DIR)/$(1).rpt $(3) \
+  $(call check_layout_tool,$(2),$(CHECK_DIR)/$(1).log); \
+test -s $(CHECK_DIR)/$(1).rpt || echo "FAIL $(1): the check ended without a report, see $(CHECK_DIR)/$(1).log" > $(CHECK_DIR)/$(1).rpt; \
+$(call check_report,$(1))
+endef
+
+# one corner a session
+check-clock-insertion-ss:
+	$(call layout_check,clock_insertion_ss,scripts/clock_insertion.tcl,CHECK_CORNER=SS CHECK_DEF=$(CHECK_FINAL_DEF) \
+	  CHECK_SPEF=$(CHECK_SPEF_SS) CHECK_SDC=$(CHECK_SDC) CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) \
+	  CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS))
+
+check-clock-insertion-ff:
+	$(call layout_check,clock_insertion_ff,scripts/clock_insertion.tcl,CHECK_CORNER=FF CHECK_DEF=$(CHECK_FINAL_DEF) \
+	  CHECK_SPEF=$(CHECK_SPEF_FF) CHECK_SDC=$(CHECK_SDC) CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) \
+	  CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS))
+
+check-clock-insertion: check-clock-insertion-ss check-clock-insertion-ff
+
+check-slvt-share:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_PYTHON) scripts/slvt_share.py --netlist $(CHECK_FINAL_NETLIST) --limit $(CHECK_MAX_SLVT_PCT) \
+	  --report $(CHECK_DIR)/slvt_share.rpt > /dev/null; $(call check_report,slvt_share)
+
+check-operand-network:
+	$(call layout_check,operand_network,scripts/operand_network.tcl,CHECK_DEF=$(CHECK_FINAL_DEF) \
+	  CHECK_SPEF=$(CHECK_SPEF_SS) CHECK_SDC=$(CHECK_SDC) CHECK_NETWORK_PATTERN='$(CHECK_NETWORK_PATTERN)' \
+	  CHECK_SOURCE_PATTERNS='$(CHECK_SOURCE_PATTERNS)' CHECK_EXTRA_UNCERTAINTY_PS=$(CHECK_EXTRA_UNCERTAINTY_PS))
+
+# every check fails once on a bad input, for the reason that it names. the clock tree's fault is the
+# placed layout, which has none
+CHECK_FAULTS := $(CHECK_DIR)/faults
+CHECK_FAULT_DEF = $(firstword $(wildcard $(CHECK_FINAL_DEF)) $(CHECK_PLACED_DEF))
+
+# $(call expect_fail,name,make target and variables,reason)
+define expect_fail
+@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) CHECK_DIR=$(CHECK_FAULTS) > $(CHECK_FAULTS)/$(1).out 2>&1; status=$$?; \
+if [ $$status -ne 0 ] && tail -n 1 $(CHECK_FAULTS)/$(1).rpt | grep -q '^FAIL' && grep -q '^fault: .*$(3)' $(CHECK_FAULTS)/$(1).rpt; then \
+  echo "fault $(1): failed as expected on '$(3)'"; \
+else \
+  echo "fault $(1): NOT SEEN, see $(CHECK_FAULTS)/$(1).out"; touch $(CHECK_FAULTS)/missed; \
+fi
+endef
+
+check-faults:
+	@rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS)
+	$(call expect_fail,scan_shift_placed,check-scan-shift-placed CHECK_SCAN_OPTIONS=--bypass-lockup,the chains shift)
+	$(call expect_fail,four_state_rtl,check-four-state-rtl CHECK_PLUSARGS=+skip_presetn,unknown control output)
+	$(call expect_fail,clock_insertion_ss,check-clock-insertion-ss CHECK_FINAL_DEF=$(CHECK_PLACED_DEF),insertion)
+	@sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(CHECK_PLACED_NETLIST) > $(CHECK_FAULTS)/slvt_everywhere.v
+	$(call expect_fail,slvt_share,check-slvt-share CHECK_FINAL_NETLIST=$(CHECK_FAULTS)/slvt_everywhere.v,SLVT share)
+	$(call expect_fail,operand_network,check-operand-network CHECK_FINAL_DEF=$(CHECK_FAULT_DEF) CHECK_EXTRA_UNCERTAINTY_PS=2000,setup slack)
+	@test ! -e $(CHECK_FAULTS)/missed
