@@ -100,6 +100,7 @@ module cgra_array #(
   );
 
   logic [STAGE_COUNT-1:0][2:0][3:0]  source_select;
+  logic [STAGE_COUNT-1:0]            operand_enable;
   logic [STAGE_COUNT-1:0][2:0][31:0] operand;
   logic [STAGE_COUNT-1:0][31:0]      result_word;
   logic [STAGE_COUNT-1:0][31:0]      memory_word;
@@ -107,38 +108,40 @@ module cgra_array #(
   operand_network #(
     .STAGE_COUNT (STAGE_COUNT)
   ) u_network (
-    .clk           (clk),
-    .source_select (source_select),
-    .result_word   (result_word),
-    .memory_word   (memory_word),
-    .operand       (operand)
+    .clk            (clk),
+    .source_select  (source_select),
+    .operand_enable (operand_enable),
+    .result_word    (result_word),
+    .memory_word    (memory_word),
+    .operand        (operand)
   );
 
   for (genvar s = 0; s < STAGE_COUNT; s++) begin : g_stage
     stage u_stage (
-      .clk           (clk),
-      .rst           (rst),
-      .scan_mode     (scan_mode),
-      .scan_en       (scan_en),
-      .phase         (phase),
-      .launch        (launch),
-      .enable        (stage_enable[s]),
-      .gate_force    (gate_force),
-      .config_write  (config_write[s]),
-      .config_word   (reg_addr[7:2]),
-      .config_wdata  (reg_wdata),
-      .config_rdata  (config_rdata[s]),
-      .source_select (source_select[s]),
-      .operand       (operand[s]),
-      .result_word   (result_word[s]),
-      .memory_word   (memory_word[s]),
-      .load_go       (load_go[s]),
-      .load_row      (load_go_row),
-      .load_data     (load_go_data),
-      .drain_go      (drain_go[s]),
-      .drain_row     (drain_go_row),
-      .read_data     (read_data[s]),
-      .busy          (stage_busy[s])
+      .clk            (clk),
+      .rst            (rst),
+      .scan_mode      (scan_mode),
+      .scan_en        (scan_en),
+      .phase          (phase),
+      .launch         (launch),
+      .enable         (stage_enable[s]),
+      .gate_force     (gate_force),
+      .config_write   (config_write[s]),
+      .config_word    (reg_addr[7:2]),
+      .config_wdata   (reg_wdata),
+      .config_rdata   (config_rdata[s]),
+      .source_select  (source_select[s]),
+      .operand_enable (operand_enable[s]),
+      .operand        (operand[s]),
+      .result_word    (result_word[s]),
+      .memory_word    (memory_word[s]),
+      .load_go        (load_go[s]),
+      .load_row       (load_go_row),
+      .load_data      (load_go_data),
+      .drain_go       (drain_go[s]),
+      .drain_row      (drain_go_row),
+      .read_data      (read_data[s]),
+      .busy           (stage_busy[s])
     );
   end
 

@@ -3,6 +3,7 @@ module operand_network #(
 ) (
   input  logic                                clk,
   input  logic [STAGE_COUNT-1:0][2:0][3:0]    source_select,
+  input  logic [STAGE_COUNT-1:0]              operand_enable,
   input  logic [STAGE_COUNT-1:0][31:0]        result_word,
   input  logic [STAGE_COUNT-1:0][31:0]        memory_word,
   output logic [STAGE_COUNT-1:0][2:0][31:0]   operand
@@ -51,8 +52,13 @@ module operand_network #(
     end
   end
 
+  // a stage's operand registers load only in its issue rotations
   always_ff @(posedge clk) begin
-    operand <= selected;
+    for (int d = 0; d < STAGE_COUNT; d++) begin
+      if (operand_enable[d]) begin
+        operand[d] <= selected[d];
+      end
+    end
   end
 
 endmodule

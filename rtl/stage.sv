@@ -15,6 +15,7 @@ module stage (
 
   // operand network
   output logic [2:0][3:0]      source_select,
+  output logic                 operand_enable,
   input  logic [2:0][31:0]     operand,
   output logic [31:0]          result_word,
   output logic [31:0]          memory_word,
@@ -167,6 +168,7 @@ module stage (
     end
   end
 
+  assign operand_enable = issue_valid;
   assign busy = waiting || read_valid || issue_valid || compute_valid || merge_valid;
 
   // datapath clock
