@@ -41,12 +41,13 @@ set sinks {}
 set counts [dict create register 0 latch 0 sram 0]
 foreach pin [all_registers -clock_pins -clock clk] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $master]} continue
-  dict incr counts [expr {[string match D?L* $master] ? "latch" : "register"}]
-  lappend sinks $pin
+  if {[string match ICG* $master] || [string match fakeram* $master]} continue
+  set kind [expr {[string match D?L* $master] ? "latch" : "register"}]
+  dict incr counts $kind
+  lappend sinks $kind $pin
 }
 foreach inst [get_cells -filter "ref_name == fakeram_256x128" *] {
-  lappend sinks [get_pins -of_objects $inst -filter "lib_pin_name == clk"]
+  lappend sinks sram [get_pins -of_objects $inst -filter "lib_pin_name == clk"]
   dict incr counts sram
 }
 lappend lines "sinks of clk: [dict get $counts register] registers, [dict get $counts latch] latches, [dict get $counts sram] SRAMs (pclk sinks are not counted)"
@@ -57,9 +58,9 @@ if {[dict get $counts register] == 0 || [dict get $counts sram] == 0} {
 
 set source_arrival [get_property [get_ports clk] arrival_max_rise]
 if {$source_arrival eq ""} { set source_arrival 0.0 }
-set latest -1e9
-set earliest 1e9
-foreach pin $sinks {
+set latest [dict create]
+set earliest [dict create]
+foreach {kind pin} $sinks {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {$late eq "" || $early eq ""} {
@@ -68,17 +69,32 @@ foreach pin $sinks {
   }
   set late [expr {$late - $source_arrival}]
   set early [expr {$early - $source_arrival}]
-  if {$late > $latest} { set latest $late; set latest_pin [get_full_name $pin] }
-  if {$early < $earliest} { set earliest $early; set earliest_pin [get_full_name $pin] }
+  foreach group [list $kind all] {
+    if {![dict exists $latest $group] || $late > [lindex [dict get $latest $group] 0]} {
+      dict set latest $group [list $late [get_full_name $pin]]
+    }
+    if {![dict exists $earliest $group] || $early < [lindex [dict get $earliest $group] 0]} {
+      dict set earliest $group [list $early [get_full_name $pin]]
+    }
+  }
 }
-if {$latest < 0} { finish }
+if {![dict exists $latest all]} { finish }
 
-set skew [expr {$latest - $earliest}]
 lappend lines ""
-lappend lines "figure    ps       limit  pin"
-lappend lines [format "%-8s  %7.1f  %5s  %s" "largest" $latest "$max_insertion" $latest_pin]
-lappend lines [format "%-8s  %7.1f  %5s  %s" "smallest" $earliest "" $earliest_pin]
-lappend lines [format "%-8s  %7.1f  %5s  %s" "skew" $skew "$max_skew" "largest minus smallest insertion over all sinks"]
+lappend lines "sinks      largest (ps)  smallest (ps)  spread (ps)"
+foreach {group label} {register registers latch latches sram SRAMs all all} {
+  if {![dict exists $latest $group]} continue
+  set high [lindex [dict get $latest $group] 0]
+  set low [lindex [dict get $earliest $group] 0]
+  lappend lines [format "%-9s  %12.1f  %13.1f  %11.1f" $label $high $low [expr {$high - $low}]]
+}
+lappend lines ""
+lassign [dict get $latest all] latest latest_pin
+lassign [dict get $earliest all] earliest earliest_pin
+set skew [expr {$latest - $earliest}]
+lappend lines [format "largest insertion %.1f ps at %s, limit %s ps" $latest $latest_pin $max_insertion]
+lappend lines [format "smallest insertion %.1f ps at %s" $earliest $earliest_pin]
+lappend lines [format "skew %.1f ps over all sinks, limit %s ps" $skew $max_skew]
 lappend lines ""
 if {$latest > $max_insertion} { lappend faults [format "insertion %.1f ps is over %s ps" $latest $max_insertion] }
 if {$skew > $max_skew} { lappend faults [format "skew %.1f ps is over %s ps" $skew $max_skew] }

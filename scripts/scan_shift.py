@@ -48,6 +48,46 @@ def bypass_lockup(text):
     return text
 
 
+OUTPUT_PINS = {"Y", "H", "L", "Q", "QN", "GCLK", "CON", "SN"}
+
+
+def gate_test_enables(text):
+    # where each clock gate's SE comes from, through buffers and inverters
+    drivers = {}
+    gates = []
+    for cell, name, connections in instances(text, r"\w+_ASAP7_75t_\w+"):
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.\s*(\w+)\s*\(\s*(\\\S+\s|[^\s)]*)\s*\)", connections))
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS and net:
+                drivers[net] = (cell, pins)
+        if cell.startswith("ICG"):
+            gates.append(pins.get("SE", ""))
+    sources = {}
+    for net in gates:
+        inverted = 0
+        for _ in range(64):
+            if net not in drivers:
+                break
+            cell, pins = drivers[net]
+            if cell.startswith(("BUF", "HB")):
+                net = pins.get("A", "")
+            elif cell.startswith(("INV", "CKINV")):
+                net = pins.get("A", "")
+                inverted ^= 1
+            else:
+                break
+        if net in drivers and drivers[net][0].startswith("TIE"):
+            source = ("tied low" if drivers[net][0].startswith("TIELO") else "tied high")
+            if inverted:
+                source = {"tied low": "tied high", "tied high": "tied low"}[source]
+        elif net == "scan_en":
+            source = "scan_en inverted" if inverted else "scan_en"
+        else:
+            source = "other logic"
+        sources[source] = sources.get(source, 0) + 1
+    return sources
+
+
 def chain_pattern(chain, cycles):
     # zeros, alternating bits, walking ones, then bits drawn per chain so that
     # every chain's delay is unique and a short between two chains shows
@@ -91,6 +131,9 @@ if args.step == "prepare":
         handle.write(f"+cycles={cycles}\n")
     with open(os.path.join(args.work, "design.txt"), "w") as handle:
         handle.write(f"{args.netlist} {flops} {latches} {cycles} {int(args.bypass_lockup)}\n")
+    with open(os.path.join(args.work, "gates.txt"), "w") as handle:
+        for source, count in sorted(gate_test_enables(text).items()):
+            handle.write(f"{count} {source}\n")
     print(f"scan_shift: {flops} scan flops, {latches} latches, {cycles} shift cycles")
     sys.exit(0)
 
@@ -117,6 +160,15 @@ say(f"netlist {source}")
 say(f"scan flops {flops}, latches {latches}, chains {CHAINS}, shift cycles {cycles}")
 if int(bypassed):
     say("lockup latch bypassed in the copy under test")
+try:
+    with open(os.path.join(args.work, "gates.txt")) as handle:
+        gates = [line.split(" ", 1) for line in handle.read().splitlines()]
+    say("clock gate test enables: " + ", ".join(f"{count} {source}" for count, source in gates))
+    for count, source in gates:
+        if source != "scan_en":
+            failures.append(f"{count} clock gates take their test enable from {source}, so they may stay shut in shift")
+except OSError:
+    pass
 if args.status != 0:
     failures.append(f"the simulation ended with status {args.status}")
 
