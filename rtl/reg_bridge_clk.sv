@@ -54,7 +54,9 @@ module reg_bridge_clk (
 
   assign bridge_rst = rst | pclk_rst;
 
-  // link bring-up: confirm a hold seen after this half's reset, up once it falls
+  // Link bring-up: confirm a hold seen after this half's reset, up once it
+  // falls. A hold that rises while up is left alone, because every reset
+  // that raises it also reaches this half through its own capture.
   logic up;
 
   always_ff @(posedge clk) begin
