@@ -473,10 +473,6 @@ module chaco_cgra_tb;
       fail($sformatf("APB read %h: got %h, expected %h under mask %h", addr, data, expected, mask));
   endtask
 
-  task automatic read_status(output logic [31:0] status);
-    apb_read(REG_STATUS, status);
-  endtask
-
   // AXI master
   bit axi_abort = 0;
   int write_gap_pct = 0;
@@ -1687,6 +1683,34 @@ module chaco_cgra_tb;
       fail($sformatf("back-to-back write bursts of 16 beats took %0d cycles", write_span(16)));
     check_rows(3, 40, 12, "overlapping write bursts");
     read_burst_pair(3, 40, 12, 0, 20);
+
+    // random bursts both ways with gaps on every channel
+    fill_all_memories();
+    write_gap_pct = 30;
+    read_gap_pct = 30;
+    for (int i = 0; i < 24; i++) begin
+      int write_stage;
+      int read_stage;
+      int write_row;
+      int read_row;
+      int write_beats_count;
+      int read_beats_count;
+      write_stage = $urandom_range(stage_count - 1);
+      read_stage = i % 3 == 0 ? write_stage : $urandom_range(stage_count - 1);
+      write_beats_count = $urandom_range(1, 40);
+      read_beats_count = $urandom_range(1, 40);
+      write_row = $urandom_range(0, 127 - write_beats_count);
+      read_row = $urandom_range(128, 255 - read_beats_count);
+      for (int b = 0; b < write_beats_count; b++)
+        write_beats[b] = random_row();
+      fork
+        write_rows(write_stage, write_row, write_beats_count);
+        check_rows(read_stage, read_row, read_beats_count, "random read burst with gaps");
+      join
+    end
+    write_gap_pct = 0;
+    read_gap_pct = 0;
+    check_all_memories("after random bursts with gaps");
   endtask
 
   // command files of the reference model
@@ -2284,6 +2308,8 @@ module chaco_cgra_tb;
       int offset;
       int beats_before;
       bit slowed;
+      int slot_beats;
+      int slot_runs;
       longint rises;
       drain = scenario >= 3;
       offset = 3 + 9 * (scenario % 3);
@@ -2307,6 +2333,8 @@ module chaco_cgra_tb;
       wait_nests(rises, 1, 4000, "nest started inside a burst");
       beats_before = 0;
       slowed = 0;
+      slot_beats = 0;
+      slot_runs = 0;
       for (int i = 1; i < 128; i++) begin
         longint spacing;
         spacing = drain ? read_beat_cycle[i] - read_beat_cycle[i - 1] : write_beat_cycle[i] - write_beat_cycle[i - 1];
@@ -2314,7 +2342,19 @@ module chaco_cgra_tb;
           slowed = 1;
         else if (!slowed)
           beats_before++;
+        if (spacing > 4)
+          fail($sformatf("%s burst beat %0d came %0d cycles after the one before, more than one rotation",
+                         drain ? "drain" : "load", i, spacing));
+        if (spacing == 4) begin
+          slot_beats++;
+          if (i == 1 || (drain ? read_beat_cycle[i - 1] - read_beat_cycle[i - 2] : write_beat_cycle[i - 1] - write_beat_cycle[i - 2]) != 4)
+            slot_runs++;
+        end
       end
+      // one beat per rotation for the whole 64-rotation nest
+      if (slot_runs != 1 || slot_beats < 60)
+        fail($sformatf("%s burst across a nest: %0d beats one rotation apart in %0d runs, expected one run of at least 60",
+                       drain ? "drain" : "load", slot_beats, slot_runs));
       $display("%s burst: start taken after %0d beats at full rate", drain ? "drain" : "load", beats_before + 1);
       if (beats_before < 2 || !slowed)
         fail($sformatf("%s burst: start not taken inside it (%0d beats at full rate before the first slower one, slowed %0d)",
@@ -2612,6 +2652,13 @@ module chaco_cgra_tb;
   endtask
 
   initial begin
+    for (int i = 0; i < 256; i++) begin
+      write_strobes[i] = 16'hffff;
+      write_early_last[i] = 0;
+    end
+    for (int s = 0; s < 8; s++)
+      for (int r = 0; r < 256; r++)
+        memory_known[s][r] = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     apply_reset();
