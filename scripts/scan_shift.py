@@ -113,6 +113,11 @@ if args.step == "prepare":
 
     flops = len(instances(text, r"SDF\w+_ASAP7_75t_\w+"))
     latches = len(instances(text, r"D[HL]Lx\d_ASAP7_75t_\w+"))
+    # only flops with an asynchronous reset, which have no scan twin, may stay off the chains
+    unchained = instances(text, r"DFF\w+_ASAP7_75t_\w+")
+    with open(os.path.join(args.work, "unchained.txt"), "w") as handle:
+        for cell, name, _ in unchained:
+            handle.write(f"{cell} {name.lstrip(chr(92))}\n")
     cycles = -(-flops // CHAINS) + MARGIN
     patterns = [chain_pattern(chain, cycles) for chain in range(CHAINS)]
     with open(os.path.join(args.work, "pattern.hex"), "w") as handle:
@@ -160,6 +165,18 @@ say(f"netlist {source}")
 say(f"scan flops {flops}, latches {latches}, chains {CHAINS}, shift cycles {cycles}")
 if int(bypassed):
     say("lockup latch bypassed in the copy under test")
+try:
+    with open(os.path.join(args.work, "unchained.txt")) as handle:
+        unchained = [line.split() for line in handle.read().splitlines()]
+    asynchronous = [name for cell, name in unchained if cell.startswith("DFFASR")]
+    other = [name for cell, name in unchained if not cell.startswith("DFFASR")]
+    say(f"flops off the chains: {len(asynchronous)} with asynchronous reset (reset synchronizers), {len(other)} others")
+    for name in other[:10]:
+        say(f"  not a scan flop: {name}")
+    if other:
+        failures.append(f"{len(other)} flops without asynchronous reset are not scan flops")
+except OSError:
+    pass
 try:
     with open(os.path.join(args.work, "gates.txt")) as handle:
         gates = [line.split(" ", 1) for line in handle.read().splitlines()]

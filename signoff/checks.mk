@@ -39,8 +39,8 @@ checks: check-scan-shift check-scan-shift-placed check-four-state check-clock-in
 # $(call check_report,name): print the report and fail on its last line
 check_report = cat $(CHECK_DIR)/$(1).rpt; tail -n 1 $(CHECK_DIR)/$(1).rpt | grep -q '^PASS'
 
-# $(call scan_shift,name,netlist,options): shift patterns through every chain in shift mode
-define scan_shift
+# $(call shift_check,name,netlist,options): shift patterns through every chain in shift mode
+define shift_check
 @rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
 @{ $(CHECK_PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(2) \
 	--out $(CHECK_DIR)/$(1)/cells.v && \
@@ -53,13 +53,13 @@ $(CHECK_PYTHON) scripts/scan_shift.py analyze --name $(1) --work $(CHECK_DIR)/$(
 endef
 
 check-scan-shift:
-	$(call scan_shift,scan_shift,$(CHECK_FINAL_NETLIST),$(CHECK_SCAN_OPTIONS))
+	$(call shift_check,scan_shift,$(CHECK_FINAL_NETLIST),$(CHECK_SCAN_OPTIONS))
 
 check-scan-shift-placed:
-	$(call scan_shift,scan_shift_placed,$(CHECK_PLACED_NETLIST),$(CHECK_SCAN_OPTIONS))
+	$(call shift_check,scan_shift_placed,$(CHECK_PLACED_NETLIST),$(CHECK_SCAN_OPTIONS))
 
-# $(call four_state,name,source options,plusargs): control outputs after reset, from an unknown start
-define four_state
+# $(call xprop_check,name,source options,plusargs): control outputs after reset, from an unknown start
+define xprop_check
 @rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
 @{ $(CHECK_PYTHON) scripts/four_state.py prepare $(2) --bench tb/xprop_tb.sv \
 	--files $(CHECK_DIR)/$(1)/files.f --plusargs $(3) && \
@@ -70,13 +70,13 @@ $(CHECK_PYTHON) scripts/four_state.py analyze --name $(1) --log $(CHECK_DIR)/$(1
 endef
 
 check-four-state-rtl:
-	$(call four_state,four_state_rtl,--design design.json --models tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v,$(CHECK_PLUSARGS))
+	$(call xprop_check,four_state_rtl,--design design.json --models tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v,$(CHECK_PLUSARGS))
 
 check-four-state-synth:
 	@mkdir -p $(CHECK_DIR)/models
 	@$(CHECK_PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(CHECK_SYNTH_NETLIST) \
 	  --out $(CHECK_DIR)/models/synth_cells.v > $(CHECK_DIR)/models/synth.log 2>&1 || rm -f $(CHECK_DIR)/models/synth_cells.v
-	$(call four_state,four_state_synth,--netlist $(CHECK_SYNTH_NETLIST) --models $(CHECK_DIR)/models/synth_cells.v tb/models/fakeram_256x128.v,$(CHECK_PLUSARGS))
+	$(call xprop_check,four_state_synth,--netlist $(CHECK_SYNTH_NETLIST) --models $(CHECK_DIR)/models/synth_cells.v tb/models/fakeram_256x128.v,$(CHECK_PLUSARGS))
 
 check-four-state: check-four-state-rtl check-four-state-synth
 
