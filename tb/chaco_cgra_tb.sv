@@ -2549,6 +2549,30 @@ module chaco_cgra_tb;
     stage_enable_config = enable_b;
     predict_nest();
     check_all_memories("after nest A and nest B");
+
+    // nest C on stage 0 alone reads the words that the idle stages hold; AXI traffic since does not change them
+    load_random_rows(stage_count - 1, 63, 1);
+    load_random_rows(1, read_row(1, nest_length(1) - 1), 1);
+    for (int s = 0; s < 8; s++) begin
+      stage_config[s] = '0;
+      stage_config[s].loop1_last = 8'd3;
+      stage_config[s].wbase = 8'd220;
+      stage_config[s].wstride1 = 8'd1;
+      stage_config[s].wb_target = 1'b1;
+      stage_config[s].opcfg[0] = opcfg(10, 3, 15, 15, 0, 0, 0, 1);
+      stage_config[s].opcfg[1] = opcfg(10, 2 * stage_count + 1, 15, 15, 0, 0, 0, 1);
+      stage_config[s].opcfg[2] = opcfg(4, 2 * stage_count - 1, 14, 15, 0, 0, 0, 1);
+      stage_config[s].opcfg[3] = opcfg(7, 14, 15, 15, 0, 0, 0, 1);
+      for (int t = 0; t < THREADS; t++)
+        stage_config[s].imm[t] = $urandom;
+    end
+    stage_enable_config = 8'h1;
+    write_all_config();
+    rises = done_rise_count;
+    apb_write(REG_START, 32'h1);
+    wait_nests(rises, 1, 2000, "nest C");
+    predict_nest();
+    check_all_memories("after nest C");
   endtask
 
   // register map
