@@ -53,12 +53,16 @@ except OSError:
     failures.append("no simulation log")
 
 summary = None
+outputs = []
 for line in log:
     if line.startswith("four_state:"):
         lines.append(line[len("four_state: "):])
         match = re.match(r"four_state: (\d+) samples of the control outputs, (\d+) unknown, (\d+) faults", line)
         if match:
             summary = tuple(int(value) for value in match.groups())
+        match = re.match(r"four_state: (\w+) unknown in (\d+) samples", line)
+        if match:
+            outputs.append(match.groups())
 
 if args.status != 0:
     failures.append(f"the simulation ended with status {args.status}")
@@ -70,6 +74,8 @@ else:
         failures.append("no sample was taken")
     if unknown:
         failures.append(f"{unknown} of {samples} samples hold an unknown control output")
+    for name, count in outputs:
+        failures.append(f"{name} unknown in {count} samples")
     if faults:
         failures.append(f"{faults} accesses were not answered")
 

@@ -15,7 +15,6 @@ prepare.add_argument("--netlist", required=True)
 prepare.add_argument("--models", nargs="+", required=True)
 prepare.add_argument("--bench", required=True)
 prepare.add_argument("--work", required=True)
-prepare.add_argument("--bypass-lockup", action="store_true", help="short the lockup latch in the copy under test")
 analyze = steps.add_parser("analyze")
 analyze.add_argument("--work", required=True)
 analyze.add_argument("--name", default="scan_shift")
@@ -26,26 +25,6 @@ args = parser.parse_args()
 
 def instances(text, pattern):
     return re.findall(r"^\s*(" + pattern + r")\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
-
-
-def pin_net(connections, pin):
-    match = re.search(r"\.\s*" + pin + r"\s*\(\s*(\\\S+\s|[^\s)]+)\s*\)", connections)
-    return match.group(1).strip() if match else None
-
-
-def bypass_lockup(text):
-    latches = instances(text, r"D[HL]Lx\d_ASAP7_75t_\w+")
-    if not latches:
-        sys.exit("scan_shift: no latch to bypass")
-    for cell, name, connections in latches:
-        d_net = pin_net(connections, "D")
-        q_net = pin_net(connections, "Q")
-        start = re.search(r"^\s*" + re.escape(cell) + r"\s+" + re.escape(name) + r"\s*\(", text, re.M).start()
-        end = text.index(");", start) + 2
-        text = text[:start] + text[end:]
-        text = re.sub(r"(?<![\w\\])" + re.escape(q_net) + r"(?![\w\[])", lambda _: d_net, text)
-        text = re.sub(r"^\s*wire\s+" + re.escape(d_net) + r"\s*;\s*\n(?=(?:.*\n)*?\s*wire\s+" + re.escape(d_net) + r"\s*;)", "", text, count=1, flags=re.M)
-    return text
 
 
 OUTPUT_PINS = {"Y", "H", "L", "Q", "QN", "GCLK", "CON", "SN"}
@@ -105,8 +84,6 @@ if args.step == "prepare":
     os.makedirs(args.work, exist_ok=True)
     with open(args.netlist) as handle:
         text = handle.read()
-    if args.bypass_lockup:
-        text = bypass_lockup(text)
     netlist = os.path.join(args.work, "netlist.v")
     with open(netlist, "w") as handle:
         handle.write(text)
@@ -135,7 +112,7 @@ if args.step == "prepare":
         handle.write(f"+dump={os.path.abspath(os.path.join(args.work, 'shift.txt'))}\n")
         handle.write(f"+cycles={cycles}\n")
     with open(os.path.join(args.work, "design.txt"), "w") as handle:
-        handle.write(f"{args.netlist} {flops} {latches} {cycles} {int(args.bypass_lockup)}\n")
+        handle.write(f"{args.netlist} {flops} {latches} {cycles}\n")
     with open(os.path.join(args.work, "gates.txt"), "w") as handle:
         for source, count in sorted(gate_test_enables(text).items()):
             handle.write(f"{count} {source}\n")
@@ -153,7 +130,7 @@ def say(line):
 
 try:
     with open(os.path.join(args.work, "design.txt")) as handle:
-        source, flops, latches, cycles, bypassed = handle.read().split()
+        source, flops, latches, cycles = handle.read().split()
     flops, latches, cycles = int(flops), int(latches), int(cycles)
 except (OSError, ValueError):
     say(f"FAIL {args.name}: the shift was never prepared")
@@ -163,8 +140,6 @@ except (OSError, ValueError):
 
 say(f"netlist {source}")
 say(f"scan flops {flops}, latches {latches}, chains {CHAINS}, shift cycles {cycles}")
-if int(bypassed):
-    say("lockup latch bypassed in the copy under test")
 try:
     with open(os.path.join(args.work, "unchained.txt")) as handle:
         unchained = [line.split() for line in handle.read().splitlines()]
@@ -180,7 +155,7 @@ except OSError:
 try:
     with open(os.path.join(args.work, "gates.txt")) as handle:
         gates = [line.split(" ", 1) for line in handle.read().splitlines()]
-    say("clock gate test enables: " + ", ".join(f"{count} {source}" for count, source in gates))
+    say("clock gate test enables: " + (", ".join(f"{count} {source}" for count, source in gates) or "no clock gate"))
     for count, source in gates:
         if source != "scan_en":
             failures.append(f"{count} clock gates take their test enable from {source}, so they may stay shut in shift")

@@ -13,9 +13,8 @@ CHECK_SDC ?= constraints/func.sdc
 CHECK_SPEF_SS ?=
 CHECK_SPEF_FF ?=
 CHECK_PYTHON ?= python3
-# fault injection for check-faults: options of the scan shift, plusargs of the four-state bench, and
-# setup uncertainty added at the operand network
-CHECK_SCAN_OPTIONS ?=
+# fault injection for check-faults: plusargs of the four-state bench, and setup uncertainty added at the
+# operand network
 CHECK_PLUSARGS ?=
 CHECK_EXTRA_UNCERTAINTY_PS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -53,10 +52,10 @@ $(CHECK_PYTHON) scripts/scan_shift.py analyze --name $(1) --work $(CHECK_DIR)/$(
 endef
 
 check-scan-shift:
-	$(call shift_check,scan_shift,$(CHECK_FINAL_NETLIST),$(CHECK_SCAN_OPTIONS))
+	$(call shift_check,scan_shift,$(CHECK_FINAL_NETLIST))
 
 check-scan-shift-placed:
-	$(call shift_check,scan_shift_placed,$(CHECK_PLACED_NETLIST),$(CHECK_SCAN_OPTIONS))
+	$(call shift_check,scan_shift_placed,$(CHECK_PLACED_NETLIST))
 
 # $(call xprop_check,name,source options,plusargs): control outputs after reset, from an unknown start
 define xprop_check
@@ -130,8 +129,8 @@ endef
 
 check-faults:
 	@rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS)
-	$(call expect_fail,scan_shift_placed,check-scan-shift-placed CHECK_SCAN_OPTIONS=--bypass-lockup,the chains shift)
-	$(call expect_fail,four_state_rtl,check-four-state-rtl CHECK_PLUSARGS=+skip_presetn,unknown control output)
+	$(call expect_fail,scan_shift,check-scan-shift CHECK_FINAL_NETLIST=tests/cases/scan_no_lockup.v,the chains shift)
+	$(call expect_fail,four_state_rtl,check-four-state-rtl CHECK_PLUSARGS=+skip_presetn,apb_pslverr unknown)
 	$(call expect_fail,clock_insertion_ss,check-clock-insertion-ss CHECK_FINAL_DEF=$(CHECK_PLACED_DEF),insertion)
 	@sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(CHECK_PLACED_NETLIST) > $(CHECK_FAULTS)/slvt_everywhere.v
 	$(call expect_fail,slvt_share,check-slvt-share CHECK_FINAL_NETLIST=$(CHECK_FAULTS)/slvt_everywhere.v,SLVT share)
