@@ -23,14 +23,12 @@ if {[catch {
   read_kit_lef
   read_kit_liberty $corner
   read_def $::env(CHECK_DEF)
-  read_sdc $::env(CHECK_SDC)
-  source $platform/setRC.tcl
+  lappend lines "layout $::env(CHECK_DEF)"
+  lappend lines "corner $corner"
+  read_timing $::env(CHECK_SDC)
   set_propagated_clock [all_clocks]
   # insertion is a nominal figure of the corner, so the derates of the timing constraints stay out
   unset_timing_derate
-  lappend lines "layout $::env(CHECK_DEF)"
-  lappend lines "corner $corner"
-  source [file dirname [info script]]/parasitics.tcl
 } message]} {
   lappend faults "the timer could not run: $message"
   finish

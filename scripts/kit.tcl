@@ -22,7 +22,41 @@ proc read_kit_liberty {corner} {
 
 proc require_file {path what} {
   if {$path eq "" || ![file exists $path]} {
-    puts "CHECK-ERROR no $what: '$path'"
-    exit 1
+    error "no $what: '$path'"
+  }
+}
+
+# before the clock tree the clock port drives every register on one net
+proc has_clock_tree {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  expr {$net ne "NULL" && [$net getITermCount] <= 200}
+}
+
+# parasitics first, then the constraints, and a SPEF again behind the constraints' loads. the layout's
+# SPEF is taken where given, else the routed wires are extracted; a placed layout gets an estimate and
+# fails, because the targets hold for the routed design
+proc read_timing {sdc} {
+  global platform lines faults
+  source $platform/setRC.tcl
+  set ::clock_tree_built [has_clock_tree clk]
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+  }
+  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    require_file $::env(CHECK_SPEF) "parasitics"
+    read_spef $::env(CHECK_SPEF)
+    lappend lines "parasitics $::env(CHECK_SPEF)"
+  } elseif {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    lappend lines "parasitics extracted from the routed wires"
+  } else {
+    estimate_parasitics -placement
+    lappend lines "parasitics estimated from placement"
+    lappend faults "the layout is not routed"
+  }
+  read_sdc $sdc
+  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
   }
 }

@@ -22,16 +22,12 @@ if {[catch {
   read_kit_lef
   read_kit_liberty SS
   read_def $::env(CHECK_DEF)
-  read_sdc $::env(CHECK_SDC)
-  source $platform/setRC.tcl
-  set_propagated_clock [all_clocks]
   lappend lines "layout $::env(CHECK_DEF)"
   lappend lines "corner SS, constraints $::env(CHECK_SDC)"
-  source [file dirname [info script]]/parasitics.tcl
-  # before the clock tree the clock net is one wire to every register, so the registers are clocked ideally
-  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-  if {[$clock_net getITermCount] > 200} {
-    unset_propagated_clock [all_clocks]
+  read_timing $::env(CHECK_SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  } else {
     lappend lines "no clock tree: clocks ideal"
   }
   if {[info exists ::env(CHECK_EXTRA_UNCERTAINTY_PS)] && $::env(CHECK_EXTRA_UNCERTAINTY_PS) ne ""} {
