@@ -285,7 +285,6 @@ module chaco_cgra_tb;
   bit figure_armed = 0;
   bit start_edge_pending = 0;
   longint start_edge = -1;
-  longint start_writes = 0;
 
   always @(posedge clk)
     if (start_edge_pending) begin
@@ -326,11 +325,8 @@ module chaco_cgra_tb;
     @(posedge pclk);
     #(PCLK_SKEW);
     apb_setup_time = $realtime;
-    if (write && addr[11:2] == REG_START[11:2] && wdata[0]) begin
-      start_writes++;
-      if (figure_armed && start_edge < 0)
-        start_edge_pending = 1;
-    end
+    if (write && addr[11:2] == REG_START[11:2] && wdata[0] && figure_armed && start_edge < 0)
+      start_edge_pending = 1;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
