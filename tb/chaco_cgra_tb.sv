@@ -4,7 +4,6 @@ module chaco_cgra_tb;
 
   localparam int STAGES = 6;
   localparam int THREADS = 4;
-  localparam int ROWS = 256;
 
   localparam logic [11:0] REG_INFO = 12'h000;
   localparam logic [11:0] REG_START = 12'h004;
@@ -161,7 +160,6 @@ module chaco_cgra_tb;
       #1000;
       if ($realtime > watchdog_ns) begin
         fail($sformatf("watchdog: test still running after %0.0f ns", watchdog_ns));
-        finish_run();
       end
     end
   end
@@ -173,7 +171,6 @@ module chaco_cgra_tb;
   longint done_high_runs[$];
   longint done_high_length = 0;
   longint write_handshakes = 0;
-  longint read_handshakes = 0;
   logic done_previous = 1'b0;
 
   always @(posedge clk)
@@ -183,8 +180,6 @@ module chaco_cgra_tb;
   always @(posedge clk) begin
     if (axi_wvalid === 1'b1 && axi_wready === 1'b1)
       write_handshakes++;
-    if (axi_rvalid === 1'b1 && axi_rready === 1'b1)
-      read_handshakes++;
     if (rst_n === 1'b1 && done === 1'b1 && done_previous !== 1'b1) begin
       done_rise_count++;
       last_done_rise = cycle;
