@@ -64,9 +64,9 @@ set_false_path -hold -from [get_ports rst_n]
 
 # pclk domain reset
 # presetn gates apb_pready, whose 5 ns budget leaves no room for an unclocked bound of one clk period.
-# it is timed as a pclk input that changes with the pclk edge instead, and its paths into the clk domain
-# take the crossing bound below
-set_input_delay {*}$pclk_edge -max 0 [get_ports presetn]
+# it is timed as a pclk input instead, launched by a register beside the block, and its paths into the
+# clk domain take the crossing bound below
+set_input_delay {*}$pclk_edge -max 500 [get_ports presetn]
 set_input_delay {*}$pclk_edge -min 0 [get_ports presetn]
 
 # clock domain crossings

@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # scan shift holds the test inputs high
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
 
+# the tester holds both resets inactive while the chains shift
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
@@ -53,10 +56,3 @@ set_input_delay {*}$pclk_edge -max 5000 $apb_inputs
 set_input_delay {*}$pclk_edge -min 0 $apb_inputs
 set_output_delay {*}$pclk_edge -max 5000 $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
-
-# resets
-# the synchronizers pass the reset pins through in test mode, and the tester changes them with the clock edge
-set_input_delay {*}$clk_edge -max 0 [get_ports rst_n]
-set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
-set_input_delay {*}$pclk_edge -max 0 [get_ports presetn]
-set_input_delay {*}$pclk_edge -min 0 [get_ports presetn]
