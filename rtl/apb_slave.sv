@@ -59,6 +59,7 @@ module apb_slave (
     end
   end
 
-  assign apb_pready = pready_q & presetn;
+  // a presetn pulse can end before the next edge clears pready_q
+  assign apb_pready = pready_q & presetn & ~rst;
 
 endmodule

@@ -60,6 +60,12 @@ module axi_slave #(
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  // A reset pulse can end before the next edge clears the ready flops, so
+  // handshake outputs follow the synchronized reset as well as the pin.
+  logic         port_open;
+
+  assign port_open = rst_n & ~rst;
+
   // write address register
   logic         aw_ready;
   logic         aw_valid;
@@ -82,7 +88,7 @@ module axi_slave #(
     .out_data  ({aw_id, aw_addr, aw_len, aw_size, aw_burst})
   );
 
-  assign axi_awready = aw_ready & rst_n;
+  assign axi_awready = aw_ready & port_open;
   assign aw_legal = (aw_burst == BURST_INCR) && (aw_size == SIZE_16) && (aw_addr[3:0] == 4'd0)
                     && (int'(aw_addr[14:12]) < STAGE_COUNT);
 
@@ -104,7 +110,7 @@ module axi_slave #(
     .out_data  ({beat_data, beat_strb})
   );
 
-  assign axi_wready = w_ready & rst_n;
+  assign axi_wready = w_ready & port_open;
 
   // current write burst; a burst that starts while idle takes its first beat
   // straight from the address register, so that no bubble follows the address
@@ -245,7 +251,7 @@ module axi_slave #(
     .out_data  ({axi_bid, axi_bresp})
   );
 
-  assign axi_bvalid = b_valid & rst_n;
+  assign axi_bvalid = b_valid & port_open;
 
   // read address register
   logic         ar_ready;
@@ -269,7 +275,7 @@ module axi_slave #(
     .out_data  ({ar_id, ar_addr, ar_len, ar_size, ar_burst})
   );
 
-  assign axi_arready = ar_ready & rst_n;
+  assign axi_arready = ar_ready & port_open;
   assign ar_legal = (ar_burst == BURST_INCR) && (ar_size == SIZE_16) && (ar_addr[3:0] == 4'd0)
                     && (int'(ar_addr[14:12]) < STAGE_COUNT);
 
@@ -396,6 +402,6 @@ module axi_slave #(
     .out_data  ({axi_rid, axi_rdata, axi_rresp, axi_rlast})
   );
 
-  assign axi_rvalid = r_valid & rst_n;
+  assign axi_rvalid = r_valid & port_open;
 
 endmodule
