@@ -426,6 +426,8 @@ Resets
      - no effect
      - ``apb_pready`` stays low until the ``pclk`` side is out of reset and both halves of the bridge have confirmed each other idle; an access started in the first cycle after the release waits and then completes normally
 
+The APB master is reset with ``presetn`` and the AXI master with ``rst_n``: an access that a master keeps presenting across its own domain's reset is taken as a new access once the bridge is up again.
+
 A reset pulse of any length, even shorter than one period of the other clock, resets both halves of the register bridge together, so no access is replayed or invented after it. A reset of the other domain reaches each half through a synchronizer that asserts asynchronously and is stretched to at least two of the receiving clock's cycles, and no logic of the running domain uses it before two flops of that domain.
 
 Test mode
