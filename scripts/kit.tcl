@@ -43,6 +43,7 @@ proc read_timing {sdc} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
   }
+  set ::layout_routed $routed
   if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     require_file $::env(CHECK_SPEF) "parasitics"
     read_spef $::env(CHECK_SPEF)

@@ -148,12 +148,13 @@ proc describe {net} {
 }
 
 proc net_length {net} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    return [expr {[$wire getLength] / 1000.0}]
+    return [expr {double([$wire getLength]) / $micron}]
   }
   set box [$net getTermBBox]
-  return [expr {([$box dx] + [$box dy]) / 1000.0}]
+  return [expr {double([$box dx] + [$box dy]) / $micron}]
 }
 
 set network_longest 0.0
@@ -195,6 +196,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint
 }
 
 lappend lines ""
+lappend lines [expr {$::layout_routed ? "net lengths are routed metal" : "net lengths are half perimeters of the pins, before routing"}]
 lappend lines "part              worst setup slack (ps)  longest net (um)"
 lappend lines [format "%-16s  %22.1f  %16.1f" "operand network" $operand_slack $network_longest]
 if {$rest_slack eq ""} {

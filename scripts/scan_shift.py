@@ -158,7 +158,7 @@ try:
     say("clock gate test enables: " + (", ".join(f"{count} {source}" for count, source in gates) or "no clock gate"))
     for count, source in gates:
         if source != "scan_en":
-            failures.append(f"{count} clock gates take their test enable from {source}, so they may stay shut in shift")
+            failures.append(f"{count} clock gates have their test enable {source if source.startswith('tied') else 'from ' + source}, so they may stay shut in shift")
 except OSError:
     pass
 if args.status != 0:
