@@ -1,5 +1,6 @@
 module axi_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int RESET_WIDTH = 0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -37,12 +38,39 @@ module axi_skid #(
   end
 
   // data registers
+  // the output word loads only with a beat, so response fields never pick up an idle input
+  logic             load;
+  logic [WIDTH-1:0] next_data;
+
+  assign load = out_free & (spare_valid | in_fire);
+  assign next_data = spare_valid ? spare_data : in_data;
+
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
     if (in_fire && !out_free) begin
       spare_data <= in_data;
+    end
+  end
+
+  if (RESET_WIDTH == 0) begin : g_plain
+    always_ff @(posedge clk) begin
+      if (load) begin
+        out_data <= next_data;
+      end
+    end
+  end else begin : g_reset_field
+    // response fields start at zero, so they are known from reset on
+    always_ff @(posedge clk) begin
+      if (load) begin
+        out_data[WIDTH-1:RESET_WIDTH] <= next_data[WIDTH-1:RESET_WIDTH];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_data[RESET_WIDTH-1:0] <= '0;
+      end else if (load) begin
+        out_data[RESET_WIDTH-1:0] <= next_data[RESET_WIDTH-1:0];
+      end
     end
   end
 

@@ -240,7 +240,7 @@ module axi_slave #(
 
   logic b_valid;
 
-  axi_skid #(.WIDTH(6)) u_b_skid (
+  axi_skid #(.WIDTH(6), .RESET_WIDTH(2)) u_b_skid (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (response_release),
@@ -391,7 +391,7 @@ module axi_slave #(
   // read data register
   logic r_valid;
 
-  axi_skid #(.WIDTH(135)) u_r_skid (
+  axi_skid #(.WIDTH(135), .RESET_WIDTH(3)) u_r_skid (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (order_pop),
