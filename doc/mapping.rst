@@ -1,14 +1,14 @@
 Convolution mapping
 ===================
 
-The sustained workload is a 3x3 convolution of a resident input tile with a sequence of output channels. One nest computes one output channel of the tile. The testbench plays it from ``tests/cases/conv.txt``, which the reference model generates, and the figures below are for ``STAGE_COUNT`` = 6.
+The sustained workload is a 3x3 convolution of a resident input tile with a sequence of output channels. One nest computes one output channel of the tile. The testbench plays it from ``tests/cases/conv.txt``, which the reference model generates, and the figures below are for ``STAGE_COUNT`` = 5.
 
 Data placement
 --------------
 
-The tile has C = 8 input channels, 10 rows and 26 columns of BF16 pixels, and gives 8 rows of 24 output pixels. Stages 0, 1 and 2 are data stages and each holds a third of the columns. Row ``c + C dx + 3C y`` of data stage ``d`` holds input row ``y`` of channel ``c``, shifted by the horizontal tap offset ``dx``. Lane ``t`` carries column ``8d + t + dx`` in its high half and column ``8d + 4 + t + dx`` in its low half, so one row read serves eight output columns and every tap reads a whole row. The tile takes 240 rows of each data stage.
+The tile has C = 8 input channels, 10 rows and 22 columns of BF16 pixels, and gives 8 rows of 20 output pixels. Stages 0, 1 and 2 are data stages. Row ``c + C dx + 3C y`` of data stage ``d`` holds input row ``y`` of channel ``c``, shifted by the horizontal tap offset ``dx``. Lane ``t`` carries column ``8d + t + dx`` in its high half and column ``8d + 4 + t + dx`` in its low half, so one row read serves eight output columns and every tap reads a whole row. Stage 2 serves only four output columns, so the low halves of its rows are zero. The tile takes 240 rows of each data stage.
 
-Stage 3 is the weight stage. Row ``c + C dx + 3C dy`` of the current half holds the weight of that tap, repeated in both halves of all four lanes. The two halves start at rows ``0x00`` and ``0x80``, and the next output channel's 72 weights load into the idle half while the current nest runs. Stages 4 and 5 hold no operands.
+Stage 3 is the weight stage. Row ``c + C dx + 3C dy`` of the current half holds the weight of that tap, repeated in both halves of all four lanes. The two halves start at rows ``0x00`` and ``0x80``, and the next output channel's 72 weights load into the idle half while the current nest runs. Stage 4 holds no operands and reads a zero row at ``0xC0``.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Stage 3 is the weight stage. Row ``c + C dx + 3C dy`` of the current half holds 
      - content
    * - 0, 1, 2
      - ``0x00`` to ``0xEF``
-     - input tile, one third of the columns each
+     - input tile, output columns 0 to 7, 8 to 15 and 16 to 19
    * - 3
      - ``0x00`` to ``0x47``, ``0x80`` to ``0xC7``
      - weights of the current and the next output channel
@@ -29,7 +29,7 @@ Stage 3 is the weight stage. Row ``c + C dx + 3C dy`` of the current half holds 
 Stage configuration
 -------------------
 
-Every stage is one execution unit with four threads, and every thread computes one output pixel per outer iteration. Unit ``u`` takes operand A from the memory read word of data stage ``u div 2``, the high half for even ``u`` and the low half for odd ``u``, and operand B from the memory read word of the weight stage (high half). The inner loop runs over the 72 taps in the order ``(dy, dx, c)``, so the read row of a data stage is ``i0 + 3C i1`` (``RSTRIDE0`` = 1, ``RSTRIDE1`` = 24) and that of the weight stage is ``i0`` from the current half. The outer loop runs over the 8 output rows.
+Every stage is one execution unit with four threads, and every thread computes one output pixel per outer iteration, so all five units issue a useful FMA in every cycle of the nest. Unit ``u`` takes operand A from the memory read word of data stage ``u div 2``, the high half for even ``u`` and the low half for odd ``u``, and operand B from the memory read word of the weight stage (high half). Unit 4 is the only one that reads data stage 2. The inner loop runs over the 72 taps in the order ``(dy, dx, c)``, so the read row of a data stage is ``i0 + 3C i1`` (``RSTRIDE0`` = 1, ``RSTRIDE1`` = 24) and that of the weight stage is ``i0`` from the current half. The outer loop runs over the 8 output rows.
 
 Each thread accumulates in its own four-cycle loop: ``ADD_SEL`` selects the own result, and ``INIT0_SEL`` and ``INIT1_SEL`` select a zero addend on the first tap. ``WB_MODE`` is 2 and ``WB_TARGET`` is 1, so each stage writes one row of four outputs through slot W at the last tap, at ``WBASE + i1``. ``WBASE`` alternates between ``0xF0`` and ``0xF8``, so the host drains one output channel while the next one is written.
 
@@ -50,30 +50,35 @@ Each thread accumulates in its own four-cycle loop: ``ADD_SEL`` selects the own 
 Host sequence
 -------------
 
-The tile (3 x 240 beats) and the first weights (72 beats) are loaded while the array is idle, and the first start follows. For every later output channel the host waits until ``STATUS.HELD`` is clear, which means that the previous nest has ended and the held start has been taken. It then loads the next channel's weights into the idle half of the weight stage, drains the results of the nest before the previous one (six bursts of 8 beats), writes the shadows that change (the weight stage's ``RADDR`` and every stage's ``WADDR``) and writes ``START``, which is held. After the last held start is taken, the host drains the second-to-last channel, waits for ``done`` and drains the last one. None of these transfers touches a row that the running nest reads or writes.
+The tile (3 x 240 beats), the first weights (72 beats) and the zero row of stage 4 are loaded while the array is idle, and the first start follows. For every later output channel the host waits until ``STATUS.HELD`` is clear, which means that the previous nest has ended and the held start has been taken. It then loads the next channel's weights into the idle half of the weight stage, drains the results of the nest before the previous one (five bursts of 8 beats), writes the shadows that change (the weight stage's ``RADDR`` and every stage's ``WADDR``) and writes ``START``, which is held. After the last held start is taken, the host drains the second-to-last channel, waits for ``done`` and drains the last one. None of these transfers touches a row that the running nest reads or writes.
 
 Efficiency
 ----------
 
-A nest issues for N = 576 rotations, 2,304 cycles. After its last iteration the last write-back takes effect three rotations later, and the held start adds up to 10 cycles of handover, so each nest costs at most 2,326 cycles. The figure counts from the first ``START`` write, which also crosses the register bridge (about 50 cycles).
+A nest issues for N = 576 rotations, 2,304 cycles. After its last iteration the last write-back takes effect three rotations later, and the held start adds up to 10 cycles of handover, so each nest costs at most 2,326 cycles. The figure counts from the first ``START`` write, which also crosses the register bridge (about 50 cycles). The ratio does not depend on the stage count, because every unit does the same work.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - estimate
+     - measured
    * - nests (output channels)
      - 12
-   * - useful FMAs, 12 x 576 x 4 x 6
-     - 165,888
-   * - cycles, 12 x 2,326 + 50
-     - 27,962
-   * - ``conv_efficiency_pct``, 165,888 / (6 x 27,962)
+     - 12
+   * - useful FMAs, 12 x 576 x 4 x 5
+     - 138,240
+     - 138,240
+   * - cycles from the first ``START`` to the last ``done``
+     - 12 x 2,326 + 50 = 27,962
+     - 27,855
+   * - ``conv_efficiency_pct``, 138,240 / (5 x cycles)
      - 98.9
+     - 99.26
 
 The target of 95 allows 29,103 cycles, so each nest may take about 95 cycles more than estimated before the figure falls below it.
 
 Load and drain slots
 --------------------
 
-While the array runs, the whole array takes one load beat and one drain beat per rotation. Each nest has 576 rotations, so 576 load slots and 576 drain slots. It needs 72 load beats (the next channel's weights, 12.5% of the slots) and 48 drain beats (the results of an earlier channel, 8.3% of the slots). A mapping that reloads operands for every stage pair would not fit, because the tile alone is 720 beats. The host's own work per nest (one load burst, six drain bursts, eight APB writes and the polls) is about 1,000 cycles, well inside the 2,304 cycles of a nest, so every start after the first is written while the previous nest runs.
+While the array runs, the whole array takes one load beat and one drain beat per rotation. Each nest has 576 rotations, so 576 load slots and 576 drain slots. It needs 72 load beats (the next channel's weights, 12.5% of the slots) and 40 drain beats (the results of an earlier channel, 6.9% of the slots). The workload run prints the load beats of each nest, 72 for every nest that loads weights. A mapping that reloads operands for every stage pair would not fit (DR-1 in the design review), because the tile alone is 720 beats. The host's own work per nest (one load burst, five drain bursts, seven APB writes and the polls) is about 1,000 cycles, well inside the 2,304 cycles of a nest, so every start after the first is written while the previous nest runs.

@@ -112,7 +112,7 @@ class NestRecord:
 
 
 class Array:
-    def __init__(self, stages=6):
+    def __init__(self, stages=5):
         self.stages = stages
         self.registers = {}
         self.memory = [[None] * ROWS for _ in range(stages)]

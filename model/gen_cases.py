@@ -1,3 +1,4 @@
+import argparse
 import os
 import random
 import sys
@@ -11,18 +12,18 @@ from array_model import (THREADS, LOOP, DELAY, RADDR, WADDR, STAGE_ENABLE, INFO,
                          START, stage_base, opcfg, opcfg_offset, imm_offset, lanes_to_row, row_to_lanes)
 from script import Script
 
-STAGES = 6
+STAGES = 5
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 ZERO_CODE = 15
 IMM_CODE = 14
 
 
-def memory_code(destination, source, stages=STAGES):
-    return 2 * ((destination - source) % stages) + 1
+def memory_code(destination, source):
+    return 2 * ((destination - source) % STAGES) + 1
 
 
-def result_code(destination, source, stages=STAGES):
-    return 2 * ((destination - source) % stages)
+def result_code(destination, source):
+    return 2 * ((destination - source) % STAGES)
 
 
 def configure(script, stage, n0=1, n1=1, delay=0, rbase=0, rstride0=0, rstride1=0,
@@ -201,21 +202,25 @@ def fma_nest(script, rng, rows):
     ]
     configure(script, 4, 1, rows, rstride1=1, wbase=0x80, wstride1=1, target=1, threads=threads)
 
-    # accumulate four products on top of operand C or zero
-    a_code, b_code, c_code = (memory_code(5, source) for source in range(3))
-    threads = []
-    for thread, init in enumerate([0, 1, 3, 0]):
-        threads.append(opcfg(FMA, a_code, b_code, c_code, thread & 1, thread >> 1,
-                             add_sel=2, init0_sel=init, init1_sel=init, wb_mode=2))
-    configure(script, 5, 4, rows // 4, rstride0=1, rstride1=4, wbase=0x80, wstride1=1, target=1, threads=threads)
-
-    script.set(STAGE_ENABLE, (1 << stages) - 1)
+    script.set(STAGE_ENABLE, 0x1F)
     script.start()
     script.wait_done(0x2000)
     script.check_status()
     for stage in range(5):
         read_results(script, stage, 0x80, rows)
-    read_results(script, 5, 0x80, rows // 4)
+
+    # second nest: stage 4 accumulates four products on top of operand C or zero, while stages 0 to 2 read again
+    a_code, b_code, c_code = (memory_code(4, source) for source in range(3))
+    threads = []
+    for thread, init in enumerate([0, 1, 3, 0]):
+        threads.append(opcfg(FMA, a_code, b_code, c_code, thread & 1, thread >> 1,
+                             add_sel=2, init0_sel=init, init1_sel=init, wb_mode=2))
+    configure(script, 4, 4, rows // 4, rstride0=1, rstride1=4, wbase=0xC0, wstride1=1, target=1, threads=threads)
+    script.set(STAGE_ENABLE, 0x17)
+    script.start()
+    script.wait_done(0x2000)
+    script.check_status()
+    read_results(script, 4, 0xC0, rows // 4)
 
 
 INTEGER_CORNERS = [0x00000000, 0xFFFFFFFF, 0x80000000, 0x7FFFFFFF, 0x00000001, 0x0000001F, 0x00000020, 0xFFFFFFE1]
@@ -249,25 +254,39 @@ def integer_nest(script, rng, rows):
         2: [word(2, SHL), word(2, SHR), word(2, SRA), (word(2, SHL, b=IMM_CODE), 0xFFFFFFE4)],
         3: [word(3, SAD), word(3, SAD, add_sel=2, init=1), word(3, SAD, add_sel=3),
             (word(3, SRA, b=IMM_CODE), 0x0000003F)],
-        4: [word(4, 11), word(4, 12), word(4, 13), word(4, 14)],
-        5: [word(5, 15),
-            opcfg(PASS, result_code(5, 0), wb_mode=1),
-            opcfg(IADD, result_code(5, 3), memory_code(5, 2), ZERO_CODE, add_sel=0, wb_mode=1),
-            (opcfg(XOR, result_code(5, 5), IMM_CODE, 2 * stages + 1, add_sel=0, wb_mode=1), 0xA5A5A5A5)],
+        4: [word(4, 15),
+            opcfg(PASS, result_code(4, 0), wb_mode=1),
+            opcfg(IADD, result_code(4, 3), memory_code(4, 2), ZERO_CODE, add_sel=0, wb_mode=1),
+            (opcfg(XOR, result_code(4, 4), IMM_CODE, 2 * stages + 1, add_sel=0, wb_mode=1), 0xA5A5A5A5)],
     }
     for stage, threads in plan.items():
         n0 = 4 if stage == 3 else 1
         configure(script, stage, n0, rows // n0, rstride0=1, rstride1=n0, wbase=0xA0, wstride1=1, target=1,
                   threads=threads)
+    script.set(STAGE_ENABLE, 0x1F)
     script.start()
     script.wait_done(0x2000)
     script.check_status()
-    for stage in range(stages):
+    for stage in range(5):
         read_results(script, stage, 0xA0, rows // 4 if stage == 3 else rows)
+
+    # second nest: the other reserved operations, and every zero select code as A and C of an add
+    zero_codes = list(range(2 * stages, 14)) + [ZERO_CODE]
+    threads = [(opcfg(IADD, zero_codes[t % len(zero_codes)], IMM_CODE, zero_codes[(t + 1) % len(zero_codes)],
+                      add_sel=0, wb_mode=1), 0x01000000 * (t + 1) + 0x00C0FFEE) for t in range(THREADS)]
+    configure(script, 0, 1, 8, wbase=0xC0, wstride1=1, target=1, threads=threads)
+    configure(script, 4, 1, 8, rbase=0x80, rstride1=1, wbase=0xC0, wstride1=1, target=1,
+              threads=[word(4, 11), word(4, 12), word(4, 13), word(4, 14)])
+    script.set(STAGE_ENABLE, 0x11)
+    script.start()
+    script.wait_done(0x400)
+    script.check_status()
+    read_results(script, 0, 0xC0, 8)
+    read_results(script, 4, 0xC0, 8)
 
 
 def build_ops():
-    script = Script("operation corner cases and random vectors through the array")
+    script = Script("operation corner cases and random vectors through the array", STAGES)
     rng = random.Random(0x0C4AC0)
     script.apbr(INFO, 4 << 4 | script.stages, 0xFF)
     script.apbr(STATUS, 0, 0xFF07)
@@ -298,23 +317,24 @@ def conv_value(rng):
 
 
 def conv_layout(stages):
-    """Each data stage feeds the high half to stage 2d and the low half to stage 2d + 1."""
+    """Each data stage feeds the high half to stage 2d and the low half to stage 2d + 1, if there is one."""
     units = []
     for unit in range(stages):
         units.append((DATA_STAGES[unit // 2], 1 - unit % 2))
     return units
 
 
-def conv_tile_rows(tile, data_index):
+def conv_tile_rows(tile, data_index, stages):
     """Row c + C dx + 3 C y of a data stage, lane t holds columns 8 d + t + dx (high) and 8 d + 4 + t + dx (low)."""
     rows = []
+    low_used = 2 * data_index + 1 < stages
     for y in range(CONV_ROWS + 2):
         for dx in range(3):
             for channel in range(CONV_CHANNELS):
                 lanes = []
                 for thread in range(THREADS):
                     high = tile[channel][y][8 * data_index + thread + dx]
-                    low = tile[channel][y][8 * data_index + 4 + thread + dx]
+                    low = tile[channel][y][8 * data_index + 4 + thread + dx] if low_used else 0
                     lanes.append(high << 16 | low)
                 rows.append(lanes)
     return rows
@@ -353,10 +373,10 @@ def conv_drain(script, output):
 
 
 def build_conv():
-    script = Script("sustained 3x3 convolution, input tile resident, weights loaded during the previous nest")
+    script = Script("sustained 3x3 convolution, input tile resident, weights loaded during the previous nest", STAGES)
     stages = script.stages
     rng = random.Random(0x3C3)
-    width = 4 * 2 * len(DATA_STAGES) + 2
+    width = 4 * stages + 2
     tile = [[[conv_value(rng) for _ in range(width)] for _ in range(CONV_ROWS + 2)] for _ in range(CONV_CHANNELS)]
     weights = [[[[conv_value(rng) for _ in range(3)] for _ in range(3)] for _ in range(CONV_CHANNELS)]
                for _ in range(CONV_OUTPUTS)]
@@ -367,7 +387,7 @@ def build_conv():
     # tile and first weights, before the first start
     script.mark("conv_load")
     for index, stage in enumerate(DATA_STAGES):
-        script.write_lanes(stage, 0, conv_tile_rows(tile, index))
+        script.write_lanes(stage, 0, conv_tile_rows(tile, index, stages))
     script.write_lanes(WEIGHT_STAGE, WEIGHT_BASES[0], conv_weight_rows(weights[0]))
 
     # idle units read a constant row so that their memory read word stays defined
@@ -437,8 +457,11 @@ def registers_section(script):
     script.array.register_write(STAGE_ENABLE, (1 << script.stages) - 1)
     script.apbr(STAGE_ENABLE, (1 << script.stages) - 1)
     script.apbr(START, 0)
-    for address in (0x018, 0x0FC, base + 0x18, base + 0x48, stage_base(script.stages), stage_base(script.stages) + 0x10):
+    for address in (0x018, 0x0FC, base + 0x18, base + 0x48):
         script.apbwe(address, 0x12345678)
+    for stage in range(script.stages, 8):
+        script.apbwe(stage_base(stage), 0x12345678)
+        script.apbwe(stage_base(stage) + 0x10, 0x12345678)
     script.apbr(base + LOOP, 0xFFFF)
     script.apbr(IRQ_ENABLE, 0, 3)
     script.apbw(IRQ_ENABLE, 3)
@@ -448,14 +471,15 @@ def registers_section(script):
 
 def reload_section(script, rng):
     script.comment("a row written twice reads back the second data, single beats and a burst")
-    script.write(5, 0x40, [(1 << 128) - 1])
-    script.write(5, 0x40, [0x0123456789ABCDEF00FF00FF5A5A0000])
-    script.read(5, 0x40, 1)
-    script.write(5, 0x41, [(1 << 128) - 1] * 4)
-    script.write(5, 0x41, [lanes_to_row(lanes) for lanes in random_rows(rng, 4)])
-    script.read(5, 0x40, 5)
-    script.write(5, 0x41, [0] * 2)
-    script.read(5, 0x41, 2)
+    last = script.stages - 1
+    script.write(last, 0x40, [(1 << 128) - 1])
+    script.write(last, 0x40, [0x0123456789ABCDEF00FF00FF5A5A0000])
+    script.read(last, 0x40, 1)
+    script.write(last, 0x41, [(1 << 128) - 1] * 4)
+    script.write(last, 0x41, [lanes_to_row(lanes) for lanes in random_rows(rng, 4)])
+    script.read(last, 0x40, 5)
+    script.write(last, 0x41, [0] * 2)
+    script.read(last, 0x41, 2)
 
 
 def rmw_distance_section(script, rng):
@@ -538,7 +562,8 @@ def subset_section(script, rng):
                          add_sel=0, wb_mode=1)]
         configure(script, stage, 2, 2, rbase=0x60, rstride0=1, rstride1=2, wbase=0x68, wstride1=1, target=1,
                   threads=threads)
-    for mask in (0x1A, 0x21):
+    # the second mask runs the first and the last stage alone, across the ring's wrap
+    for mask in (0x1A, 1 | 1 << (script.stages - 1)):
         script.set(STAGE_ENABLE, mask)
         script.start()
         script.wait_done(0x400)
@@ -631,7 +656,8 @@ def shadow_section(script, rng):
 
 
 def build_review():
-    script = Script("directed scenarios: registers, reload, read-modify-write distance, write-back modes, INIT1, subsets, chain")
+    script = Script("directed scenarios: registers, reload, read-modify-write distance, write-back modes, INIT1, subsets, chain",
+                    STAGES)
     rng = random.Random(0x5EED)
     script.mark("registers")
     registers_section(script)
@@ -654,7 +680,7 @@ def build_review():
 
 
 def build_shadows():
-    script = Script("every shadow written while a nest runs, with held and refused starts")
+    script = Script("every shadow written while a nest runs, with held and refused starts", STAGES)
     rng = random.Random(0x5AD0)
     script.mark("shadows")
     shadow_section(script, rng)
@@ -663,12 +689,22 @@ def build_shadows():
 
 
 def main():
-    os.makedirs(OUTPUT, exist_ok=True)
+    global STAGES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stages", type=int, default=STAGES)
+    parser.add_argument("--output", default=OUTPUT)
+    arguments = parser.parse_args()
+
+    # the directed nests use stages 0 to 4, and the convolution has three data stages for at most six units
+    if not 5 <= arguments.stages <= 6:
+        parser.error("the cases are written for 5 or 6 stages")
+    STAGES = arguments.stages
+    os.makedirs(arguments.output, exist_ok=True)
     for name, builder in (("ops", build_ops), ("conv", build_conv), ("review", build_review), ("shadows", build_shadows)):
         script = builder()
         if operations.tiny_window_hits:
             raise AssertionError("a result lies just below 2^-126, where the flush depends on tininess detection")
-        script.finish(os.path.join(OUTPUT, name + ".txt"))
+        script.finish(os.path.join(arguments.output, name + ".txt"))
         print("%s: %d lines, %d nests" % (name, len(script.lines), script.nest_count))
 
 

@@ -7,7 +7,7 @@ SHADOW_LIMIT = 0x100
 class Script:
     """Command file for the testbench, checked step by step against the array model."""
 
-    def __init__(self, title, stages=6):
+    def __init__(self, title, stages=5):
         self.stages = stages
         self.array = Array(stages)
         self.lines = ["# %s" % title,
