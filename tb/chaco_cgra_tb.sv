@@ -2,7 +2,7 @@
 
 module chaco_cgra_tb;
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 5;
   localparam int THREADS = 4;
 
   localparam logic [11:0] REG_INFO = 12'h000;
@@ -1868,13 +1868,13 @@ module chaco_cgra_tb;
       write_strobes[i] = 16'hffff;
       write_early_last[i] = i == 1;
     end
-    axi_write(4'hc, row_addr(5, 9), 4, 3'd4, INCR, resp, completed);
+    axi_write(4'hc, row_addr(stage_count - 1, 9), 4, 3'd4, INCR, resp, completed);
     write_early_last[1] = 0;
     if (!completed || resp !== OKAY)
       fail($sformatf("burst with an early wlast: completed %0d bresp %b, expected OKAY", completed, resp));
     for (int i = 0; i < 4; i++)
-      memory_model[5][9 + i] = write_beats[i];
-    check_rows(5, 8, 6, "burst with an early wlast");
+      memory_model[stage_count - 1][9 + i] = write_beats[i];
+    check_rows(stage_count - 1, 8, 6, "burst with an early wlast");
 
     // illegal read bursts return zero with SLVERR
     illegal_read("FIXED", row_addr(1, 10), 4, 3'd4, FIXED);
