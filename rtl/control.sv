@@ -1,5 +1,5 @@
 module control #(
-  parameter int STAGE_COUNT = 6
+  parameter int STAGE_COUNT = 5
 ) (
   input  logic                          clk,
   input  logic                          rst,

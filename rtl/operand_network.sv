@@ -1,5 +1,5 @@
 module operand_network #(
-  parameter int STAGE_COUNT = 6
+  parameter int STAGE_COUNT = 5
 ) (
   input  logic                                clk,
   input  logic [STAGE_COUNT-1:0][2:0][3:0]    source_select,
