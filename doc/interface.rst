@@ -1,7 +1,7 @@
 Interface
 =========
 
-Chaco-CGRA is seen from outside through one AXI4 slave for the local memories, one APB slave for configuration and control, two status outputs and the scan ports. This page gives everything that a testbench or a driver needs: the ports, the register map, the meaning of every configuration field, the memory map and the outcome wherever two requests meet on one address or resource. ``STAGE_COUNT`` is written S below (default 6, legal 4 to 7).
+Chaco-CGRA is seen from outside through one AXI4 slave for the local memories, one APB slave for configuration and control, two status outputs and the scan ports. This page gives everything that a testbench or a driver needs: the ports, the register map, the meaning of every configuration field, the memory map and the outcome wherever two requests meet on one address or resource. ``STAGE_COUNT`` is written S below (default 5, legal 4 to 7).
 
 Ports
 -----
