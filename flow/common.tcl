@@ -26,7 +26,7 @@ proc read_kit {} {
 }
 
 proc read_constraints {} {
-  global platform dont_use sram_master sram_derate clock_layer
+  global platform dont_use clock_layer
   read_sdc $::env(LAYOUT_SDC)
   source $platform/setRC.tcl
   foreach {layer resistance} $::layer_resistance {
@@ -39,18 +39,45 @@ proc read_constraints {} {
   }
 }
 
-proc open_stage {name} {
+# behind the clock tree the constraints count port budgets from its mean arrival
+proc open_stage {name {tree_built 0}} {
   global layout_dir
+  set ::clock_tree_built $tree_built
   read_kit
   read_db $layout_dir/$name.odb
   read_constraints
+  if {$tree_built} { set_propagated_clock [all_clocks] }
+}
+
+proc extract_and_read {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {name} {
   global layout_dir
   write_db $layout_dir/$name.odb
   write_def $layout_dir/$name.def
-  write_verilog $layout_dir/$name.v
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical $layout_dir/$name.v
+}
+
+# the delay cells pad hold with fewer cells than buffers do, and serve no other repair
+proc repair_hold {} {
+  unset_dont_use [get_lib_cells $::delay_cells]
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use [get_lib_cells $::delay_cells]
 }
 
 proc check_supplies {} {

@@ -49,8 +49,16 @@ $(LAYOUT_DIR)/chaco_cgra_placed.def $(LAYOUT_DIR)/chaco_cgra_placed.v: $(LAYOUT_
 $(LAYOUT_DIR)/chaco_cgra.def $(LAYOUT_DIR)/chaco_cgra.v: $(LAYOUT_DIR)/10_final.odb
 	cp $(LAYOUT_DIR)/10_final$(suffix $@) $@
 
+$(LAYOUT_DIR)/chaco_cgra.lef $(LAYOUT_DIR)/chaco_cgra.spef: $(LAYOUT_DIR)/10_final.odb
+	cp $(LAYOUT_DIR)/10_final$(suffix $@) $@
+
+# timing views, one corner a session
+$(LAYOUT_DIR)/chaco_cgra_%.lib: flow/views.tcl $(LAYOUT_DIR)/10_final.odb
+	VIEW_CORNER=$* $(call place_and_route,$<,$(LAYOUT_DIR)/views_$*.log) > $(LAYOUT_DIR)/views_$*.out 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/views_$*.out; exit 1; }
+
 $(LAYOUT_DIR)/chaco_cgra.gds: flow/gds_merge.py $(LAYOUT_DIR)/chaco_cgra.def
-	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(LAYOUT_DIR)/chaco_cgra.def -rd out=$@ \
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(LAYOUT_DIR)/chaco_cgra.def -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) > $(LAYOUT_DIR)/gds_merge.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds_merge.log; exit 1; }
 
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
@@ -58,8 +66,8 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*.picture.log 2>&1
 
 .PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-place-global layout-scan-stitch layout-place \
-  layout-cts layout-route layout-eco layout-finish layout-gds layout-picture check-floorplan check-floorplan-bad
-layout: layout-gds layout-picture
+  layout-cts layout-route layout-eco layout-finish layout-gds layout-views layout-picture check-floorplan check-floorplan-bad
+layout: layout-finish layout-gds layout-views layout-picture
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-pdn: $(LAYOUT_DIR)/2_pdn.odb
 layout-scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
@@ -71,6 +79,8 @@ layout-route: $(LAYOUT_DIR)/8_route.odb
 layout-eco: $(LAYOUT_DIR)/9_eco.odb
 layout-finish: $(LAYOUT_DIR)/chaco_cgra.def $(LAYOUT_DIR)/chaco_cgra.v
 layout-gds: $(LAYOUT_DIR)/chaco_cgra.gds
+layout-views: $(foreach corner,slow typical fast,$(LAYOUT_DIR)/chaco_cgra_$(corner).lib) \
+  $(LAYOUT_DIR)/chaco_cgra.lef $(LAYOUT_DIR)/chaco_cgra.spef
 layout-picture: $(LAYOUT_DIR)/6_place.png
 
 # floorplan and scan targets, held against the placed design

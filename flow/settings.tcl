@@ -11,13 +11,12 @@ set sram_master fakeram_256x128
 set sram_lef $platform/lef/$sram_master.lef
 set sram_lib $platform/lib/NLDM/$sram_master.lib
 set tap_cell TAPCELL_ASAP7_75t_L
-set tie_cells {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+set delay_cells {HB*_ASAP7_75t_*}
 
-# every corner the flow repairs; the SRAM has a typical view only
+# corners the flow repairs, and the typical one for views
 set corners {slow fast}
-set corner_tag {slow SS fast FF}
-set sram_derate 0.10
+set corner_tag {slow SS fast FF typical TT}
 
 # floorplan
 set start_utilization 0.46
@@ -25,7 +24,6 @@ set max_aspect 1.2
 set core_margin 1.08
 set macro_halo 2.16
 set sram_pattern {stage\D*(\d+)}
-set network_pattern {u_array.u_network.*}
 set network_registers {u_array.u_network.operand*}
 
 # macros, by stage: corner of the core, orientation that turns the pins toward the logic
@@ -74,12 +72,14 @@ set synchronizer_first_stage {*_sync.capture*}
 set stitch_density 0.40
 set place_density 0.45
 set setup_margin 0.0
-set hold_margin 15
+# hold inside the block reads a few ps worse in flat timing at the top
+set hold_margin 8
 
 # clock tree
 set clock_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set max_skew 60
 set sink_cluster_size 24
 set sink_cluster_diameter 40
@@ -88,4 +88,4 @@ set sink_cluster_diameter 40
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
