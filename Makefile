@@ -1,19 +1,18 @@
 TOP := chaco_cgra
 BUILD := build
 SYNTH := $(BUILD)/synth
-LAYOUT := $(BUILD)/layout
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT := $(LAYOUT_DIR)
 EQUIV := $(BUILD)/equiv
 SIM := $(BUILD)/sim
 STAMPS := $(BUILD)/stamps
 
 # layout results, built by flow/layout.mk
-PLACED_DB := $(LAYOUT)/6_place.odb
-PLACED_DEF := $(LAYOUT)/6_place.def
-PLACED_NETLIST := $(LAYOUT)/6_place.v
-FINAL_DB := $(LAYOUT)/final.odb
-FINAL_DEF := $(LAYOUT)/final.def
-FINAL_NETLIST := $(LAYOUT)/final.v
-GDS := $(LAYOUT)/final.gds
+PLACED_DEF := $(LAYOUT)/$(TOP)_placed.def
+PLACED_NETLIST := $(LAYOUT)/$(TOP)_placed.v
+FINAL_DEF := $(LAYOUT)/$(TOP).def
+FINAL_NETLIST := $(LAYOUT)/$(TOP).v
+GDS := $(LAYOUT)/$(TOP).gds
 
 CONFIG := signoff/$(TOP).toml
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -26,7 +25,7 @@ SIM_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v
 SYNTH_PARAMETERS ?=
 
 # checks of the project's own that make signoff runs beside the sign-off command
-OWN_CHECKS := sim-4state
+OWN_CHECKS := checks
 
 .PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final early \
 	signoff-ci ci signoff clean FORCE
@@ -34,7 +33,8 @@ OWN_CHECKS := sim-4state
 all: synth
 
 include tools/tools.mk
--include flow/layout.mk
+include flow/layout.mk
+include signoff/checks.mk
 
 # A stamp holds the md5 of its inputs and is rewritten only when that changes, so a stage runs again
 # on a change of content and never on a bare change of time.
@@ -106,10 +106,10 @@ endef
 $(EQUIV)/synth/passed: $(SYNTH)/$(TOP).v
 	$(call equivalence,synth,$(SYNTH)/$(TOP).v)
 
-$(EQUIV)/placed/passed: $(PLACED_DB) $(SYNTH)/$(TOP).v
+$(EQUIV)/placed/passed: $(PLACED_NETLIST) $(SYNTH)/$(TOP).v
 	$(call equivalence,placed,$(PLACED_NETLIST))
 
-$(EQUIV)/final/passed: $(FINAL_DB) $(SYNTH)/$(TOP).v
+$(EQUIV)/final/passed: $(FINAL_NETLIST) $(SYNTH)/$(TOP).v
 	$(call equivalence,final,$(FINAL_NETLIST))
 
 equiv-synth: $(EQUIV)/synth/passed
@@ -120,12 +120,12 @@ equiv-final: $(EQUIV)/final/passed
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench
 
-early: $(PLACED_DB)
+early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-ci: signoff-ci early equiv-placed layout-check
+ci: signoff-ci early equiv-placed check-floorplan
 
-signoff: $(FINAL_DB) $(GDS) $(SYNTH)/$(TOP).v equiv-final $(OWN_CHECKS)
+signoff: $(FINAL_DEF) $(GDS) $(SYNTH)/$(TOP).v equiv-final $(OWN_CHECKS)
 	signoff run $(CONFIG)
 
 clean:

@@ -5,8 +5,8 @@ related_clocks = [["clk", "pclk"]]
 
 [files]
 synth = "build/synth/chaco_cgra.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/layout/chaco_cgra.def"
+gds = "build/layout/chaco_cgra.gds"
 
 [[mode]]
 name = "func"
