@@ -54,6 +54,14 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 
 # SRAMs at the periphery, by stage
+set srams [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set inst
+}]
+if {![dict exists $sram_places [llength $srams]]} {
+  error "no SRAM arrangement for [llength $srams] stages"
+}
+set places [dict get $sram_places [llength $srams]]
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
@@ -62,16 +70,18 @@ set middle [expr {round(($core_left + $core_right) / 2 / $site_width) * $site_wi
 set track [expr {[[[$db getTech] findLayer M4] getPitch] / 1000.0}]
 set upper_y [expr {floor(($core_top - $sram_height) / $track) * $track}]
 set lower_y [expr {$upper_y - $sram_height - 2 * $macro_halo}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
+foreach inst $srams {
   if {![regexp $sram_pattern [$inst getName] -> stage]} {
     error "no stage number in SRAM [$inst getName]"
   }
-  lassign [dict get $sram_places $stage] side row orientation
+  lassign [dict get $places $stage] side row orientation
   switch $side {
     west  { set x $core_left }
     east  { set x [expr {$core_right - $sram_width}] }
-    north { set x [expr {$row eq "left" ? $middle - $sram_width : $middle}] }
+    north {
+      set x [dict get [list left [expr {$middle - $sram_width}] right $middle \
+        middle [expr {round(($middle - $sram_width / 2) / $site_width) * $site_width}]] $row]
+    }
   }
   set y [expr {$row eq "lower" ? $lower_y : $upper_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

@@ -26,14 +26,24 @@ set macro_halo 2.16
 set sram_pattern {stage\D*(\d+)}
 set network_registers {u_array.u_network.operand*}
 
-# macros, by stage: corner of the core, orientation that turns the pins toward the logic
+# macros by stage count and stage: side of the core, row, and the orientation
+# that turns the pins toward the channel where the stage's logic lies
 set sram_places {
-  0 {west  lower R180}
-  1 {west  upper MY}
-  2 {north left  R0}
-  3 {north right MY}
-  4 {east  upper R0}
-  5 {east  lower MX}
+  5 {
+    0 {west  lower  R180}
+    1 {west  upper  MY}
+    2 {north middle R0}
+    3 {east  upper  R0}
+    4 {east  lower  MX}
+  }
+  6 {
+    0 {west  lower R180}
+    1 {west  upper MY}
+    2 {north left  R0}
+    3 {north right MY}
+    4 {east  upper R0}
+    5 {east  lower MX}
+  }
 }
 
 # pins on the south edge, west to east, with clk in the middle

@@ -66,6 +66,11 @@ def read_settings(path):
     return settings
 
 
+def tcl_pairs(text):
+    items = tcl_words(text)
+    return dict(zip(items[0::2], items[1::2]))
+
+
 def words(settings, name):
     value = settings[name]
     return tcl_words(value[1:-1]) if value.startswith("{") else [value]
@@ -153,6 +158,8 @@ def read_def(path):
                     box = [-box[3], box[0], -box[1], box[2]]
                 shapes.append((layer, (px + box[0]) / scale, (py + box[1]) / scale,
                                (px + box[2]) / scale, (py + box[3]) / scale))
+        if name in layout["pins"]:
+            shapes = layout["pins"][name]["shapes"] + shapes
         layout["pins"][name] = {"use": use.group(1) if use else "SIGNAL",
                                 "direction": direction.group(1) if direction else "", "shapes": shapes}
     layout["nets"] = {}
@@ -225,9 +232,11 @@ def check_macros(report, placed, macros, settings):
     halo = float(settings["macro_halo"])
     master = settings["sram_master"]
     pattern = words(settings, "sram_pattern")[0]
-    places = dict(zip(tcl_words(settings["sram_places"][1:-1])[0::2], tcl_words(settings["sram_places"][1:-1])[1::2]))
+    by_count = tcl_pairs(settings["sram_places"][1:-1])
     srams = {name: entry for name, entry in placed["components"].items() if entry["master"] == master}
-    report.item("sram_count", len(srams) == len(places), "%d SRAMs, %d planned" % (len(srams), len(places)))
+    places = tcl_pairs(by_count.get(str(len(srams)), ""))
+    report.item("sram_count", bool(places) and len(srams) == len(places), "%d SRAMs, arrangements planned for %s" % (
+        len(srams), " ".join(sorted(by_count))))
 
     width, height = macros[master]["size"]
     middle = round((lx + ux) / 2 / SITE_WIDTH) * SITE_WIDTH
@@ -249,7 +258,8 @@ def check_macros(report, placed, macros, settings):
         side, row, planned = tcl_words(places[stage.group(1)])
         if orientation != planned:
             wrong.append("%s is %s, planned %s" % (plain(name), orientation, planned))
-        expect_x = {"west": lx, "east": ux - width}.get(side, middle - width if row == "left" else middle)
+        expect_x = {"west": lx, "east": ux - width}.get(side, {"left": middle - width, "right": middle}.get(
+            row, middle - width / 2))
         expect_y = lower_y if row == "lower" else upper_y
         if abs(box[0] - expect_x) > TOLERANCE or abs(box[1] - expect_y) > TOLERANCE:
             wrong.append("%s at (%.2f, %.2f), planned (%.2f, %.2f)" % (plain(name), box[0], box[1], expect_x, expect_y))
@@ -360,6 +370,12 @@ class Netlist:
             net = self.net_of.get((source[0], "A"), self.net_of.get((source[0], "CLK")))
         return None
 
+    def repeater(self, master):
+        pins = self.macros[master]["pins"]
+        inputs = [pin for pin, info in pins.items() if info["direction"] == "INPUT" and info["use"] == "SIGNAL"]
+        outputs = [pin for pin, info in pins.items() if info["direction"] == "OUTPUT"]
+        return outputs[0] if len(inputs) == 1 and len(outputs) == 1 else None
+
     def successors(self, net):
         found, queue, seen = [], [net], set()
         while queue:
@@ -375,8 +391,8 @@ class Netlist:
                 master = self.master(inst)
                 if pin == "SI" or (pin == "D" and master.startswith(LOCKUP)):
                     found.append((inst, pin))
-                elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
-                    queue.append(self.net_of.get((inst, "Y")))
+                elif self.repeater(master):
+                    queue.append(self.net_of.get((inst, self.repeater(master))))
         return found
 
 
