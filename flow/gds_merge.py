@@ -12,6 +12,8 @@ options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_
     os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor) for flavor in flavors] + [
     os.path.join(platform, "lef", "fakeram_256x128.lef")]
 options.lefdef_config.macro_resolution_mode = 1
+# the block's own abstract sits beside the DEF and must not be read with it
+options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(def_file, options)
