@@ -20,7 +20,7 @@ The reference model in ``model/`` is written in Python from 'Interface', before 
    * - ``script.py``, ``gen_cases.py``
      - the writer of command files, which applies each command to the model as it writes it, and the generator of every file in ``tests/cases``
 
-The writer refuses a sequence whose outcome 'Interface' leaves free, such as an AXI access to a row that a running nest reads or writes, or a shadow write while a start may be held. It also flags a read-modify-write read closer than four rotations and a stale upstream memory word, so that a test shows these cases only where it means to. ``python3 model/test_model.py`` checks the model against hand-worked cases, and ``python3 model/gen_cases.py`` rebuilds the command files for ``STAGE_COUNT`` = 6.
+The writer refuses a sequence whose outcome 'Interface' leaves free, such as an AXI access to a row that a running nest reads or writes, or a shadow write while a start may be held. It also flags a read-modify-write read closer than four rotations and a stale upstream memory word, so that a test shows these cases only where it means to. ``python3 model/test_model.py`` checks the model against hand-worked cases, and ``python3 model/gen_cases.py`` rebuilds the command files for ``STAGE_COUNT`` = 5.
 
 Command files
 -------------
