@@ -15,7 +15,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - DR-1
      - high
      - With one load slot per rotation for the whole array, a mapping that reloads data and weights for each stage pair needs 468 beats in a 288-rotation nest at four input channels, so it cannot exceed 86% of the FMA rate.
-     - A nest's loads must fit into its rotations at one beat per rotation. The reference mapping keeps the input tile resident and reloads only one weight stage, which feeds all six units.
+     - A nest's loads must fit into its rotations at one beat per rotation. The reference mapping keeps the input tile resident and reloads only one weight stage, which feeds every unit.
      - run ``workload`` (``conv_efficiency_pct`` of at least 95, load beats per nest printed), derivation in 'Mapping'
    * - DR-2
      - high
@@ -60,8 +60,8 @@ The plan was reviewed against the requirements before design work began, by work
    * - DR-10
      - medium
      - With seven stages the six-place arrangement holds no seventh SRAM at 46%.
-     - The floorplan is redesigned for the stage count that synthesis selects. A south corner does not fit upright macros beside a full side column.
-     - floorplan check at the selected stage count
+     - The floorplan is laid out for the stage count that synthesis selects (five). The flow has arrangements for five and six SRAMs and stops with an error on any other count.
+     - floorplan check at five stages, and the floorplan's stop on any other count
    * - DR-11
      - low
      - A stage ``k`` hops downstream sees an upstream memory read word ``2k`` rotations ahead of the upstream result, and a stale word once that nest has ended.
@@ -80,7 +80,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - DR-14
      - high
      - Two SRAMs turned by 90 degrees cannot be made in a process with one gate direction.
-     - Every SRAM stands upright (R0, MX, MY or R180). Stages 0 and 1 stay on the west edge, 4 and 5 on the east edge, and 2 and 3 stand upright at the north edge.
+     - Every SRAM stands upright (R0, MX, MY or R180). Two SRAMs stand in a column on each side edge and the rest at the middle of the north edge (stage 2 of five, stages 2 and 3 of six).
      - floorplan check (orientations), DRC at sign-off
    * - DR-15
      - high

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Chaco-CGRA is delivered as one flat hard macro, ``chaco_cgra``, built for ASAP7. The SoC places two copies beside its application cores. Each copy is configured by the host over APB and loaded and drained by the SoC's DMA engine over its AXI4 slave, with the interconnect bridge abutting the block. Ports, registers and the behaviour at the ports are specified in 'Interface', and the design in 'Specification'.
+Chaco-CGRA is delivered as one flat hard macro, ``chaco_cgra``, built for ASAP7 with five stages. The SoC places two copies beside its application cores. Each copy is configured by the host over APB and loaded and drained by the SoC's DMA engine over its AXI4 slave, with the interconnect bridge abutting the block. Ports, registers and the behaviour at the ports are specified in 'Interface', and the design in 'Specification'.
 
 Views
 -----
@@ -35,7 +35,7 @@ Outline and pins
    * - item
      - value
    * - die outline
-     - to be measured at RTL freeze
+     - 186.84 x 186.84 um in a trial run at five stages, frozen at RTL freeze
    * - aspect ratio
      - between 1:1 and 1.2:1
    * - signal pins
@@ -81,13 +81,15 @@ The SoC balances ``clk`` to this block against the two neighbours that share the
      - skew (ps)
      - limit
    * - SS, 0.63 V, 100 C
-     - not yet measured
-     - not yet measured
+     - 228.1 to 305.6
+     - 77.5
      - 350 ps insertion, 80 ps skew
    * - FF
-     - not yet measured
-     - not yet measured
+     - 137.1 to 171.1
+     - 34.0
      - 350 ps insertion, 80 ps skew
+
+These figures come from a trial run at five stages, routed and extracted, and are not final. The earliest pin at SS is the clock pin of stage 0's SRAM. The final figures come from the layout runs of the frozen netlist.
 
 Port timing
 -----------
@@ -129,7 +131,7 @@ In functional operation ``scan_mode`` and ``scan_en`` must be tied or driven to 
    * - chains
      - 8, from ``scan_in[i]`` to ``scan_out[i]``
    * - length of each chain
-     - not yet measured
+     - 1,696 to 1,698 flops in a trial run at five stages
    * - inversion from ``scan_in[i]`` to ``scan_out[i]``
      - not yet measured
 
@@ -152,6 +154,6 @@ Power is taken at the typical corner with the activity of the testbench's sustai
    * - leakage
      - not yet measured
    * - SRAMs, assumed for the drop analysis
-     - 6 x 3.5 = 21 mW
+     - 5 x 3.5 = 17.5 mW
    * - static drop, worst rail
      - not yet measured

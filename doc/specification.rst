@@ -1,11 +1,11 @@
 Specification
 =============
 
-Chaco-CGRA is a linear-array reconfigurable accelerator for a camera and edge-inference SoC, hardened as one flat ASAP7 macro named ``chaco_cgra``. The array has ``STAGE_COUNT`` stages (S below, default 6, legal 4 to 7). Each stage has one execution unit shared by four threads in strict rotation, one address generator that runs a two-deep loop nest from one start, and one 256x128 local memory. An operand network at the center of the block feeds each stage's three operands from every stage's result word and memory read word. The host configures the array over APB on its own clock, and the SoC's DMA engine loads and drains the local memories over a 128-bit AXI4 slave on the compute clock.
+Chaco-CGRA is a linear-array reconfigurable accelerator for a camera and edge-inference SoC, hardened as one flat ASAP7 macro named ``chaco_cgra``. The array has ``STAGE_COUNT`` stages (S below, default 5, legal 4 to 7). Each stage has one execution unit shared by four threads in strict rotation, one address generator that runs a two-deep loop nest from one start, and one 256x128 local memory. An operand network at the center of the block feeds each stage's three operands from every stage's result word and memory read word. The host configures the array over APB on its own clock, and the SoC's DMA engine loads and drains the local memories over a 128-bit AXI4 slave on the compute clock.
 
 The array follows the linear array of "Development and Evaluation of a Linear Array Accelerator with Multithreading" (Kikutani, NAIST, 2019): the four-way time-multiplexed unit with a pipelined floating-point path and one memory row serving four threads (section 3.3), the hop of eight cycles from one unit to the next (section 4.2.1), and the two-deep loop nest with ``LOOP0``, ``LOOP1``, ``INIT0``, ``INIT1`` and read-modify-write of partial sums through the unit's own result (section 4.2.2).
 
-While a nest runs, every enabled stage executes one operation per cycle, so six stages at 850 MHz give 5.1 GFMA/s. While the array is idle, the AXI slave moves one 16-byte beat per cycle in each direction, 13.6 GB/s. What is seen at the ports and registers is specified in 'Interface', which this document does not repeat.
+While a nest runs, every enabled stage executes one operation per cycle, so five stages at 850 MHz give 4.25 GFMA/s. Throughput scales with the stage count, and five was chosen because its trial synthesis came nearest the estimate of 50,000 placed cells (run record 'Trial synthesis and the stage count'). While the array is idle, the AXI slave moves one 16-byte beat per cycle in each direction, 13.6 GB/s. What is seen at the ports and registers is specified in 'Interface', which this document does not repeat.
 
 Units
 -----
@@ -177,7 +177,7 @@ A stage finishes when its last write-back has taken effect, and a nest ends when
 Operand network
 ---------------
 
-For destination stage ``d``, each of the three operand selects picks one of ``2 x S`` sources, the result word or the memory read word of stage ``(d - k) mod S`` for ring distance ``k`` from 0 to ``S - 1``. The codes for zero and for the thread's immediate are applied in the stage ahead of ``X1``. With six stages, 384 source bits feed 576 operand bits through 32-bit multiplexers of twelve sources each. The selects change every cycle with the thread, so the select of cycle ``n + 1`` is registered at the center in cycle ``n``.
+For destination stage ``d``, each of the three operand selects picks one of ``2 x S`` sources, the result word or the memory read word of stage ``(d - k) mod S`` for ring distance ``k`` from 0 to ``S - 1``. The codes for zero and for the thread's immediate are applied in the stage ahead of ``X1``. With five stages, 320 source bits feed 480 operand bits through 32-bit multiplexers of ten sources each. The selects change every cycle with the thread, so the select of cycle ``n + 1`` is registered at the center in cycle ``n``.
 
 The multiplexers and the ``OPR`` registers sit together in one central region. The path from any ``RES`` or memory read word register to any ``OPR`` register, the wire across the block included, is one cycle, and so is the path from ``OPR`` to each stage's ``X1``. The worst slack and the longest routed net of the network are reported apart from the rest of the block.
 
@@ -244,34 +244,32 @@ Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``clock_gate``, with the test
 Floorplan
 ---------
 
-Starting utilization is the cell area of the scan netlist plus the SRAM area, over the core area. It is 46% and fixes the outline at RTL freeze.
+The outline is sized from the netlist. Starting utilization is the cell area of the scan netlist plus the SRAM area, over the core area, and it is 46%. Scan flops replace the plain flops only after the floorplan, so the floorplan counts every flop at the area of its ``SDFH`` twin, and the reset synchronizer flops at their own. The core is square unless the SRAM columns need more height than that gives, and the floorplan stops if the aspect ratio would exceed 1.2:1. The die adds a margin of 1.08 um on each side. The outline joins the limits at RTL freeze, and the figures below are from a trial run at five stages until the layout runs of the frozen netlist replace them.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
-   * - SRAM area, six stages
-     - 6 x 16.72 x 84 = 8,427 um2
-   * - scan netlist cell area, planning estimate
-     - 7,600 um2
+     - five stages
+   * - scan netlist cell area, trial run
+     - 8,667.5 um2
+   * - SRAM area
+     - 5 x 16.72 x 84 = 7,022.4 um2
    * - core area at 46%
-     - (7,600 + 8,427) / 0.46 = 34,800 um2
-   * - core outline at 1:1
-     - 187 x 187 um
-   * - scan netlist cell area, measured
-     - not yet measured
-   * - frozen core and die outline
-     - to be measured at RTL freeze
+     - (8,667.5 + 7,022.4) / 0.46 = 34,108 um2
+   * - core, height in whole row pairs (0.54 um), width in sites (0.054 um)
+     - 184.68 x 184.68 um, 46.00%
+   * - die
+     - 186.84 x 186.84 um
+   * - least core height, two SRAMs with their halos and 10 um below
+     - 2 x 84 + 2 x 2.16 + 10 = 182.3 um
 
-The aspect ratio is between 1:1 and 1.2:1. The outline from the measured scan netlist replaces the estimate above when the limits take the outline.
+The same scripts lay out six stages, whose trial netlist (10,110.7 um2 of scan cells and 8,426.9 um2 of SRAM) gave a core of 200.61 x 200.88 um. The floorplan chooses the SRAM arrangement by the number of SRAMs in the netlist. It has arrangements for five and six and stops with an error on any other count.
 
 Macros
 ~~~~~~
 
-The SRAMs lie at the periphery and the network region at the center. Each stage's logic lies between its SRAM and the center. Every SRAM stands upright, in orientation R0, MX, MY or R180, because the process has one gate direction and a macro turned by 90 degrees cannot be built. The macro's pin edge is its west edge in R0 and MX, and its east edge in MY and R180, and each SRAM is oriented so that its pin edge faces its stage's logic.
-
-Stages 0 and 1 form a column at the north end of the west edge, stages 4 and 5 a column at the north end of the east edge, and stages 2 and 3 stand back to back at the middle of the north edge, so the ring order runs round the block. The north pair faces outward, stage 2 toward the west and stage 3 toward the east.
+The SRAMs lie at the periphery and the operand network at the center. Every SRAM stands upright, in orientation R0, MX, MY or R180, because the process has one gate direction and a macro turned by 90 degrees cannot be built. The pin edge is the macro's west edge in R0 and MX and its east edge in MY and R180, and each SRAM is oriented so that its pin edge faces an open channel where its stage's logic lies. Two SRAMs stand in a column at the north end of each side edge, and the rest at the middle of the north edge, so the ring order runs round the block from the lower west column to the lower east column.
 
 .. list-table::
    :header-rows: 1
@@ -285,69 +283,115 @@ Stages 0 and 1 form a column at the north end of the west edge, stages 4 and 5 a
      - west edge, lower
      - R180
      - east
-     - to be measured
+     - (1.080, 13.464)
    * - 1
      - west edge, upper
      - MY
      - east
-     - to be measured
+     - (1.080, 101.760)
    * - 2
-     - north edge, west of the middle
+     - north edge, middle
      - R0
      - west
-     - to be measured
+     - (85.050, 101.760)
    * - 3
-     - north edge, east of the middle
-     - MY
-     - east
-     - to be measured
-   * - 4
      - east edge, upper
      - R0
      - west
-     - to be measured
-   * - 5
+     - (169.040, 101.760)
+   * - 4
      - east edge, lower
      - MX
      - west
-     - to be measured
+     - (169.040, 13.464)
 
-Each SRAM keeps a halo of 2.16 um (eight rows). A side column needs 2 x 84 + 2 x 2.16 = 172.3 um, and with a margin of 10 um the core is at least 182.3 um high. The square core of about 187 um that 46% gives holds it.
+The upper row lies at the top of the core, stepped down onto the 0.048 um M4 track grid of the SRAM pins so that it stays inside the core. The lower row lies one macro height and two halos below it, moved up by half a track because the macro placer snaps macros mirrored in y to the other half-pitch. The SRAM of stage 2 is centred on the middle of the core. The read-data pins (``rd_out``) occupy the lower 36.6 um of the pin edge in R0, so the lower macros are mirrored in y and every ``rd_out`` group faces the middle height of the block, with the address, control and clock pins at the far ends.
 
-If synthesis selects another stage count, the arrangement is redesigned around the same data flow. A seventh SRAM cannot stand in a south corner below a side column, because two upright macros and a third take 3 x 84 = 252 um, more than the edge of about 200 um that seven stages give at 46% with the same cell area per stage.
+Stage 2 faces the north-west channel, which it shares with stage 1, and stage 3 faces the north-east channel alone. Each channel is about 63 um wide between the halos. A band of 12.4 um runs across the full width below the side columns.
+
+With six stages, stages 0, 1, 4 and 5 take the side places of stages 0, 1, 3 and 4 above, and stages 2 and 3 stand back to back at the middle of the north edge, stage 2 in R0 west of the middle and stage 3 in MY east of it. Stages 1 and 2 then share the north-west channel, and stages 3 and 4 the north-east one.
+
+Every SRAM keeps a halo of 2.16 um (eight rows) on every side. Rows are cut at the halo, no cell is placed inside it, and the halos of the two macros of a column touch, so no sliver of rows lies between them. Tap cells stand every 25 um in every row piece, with one at each end.
+
+No region or fence is set for the logic. Every stage connects to the operand network, so placement draws the network to the center and each stage's logic between its SRAM and the center. In the trial run at five stages, the 480 ``OPR`` registers have their centroid at (89.1, 109.3) um, with the 10th to 90th percentiles at x 58 to 128 um and y 92 to 123 um, and the farthest ``rd_out`` pin lies 121 um (Manhattan) from the core center. The worst network path kept 586.8 ps of slack after extraction, so the wire across this outline does not limit the network.
 
 Pins
 ~~~~
 
-All 465 pins, the clocks included, are on the south edge. The AXI slave, the APB slave and the register bridge sit at the middle of the south edge. From west to east the pins run APB with ``pclk`` and ``presetn``, the AXI write channels, ``clk`` and ``rst_n``, the AXI read channels, ``done`` and ``irq``, and the scan ports.
+All 465 signal pins, the clocks included, are in one field on the south edge, interface by interface, and the host interfaces are placed behind their own pins. The pins alternate between M5 and M3 at a pitch of 0.192 um, so the field is 464 x 0.192 = 89.1 um wide. ``clk`` is the 273rd pin from the west and stands at the middle of the core, so the field runs from 41.20 to 130.28 um at five stages. Within a group the ports follow the group's patterns and, under each pattern, dictionary order. Every port must fall into a group, and the floorplan stops if one does not or if the field leaves the core.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
+   * - group, west to east
+     - ports
      - pins
-   * - AXI4 slave
-     - 360
    * - APB
-     - 81
-   * - clocks and resets
-     - 4
-   * - ``done``, ``irq``
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+   * - AXI write
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - 189
+   * - clock
+     - ``clk``, ``rst_n``
      - 2
-   * - scan
+   * - AXI read
+     - ``axi_ar*``, ``axi_r*``
+     - 171
+   * - status
+     - ``done``, ``irq``
+     - 2
+   * - test
+     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
 
-The pins alternate between M5 and M3 at a pitch of 0.192 um, so the field is 464 x 0.192 = 89.1 um wide, with ``clk`` at the middle of the edge.
-
-Clocking
---------
-
-The clock enters at the middle of the south edge, runs on a trunk to the center and branches from there to the six stage regions, the network region and the host interfaces. The SRAM clock pins are balanced with the flops of their own stage. Every flop and SRAM clock pin is reached within 350 ps at SS and at FF, with skew within 80 ps. The measured figures are in 'Integration'.
+The supply pins are the M9 straps.
 
 Power grid
 ----------
 
-Signals route on M1 to M7. M8 and M9 carry only the power mesh, whose M9 straps are the block's supply pins. The static drop is at most 2% on each rail, 14 mV of the typical 0.70 V supply, measured from the M9 straps at the power of the workload run with 3.5 mW for each SRAM (21 mW for six). The drop in the SoC's grid down to the straps is the SoC's share and adds to this one.
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, and the M9 straps run to the die edge and are the block's ``VDD`` and ``VSS`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.27
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - mesh
+     - 1.6
+     - 21.6
+
+The rails join the M5 straps through stacked vias. The via arrays from M6 to M7 and from M8 to M9 use a cut pitch of 0.078 and 0.114 um, because the default arrays break the cut spacing rules above M6. Each SRAM's supply pins are M4 bars, joined by the M5 straps that cross the macro.
+
+The static drop is at most 2% on each rail, 14 mV of the typical 0.70 V supply, measured from the M9 straps at the power of the workload run with 3.5 mW for each SRAM (17.5 mW for five). The drop in the SoC's grid down to the straps is the SoC's share and adds to this one.
+
+Clocking
+--------
+
+The clock enters at the middle of the south edge. The tree is built after placement from one ``BUFx24`` root at the pin, through levels of ``BUFx16f``, ``BUFx12f`` and smaller buffers, with the registers grouped in clusters of at most 24 sinks within 40 um. The tree builder is bounded to a skew of 60 ps, inside the limit of 80 ps. Clock wires route on M4 to M7.
+
+The SRAM clock pins leave the clock net while the tree is built, because the builder would otherwise give them a shorter tree of their own that arrives early. Each then gets a ``BUFx12f`` beside its pin, fed from the net one level above the nearest leaf buffer of the registers, so its long wire and 25 fF pin cost what the leaf level costs the registers.
+
+Every flop and SRAM clock pin is reached within 350 ps at SS and at FF, with skew within 80 ps. The measured figures are in 'Integration'.
 
 Timing budgets
 --------------
