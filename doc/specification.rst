@@ -307,7 +307,7 @@ The SRAMs lie at the periphery and the operand network at the center. Every SRAM
 
 The upper row lies at the top of the core, stepped down onto the 0.048 um M4 track grid of the SRAM pins so that it stays inside the core. The lower row lies one macro height and two halos below it, moved up by half a track because the macro placer snaps macros mirrored in y to the other half-pitch. The SRAM of stage 2 is centred on the middle of the core. The read-data pins (``rd_out``) occupy the lower 36.6 um of the pin edge in R0, so the lower macros are mirrored in y and every ``rd_out`` group faces the middle height of the block, with the address, control and clock pins at the far ends.
 
-Stage 2 faces the north-west channel, which it shares with stage 1, and stage 3 faces the north-east channel alone. Each channel is about 63 um wide between the halos. A band of 12.4 um runs across the full width below the side columns.
+Stage 2 faces the north-west channel, which it shares with stage 1, and stage 3 faces the north-east channel alone. Stages 0 and 4 face the open lower half of the core. Each north channel is about 63 um wide between the halos. A band of 12.4 um runs across the full width below the side columns.
 
 With six stages, stages 0, 1, 4 and 5 take the side places of stages 0, 1, 3 and 4 above, and stages 2 and 3 stand back to back at the middle of the north edge, stage 2 in R0 west of the middle and stage 3 in MY east of it. Stages 1 and 2 then share the north-west channel, and stages 3 and 4 the north-east one.
 
