@@ -2,6 +2,7 @@ import argparse
 import os
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -223,6 +224,79 @@ def fma_nest(script, rng, rows):
     read_results(script, 4, 0xC0, rows // 4)
 
 
+def fma_carry_vectors():
+    """An all-ones addend plus a product of half or three quarters of its ulp rounds up into the next binade."""
+    vectors = []
+    for exponent in list(range(26, 254, 8)) + [253, 254]:
+        for sign in (0, 1):
+            addend = sign << 31 | exponent << 23 | 0x7FFFFF
+            for fraction in (0x00, 0x40):
+                vectors.append((sign << 15 | (exponent - 24) << 7 | fraction, 0x3F80, addend))
+    return vectors
+
+
+def fma_sweep_vectors(rng):
+    """Addend exponents from 40 below to 40 above the product's, then addends that cancel the product."""
+    vectors = []
+    for difference in range(-40, 41):
+        for opposite in (0, 1):
+            a = rng.getrandbits(1) << 15 | rng.randrange(90, 160) << 7 | rng.getrandbits(7)
+            b = rng.getrandbits(1) << 15 | rng.randrange(110, 140) << 7 | rng.getrandbits(7)
+            x, y = decode_bf16(a), decode_bf16(b)
+            sign = x.sign ^ y.sign ^ opposite
+            exponent = floor_log2(x.magnitude * y.magnitude) + 127 + difference
+            vectors.append((a, b, sign << 31 | exponent << 23 | rng.getrandbits(23)))
+
+    # the addend is the negated product scaled by 1 + 2^-m or 1 - 2^-m, so the sum has m leading bits cancelled
+    for bits in range(1, 26):
+        for direction in (1, -1):
+            a = rng.getrandbits(1) << 15 | rng.randrange(90, 160) << 7 | rng.getrandbits(7)
+            b = rng.getrandbits(1) << 15 | rng.randrange(110, 140) << 7 | rng.getrandbits(7)
+            x, y = decode_bf16(a), decode_bf16(b)
+            target = x.magnitude * y.magnitude * (1 + direction * Fraction(1, 2 ** bits))
+            vectors.append((a, b, ((x.sign ^ y.sign ^ 1) << 31) | operations.round_fp32(target)))
+
+    # the rounded negated product with a few ulps disturbed
+    for ulps in (-3, -2, -1, 1, 2, 3):
+        a = rng.getrandbits(1) << 15 | rng.randrange(90, 160) << 7 | rng.getrandbits(7)
+        b = rng.getrandbits(1) << 15 | rng.randrange(110, 140) << 7 | rng.getrandbits(7)
+        x, y = decode_bf16(a), decode_bf16(b)
+        addend = operations.round_fp32(x.magnitude * y.magnitude) + ulps
+        vectors.append((a, b, ((x.sign ^ y.sign ^ 1) << 31) | addend))
+    return vectors
+
+
+def fma_sweep_nest(script, rng):
+    script.comment("FMA: rounding carries into the next binade, and addend exponents swept around the product's")
+    vectors = fma_carry_vectors() + fma_sweep_vectors(rng)
+    while len(vectors) % THREADS:
+        vectors.append((0x3F80, 0x3F80, 0))
+    rows = len(vectors) // THREADS
+    words = [[], [], []]
+    for row in range(rows):
+        for operand in range(3):
+            lanes = []
+            for lane in range(THREADS):
+                value = vectors[row * THREADS + lane][operand]
+                lanes.append(value << 16 | value if operand < 2 else value)
+            words[operand].append(lanes)
+    for operand in range(3):
+        script.write_lanes(operand, 0, words[operand])
+
+    # both halves hold the same value, so every unit computes every vector
+    halves = [(1, 1), (0, 0), (1, 0), (0, 1), (1, 1)]
+    for stage in range(5):
+        a_code, b_code, c_code = (memory_code(stage, source) for source in range(3))
+        word = opcfg(FMA, a_code, b_code, c_code, *halves[stage], add_sel=0, init0_sel=0, init1_sel=0, wb_mode=1)
+        configure(script, stage, 1, rows, rstride1=1, wbase=0x80, wstride1=1, target=1, threads=[word] * 4)
+    script.set(STAGE_ENABLE, 0x1F)
+    script.start()
+    script.wait_done(0x2000)
+    script.check_status()
+    for stage in range(5):
+        read_results(script, stage, 0x80, rows)
+
+
 INTEGER_CORNERS = [0x00000000, 0xFFFFFFFF, 0x80000000, 0x7FFFFFFF, 0x00000001, 0x0000001F, 0x00000020, 0xFFFFFFE1]
 
 
@@ -292,6 +366,9 @@ def build_ops():
     script.apbr(STATUS, 0, 0xFF07)
     script.mark("fma")
     fma_nest(script, rng, 48)
+    script.clear_irq()
+    script.mark("fma_sweep")
+    fma_sweep_nest(script, random.Random(0x5EEB))
     script.clear_irq()
     script.mark("integer")
     integer_nest(script, rng, 32)
