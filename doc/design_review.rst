@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before design work began, by work
      - high
      - A ``rst_n`` pulse of two ``clk`` periods while the ``pclk`` half has a start request raised lets the bridge perform an APB write after the reset.
      - Each half of the bridge stays in reset until the other half confirms, through a synchronizer, that it has been reset and is idle.
-     - run ``reset_short`` (reset pulses shorter than one ``pclk`` period)
+     - runs ``reset_clk`` and ``reset_pclk`` (reset pulses shorter than one period of the other clock)
    * - DR-16
      - medium
      - With a held start, ``done`` is high for one cycle between nests, so a host that polls it misses nests.
@@ -96,9 +96,50 @@ The plan was reviewed against the requirements before design work began, by work
      - high
      - A reset of one domain, taken asynchronously into the domain that keeps running, disturbs flops of that domain at an arbitrary point in its cycle.
      - The foreign reset is captured by a flop with asynchronous assertion followed by two ordinary flops of the receiving clock, and stretched.
-     - runs ``reset_clk``, ``reset_pclk`` and ``reset_short``, crossing check at sign-off
+     - runs ``reset_clk`` and ``reset_pclk``, crossing check at sign-off
    * - DR-18
      - high
      - A stage clock gate that is closed during reset leaves the synchronously reset flops behind it with their old values.
      - Every stage clock gate is forced open while ``rst`` is asserted and for two cycles after.
-     - run ``reset_clk`` (reset in mid-nest), assertion on the gate enable, mutants
+     - run ``reset_clk`` (reset in mid-nest)
+
+Review of the five-stage change
+-------------------------------
+
+The move from six stages to five and from a U with turned SRAMs to upright ones was reviewed in the same way, from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-19
+     - medium
+     - Trial synthesis estimates -112 ps on the path from X4 to X5 inside the accumulate loop, and the loop may not take a fifth register.
+     - None in the RTL so far. The estimate uses ideal clocks and fan-out wires before repair, and the placed and routed runs meet setup at SS. The loop's four stages are rebalanced if a routed run misses.
+     - setup slack at sign-off, runs table
+   * - DR-20
+     - medium
+     - The requirements name six stages, six SRAMs and 5.1 GFMA/s. Five stages give 4.25 GFMA/s peak and 4.22 GFMA/s on the workload.
+     - None: the requirements accept four to seven stages with throughput scaling with the count, and five stages come nearest the estimated cell count. The departure is stated in the specification and in the README's table of targets.
+     - run ``workload``, README
+   * - DR-21
+     - low
+     - The stage 2 SRAM reaches 8.3 um past the middle of the core, so the operand network's registers are placed around its lower end, not in one open region.
+     - The specification describes the network region as it is placed. The network's slack and longest routed net are reported apart.
+     - operand network report
+   * - DR-22
+     - low
+     - The efficiency window starts at the first start, so the tile load (793 beats) is left out. With the tile load counted, eight output channels per tile would give 94.8%.
+     - None: the figure is defined from the first start to the last done, with every load after the first overlapped. The workload uses twelve output channels per tile, and the mapping states the count that the target needs.
+     - run ``workload``
+   * - DR-23
+     - low
+     - The floorplan's least core height leaves out the halo under the lower SRAM of a side column, so a netlist 1% smaller would pass the rule with short rows under the columns.
+     - The height rule counts both SRAMs, their gap, the halo and the row band.
+     - floorplan check
+
