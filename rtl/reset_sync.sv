@@ -17,6 +17,10 @@ module reset_sync (
   end
 
   // scan bypass keeps the reset controllable from the pin
-  assign rst = scan_mode ? ~rst_n : ~release_stages[1];
+  // the pin's term stays on its own net, so that scan_mode at 0 cuts every path from the pin
+  (* keep *) logic pin_reset;
+
+  assign pin_reset = scan_mode & ~rst_n;
+  assign rst = pin_reset | (~scan_mode & ~release_stages[1]);
 
 endmodule

@@ -90,6 +90,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers sit at word addresses and the two low address bits are ignored as the interface specifies"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave forwards an access from its setup phase and answers in the access phase; a legal master always raises apb_penable in the cycle after setup, so its value adds nothing"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
