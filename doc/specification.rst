@@ -448,7 +448,7 @@ Port budgets count from the mean clock arrival at the registers. What remains in
 
 The minimum input delay is 0, so every input path needs the hold uncertainty plus the capturing flop's hold time at FF, and the input registers beside the pins take hold buffers. In ``shift``, ``scan_in`` and ``scan_en`` have an input delay of at most 5.0 ns and ``scan_out`` an output delay of at most 5.0 ns, against ``clk``, with a minimum of 0. The other ports keep their share of the period from ``func``: 4.0 ns for AXI, 4.5 ns for ``done`` and ``irq`` and 5.0 ns for APB. ``scan_mode`` is held by case analysis.
 
-Every crossing between ``pclk`` and ``clk`` and each reset input is bounded by a maximum delay of one ``clk`` period, 1.176 ns, without clock latency and with no hold check. The paths from ``rst_n`` and ``presetn`` to the gated handshake outputs are bounded in the same way.
+Every crossing between ``pclk`` and ``clk`` and each reset input is bounded by a maximum delay of one ``clk`` period, 1.176 ns, without clock latency and with no hold check. The path from ``rst_n`` to the gated AXI handshake outputs is bounded in the same way. ``presetn`` also gates ``apb_pready``, whose 5 ns output budget leaves nothing of a 1.176 ns bound, so ``presetn`` is timed as a ``pclk`` input from a register beside the block, arriving at most 0.5 ns after the ``pclk`` edge. Its paths into the ``clk`` domain keep the one-period bound. In ``shift`` both resets are held inactive by case analysis.
 
 Targets
 -------
