@@ -117,13 +117,15 @@ equiv-placed: $(EQUIV)/placed/passed
 equiv-final: $(EQUIV)/final/passed
 
 # sign-off
+SIGNOFF_CORES ?= 8
+
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-ci: signoff-ci early equiv-placed check-floorplan
+ci: signoff-ci early equiv-placed check-floorplan check-floorplan-bad
 
 signoff: $(FINAL_DEF) $(GDS) $(SYNTH)/$(TOP).v equiv-final $(OWN_CHECKS)
 	signoff run $(CONFIG)
