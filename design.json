@@ -68,7 +68,8 @@
       "+test=start_in_burst",
       "+test=irq",
       "+test=shadows",
-      "+test=regs"
+      "+test=regs",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2659,6 +2659,110 @@ module chaco_cgra_tb;
       fail("done or irq high after register accesses alone");
   endtask
 
+  // scan_mode high with scan_en low: resets act from the pins and the memories take no access
+  task automatic run_test_mode();
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    logic [1:0] resp;
+    watchdog_ns = 100000.0;
+
+    // one row per memory in functional mode, and irq from an empty nest
+    for (int s = 0; s < stage_count; s++)
+      load_random_rows(s, 8'h40, 1);
+    apb_write(REG_STAGE_ENABLE, 32'h0);
+    apb_write(REG_IRQ_ENABLE, 32'h1);
+    apb_write(REG_START, 32'h1);
+    wait_clk(4);
+    if (irq !== 1'b1)
+      fail("irq low after an empty nest with NEST_DONE enabled");
+
+    // the same rows written again with scan_mode high must stay unchanged
+    wait_clk(1);
+    scan_mode = 1'b1;
+    wait_clk(4);
+    for (int s = 0; s < stage_count; s++) begin
+      write_beats[0] = ~memory_model[s][8'h40];
+      write_strobes[0] = 16'hffff;
+      write_early_last[0] = 0;
+      axi_write(4'(s), row_addr(s, 8'h40), 1, 3'd4, INCR, resp, completed);
+      if (!completed)
+        fail($sformatf("write burst to stage %0d with scan_mode high did not complete", s));
+      $display("write to stage %0d with scan_mode high: bresp %b", s, resp);
+    end
+
+    // rst_n resets the clk side at the next edge and releases it without the two-edge delay
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(CLK_SKEW);
+    if (irq !== 1'b0)
+      fail("irq high after a clk edge with rst_n low in scan mode");
+    wait_pclk(3);
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(CLK_SKEW);
+    if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1)
+      fail($sformatf("AXI ready %b%b%b at the first clk edge after rst_n rose in scan mode, expected 111",
+                     axi_awready, axi_wready, axi_arready));
+    if (irq !== 1'b0)
+      fail("irq high after rst_n in scan mode");
+    wait_pclk(12);
+    apb_check(REG_IRQ_ENABLE, 32'h0);
+    apb_check(REG_IRQ, 32'h0);
+    apb_check(REG_STATUS, 32'h0);
+
+    // presetn resets the pclk side, and an access right after it waits for the bridge
+    apb_write(REG_IRQ_ENABLE, 32'h1);
+    apb_write(REG_START, 32'h1);
+    wait_clk(4);
+    if (irq !== 1'b1)
+      fail("irq low after an empty nest in scan mode");
+    @(posedge pclk);
+    #0.3;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #0.3;
+    presetn = 1'b1;
+    apb_check(REG_IRQ_ENABLE, 32'h1);
+    apb_check(REG_IRQ, 32'h1);
+    if (irq !== 1'b1)
+      fail("irq fell with presetn in scan mode");
+
+    // With the clk side held in reset, the pclk side is out of reset as soon as presetn rises,
+    // so an access started in the next cycle is refused without wait states.
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    wait_pclk(4);
+    @(posedge pclk);
+    #0.3;
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #0.3;
+    presetn = 1'b1;
+    apb_access(0, REG_STATUS, 32'h0, data, error, completed);
+    if (!completed || error !== 1'b1 || apb_wait_states != 0)
+      fail($sformatf("read in the first pclk cycle after presetn in scan mode with rst_n low: apb_pslverr %b after %0d wait states, expected 1 after none",
+                     error, apb_wait_states));
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    wait_pclk(12);
+    apb_check(REG_IRQ_ENABLE, 32'h0);
+
+    // back in functional mode every row holds its functional value
+    wait_clk(1);
+    scan_mode = 1'b0;
+    wait_clk(4);
+    for (int s = 0; s < stage_count; s++)
+      check_rows(s, 8'h40, 1, "row written with scan_mode high");
+    apb_check(REG_STATUS, 32'h0);
+  endtask
+
   task automatic apb_access_no_check(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
     logic [31:0] data;
     logic error;
@@ -2690,6 +2794,7 @@ module chaco_cgra_tb;
       "irq": run_irq();
       "shadows": run_shadows();
       "regs": run_regs();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
