@@ -151,6 +151,32 @@ The sign-off command runs every testbench run on the RTL, on the synthesized net
 
 A surviving mutant is answered with a better test. A coverage exclusion names what it excludes and gives its reason. The mutant that drops the forced opening of a stage clock gate during reset must be caught by ``reset_clk``.
 
+Mutants
+~~~~~~~
+
+Mutants are drawn with the sign-off command's default seed. With the runs above the bars were met (26 of 30 over all modules and 19 of 20 in control logic), and five mutants survived. Four of them are now caught by the directed tests below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - surviving mutant
+     - test that catches it
+   * - the scan bypass of the ``pclk`` reset synchronizer removed, so ``presetn`` no longer resets the ``pclk`` side in test mode
+     - ``test_mode``: ``presetn`` pulsed with ``scan_mode`` high. The ``clk`` half of the register bridge is reset through its own capture and the ``pclk`` half is not, so the next APB access never completes.
+   * - the chip enable of stage 4's memory no longer held low in test mode
+     - ``test_mode``: a row of every memory is written in functional operation, written again with other data while ``scan_mode`` is high, and read back with its first value after ``scan_mode`` falls
+   * - overflow taken on every rounding carry, at any exponent (stage 0)
+     - ``ops``: an all-ones FP32 addend plus a product of one half or three quarters of its ulp, which rounds into the next binade, at biased exponents 26 to 254 in steps of 8 and with both signs
+   * - one bit of the leading-zero count of the wide sum stuck (stage 0)
+     - ``ops``: addend exponents from 40 below to 40 above the product's with both signs, and addends that cancel 1 to 25 leading bits of the product, so that the leading one of the sum reaches every position of the window
+
+The directed FMA vectors hold the same value in both halves of each operand, so every stage's unit computes all of them. The ``test_mode`` run keeps ``scan_en`` low, so no clock gate is forced open. It also checks that ``rst_n`` clears ``irq`` at the next ``clk`` edge and that the AXI ready outputs are high at the first ``clk`` edge after the pin rises, and that an APB access started in the first ``pclk`` cycle after ``presetn`` rises, with the ``clk`` side still in reset, ends with ``apb_pslverr`` and no wait states. Read data taken while ``scan_mode`` is high is not checked, because the memories return unknown data without a chip enable.
+
+With these tests the same draw gives 29 of 30 caught over all modules and 20 of 20 in control logic.
+
+One mutant remains a survivor. It holds the forced opening of stage 0's clock gate (``gate_force``) on in every cycle, not only during and after a reset. The gated registers then also take the clock in idle cycles, where they load nothing that reaches an output, so only the dynamic power of the stage rises. No testbench run can observe it, and the proof did not finish within its time.
+
 Continuous integration
 ----------------------
 
