@@ -34,8 +34,8 @@ proc read_constraints {} {
   }
   set_wire_rc -clock -layer $clock_layer
   set_dont_use $dont_use
-  if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-    source $::env(PNR_HOOKS)
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
   }
 }
 

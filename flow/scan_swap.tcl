@@ -36,7 +36,37 @@ foreach inst [$block getInsts] {
   [$scan findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
+
+# synthesis ties the test enable of the clock gates it infers low, which would
+# keep their registers from shifting
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SE]
+  if {[$enable getNet] eq $scan_enable} continue
+  $enable disconnect
+  $enable connect $scan_enable
+  incr gates
+}
+
+# tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loaded 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set loaded 1 }
+  }
+  if {!$loaded} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {[$term isOutputSignal] && $net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
 global_connect
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, $gates clock gates joined to scan_en"
 
 save_stage 3_scan_swap
