@@ -73,10 +73,12 @@ proc save_stage {name} {
   write_verilog -remove_cells $physical $layout_dir/$name.v
 }
 
-# the delay cells pad hold with fewer cells than buffers do, and serve no other repair
-proc repair_hold {} {
+# the delay cells pad hold with fewer cells than buffers do, and serve no other
+# repair. ends that already meet the margin get no padding beyond it
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} { set margin $::hold_margin }
   unset_dont_use [get_lib_cells $::delay_cells]
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $margin -hold_missed_only
   set_dont_use [get_lib_cells $::delay_cells]
 }
 
@@ -106,4 +108,198 @@ proc report_stage {name} {
   report_design_area
   report_worst_slack -max
   report_worst_slack -min
+}
+
+# scan chains
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# the clock port behind a register, through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      foreach input [[$term getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# scan flops of the functional clock, then those of the test clock domain
+proc scan_flops {} {
+  set clock_flops {}
+  set test_clock_flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set port [clock_port $inst]
+    if {$port eq $::test_clock_domain} {
+      lappend test_clock_flops $inst
+    } elseif {$port ne ""} {
+      lappend clock_flops $inst
+    } else {
+      error "no clock port found behind [$inst getName]"
+    }
+  }
+  list $clock_flops $test_clock_flops
+}
+
+# middle of the scan pins
+proc scan_origin {} {
+  set scan_x 0
+  set scan_y 0
+  for {set chain 0} {$chain < $::chain_count} {incr chain} {
+    lassign [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found x y
+    set scan_x [expr {$scan_x + $x / double($::chain_count)}]
+    set scan_y [expr {$scan_y + $y / double($::chain_count)}]
+  }
+  list $scan_x $scan_y
+}
+
+# clk flops on each chain; chain 0 also holds the test clock flops behind its lockup latch
+proc chain_lengths {clock_count test_count} {
+  set total [expr {$clock_count + $test_count}]
+  set lengths {}
+  for {set chain 0} {$chain < $::chain_count} {incr chain} {
+    set length [expr {$total / $::chain_count + ($chain < $total % $::chain_count ? 1 : 0)}]
+    if {$chain == 0} { set length [expr {$length - $test_count}] }
+    lappend lengths $length
+  }
+  return $lengths
+}
+
+# each next one nearest to the one before, starting nearest to a point
+proc nearest_first {insts x y} {
+  set ordered {}
+  set remaining [lmap inst $insts { list {*}[center $inst] $inst }]
+  while {[llength $remaining]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach entry $remaining {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$distance < $best_distance} { set best $index; set best_distance $distance }
+      incr index
+    }
+    lassign [lindex $remaining $best] x y inst
+    lappend ordered $inst
+    set remaining [lreplace $remaining $best $best]
+  }
+  return $ordered
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# no chain ends on the first stage of a synchronizer
+proc settle_end {chain} {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match $::synchronizer_first_stage [[lindex $chain $index] getName]]} break
+  }
+  if {$index < 0} { error "chain holds only synchronizer first stages" }
+  if {$index < $last} {
+    set inst [lindex $chain $index]
+    set chain [linsert [lreplace $chain $index $index] end $inst]
+  }
+  return $chain
+}
+
+proc reconnect {term net} {
+  if {[$term getNet] eq $net} return
+  $term disconnect
+  $term connect $net
+}
+
+# chains from scan_in to scan_out, the test clock flops of chain 0 behind a
+# lockup latch that is open while clk is low; a second call restitches. the
+# latch sits by the last clk flop and shares its clock net, so no long clock
+# wire slows that net
+proc stitch_chains {chains tail listing} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set report [open $listing w]
+  for {set chain 0} {$chain < $::chain_count} {incr chain} {
+    set flops [lindex $chains $chain]
+    set behind [expr {$chain == 0 && [llength $tail]}]
+    if {$behind} {
+      set tail [settle_end $tail]
+    } else {
+      set flops [settle_end $flops]
+    }
+    lset chains $chain $flops
+
+    set net [port_net "scan_in\[$chain\]"]
+    foreach inst $flops {
+      reconnect [$inst findITerm SI] $net
+      set net [[$inst findITerm QN] getNet]
+      puts $report "$chain [$inst getName]"
+    }
+    set last [lindex $flops end]
+
+    if {$behind} {
+      set latch [$block findInst scan_lockup]
+      if {$latch eq "NULL"} {
+        set latch [odb::dbInst_create $block [$db findMaster $::lockup_latch] scan_lockup]
+        [$latch findITerm Q] connect [odb::dbNet_create $block scan_lockup_q]
+      }
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
+      reconnect [$latch findITerm D] $net
+      reconnect [$latch findITerm CLK] [[$last findITerm CLK] getNet]
+      set net [[$latch findITerm Q] getNet]
+      puts $report "$chain scan_lockup"
+      foreach inst $tail {
+        reconnect [$inst findITerm SI] $net
+        set net [[$inst findITerm QN] getNet]
+        puts $report "$chain [$inst getName]"
+      }
+      set last [lindex $tail end]
+    }
+
+    # the scan output leaves its tie-off and takes the chain through a buffer
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    if {$buffer eq "NULL"} {
+      set bterm [$block findBTerm "scan_out\[$chain\]"]
+      set old [$bterm getNet]
+      if {$old ne "NULL"} {
+        $bterm disconnect
+        if {[llength [$old getBTerms]] == 0} {
+          set loads [lmap term [$old getITerms] { if {[$term isOutputSignal]} continue; set term }]
+          if {![llength $loads]} {
+            foreach term [$old getITerms] { odb::dbInst_destroy [$term getInst] }
+            odb::dbNet_destroy $old
+          }
+        }
+      }
+      set out [odb::dbNet_create $block "scan_out_$chain"]
+      $bterm connect $out
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+      [$buffer findITerm Y] connect $out
+    }
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    reconnect [$buffer findITerm A] $net
+  }
+  close $report
+  global_connect
+  return $chains
 }

@@ -20,10 +20,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
   {*}$clock_tree_options
 
-# each SRAM clock pin gets a strong buffer of its own, fed from the net one
-# level above the nearest leaf buffer of the register tree: the long wire
-# and the pin's 25 fF then cost what the leaf level costs the registers
-proc leaf_buffers {net} {
+# constraints again, now against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# buffers of the ungated tree below a net, with their output nets
+proc tree_nets {net} {
   set found {}
   set queue [list $net]
   while {[llength $queue]} {
@@ -34,51 +37,204 @@ proc leaf_buffers {net} {
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       set out [[$inst findITerm Y] getNet]
       if {$out eq "NULL"} continue
-      set drives_registers 0
-      foreach load [$out getITerms] {
-        set master [[$load getInst] getMaster]
-        if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]] && ![$master isBlock]} {
-          set drives_registers 1
-        }
-      }
-      if {$drives_registers} { lappend found $inst }
+      lappend found $inst $out
       lappend queue $out
     }
   }
   return $found
 }
 
+proc sta_pin {inst pin} {
+  get_pins [string map {\[ \\\[ \] \\\]} [$inst getName]]/$pin
+}
+
+# rising clock arrival at a pin, midway between early and late
+proc arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin] in $corner"
+  }
+  expr {($early + $late) / 2}
+}
+
+# each SRAM clock pin gets a strong buffer of its own beside a buffer of the
+# register tree. the tap is the one whose arrival, with the buffer and the wire
+# to the pin, comes nearest the registers' mean at both corners
 dict for {name net} $sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best "NULL"
-  set best_distance inf
-  foreach buffer [leaf_buffers $net] {
+  set taps {}
+  foreach {buffer tap} [tree_nets $net] {
+    if {[string match sram_clock* [$buffer getName]]} continue
     lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} { set best $buffer; set best_distance $distance }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    if {$distance <= $sram_tap_radius} { lappend taps [list $distance $buffer $tap] }
   }
-  if {$best eq "NULL"} { error "no leaf buffer on [$net getName] for $name" }
-  set tap [[$best findITerm A] getNet]
-  foreach term [$tap getITerms] {
-    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
-      set tap [[[$term getInst] findITerm A] getNet]
-    }
-  }
+  if {![llength $taps]} { error "no buffer of the tree within $sram_tap_radius um of $name" }
+  set taps [lsort -real -index 0 $taps]
+  lassign [lindex $taps 0] distance buffer tap
   $pin connect $tap
-  lassign [$inst getLocation] x y
-  set side [expr {[$inst getOrient] in {R0 MX} ? -$macro_halo : $macro_halo}]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list "$name/clk"] \
-    -location [list [expr {$pin_x / 1000.0 + $side}] [expr {$pin_y / 1000.0}]] -buffer_name sram_clock
-  puts [format "cts: %s from %s, leaf %s %.1f um away" $name [$tap getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [list "$name/clk"] \
+    -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] -buffer_name sram_clock
+  foreach term [[$pin getNet] getITerms] {
+    if {[$term isOutputSignal]} { dict set sram_taps $name [list $taps [$term getInst]] }
+  }
+}
+estimate_parasitics -placement
+
+set register_mean {}
+dict for {corner pins} [::clock_arrival::sinks clk] {
+  set times [lmap {pin time} $pins { if {[string match *u_macro/clk [get_full_name $pin]]} continue; set time }]
+  dict set register_mean $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+puts "cts: register clock mean [dict get $register_mean slow] ps slow, [dict get $register_mean fast] ps fast"
+
+proc sram_error {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set worst 0
+  foreach corner $::corners {
+    set error [expr {[arrival [sta_pin $inst clk] $corner] - [dict get $::register_mean $corner]}]
+    if {abs($error) > abs($worst)} { set worst $error }
+  }
+  return $worst
 }
 
+dict for {name entry} $sram_taps {
+  lassign $entry taps sram_buffer
+  set inst [$block findInst $name]
+  set pin [sta_pin $inst clk]
+  set best ""
+  foreach cell $sram_clock_buffers {
+    $sram_buffer swapMaster [[ord::get_db] findMaster $cell]
+
+    # the buffer and its wire cost about what they cost at the nearest tap
+    lassign [lindex $taps 0] distance buffer tap
+    $sram_buffer setLocation {*}[$buffer getLocation]
+    reconnect [$sram_buffer findITerm A] $tap
+    estimate_parasitics -placement
+    set delay {}
+    foreach corner $corners {
+      dict set delay $corner [expr {[arrival $pin $corner] - [arrival [sta_pin $buffer Y] $corner]}]
+    }
+    set ranked {}
+    foreach entry $taps {
+      lassign $entry distance buffer tap
+      set worst 0
+      foreach corner $corners {
+        set error [expr {[arrival [sta_pin $buffer Y] $corner] + [dict get $delay $corner] - [dict get $register_mean $corner]}]
+        if {abs($error) > abs($worst)} { set worst $error }
+      }
+      lappend ranked [list [expr {abs($worst)}] $buffer $tap]
+    }
+
+    # the best few by that guess are tried in place
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
+      lassign $entry guess buffer tap
+      $sram_buffer setLocation {*}[$buffer getLocation]
+      reconnect [$sram_buffer findITerm A] $tap
+      estimate_parasitics -placement
+      set error [sram_error $name]
+      if {$best eq "" || abs($error) < abs([lindex $best 0])} { set best [list $error $cell $buffer $tap] }
+    }
+  }
+  lassign $best error cell buffer tap
+  $sram_buffer swapMaster [[ord::get_db] findMaster $cell]
+  $sram_buffer setLocation {*}[$buffer getLocation]
+  reconnect [$sram_buffer findITerm A] $tap
+  puts [format "cts: %s by %s from %s beside %s, %+.1f ps from the register mean" $name $cell [$tap getName] [$buffer getName] $error]
+}
 detailed_placement
 estimate_parasitics -placement
 
-# constraints again, now against the built tree, before repair
-set ::clock_tree_built 1
+# scan chains again, leaf by leaf of the tree: neighbours in a chain share a
+# clock buffer, so their shift paths need little hold repair
+lassign [scan_flops] clock_flops test_clock_flops
+set leaves {}
+foreach inst $clock_flops {
+  dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+}
+lassign [scan_origin] scan_x scan_y
+set by_angle {}
+dict for {leaf flops} $leaves {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $flops {
+    lassign [center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $flops]}]
+  set y [expr {$sum_y / [llength $flops]}]
+  lappend by_angle [list [expr {atan2($y - $scan_y, $x - $scan_x)}] [expr {hypot($x - $scan_x, $y - $scan_y)}] $flops]
+}
+set by_angle [lsort -real -index 0 $by_angle]
+
+# leaves go to sectors of about equal count, each run out and back, and the
+# sequence is cut to exact chain lengths
+set lengths [chain_lengths [llength $clock_flops] [llength $test_clock_flops]]
+set sequence {}
+set sector {}
+set count 0
+set chain 0
+set last [expr {[llength $by_angle] - 1}]
+foreach entry $by_angle index [lsearch -all $by_angle *] {
+  lappend sector $entry
+  incr count [llength [lindex $entry 2]]
+  if {$count >= [tcl::mathop::+ {*}[lrange $lengths 0 $chain]] || $index == $last} {
+    set half [expr {[llength $sector] / 2}]
+    foreach group [concat [lsort -real -index 1 [lrange $sector 0 [expr {$half - 1}]]] \
+                          [lsort -real -decreasing -index 1 [lrange $sector $half end]]] {
+      set from [expr {[llength $sequence] ? [center [lindex $sequence end]] : [list $scan_x $scan_y]}]
+      lappend sequence {*}[nearest_first [lindex $group 2] {*}$from]
+    }
+    set sector {}
+    incr chain
+  }
+}
+set chains {}
+set start 0
+foreach length $lengths {
+  lappend chains [lrange $sequence $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+set tail [nearest_first $test_clock_flops {*}[center [lindex $chains 0 end]]]
+set chains [stitch_chains $chains $tail $layout_dir/scan_chains.txt]
+
+# buffers that fed only the old scan inputs
+set removed 0
+set swept 1
+while {$swept} {
+  set swept 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
+    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+    odb::dbInst_destroy $inst
+    incr removed
+    set swept 1
+  }
+}
+set changes 0
+set wire 0
+foreach flops $chains {
+  set previous ""
+  foreach inst $flops {
+    if {$previous ne ""} {
+      lassign [center $previous] px py
+      lassign [center $inst] x y
+      set wire [expr {$wire + abs($x - $px) + abs($y - $py)}]
+      if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr changes }
+    }
+    set previous $inst
+  }
+}
+puts [format "cts: chains restitched by %d clock leaves, %d changes of leaf along them, %.0f um between flops, %d buffers removed" \
+  [dict size $leaves] $changes [expr {$wire / 1000.0}] $removed]
+detailed_placement
+
+# port budgets against the finished tree, before repair
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

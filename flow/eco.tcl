@@ -15,7 +15,7 @@ foreach corner $corners {
 if {$missed} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_hold
+  repair_hold $routed_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/9_eco_drc.rpt -verbose 1

@@ -89,12 +89,16 @@ set hold_margin 8
 set clock_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set sram_tap_radius 80
 set max_skew 60
 set sink_cluster_size 24
 set sink_cluster_diameter 40
 
 # routing
+# the tree's repair leaves the hold margin, and global routing moves thousands of
+# endpoints by a few ps; chasing the whole margin again would pad every one
+set routed_hold_margin 4
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
