@@ -65,6 +65,12 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*.picture.log 2>&1
 
+# the routed block for the documents, small enough to keep in the repository
+doc/layout.png: $(LAYOUT_DIR)/chaco_cgra.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(LAYOUT_DIR))/chaco_cgra_routed.png PICTURE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/chaco_cgra.picture.log 2>&1
+	convert $(LAYOUT_DIR)/chaco_cgra_routed.png -colors 128 $@
+
 .PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-place-global layout-scan-stitch layout-place \
   layout-cts layout-route layout-eco layout-finish layout-gds layout-views layout-picture check-floorplan check-floorplan-bad
 layout: layout-finish layout-gds layout-views layout-picture

@@ -8,4 +8,5 @@ read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 
 # cells and signal wires; the supply mesh would cover them
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
