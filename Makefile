@@ -127,8 +127,12 @@ early: $(PLACED_DEF)
 
 ci: signoff-ci early equiv-placed check-floorplan check-floorplan-bad
 
-signoff: $(FINAL_DEF) $(GDS) $(SYNTH)/$(TOP).v equiv-final $(OWN_CHECKS)
-	signoff run $(CONFIG)
+# the sign-off command and the project's own checks all run, and any failure fails the target
+signoff: $(FINAL_DEF) $(GDS) $(SYNTH)/$(TOP).v
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k equiv-final $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM) $(STAMPS)
