@@ -434,3 +434,5 @@ Test mode
 ---------
 
 With ``scan_mode`` at 1 the reset synchronizers pass ``rst_n`` and ``presetn`` through directly, every local memory's chip enable is held low, and every clock gate is open while ``scan_en`` is 1. In functional operation ``scan_mode`` and ``scan_en`` are 0.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0 the ports still follow their protocols. An AXI write completes with OKAY and leaves the memories unchanged, and AXI read data is undefined. Because the bridge's captures of the other domain's reset are bypassed too, a reset pulse in test mode must last at least two ``pclk`` periods; a shorter one can leave the register bridge down until the next reset.
