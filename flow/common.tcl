@@ -229,51 +229,73 @@ proc reconnect {term net} {
   $term connect $net
 }
 
-# chains from scan_in to scan_out, the test clock flops of chain 0 behind a
-# lockup latch that is open while clk is low; a second call restitches. the
-# latch sits by the last clk flop and shares its clock net, so no long clock
-# wire slows that net
-proc stitch_chains {chains tail listing} {
+# a lockup latch, open while its clock is low, placed by the flop that feeds it
+proc lockup {name flop net} {
+  set block [ord::get_db_block]
+  set latch [$block findInst $name]
+  if {$latch eq "NULL"} {
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_latch] $name]
+    [$latch findITerm Q] connect [odb::dbNet_create $block ${name}_q]
+  }
+  $latch setLocation {*}[$flop getLocation]
+  $latch setPlacementStatus PLACED
+  reconnect [$latch findITerm D] $net
+  reconnect [$latch findITerm CLK] [[$flop findITerm CLK] getNet]
+  [$latch findITerm Q] getNet
+}
+
+proc link_flops {flops net report chain} {
+  foreach inst $flops {
+    reconnect [$inst findITerm SI] $net
+    set net [[$inst findITerm QN] getNet]
+    puts $report "$chain [$inst getName]"
+  }
+  return $net
+}
+
+# chains from scan_in to scan_out; a second call restitches. the test clock
+# flops sit inside chain 0, where it passes nearest them, between two lockup
+# latches: one on clk ahead of them and one on their own clock behind them, so
+# that scan_out[0] and the chain's end stay in the clk domain
+proc stitch_chains {chains test_flops listing} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set report [open $listing w]
   for {set chain 0} {$chain < $::chain_count} {incr chain} {
     set flops [lindex $chains $chain]
-    set behind [expr {$chain == 0 && [llength $tail]}]
-    if {$behind} {
-      set tail [settle_end $tail]
+    set net [port_net "scan_in\[$chain\]"]
+    if {$chain == 0 && [llength $test_flops]} {
+      set sum_x 0
+      set sum_y 0
+      foreach inst $test_flops {
+        lassign [center $inst] x y
+        set sum_x [expr {$sum_x + $x / double([llength $test_flops])}]
+        set sum_y [expr {$sum_y + $y / double([llength $test_flops])}]
+      }
+      set split 0
+      set best_distance inf
+      for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+        lassign [center [lindex $flops $index]] x y
+        set distance [expr {abs($x - $sum_x) + abs($y - $sum_y)}]
+        if {$distance < $best_distance} { set split $index; set best_distance $distance }
+      }
+      set ahead [lrange $flops 0 $split]
+      set behind [settle_end [lrange $flops [expr {$split + 1}] end]]
+      set tail [nearest_first $test_flops {*}[center [lindex $ahead end]]]
+      set net [link_flops $ahead $net $report $chain]
+      set net [lockup scan_lockup [lindex $ahead end] $net]
+      puts $report "$chain scan_lockup"
+      set net [link_flops $tail $net $report $chain]
+      set net [lockup scan_lockup_return [lindex $tail end] $net]
+      puts $report "$chain scan_lockup_return"
+      set flops [concat $ahead $behind]
+      set net [link_flops $behind $net $report $chain]
     } else {
       set flops [settle_end $flops]
+      set net [link_flops $flops $net $report $chain]
     }
     lset chains $chain $flops
-
-    set net [port_net "scan_in\[$chain\]"]
-    foreach inst $flops {
-      reconnect [$inst findITerm SI] $net
-      set net [[$inst findITerm QN] getNet]
-      puts $report "$chain [$inst getName]"
-    }
     set last [lindex $flops end]
-
-    if {$behind} {
-      set latch [$block findInst scan_lockup]
-      if {$latch eq "NULL"} {
-        set latch [odb::dbInst_create $block [$db findMaster $::lockup_latch] scan_lockup]
-        [$latch findITerm Q] connect [odb::dbNet_create $block scan_lockup_q]
-      }
-      $latch setLocation {*}[$last getLocation]
-      $latch setPlacementStatus PLACED
-      reconnect [$latch findITerm D] $net
-      reconnect [$latch findITerm CLK] [[$last findITerm CLK] getNet]
-      set net [[$latch findITerm Q] getNet]
-      puts $report "$chain scan_lockup"
-      foreach inst $tail {
-        reconnect [$inst findITerm SI] $net
-        set net [[$inst findITerm QN] getNet]
-        puts $report "$chain [$inst getName]"
-      }
-      set last [lindex $tail end]
-    }
 
     # the scan output leaves its tie-off and takes the chain through a buffer
     set buffer [$block findInst "scan_out_buffer_$chain"]

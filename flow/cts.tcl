@@ -25,6 +25,37 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# mean clock arrival of a clock's registers by corner
+proc mean_arrival {clock} {
+  set means {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set times [lmap {pin time} $pins { if {[string match *u_macro/clk [get_full_name $pin]]} continue; set time }]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# the tester drives pclk and clk in phase in shift, where the paths between the
+# domains are timed for hold, so the short pclk tree is delayed at its root to
+# the clk tree's mean arrival
+estimate_parasitics -placement
+set clk_mean [mean_arrival clk]
+set pclk_port_net [[$block findBTerm pclk] getNet]
+set previous ""
+set delays 0
+while {1} {
+  estimate_parasitics -placement
+  set pclk_mean [mean_arrival pclk]
+  set gap [expr {[dict get $clk_mean slow] - [dict get $pclk_mean slow]}]
+  set step [expr {$previous eq "" ? 0 : $previous - $gap}]
+  if {$gap <= $step / 2.0 || $delays >= $pclk_delay_limit} break
+  insert_buffer -buffer_cell $pclk_delay_cell -net $pclk_port_net -buffer_name pclk_delay -net_name pclk_delay
+  incr delays
+  set previous $gap
+}
+puts [format "cts: pclk delayed by %d buffers, mean arrival %.1f ps against %.1f ps of clk at SS, %.1f against %.1f at FF" \
+  $delays [dict get $pclk_mean slow] [dict get $clk_mean slow] [dict get $pclk_mean fast] [dict get $clk_mean fast]]
+
 # buffers of the ungated tree below a net, with their output nets
 proc tree_nets {net} {
   set found {}
@@ -83,12 +114,8 @@ dict for {name net} $sram_clocks {
 }
 estimate_parasitics -placement
 
-set register_mean {}
-dict for {corner pins} [::clock_arrival::sinks clk] {
-  set times [lmap {pin time} $pins { if {[string match *u_macro/clk [get_full_name $pin]]} continue; set time }]
-  dict set register_mean $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-puts "cts: register clock mean [dict get $register_mean slow] ps slow, [dict get $register_mean fast] ps fast"
+set register_mean [mean_arrival clk]
+puts [format "cts: register clock mean %.1f ps slow, %.1f ps fast" [dict get $register_mean slow] [dict get $register_mean fast]]
 
 proc sram_error {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -198,8 +225,7 @@ foreach length $lengths {
   lappend chains [lrange $sequence $start [expr {$start + $length - 1}]]
   incr start $length
 }
-set tail [nearest_first $test_clock_flops {*}[center [lindex $chains 0 end]]]
-set chains [stitch_chains $chains $tail $layout_dir/scan_chains.txt]
+set chains [stitch_chains $chains $test_clock_flops $layout_dir/scan_chains.txt]
 
 # buffers that fed only the old scan inputs
 set removed 0

@@ -8,6 +8,9 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # timing-driven placement again, now with the chains in the netlist
 global_placement -timing_driven -density $place_density
+
+# every port that switches meets a buffer of its own
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -26,13 +26,10 @@ foreach length [chain_lengths [llength $clock_flops] [llength $test_clock_flops]
   lappend chains [lmap entry [concat $outward $inward] { lindex $entry 2 }]
 }
 
-# the pclk flops end chain 0, nearest first from its last clk flop
-set tail [nearest_first $test_clock_flops {*}[center [lindex $chains 0 end]]]
-
-set chains [stitch_chains $chains $tail $layout_dir/scan_chains.txt]
+set chains [stitch_chains $chains $test_clock_flops $layout_dir/scan_chains.txt]
 foreach flops $chains {
   puts -nonewline "[llength $flops] "
 }
-puts "flops in the chains, [llength $tail] of them behind the lockup latch"
+puts "clk flops in the chains, [llength $test_clock_flops] $test_clock_domain flops between lockup latches in chain 0"
 
 save_stage 5_scan_stitch

@@ -92,6 +92,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set sram_tap_radius 80
 set max_skew 60
+set pclk_delay_cell BUFx4f_ASAP7_75t_L
+set pclk_delay_limit 24
 set sink_cluster_size 24
 set sink_cluster_diameter 40
 

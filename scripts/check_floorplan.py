@@ -406,7 +406,7 @@ def check_chains(report, placed, macros, settings):
     for index in range(count):
         port = "scan_in[%d]" % index
         net = netlist.net_of.get(("PIN", port))
-        chain, latch_at = [], None
+        chain, latches = [], []
         while True:
             nexts = netlist.successors(net) if net else []
             if len(nexts) != 1:
@@ -418,7 +418,7 @@ def check_chains(report, placed, macros, settings):
                     problems.append("chain %d ends at %s" % (index, pin))
                 break
             if pin == "D":
-                latch_at = len(chain)
+                latches.append(len(chain))
                 net = netlist.net_of.get((inst, "Q"))
                 continue
             if inst in chain or len(chain) > len(scan_flops):
@@ -426,7 +426,7 @@ def check_chains(report, placed, macros, settings):
                 break
             chain.append(inst)
             net = netlist.net_of.get((inst, "QN"))
-        chains.append((chain, latch_at))
+        chains.append((chain, latches))
 
     lengths = [len(chain) for chain, _ in chains]
     on_chains = [inst for chain, _ in chains for inst in chain]
@@ -445,16 +445,19 @@ def check_chains(report, placed, macros, settings):
         len(ends), (", such as " + ends[0]) if ends else ""))
 
     test_flops = {inst for inst in scan_flops if netlist.clock_port(inst) == test_clock}
-    holders = [(index, chain, latch_at) for index, (chain, latch_at) in enumerate(chains) if test_flops & set(chain)]
+    holders = [(index, chain, latches) for index, (chain, latches) in enumerate(chains) if test_flops & set(chain)]
     good = False
     detail = "no %s flops" % test_clock if not test_flops else "%s flops on chains %s" % (
         test_clock, " ".join(str(index) for index, _, _ in holders))
     if len(holders) == 1:
-        index, chain, latch_at = holders[0]
-        behind = set(chain[latch_at:]) if latch_at is not None else set()
-        good = latch_at is not None and behind == test_flops
+        index, chain, latches = holders[0]
+        # behind a latch, and a second latch ahead of any clk flop that follows them
+        behind = set(chain[latches[0]:latches[1] if len(latches) > 1 else None]) if latches else set()
+        good = bool(latches) and len(latches) <= 2 and behind == test_flops
         detail = "%d %s flops on chain %d, %s" % (len(test_flops), test_clock, index,
                                                   "all behind a lockup latch" if good else "not all behind a lockup latch")
+        if good and len(latches) == 2:
+            detail += ", and a second one ahead of the clk flops after them"
     report.item("test_clock_chain", good or not test_flops, detail)
 
 
@@ -473,7 +476,8 @@ def main():
         macros = read_lef(args.lef)
         site = macros.get("TAPCELL_ASAP7_75t_L", {}).get("size")
         ROW_HEIGHT, SITE_WIDTH = site[1], 0.054
-        LOCKUP = words(settings, "lockup_latch")[0]
+        # the family of the lockup latch, since repair may resize it or change its threshold
+        LOCKUP = re.match(r"[A-Z]+x", words(settings, "lockup_latch")[0]).group(0)
         start = read_def(args.start)
         placed = start if args.placed == args.start else read_def(args.placed)
         unknown = sorted({entry["master"] for entry in placed["components"].values()} - set(macros))
