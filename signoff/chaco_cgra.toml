@@ -95,6 +95,11 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave forwards an access from its setup phase and answers in the access phase; a legal master always raises apb_penable in the cycle after setup, so its value adds nothing"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup", "scan_lockup_return"]
+reason = "lockup latches of scan chain 0 on each side of its pclk flops, open while their own clock is low, so that a shift between the clk and pclk trees keeps half a period for hold"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
