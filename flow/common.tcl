@@ -82,6 +82,16 @@ proc repair_hold {{margin ""}} {
   set_dont_use [get_lib_cells $::delay_cells]
 }
 
+# the tester drives clk and pclk in phase in shift, where the paths between
+# them are timed for hold; the functional constraints leave that check out
+proc repair_hold_across_clocks {{margin ""}} {
+  unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+  repair_hold $margin
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 proc check_supplies {} {
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {

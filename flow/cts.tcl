@@ -269,6 +269,7 @@ report_clock_skew
 
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+repair_hold_across_clocks
 detailed_placement
 check_placement
 check_supplies

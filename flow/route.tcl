@@ -13,6 +13,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $routed_hold_margin
+repair_hold_across_clocks $routed_hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement
