@@ -1887,6 +1887,116 @@ module chaco_cgra_tb;
     check_all_memories("after illegal read bursts");
   endtask
 
+  // an idle stage's datapath clock is gated, so its result word and memory read word
+  // clear on rst_n only if the gate is held open through the reset
+  task automatic idle_stage_reset();
+    logic [31:0] held_result [0:7];
+    int codes [$];
+    longint rises;
+
+    // every stage leaves lane + IMM of row 200 in its result word and row 200 in its memory read word
+    for (int s = 0; s < stage_count; s++) begin
+      for (int t = 0; t < THREADS; t++)
+        write_beats[0][32 * t +: 32] = ($urandom & 32'h7fff_ffff) | 32'h1;
+      for (int i = 1; i < 8; i++)
+        write_beats[i] = '0;
+      write_rows(s, 200, 8);
+      stage_config[s] = '0;
+      stage_config[s].rbase = 8'd200;
+      stage_config[s].wbase = 8'd201;
+      stage_config[s].wb_target = 1'b1;
+      for (int t = 0; t < THREADS; t++) begin
+        stage_config[s].opcfg[t] = opcfg(1, 1, 14, 15, 1, 1, 1, 1);
+        stage_config[s].imm[t] = ($urandom & 32'h7fff_ffff) | 32'h1;
+        memory_model[s][201][32 * t +: 32] = memory_model[s][200][32 * t +: 32] + stage_config[s].imm[t];
+      end
+      held_result[s] = memory_model[s][201][127:96];
+    end
+    stage_enable_config = 8'((1 << stage_count) - 1);
+    write_all_config();
+    rises = done_rise_count;
+    apb_write(REG_START, 32'h1);
+    wait_nests(rises, 1, 2000, "nest leaving nonzero words in every stage");
+    for (int s = 0; s < stage_count; s++)
+      check_rows(s, 201, 1, "nest leaving nonzero words in every stage");
+
+    // stage 0 alone sees the held words of two idle stages
+    apb_write(REG_STAGE_ENABLE, 32'h1);
+    apb_write(stage_reg(0, 'h08), 32'd207);
+    apb_write(stage_reg(0, 'h0c), {15'h0, 1'b1, 8'h0, 8'd202});
+    apb_write(stage_reg(0, 'h10), opcfg(10, 2, 15, 15, 1, 1, 1, 1));
+    apb_write(stage_reg(0, 'h20), opcfg(10, 3, 15, 15, 1, 1, 1, 1));
+    apb_write(stage_reg(0, 'h30), opcfg(10, 2 * stage_count - 2, 15, 15, 1, 1, 1, 1));
+    apb_write(stage_reg(0, 'h40), opcfg(10, 2 * stage_count - 1, 15, 15, 1, 1, 1, 1));
+    rises = done_rise_count;
+    apb_write(REG_START, 32'h1);
+    wait_nests(rises, 1, 2000, "stage 0 copying idle stages before rst_n");
+    memory_model[0][202] = {memory_model[1][200][127:96], held_result[1],
+                            memory_model[stage_count - 1][200][63:32], held_result[stage_count - 1]};
+    check_rows(0, 202, 1, "stage 0 copying idle stages before rst_n");
+
+    // same nest again, so that stage 0 holds nonzero words too
+    write_stage_config(0);
+    apb_write(REG_STAGE_ENABLE, {24'h0, stage_enable_config});
+    rises = done_rise_count;
+    apb_write(REG_START, 32'h1);
+    wait_nests(rises, 1, 2000, "second nest leaving nonzero words in every stage");
+    wait_clk(20);
+    if (done !== 1'b1)
+      fail("array not idle before the rst_n pulse");
+
+    #0.27;
+    rst_n = 1'b0;
+    wait_clk(6);
+    #0.3;
+    rst_n = 1'b1;
+    wait_pclk(12);
+
+    // each stage alone: its own result first, then the words of every other stage, all 0;
+    // the enabled stage reads the zero row 207, so that it holds only zeros for the later copies
+    for (int k = 1; k < stage_count; k++) begin
+      codes.push_back(2 * k);
+      codes.push_back(2 * k + 1);
+    end
+    /*verilator unroll_disable*/
+    for (int d = 0; d < stage_count; d++) begin
+      apb_write(REG_STAGE_ENABLE, 32'(1 << d));
+      apb_write(stage_reg(d, 'h08), 32'd207);
+      /*verilator unroll_disable*/
+      for (int m = 0; m <= codes.size(); m++) begin
+        apb_write(stage_reg(d, 'h0c), {15'h0, 1'b1, 8'h0, 8'(208 + m)});
+        for (int t = 0; t < THREADS; t++)
+          apb_write(stage_reg(d, 'h10 + 'h10 * t),
+                    m == 0 ? opcfg(1, 15, 15, 15, 2, 2, 2, 1) : opcfg(10, codes[(m - 1 + t) % codes.size()], 15, 15, 1, 1, 1, 1));
+        rises = done_rise_count;
+        apb_write(REG_START, 32'h1);
+        wait_nests(rises, 1, 2000, $sformatf("stage %0d nest %0d after rst_n", d, m));
+      end
+      for (int m = 0; m <= codes.size(); m++)
+        memory_known[d][208 + m] = 0;
+      check_rows(d, 208, codes.size() + 1, "rows copied after rst_n");
+      /*verilator unroll_disable*/
+      for (int m = 0; m <= codes.size(); m++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          int code;
+          logic [31:0] word;
+          string source;
+          word = read_beats[m][32 * t +: 32];
+          if (m == 0 && word !== 32'h0)
+            fail($sformatf("stage %0d thread %0d: own result in iteration 0 after rst_n gave %h, expected 0", d, t, word));
+          else if (m > 0 && word !== 32'h0) begin
+            code = codes[(m - 1 + t) % codes.size()];
+            source = code % 2 == 0 ? "result word" : "memory read word";
+            fail($sformatf("stage %0d thread %0d: %s of idle stage %0d (code %0d) after rst_n is %h, expected 0",
+                           d, t, source, (d - code / 2 + stage_count) % stage_count, code, word));
+          end
+        end
+        memory_model[d][208 + m] = '0;
+        memory_known[d][208 + m] = 1;
+      end
+    end
+  endtask
+
   // resets of the clk domain
   task automatic run_reset_clk();
     logic [127:0] old_rows [0:63];
@@ -2166,6 +2276,8 @@ module chaco_cgra_tb;
         fail($sformatf("START write with a rst_n pulse %0.1f ns into it started the array after the pulse", 1.3 + 4.1 * k));
       apb_check(REG_STATUS, 32'h0);
     end
+
+    idle_stage_reset();
   endtask
 
   // resets of the pclk domain
