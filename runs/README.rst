@@ -26,3 +26,53 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - not routed
      - 7,668 cells, 6,880 SRAM
      - `01_stage_count.rst`
+   * - first layout at five stages
+     - cef2c65
+     - GDS
+     - +59.4
+     - 0
+     - +9.6 (FF)
+     - 12 gcell edges
+     - 0 (router)
+     - 17,657 (52%)
+     - `02_five_stage_layout.rst`
+   * - chains by clock leaf, clock-gate test enables, SRAM clock taps
+     - 0f0aa56
+     - GDS
+     - +39.5
+     - 0
+     - +4.3 (FF)
+     - 6 gcell edges
+     - 0 (router)
+     - 17,009 (50%)
+     - `03_scan_order_clock_taps.rst`
+   * - sign-off of that layout
+     - 0f0aa56
+     - sign-off, FAIL
+     - +46.9
+     - 0
+     - -180 (shift, SS)
+     - 6 gcell edges
+     - 0 (router and deck)
+     - 17,009 (50%)
+     - `04_signoff.rst`
+   * - port buffers, pclk tree balanced to clk, chain 0 between two lockup latches, hold across clocks
+     - 8f31994
+     - GDS
+     - +82.5
+     - 0
+     - +5.0 (FF)
+     - 3 gcell edges
+     - 0 (router)
+     - 17,049 (50%)
+     - `04_signoff.rst`
+   * - sign-off of that layout
+     - 8f31994
+     - sign-off, PASS
+     - +90.5
+     - 0
+     - +3.5 (FF, func and shift)
+     - 3 gcell edges
+     - 0 (router and deck)
+     - 9,921 cells, 7,022 SRAM (50.06%)
+     - `04_signoff.rst`
