@@ -92,6 +92,6 @@ Final layout
      - 17,009
      - 17,049
 
-The whole sign-off on the final layout, run with ``--record``, ended in SIGNOFF PASS with 28 checks passed, in 26 minutes. Setup WNS was +90.5 ps at SS, +317.3 ps at TT and +403.0 ps at FF in func. Hold WNS was +20.1, +9.4 and +3.5 ps in func and +11.7, +6.9 and +3.5 ps in shift. The deck found no marker outside the rules that stock blocks break (46,112 such markers on 73 of 361 windows), the router's checker none, and LVS traced every pin. Static IR drop was 0.66% (4.62 mV) at 54.0 mW with 3.5 mW for each SRAM. The figures are in ``runs/signoff.csv``.
+The whole sign-off on the final layout, run with ``--record``, ended in SIGNOFF PASS with 28 checks passed, in 28 minutes. Setup WNS was +90.5 ps at SS, +317.3 ps at TT and +403.0 ps at FF in func. Hold WNS was +20.1, +9.4 and +3.5 ps in func and +11.7, +6.9 and +3.5 ps in shift. The deck found no marker outside the rules that stock blocks break (46,112 such markers on 73 of 361 windows), the router's checker none, and LVS traced every pin. Static IR drop was 0.66% (4.62 mV) at 54.0 mW with 3.5 mW for each SRAM. The figures are in ``runs/signoff.csv``.
 
-Still open, none of them failing: global routing leaves three gcell edges one track over at the west side of the north SRAM, which detailed routing clears. The timing views are written by the timing model of the layout tool, which leaves out exceptions given with ``-through`` or ``-to``. The SRAM paths rest on the kit's typical view only, so their slacks are estimates. The DRC deck ran on a sample of the windows, as the kit's sign-off does at this size.
+Still open, none of them failing: global routing leaves three gcell edges one track over at the west side of the north SRAM, which detailed routing clears. Whether the timing views of the block keep the exceptions given with ``-through`` or ``-to`` was not checked. The SRAM paths rest on the kit's typical view only, so their slacks are estimates. The DRC deck ran on a sample of the windows, as the kit's sign-off does at this size.
