@@ -36,7 +36,8 @@ foreach lib [$db getLibs] {
   if {$found ne "NULL"} { set site_width [expr {[$found getWidth] / 1000.0}] }
 }
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set column_height [expr {2 * $sram_height + 2 * $macro_halo + 10.0}]
+# a side column: two SRAMs, the halos between them and under the lower one, and a band of rows below
+set column_height [expr {2 * $sram_height + 3 * $macro_halo + 10.0}]
 set core_height [expr {max(sqrt($core_area), $column_height)}]
 set core_height [expr {round($core_height / $row_pitch) * $row_pitch}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
