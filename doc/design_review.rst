@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before design work began, by work
      - high
      - A stage clock gate that is closed during reset leaves the synchronously reset flops behind it with their old values.
      - Every stage clock gate is forced open while ``rst`` is asserted and for two cycles after.
-     - run ``reset_clk`` (reset in mid-nest)
+     - run ``reset_clk`` (reset in mid-nest, and a reset while every stage is idle with its gate closed and nonzero words held)
 
 Review of the five-stage change
 -------------------------------
@@ -120,7 +120,7 @@ The move from six stages to five and from a U with turned SRAMs to upright ones 
    * - DR-19
      - medium
      - Trial synthesis estimates -112 ps on the path from X4 to X5 inside the accumulate loop, and the loop may not take a fifth register.
-     - None in the RTL so far. The estimate uses ideal clocks and fan-out wires before repair, and the placed and routed runs meet setup at SS. The loop's four stages are rebalanced if a routed run misses.
+     - None in the RTL. The estimate uses ideal clocks and fan-out wires before repair; the routed block meets setup at SS with 90.5 ps to spare in the sign-off run.
      - setup slack at sign-off, runs table
    * - DR-20
      - medium

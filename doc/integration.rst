@@ -35,7 +35,7 @@ Outline and pins
    * - item
      - value
    * - die outline
-     - 186.84 x 186.84 um in a trial run at five stages, frozen at RTL freeze
+     - 186.57 x 186.84 um (34,858.7 um2), core 184.41 x 184.68 um, set by the frozen netlist and held as a sign-off goal
    * - aspect ratio
      - between 1:1 and 1.2:1
    * - signal pins
@@ -81,15 +81,15 @@ The SoC balances ``clk`` to this block against the two neighbours that share the
      - skew (ps)
      - limit
    * - SS, 0.63 V, 100 C
-     - 228.1 to 305.6
-     - 77.5
+     - 241.1 to 287.1
+     - 46.0
      - 350 ps insertion, 80 ps skew
    * - FF
-     - 137.1 to 171.1
-     - 34.0
+     - 141.9 to 169.7
+     - 27.9
      - 350 ps insertion, 80 ps skew
 
-These figures come from a trial run at five stages, routed and extracted, and are not final. The earliest pin at SS is the clock pin of stage 0's SRAM. The final figures come from the layout runs of the frozen netlist.
+These figures are from the project's insertion check on the routed block of flow commit 8f31994 with the flow's extracted parasitics, over every flop, latch and SRAM clock pin of ``clk``. The sign-off run on the same layout reads a mean arrival of 264.7 ps at SS and 156.8 ps at FF at the ``clk`` registers, and a skew of 32.8 ps. The ``pclk`` tree is delayed at its root to arrive with ``clk`` (273.0 ps at SS, 156.8 ps at FF), which matters only in ``shift``.
 
 Port timing
 -----------
@@ -131,11 +131,11 @@ In functional operation ``scan_mode`` and ``scan_en`` must be tied or driven to 
    * - chains
      - 8, from ``scan_in[i]`` to ``scan_out[i]``
    * - length of each chain
-     - 1,696 to 1,698 flops in a trial run at five stages
+     - 1,697 flops on chains 0 to 4 and 1,696 on chains 5 to 7, 13,573 in all
    * - inversion from ``scan_in[i]`` to ``scan_out[i]``
-     - not yet measured
+     - chains 0 to 4 invert, chains 5 to 7 do not
 
-Every scan flop has only an inverted output, so whether a chain inverts depends on the number of flops in it. One chain also holds the ``pclk`` flops, behind a lock-up latch that absorbs the skew between the two clock trees.
+Every scan flop has only an inverted output, so whether a chain inverts depends on the number of flops in it. Chain 0 also holds the 88 ``pclk`` flops in its middle, between two lock-up latches that absorb the skew between the two clock trees, so both ends of every chain are in the ``clk`` domain. The chain figures are from the project's scan shift simulation of the final netlist of flow commit 8f31994.
 
 Power
 -----

@@ -237,32 +237,34 @@ Decisions made in 'Interface'
 Test and clock gating
 ---------------------
 
-Full scan covers every flop except the reset synchronizers and the captures of the foreign resets, which have asynchronous assertion. Scan flops are ASAP7 ``SDFH``, whose only output is inverted, so the data inverts at every flop of a chain. There are eight chains whose lengths differ by at most one. The flops are swapped after the floorplan and stitched by location after the first global placement. The ``pclk`` flops join one chain behind a lockup latch, and no chain ends on the first flop of a synchronizer. The local memories are not scanned, and ``scan_mode`` holds their chip enables low.
+Full scan covers every flop except the reset synchronizers and the captures of the foreign resets, which have asynchronous assertion. Scan flops are ASAP7 ``SDFH``, whose only output is inverted, so the data inverts at every flop of a chain. There are eight chains whose lengths differ by at most one. The flops are swapped after the floorplan and stitched by location after the first global placement. The 88 ``pclk`` flops sit inside chain 0, where it passes nearest them, between two lockup latches (``DLLx1``, open while their clock is low): the first takes the clock of the last ``clk`` flop ahead of them, the second takes ``pclk`` behind them, so both ends of every chain stay in the ``clk`` domain. No chain ends on the first flop of a synchronizer. After the clock tree is built the chains are stitched again leaf by leaf, so that neighbours in a chain mostly share a clock buffer and their shift paths need little hold repair; a chain changes leaf 2,289 times in all. The local memories are not scanned, and ``scan_mode`` holds their chip enables low.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``clock_gate``, with the test enable on ``scan_en``. One gate serves each stage's datapath and is open while the stage's nest or its write-back runs, during reset as stated above, and in shift. Synthesis infers further gates on enable-loaded registers.
 
 Floorplan
 ---------
 
-The outline is sized from the netlist. Starting utilization is the cell area of the scan netlist plus the SRAM area, over the core area, and it is 46%. Scan flops replace the plain flops only after the floorplan, so the floorplan counts every flop at the area of its ``SDFH`` twin, and the reset synchronizer flops at their own. The core is square unless the SRAM columns need more height than that gives, and the floorplan stops if the aspect ratio would exceed 1.2:1. The die adds a margin of 1.08 um on each side. The outline joins the limits at RTL freeze, and the figures below are from a trial run at five stages until the layout runs of the frozen netlist replace them.
+The outline is sized from the netlist. Starting utilization is the cell area of the scan netlist plus the SRAM area, over the core area, and it is 46%. Scan flops replace the plain flops only after the floorplan, so the floorplan counts every flop at the area of its ``SDFH`` twin, and the reset synchronizer flops at their own. The core is square unless the SRAM columns need more height than that gives, and the floorplan stops if the aspect ratio would exceed 1.2:1. The die adds a margin of 1.08 um on each side. The outline joined the sign-off goals at RTL freeze (``die_area_um2``, 34,858.0 to 34,859.5 um2). The figures below are from the floorplan stage of the frozen netlist (RTL freeze commit 5709f99; sign-off record 'Sign-off of the five-stage layout').
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - five stages
-   * - scan netlist cell area, trial run
-     - 8,667.5 um2
+   * - scan netlist cell area, frozen netlist
+     - 8,643.9 um2
    * - SRAM area
      - 5 x 16.72 x 84 = 7,022.4 um2
    * - core area at 46%
-     - (8,667.5 + 7,022.4) / 0.46 = 34,108 um2
-   * - core, height in whole row pairs (0.54 um), width in sites (0.054 um)
-     - 184.68 x 184.68 um, 46.00%
-   * - die
-     - 186.84 x 186.84 um
-   * - least core height, two SRAMs with their halos and 10 um below
-     - 2 x 84 + 2 x 2.16 + 10 = 182.3 um
+     - (8,643.9 + 7,022.4) / 0.46 = 34,057 um2
+   * - least core height, two SRAMs of a column, three halos (below, between, above) and 10 um of rows below
+     - 2 x 84 + 3 x 2.16 + 10 = 184.5 um
+   * - core height, the larger of the square's side (184.55 um) and the least height, in whole row pairs (0.54 um)
+     - 184.68 um
+   * - core width, the area over the height, in whole sites (0.054 um)
+     - 184.41 um, 46.00% at start, aspect 1.001:1
+   * - die, 1.08 um margin on each side
+     - 186.57 x 186.84 um = 34,858.7 um2
 
 The same scripts lay out six stages, whose trial netlist (10,110.7 um2 of scan cells and 8,426.9 um2 of SRAM) gave a core of 200.61 x 200.88 um. The floorplan chooses the SRAM arrangement by the number of SRAMs in the netlist. It has arrangements for five and six and stops with an error on any other count.
 
@@ -293,17 +295,17 @@ The SRAMs lie at the periphery and the operand network at the center. Every SRAM
      - north edge, middle
      - R0
      - west
-     - (85.050, 101.760)
+     - (84.942, 101.760)
    * - 3
      - east edge, upper
      - R0
      - west
-     - (169.040, 101.760)
+     - (168.770, 101.760)
    * - 4
      - east edge, lower
      - MX
      - west
-     - (169.040, 13.464)
+     - (168.770, 13.464)
 
 The upper row lies at the top of the core, stepped down onto the 0.048 um M4 track grid of the SRAM pins so that it stays inside the core. The lower row lies one macro height and two halos below it, moved up by half a track because the macro placer snaps macros mirrored in y to the other half-pitch. The SRAM of stage 2 is centred on the middle of the core. The read-data pins (``rd_out``) occupy the lower 36.6 um of the pin edge in R0, so the lower macros are mirrored in y and every ``rd_out`` group faces the middle height of the block, with the address, control and clock pins at the far ends.
 
@@ -313,12 +315,12 @@ With six stages, stages 0, 1, 4 and 5 take the side places of stages 0, 1, 3 and
 
 Every SRAM keeps a halo of 2.16 um (eight rows) on every side. Rows are cut at the halo, no cell is placed inside it, and the halos of the two macros of a column touch, so no sliver of rows lies between them. Tap cells stand every 25 um in every row piece, with one at each end.
 
-No region or fence is set for the logic. Every stage connects to the operand network, so placement draws the network to the center and each stage's logic between its SRAM and the center. In the trial run at five stages, the 480 ``OPR`` registers have their centroid at (89.1, 109.3) um, with the 10th to 90th percentiles at x 58 to 128 um and y 92 to 123 um, and the farthest ``rd_out`` pin lies 121 um (Manhattan) from the core center. The worst network path kept 586.8 ps of slack after extraction, so the wire across this outline does not limit the network.
+No region or fence is set for the logic. Every stage connects to the operand network, so placement draws the network to the center and each stage's logic between its SRAM and the center. In the routed block of the frozen netlist (flow commit 8f31994, the project's own operand network check), the worst network path keeps 494.4 ps of setup slack at SS with the flow's extracted parasitics and its longest routed net is 206.2 um, against 82.5 ps and 232.7 um for the rest of the block, so the wire across this outline does not limit the network.
 
 Pins
 ~~~~
 
-All 465 signal pins, the clocks included, are in one field on the south edge, interface by interface, and the host interfaces are placed behind their own pins. The pins alternate between M5 and M3 at a pitch of 0.192 um, so the field is 464 x 0.192 = 89.1 um wide. ``clk`` is the 273rd pin from the west and stands at the middle of the core, so the field runs from 41.20 to 130.28 um at five stages. Within a group the ports follow the group's patterns and, under each pattern, dictionary order. Every port must fall into a group, and the floorplan stops if one does not or if the field leaves the core.
+All 465 signal pins, the clocks included, are in one field on the south edge, interface by interface, and the host interfaces are placed behind their own pins. The pins alternate between M5 and M3 at a pitch of 0.192 um, so the field is 464 x 0.192 = 89.1 um wide. ``clk`` is the 273rd pin from the west and stands at the middle of the core, so the field runs from 41.10 to 130.19 um at five stages, with ``clk`` at 93.32 um. Within a group the ports follow the group's patterns and, under each pattern, dictionary order. Every port must fall into a group, and the floorplan stops if one does not or if the field leaves the core.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +391,9 @@ Clocking
 
 The clock enters at the middle of the south edge. The tree is built after placement from one ``BUFx24`` root at the pin, through levels of ``BUFx16f``, ``BUFx12f`` and smaller buffers, with the registers grouped in clusters of at most 24 sinks within 40 um. The tree builder is bounded to a skew of 60 ps, inside the limit of 80 ps. Clock wires route on M4 to M7.
 
-The SRAM clock pins leave the clock net while the tree is built, because the builder would otherwise give them a shorter tree of their own that arrives early. Each then gets a ``BUFx12f`` beside its pin, fed from the net one level above the nearest leaf buffer of the registers, so its long wire and 25 fF pin cost what the leaf level costs the registers.
+The SRAM clock pins leave the clock net while the tree is built, because the builder would otherwise give them a shorter tree of their own that arrives early. Each then gets a ``BUFx12f`` beside its pin, fed from the buffer of the register tree whose arrival, with the new buffer and its wire to the pin, comes nearest the registers' mean arrival at both SS and FF. The few best taps by an estimate are tried in place and timed, and the best is kept.
+
+The ``pclk`` tree has 92 sinks and alone would arrive about 200 ps before ``clk``'s. In ``shift`` the tester drives both clocks in phase and the paths between them are timed for hold, so buffers (``BUFx4f``) are added at the ``pclk`` root until its mean arrival at the registers meets that of ``clk`` at SS; in the final layout 13 of them give 276.0 ps against 275.8 ps at SS and 158.8 against 163.5 ps at FF. ``pclk`` and ``clk`` are asynchronous in ``func``, so the delay costs nothing there.
 
 Every flop and SRAM clock pin is reached within 350 ps at SS and at FF, with skew within 80 ps. The measured figures are in 'Integration'.
 

@@ -110,16 +110,16 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
      - DR-16
    * - ``reset_clk``
      - directed
-     - ``rst_n`` alone, falling between clock edges in the middle of an APB access, an AXI burst and a nest; no handshake completes after the pin falls; APB ends with ``apb_pslverr`` meanwhile; an access in the first cycle after the reset ends; every register at its reset value after a reset in mid-nest
-     - DR-3, DR-6, DR-17, DR-18
+     - ``rst_n`` alone, falling between clock edges in the middle of an APB access, an AXI burst and a nest; no handshake completes after the pin falls; APB ends with ``apb_pslverr`` meanwhile; an access in the first cycle after the reset ends; every register at its reset value after a reset in mid-nest; ``rst_n`` pulsed while every stage is idle with its clock gate closed and nonzero words held, then each stage run alone to copy every other stage's words, which must all be 0; ``rst_n`` pulses of two ``clk`` periods, shorter than one ``pclk`` period, while the ``pclk`` half holds a start request, with no access performed after the pulse
+     - DR-3, DR-6, DR-15, DR-17, DR-18
    * - ``reset_pclk``
      - directed
-     - ``presetn`` alone in the middle of an APB access while a nest and AXI traffic go on; no access replayed or invented; an access in the first cycle after the reset ends
-     - DR-3, DR-6, DR-17
-   * - ``reset_short``
+     - ``presetn`` alone in the middle of an APB access while a nest and AXI traffic go on; no access replayed or invented; an access in the first cycle after the reset ends; ``presetn`` while a start write is in flight, long and then shorter than one ``clk`` period; ``presetn`` with no access in flight invents none
+     - DR-3, DR-6, DR-15, DR-17
+   * - ``test_mode``
      - directed
-     - ``rst_n`` pulses of two ``clk`` periods, shorter than one ``pclk`` period, while the ``pclk`` half holds a start request, and ``presetn`` pulses shorter than one ``clk`` period; no access performed after the pulse
-     - DR-15, DR-17
+     - ``scan_mode`` high with ``scan_en`` low: ``presetn`` and ``rst_n`` pass straight through, the local memories keep their rows while their chip enables are held low, ``irq`` clears at the next ``clk`` edge after ``rst_n`` falls, the AXI ready outputs are high at the first ``clk`` edge after it rises, and an APB access in the first ``pclk`` cycle after ``presetn`` rises ends with ``apb_pslverr`` and no wait states
+     - 
 
 An assertion in the stage checks that its clock gate's enable is 1 in every cycle where ``rst`` is asserted and in the two cycles after (DR-18). The testbench asserts that no AXI or APB handshake completes while the corresponding reset pin is low.
 
@@ -180,7 +180,7 @@ One mutant remains a survivor. It holds the forced opening of stage 0's clock ga
 Continuous integration
 ----------------------
 
-Every landing runs the sign-off command's lock, design and bench checks, mutants once a testbench has passed and coverage from RTL freeze on, then the flow through global placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL. The floorplan check below runs on the placed design. A miss fails the landing unless it stands in ``signoff/pending`` with its figure.
+Every landing runs ``make ci`` (called by ``.ci/run``): the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the customer's lock where that lock is present beside the checkout; where it is not, the check reports N/A and compares nothing.
 
 Project checks
 --------------
@@ -200,7 +200,7 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - eight chains, lengths within one
      - ``scan_shift``
    * - four-state simulation
-     - runs a short four-state simulation of the RTL and of the final netlist through each reset, both together and each alone, and checks that no control output (``done``, ``irq``, the AXI ready, valid and response outputs, ``apb_pready``, ``apb_pslverr``) is unknown after the reset
+     - runs a short four-state simulation of the RTL and of the synthesized netlist through each reset, both together and each alone, and checks that no control output (``done``, ``irq``, the AXI ready, valid and response outputs, ``apb_pready``, ``apb_pslverr``) is unknown after the reset
      - no unknown value
      - ``four_state``
    * - insertion delay and skew
@@ -225,32 +225,48 @@ Flat timing across a hierarchy does not apply, because the block is hardened fla
 Results
 -------
 
+Each figure names the run that gave it. "Sign-off run" is the whole run ``signoff run signoff/chaco_cgra.toml -j 8`` recorded in 'Runs' as 'Sign-off of the five-stage layout', on the layout of flow commit 8f31994 and RTL freeze commit 5709f99; its report excerpts are in ``signoff/reports/``.
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 50 20
 
    * - check
      - result
+     - run
    * - model self-test
-     - not yet run
+     - 15 hand-worked cases pass; ``gen_cases.py`` rewrites the committed command files unchanged
+     - ``python3 model/test_model.py``, at the commit of this table
    * - testbench runs on RTL
-     - not yet run
+     - all 12 runs pass (``conv_efficiency_pct`` 99.26, ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` 100)
+     - sign-off run, bench
    * - gate-level runs
-     - not yet run
+     - all 12 runs pass on the synthesized and on the final netlist, from three random starts and from all ones
+     - sign-off run, gates
    * - coverage
-     - not yet measured
+     - lines and branches 100%, toggles over the 85% bar
+     - sign-off run, coverage
    * - mutants
-     - not yet measured
+     - 29 of 30 caught over all modules (bar 26), 20 of 20 in control logic (bar 14); survivor listed above
+     - sign-off run, mutants
    * - equivalence
-     - not yet run
+     - the synthesized, placed and final netlists are proved equal to the RTL, with 27 compare points settled by random simulation only
+     - sign-off run and ``make equiv-final``
    * - scan shift simulation
-     - not yet run
+     - 8 chains of 1,696 and 1,697 flops, 13,573 of 13,573 flops shifted, chains 0 to 4 inverting
+     - ``make signoff`` own checks on the final netlist
    * - four-state simulation
-     - not yet run
+     - no control output unknown after each reset, on the RTL and the synthesized netlist
+     - ``make signoff`` own checks
    * - insertion delay and skew at SS and FF
-     - not yet measured
+     - SS 241.1 to 287.1 ps, skew 46.0 ps; FF 141.9 to 169.7 ps, skew 27.9 ps
+     - ``make signoff`` own checks, flow parasitics
    * - SLVT share
-     - not yet measured
+     - 1.6% of cells
+     - ``make signoff`` own checks
    * - operand network slack and longest net
-     - not yet measured
+     - setup +494.4 ps at SS, longest net 206.2 um; rest of the block +82.5 ps and 232.7 um
+     - ``make signoff`` own checks, flow parasitics
    * - floorplan check
-     - not yet run
+     - every item passes on the placed and on the routed DEF; the bad floorplan fails as expected
+     - ``make ci``, ``make signoff``
