@@ -25,7 +25,7 @@ SIM_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v
 SYNTH_PARAMETERS ?=
 
 # checks of the project's own that make signoff runs beside the sign-off command
-OWN_CHECKS := checks
+OWN_CHECKS := checks check-faults
 
 .PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final early \
 	signoff-ci ci signoff clean FORCE

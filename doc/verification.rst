@@ -121,7 +121,7 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
      - ``scan_mode`` high with ``scan_en`` low: ``presetn`` and ``rst_n`` pass straight through, the local memories keep their rows while their chip enables are held low, ``irq`` clears at the next ``clk`` edge after ``rst_n`` falls, the AXI ready outputs are high at the first ``clk`` edge after it rises, and an APB access in the first ``pclk`` cycle after ``presetn`` rises ends with ``apb_pslverr`` and no wait states
      - 
 
-An assertion in the stage checks that its clock gate's enable is 1 in every cycle where ``rst`` is asserted and in the two cycles after (DR-18). The testbench asserts that no AXI or APB handshake completes while the corresponding reset pin is low.
+The project's clock gating check (below) binds an assertion into every stage that its clock gate's enable is 1 in every cycle where ``rst`` is asserted and in the two cycles after (DR-18), and 0 in every other cycle where the stage neither reads, issues, computes nor merges. The testbench asserts that no AXI or APB handshake completes while the corresponding reset pin is low.
 
 The figures become goals of the sign-off configuration. ``conv_efficiency_pct`` is 100 times the useful FMAs divided by S times the ``clk`` cycles from the first ``START`` write to the last ``done``, and its target is 95. ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` are 100 times the beats of one 256-beat burst to an idle array divided by the cycles from its first to its last data handshake inclusive, and their target is 100.
 
@@ -175,7 +175,7 @@ The directed FMA vectors hold the same value in both halves of each operand, so 
 
 With these tests the same draw gives 29 of 30 caught over all modules and 20 of 20 in control logic.
 
-One mutant remains a survivor. It holds the forced opening of stage 0's clock gate (``gate_force``) on in every cycle, not only during and after a reset. The gated registers then also take the clock in idle cycles, where they load nothing that reaches an output, so only the dynamic power of the stage rises. No testbench run can observe it, and the proof did not finish within its time.
+One mutant remains a survivor of the sign-off command's draw. It holds the forced opening of stage 0's clock gate (``gate_force``) on in every cycle, not only during and after a reset. The gated registers then also take the clock in idle cycles, where they load nothing that reaches an output, so only the dynamic power of the stage rises. No port of the block shows it, and the command's proof that it changes no output did not finish within its time. The project's clock gating check answers it: its assertion, bound into every stage, fails in every bench run when ``gate_force`` is held at 1, and again when it is held at 0. The check runs on the RTL only, because the gate-level runs have no stage to bind to, and the sign-off command's mutant count does not include it.
 
 Continuous integration
 ----------------------
@@ -185,7 +185,7 @@ Every landing runs ``make ci`` (called by ``.ci/run``): the sign-off command's l
 Project checks
 --------------
 
-These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the key given here.
+These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the key given here. ``make signoff`` runs them all on the final layout (``make -f signoff/checks.mk checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, and ``gate_force`` held at 1 and at 0.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,10 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - reports the worst setup and hold slack of the paths into and out of the ``OPR`` registers, and the longest routed net of the network, apart from the rest of the block
      - no negative slack
      - ``operand_network``
+   * - clock gating rule
+     - runs every testbench run on the RTL in the simulator with ``tb/clock_gate_check.sv``, which binds into every stage the assertion that its datapath clock gate is open during ``rst`` and the two cycles after it, and otherwise only in the stage's read, issue, compute and merge cycles; bad inputs hold ``gate_force`` at 1 and at 0
+     - no failure of the rule, every run ``BENCH PASS``
+     - ``clock_gates``
    * - floorplan check
      - holds the placed design and the flow's settings to the floorplan: starting utilization, aspect ratio, SRAM edges and orientations (R0, MX, MY or R180 only), keep-outs, pins on the south edge, supply pins on M9, signal layers M1 to M7, scan chains and their lengths
      - as in 'Specification'
@@ -267,6 +271,9 @@ Each figure names the run that gave it. "Sign-off run" is the whole run ``signof
    * - operand network slack and longest net
      - setup +494.4 ps at SS, longest net 206.2 um; rest of the block +82.5 ps and 232.7 um
      - ``make signoff`` own checks, flow parasitics
+   * - clock gating rule
+     - no failure in any of the 12 runs; both bad inputs fail in every run
+     - ``make -f signoff/checks.mk check-clock-gates`` and ``check-faults``
    * - floorplan check
      - every item passes on the placed and on the routed DEF; the bad floorplan fails as expected
      - ``make ci``, ``make signoff``

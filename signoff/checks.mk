@@ -17,6 +17,8 @@ CHECK_PYTHON ?= python3
 # operand network
 CHECK_PLUSARGS ?=
 CHECK_EXTRA_UNCERTAINTY_PS ?=
+# fault injection for check-faults: RTL files replaced by bad ones in the clock gating check
+CHECK_GATE_REPLACE ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # targets of the requirements
@@ -30,10 +32,10 @@ include tools/checks.mk
 
 .PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
 	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
-	check-slvt-share check-operand-network check-faults
+	check-slvt-share check-operand-network check-clock-gates check-faults
 
 checks: check-scan-shift check-scan-shift-placed check-four-state check-clock-insertion check-slvt-share \
-	check-operand-network
+	check-operand-network check-clock-gates
 
 # $(call check_report,name): print the report and fail on its last line
 check_report = cat $(CHECK_DIR)/$(1).rpt; tail -n 1 $(CHECK_DIR)/$(1).rpt | grep -q '^PASS'
@@ -78,6 +80,24 @@ check-four-state-synth:
 	$(call xprop_check,four_state_synth,--netlist $(CHECK_SYNTH_NETLIST) --models $(CHECK_DIR)/models/synth_cells.v tb/models/fakeram_256x128.v,$(CHECK_PLUSARGS))
 
 check-four-state: check-four-state-rtl check-four-state-synth
+
+# $(call gate_check,name,replacements): the stage clock gating rule, bound into every stage, in every
+# bench run on the RTL; a replacement RTL=OTHER simulates a bad input
+define gate_check
+@rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
+@$(CHECK_PYTHON) scripts/clock_gates.py prepare --design design.json --checker tb/clock_gate_check.sv \
+	--models tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v $(addprefix --replace ,$(2)) \
+	--work $(CHECK_DIR)/$(1) > $(CHECK_DIR)/$(1)/prepare.log 2>&1; \
+test ! -e $(CHECK_DIR)/$(1)/runs.txt || while read -r folder arguments; do \
+	$(call check_simulate,chaco_cgra_tb,$(CHECK_DIR)/$(1)/$$folder/files.f,$(CHECK_DIR)/$(1)/$$folder/sim.log); \
+	echo $$? > $(CHECK_DIR)/$(1)/$$folder/status; \
+done < $(CHECK_DIR)/$(1)/runs.txt; \
+$(CHECK_PYTHON) scripts/clock_gates.py analyze --name $(1) --work $(CHECK_DIR)/$(1) \
+	--report $(CHECK_DIR)/$(1).rpt > /dev/null; $(call check_report,$(1))
+endef
+
+check-clock-gates:
+	$(call gate_check,clock_gates,$(CHECK_GATE_REPLACE))
 
 # $(call layout_check,name,script,variables): an OpenROAD Tcl check on the layout
 define layout_check
@@ -135,4 +155,8 @@ check-faults:
 	@sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(CHECK_PLACED_NETLIST) > $(CHECK_FAULTS)/slvt_everywhere.v
 	$(call expect_fail,slvt_share,check-slvt-share CHECK_FINAL_NETLIST=$(CHECK_FAULTS)/slvt_everywhere.v,SLVT share)
 	$(call expect_fail,operand_network,check-operand-network CHECK_FINAL_DEF=$(CHECK_FAULT_DEF) CHECK_EXTRA_UNCERTAINTY_PS=2000,setup slack)
+	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b1;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_open.sv
+	$(call expect_fail,clock_gates_open,check-clock-gates CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_open.sv,open in an idle cycle)
+	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b0;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_shut.sv
+	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
 	@test ! -e $(CHECK_FAULTS)/missed

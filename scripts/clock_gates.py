@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Clock gating rule of the stage datapath, checked in every testbench run.
+
+prepare writes one simulator file list for each run of the testbench, with the
+RTL, the testbench and the checker that tb/clock_gate_check.sv binds into every
+stage. analyze reads each run's log and exit status and writes the report,
+whose last line is PASS or FAIL.
+"""
+import argparse
+import json
+import os
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="clock gating rule of the stage datapath in every bench run")
+steps = parser.add_subparsers(dest="step", required=True)
+prepare = steps.add_parser("prepare")
+prepare.add_argument("--design", required=True, help="design.json, for the RTL, the bench and its runs")
+prepare.add_argument("--models", nargs="+", required=True)
+prepare.add_argument("--checker", required=True)
+prepare.add_argument("--replace", nargs="*", default=[],
+                     help="RTL=OTHER: simulate OTHER in place of the RTL file RTL (a bad input)")
+prepare.add_argument("--work", required=True)
+analyze = steps.add_parser("analyze")
+analyze.add_argument("--name", required=True)
+analyze.add_argument("--work", required=True)
+analyze.add_argument("--report", required=True)
+args = parser.parse_args()
+
+
+def run_folder(arguments):
+    return re.sub(r"[^A-Za-z0-9]", "_", arguments)
+
+
+if args.step == "prepare":
+    with open(args.design) as handle:
+        design = json.load(handle)
+    root = os.path.dirname(os.path.abspath(args.design))
+    replace = dict(item.split("=", 1) for item in args.replace)
+    files = []
+    for path in design["files"]:
+        files.append(os.path.abspath(replace.pop(path)) if path in replace else os.path.join(root, path))
+    if replace:
+        sys.exit("clock_gates: not an RTL file of the design: " + " ".join(replace))
+    sources = [os.path.abspath(model) for model in args.models] + files
+    sources += [os.path.join(root, path) for path in design["bench"]["files"]]
+    sources.append(os.path.abspath(args.checker))
+    missing = [path for path in sources if not os.path.exists(path)]
+    if missing:
+        sys.exit("clock_gates: missing " + " ".join(missing))
+    period = design["clocks"][0]["period_ns"]
+    runs = design["bench"]["plusargs"]
+    if not runs:
+        sys.exit("clock_gates: the bench lists no runs")
+    os.makedirs(args.work, exist_ok=True)
+    with open(os.path.join(args.work, "runs.txt"), "w") as listing:
+        for arguments in runs:
+            folder = os.path.join(args.work, run_folder(arguments))
+            os.makedirs(folder, exist_ok=True)
+            with open(os.path.join(folder, "files.f"), "w") as handle:
+                handle.write("\n".join(sources + arguments.split() + [f"+period_ns={period}"]) + "\n")
+            listing.write(run_folder(arguments) + " " + arguments + "\n")
+    sys.exit(0)
+
+lines = [f"# {args.name}: the clock gating rule of every stage, asserted in every testbench run on the RTL",
+         "", "run                 status  bench       rule failures"]
+faults = []
+try:
+    with open(os.path.join(args.work, "runs.txt")) as handle:
+        runs = [line.split(" ", 1) for line in handle.read().splitlines() if line]
+except OSError:
+    runs = []
+    faults.append("no run list: the preparation failed")
+for folder, arguments in runs:
+    path = os.path.join(args.work, folder)
+    try:
+        with open(os.path.join(path, "sim.log")) as handle:
+            log = handle.read().splitlines()
+        with open(os.path.join(path, "status")) as handle:
+            status = int(handle.read().strip())
+    except (OSError, ValueError):
+        faults.append(f"{arguments}: no simulation log or exit status")
+        lines.append(f"{arguments:<19} none")
+        continue
+    rule = [line for line in log if "clock gate of" in line]
+    words = [line for line in log if not line.startswith("- ")]
+    last = words[-1].strip() if words else ""
+    bench = "pass" if last == "BENCH PASS" and not any("BENCH FAIL" in line for line in log) else "FAIL"
+    lines.append(f"{arguments:<19} {status:<7} {bench:<11} {len(rule)}")
+    if rule:
+        faults.append(f"{arguments}: {len(rule)} failures of the clock gating rule, first: {rule[0].strip()}")
+    if bench != "pass":
+        faults.append(f"{arguments}: the bench did not end with BENCH PASS")
+    elif status != 0 and not rule:
+        faults.append(f"{arguments}: the simulator exited with {status}")
+if not runs and not faults:
+    faults.append("no runs")
+lines.append("")
+lines += [f"fault: {fault}" for fault in faults]
+lines.append(f"{'FAIL' if faults else 'PASS'} {args.name}")
+os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+with open(args.report, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print("\n".join(lines))
