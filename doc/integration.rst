@@ -148,12 +148,18 @@ Power is taken at the typical corner with the activity of the testbench's sustai
    * - figure
      - value
    * - total power
-     - not yet measured
+     - 54.0 mW
    * - clock network
-     - not yet measured
-   * - leakage
-     - not yet measured
-   * - SRAMs, assumed for the drop analysis
-     - 5 x 3.5 = 17.5 mW
+     - 10.9 mW
+   * - registers and latches (clock pins aside)
+     - 8.3 mW
+   * - combinational logic
+     - 4.7 mW
+   * - SRAMs, as the sign-off command counts them from their Liberty view and the specification's 3.5 mW each
+     - 30.2 mW for five
+   * - leakage (TT)
+     - 0.74 mW
    * - static drop, worst rail
-     - not yet measured
+     - 0.66% (4.62 mV, VSS), 0.59% on VDD, both at the SRAM of stage 3
+
+These are the sign-off command's power and IR drop figures for the routed block of flow commit 8f31994, from the activity of the ``workload`` run at TT in ``func``, with ideal supplies on the 27 M9 pin shapes of each rail. Glitch power is left out, because the activity comes from a simulation without cell delays, and the SRAM figures are estimates. The same figures came again from a clean rebuild (``make signoff`` at commit b1976c5).

@@ -237,7 +237,7 @@ Decisions made in 'Interface'
 Test and clock gating
 ---------------------
 
-Full scan covers every flop except the reset synchronizers and the captures of the foreign resets, which have asynchronous assertion. Scan flops are ASAP7 ``SDFH``, whose only output is inverted, so the data inverts at every flop of a chain. There are eight chains whose lengths differ by at most one. The flops are swapped after the floorplan and stitched by location after the first global placement. The 88 ``pclk`` flops sit inside chain 0, where it passes nearest them, between two lockup latches (``DLLx1``, open while their clock is low): the first takes the clock of the last ``clk`` flop ahead of them, the second takes ``pclk`` behind them, so both ends of every chain stay in the ``clk`` domain. No chain ends on the first flop of a synchronizer. After the clock tree is built the chains are stitched again leaf by leaf, so that neighbours in a chain mostly share a clock buffer and their shift paths need little hold repair; a chain changes leaf 2,289 times in all. The local memories are not scanned, and ``scan_mode`` holds their chip enables low.
+Full scan covers every flop except the reset synchronizers and the captures of the foreign resets, which have asynchronous assertion. Scan flops are ASAP7 ``SDFH``, whose only output is inverted, so the data inverts at every flop of a chain. There are eight chains whose lengths differ by at most one. The flops are swapped after the floorplan and stitched by location after the first global placement. The 88 ``pclk`` flops sit inside chain 0, where it passes nearest them, between two lockup latches (``DLLx1``, open while their clock is low): the first takes the clock of the last ``clk`` flop ahead of them, the second takes ``pclk`` behind them, so both ends of every chain stay in the ``clk`` domain. No chain ends on the first flop of a synchronizer. After the clock tree is built the chains are stitched again leaf by leaf, so that neighbours in a chain mostly share a clock buffer and their shift paths need little hold repair; in the final layout a chain changes leaf 2,365 times in all, over 2,367 leaves. The local memories are not scanned, and ``scan_mode`` holds their chip enables low.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``clock_gate``, with the test enable on ``scan_en``. One gate serves each stage's datapath and is open while the stage's nest or its write-back runs, during reset as stated above, and in shift. Synthesis infers further gates on enable-loaded registers.
 

@@ -248,7 +248,7 @@ Each figure names the run that gave it. "Sign-off run" is the whole run ``signof
      - all 12 runs pass on the synthesized and on the final netlist, from three random starts and from all ones
      - sign-off run, gates
    * - coverage
-     - lines and branches 100%, toggles over the 85% bar
+     - lines 806 of 806 and branches 355 of 355 (100% each); the coverage check reported no toggle item
      - sign-off run, coverage
    * - mutants
      - 29 of 30 caught over all modules (bar 26), 20 of 20 in control logic (bar 14); survivor listed above

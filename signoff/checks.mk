@@ -8,6 +8,8 @@ CHECK_PLACED_NETLIST ?= $(CHECK_LAYOUT_DIR)/chaco_cgra_placed.v
 CHECK_PLACED_DEF ?= $(CHECK_LAYOUT_DIR)/chaco_cgra_placed.def
 CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT_DIR)/chaco_cgra.v
 CHECK_FINAL_DEF ?= $(CHECK_LAYOUT_DIR)/chaco_cgra.def
+CHECK_FINAL_GDS ?= $(CHECK_LAYOUT_DIR)/chaco_cgra.gds
+CHECK_KLAYOUT ?= klayout
 CHECK_SDC ?= constraints/func.sdc
 # parasitics of the layout flow by corner; without them the routed wires are extracted afresh
 CHECK_SPEF_SS ?=
@@ -17,8 +19,10 @@ CHECK_PYTHON ?= python3
 # operand network
 CHECK_PLUSARGS ?=
 CHECK_EXTRA_UNCERTAINTY_PS ?=
-# fault injection for check-faults: RTL files replaced by bad ones in the clock gating check
+# fault injection for check-faults: RTL files replaced by bad ones in the clock gating check, and an
+# M4 shape planted beside a wire in the SRAM abstract spacing check
 CHECK_GATE_REPLACE ?=
+CHECK_PLANT ?= 0
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # targets of the requirements
@@ -32,10 +36,10 @@ include tools/checks.mk
 
 .PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
 	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
-	check-slvt-share check-operand-network check-clock-gates check-faults
+	check-slvt-share check-operand-network check-clock-gates check-sram-abstract-spacing check-faults
 
 checks: check-scan-shift check-scan-shift-placed check-four-state check-clock-insertion check-slvt-share \
-	check-operand-network check-clock-gates
+	check-operand-network check-clock-gates check-sram-abstract-spacing
 
 # $(call check_report,name): print the report and fail on its last line
 check_report = cat $(CHECK_DIR)/$(1).rpt; tail -n 1 $(CHECK_DIR)/$(1).rpt | grep -q '^PASS'
@@ -99,6 +103,16 @@ endef
 check-clock-gates:
 	$(call gate_check,clock_gates,$(CHECK_GATE_REPLACE))
 
+# M4 spacing over the whole GDS, where the sign-off deck also judges the SRAM abstract's own shapes:
+# every marker must be one that an SRAM abstract gives alone
+check-sram-abstract-spacing:
+	@mkdir -p $(CHECK_DIR); rm -f $(CHECK_DIR)/sram_abstract_spacing.rpt
+	@$(CHECK_KLAYOUT) -b -r scripts/sram_abstract_spacing.py -rd gds=$(CHECK_FINAL_GDS) -rd plant=$(CHECK_PLANT) \
+	  -rd report=$(CHECK_DIR)/sram_abstract_spacing.rpt > $(CHECK_DIR)/sram_abstract_spacing.log 2>&1; \
+	test -s $(CHECK_DIR)/sram_abstract_spacing.rpt || echo "FAIL sram_abstract_spacing: no report, see \
+	  $(CHECK_DIR)/sram_abstract_spacing.log" > $(CHECK_DIR)/sram_abstract_spacing.rpt; \
+	$(call check_report,sram_abstract_spacing)
+
 # $(call layout_check,name,script,variables): an OpenROAD Tcl check on the layout
 define layout_check
 @mkdir -p $(CHECK_DIR)
@@ -159,4 +173,5 @@ check-faults:
 	$(call expect_fail,clock_gates_open,check-clock-gates CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_open.sv,open in an idle cycle)
 	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b0;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_shut.sv
 	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
+	$(call expect_fail,sram_abstract_spacing,check-sram-abstract-spacing CHECK_PLANT=1,that no SRAM abstract gives alone)
 	@test ! -e $(CHECK_FAULTS)/missed
