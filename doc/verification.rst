@@ -185,7 +185,7 @@ Every landing runs ``make ci`` (called by ``.ci/run``): the sign-off command's l
 Project checks
 --------------
 
-These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the key given here. ``make signoff`` runs them all on the final layout (``make -f signoff/checks.mk checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, and ``gate_force`` held at 1 and at 0.
+These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the key given here. ``make signoff`` runs them all on the final layout (``make -f signoff/checks.mk checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, ``gate_force`` held at 1 and at 0, and an M4 shape planted 24 nm beyond a wire's end.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +219,10 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - runs every testbench run on the RTL in the simulator with ``tb/clock_gate_check.sv``, which binds into every stage the assertion that its datapath clock gate is open during ``rst`` and the two cycles after it, and otherwise only in the stage's read, issue, compute and merge cycles; bad inputs hold ``gate_force`` at 1 and at 0
      - no failure of the rule, every run ``BENCH PASS``
      - ``clock_gates``
+   * - SRAM abstract spacing
+     - reads the final GDS in KLayout with pin shapes counted as metal and finds every place on the die where M4 shapes face each other closer than 40 nm across their ends (the kit's rule M4.S.2, minimum horizontal spacing of M4), then the places that each SRAM's abstract gives alone at its placement; it stands in for the sign-off command's ``drc`` item ``rule/M4.S.2``, which judges the abstract's own shapes and is pending; the bad input plants one M4 shape 24 nm beyond a wire's end
+     - no marker but the abstracts' own
+     - ``sram_abstract_spacing``
    * - floorplan check
      - holds the placed design and the flow's settings to the floorplan: starting utilization, aspect ratio, SRAM edges and orientations (R0, MX, MY or R180 only), keep-outs, pins on the south edge, supply pins on M9, signal layers M1 to M7, scan chains and their lengths
      - as in 'Specification'
@@ -274,6 +278,9 @@ Each figure names the run that gave it. "Sign-off run" is the whole run ``signof
    * - clock gating rule
      - no failure in any of the 12 runs; both bad inputs fail in every run
      - ``make -f signoff/checks.mk check-clock-gates`` and ``check-faults``
+   * - SRAM abstract spacing
+     - 670 markers over the die, all of them the abstracts' own (134 for each SRAM), none other; the planted shape fails
+     - ``make -f signoff/checks.mk check-sram-abstract-spacing`` and ``check-faults``, final GDS of flow commit 8f31994
    * - floorplan check
      - every item passes on the placed and on the routed DEF; the bad floorplan fails as expected
      - ``make ci``, ``make signoff``

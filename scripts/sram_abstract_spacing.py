@@ -1,7 +1,7 @@
 # M4 tip-to-tip spacing over the whole die, against the SRAM abstract's own shapes.
 #
 # Run by KLayout (klayout -b -r scripts/sram_abstract_spacing.py -rd gds=... -rd report=...).
-# The rule is the design rule manual's minimum horizontal spacing of M4, 40 nm, measured by
+# The rule is the kit's M4.S.2, the minimum horizontal spacing of M4, 40 nm, measured by
 # projection between facing vertical edges. Drawn M4 and M4 pin shapes both count as metal.
 # Every SRAM is the kit's abstract, whose signal pins end 24 nm short of its M4 supply bars in
 # line with them, so the abstract alone breaks the rule at fixed places. The check finds every

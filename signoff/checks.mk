@@ -22,6 +22,7 @@ CHECK_EXTRA_UNCERTAINTY_PS ?=
 # fault injection for check-faults: RTL files replaced by bad ones in the clock gating check, and an
 # M4 shape planted beside a wire in the SRAM abstract spacing check
 CHECK_GATE_REPLACE ?=
+CHECK_GATE_NAME ?= clock_gates
 CHECK_PLANT ?= 0
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -101,7 +102,7 @@ $(CHECK_PYTHON) scripts/clock_gates.py analyze --name $(1) --work $(CHECK_DIR)/$
 endef
 
 check-clock-gates:
-	$(call gate_check,clock_gates,$(CHECK_GATE_REPLACE))
+	$(call gate_check,$(CHECK_GATE_NAME),$(CHECK_GATE_REPLACE))
 
 # M4 spacing over the whole GDS, where the sign-off deck also judges the SRAM abstract's own shapes:
 # every marker must be one that an SRAM abstract gives alone
@@ -170,8 +171,8 @@ check-faults:
 	$(call expect_fail,slvt_share,check-slvt-share CHECK_FINAL_NETLIST=$(CHECK_FAULTS)/slvt_everywhere.v,SLVT share)
 	$(call expect_fail,operand_network,check-operand-network CHECK_FINAL_DEF=$(CHECK_FAULT_DEF) CHECK_EXTRA_UNCERTAINTY_PS=2000,setup slack)
 	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b1;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_open.sv
-	$(call expect_fail,clock_gates_open,check-clock-gates CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_open.sv,open in an idle cycle)
+	$(call expect_fail,clock_gates_open,check-clock-gates CHECK_GATE_NAME=clock_gates_open CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_open.sv,open in an idle cycle)
 	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b0;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_shut.sv
-	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
+	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_NAME=clock_gates_shut CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
 	$(call expect_fail,sram_abstract_spacing,check-sram-abstract-spacing CHECK_PLANT=1,that no SRAM abstract gives alone)
 	@test ! -e $(CHECK_FAULTS)/missed
