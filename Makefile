@@ -128,7 +128,7 @@ early: $(PLACED_DEF)
 ci: signoff-ci early equiv-placed check-floorplan check-floorplan-bad
 
 # the sign-off command and the project's own checks all run, and any failure fails the target
-signoff: $(FINAL_DEF) $(GDS) $(SYNTH)/$(TOP).v $(PLACED_DEF) $(PLACED_NETLIST)
+signoff: layout $(SYNTH)/$(TOP).v $(PLACED_DEF) $(PLACED_NETLIST)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k equiv-final $(OWN_CHECKS) || status=1; \
