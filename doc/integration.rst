@@ -24,6 +24,8 @@ Views
    * - SDC
      - constraints for the modes ``func`` and ``shift``
 
+The five SRAMs are the kit's abstract ``fakeram_256x128`` in the GDS, with pins, supply bars and outline only. The abstract's own shapes break the M4 spacing rule M4.S.2 at 134 places each, where a signal pin ends 24 nm short of a supply bar in line with it; the block's own metal breaks it nowhere (see 'Verification'). The memory's real layout must replace the abstract before tape-out, with its pins where the abstract has them.
+
 Each Liberty view is written in a session that has only its own corner loaded, because a session with several corners gives every view the slow clock-to-output and hides hold misses at the top. The SRAM macros have a typical view only and are derated by 10%, so every figure of a path through an SRAM is an estimate.
 
 Outline and pins
