@@ -233,7 +233,7 @@ Flat timing across a hierarchy does not apply, because the block is hardened fla
 Results
 -------
 
-Each figure names the run that gave it. "Sign-off run" is the whole run ``signoff run signoff/chaco_cgra.toml -j 8`` recorded in 'Runs' as 'Sign-off of the five-stage layout', on the layout of flow commit 8f31994 and RTL freeze commit 5709f99; its report excerpts are in ``signoff/reports/``.
+Each figure names the run that gave it. "Sign-off run" is the whole run ``signoff run signoff/chaco_cgra.toml -j 8`` recorded in 'Runs' as 'Sign-off of the five-stage layout', on the layout of flow commit 8f31994 and RTL freeze commit 5709f99. The release run, ``make signoff`` on a clean clone of commit 895cfab (record 'Clean rebuild, other DRC draws and the SRAM abstract'), rebuilt that layout and gave the same figures, and ran every own check below; its report excerpts are in ``signoff/reports/``.
 
 .. list-table::
    :header-rows: 1
@@ -247,40 +247,40 @@ Each figure names the run that gave it. "Sign-off run" is the whole run ``signof
      - ``python3 model/test_model.py``, at the commit of this table
    * - testbench runs on RTL
      - all 12 runs pass (``conv_efficiency_pct`` 99.26, ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` 100)
-     - sign-off run, bench
+     - sign-off run and release run, bench
    * - gate-level runs
      - all 12 runs pass on the synthesized and on the final netlist, from three random starts and from all ones
-     - sign-off run, gates
+     - sign-off run and release run, gatesim
    * - coverage
      - lines 806 of 806 and branches 355 of 355 (100% each); the coverage check reported no toggle item
-     - sign-off run, coverage
+     - release run, coverage
    * - mutants
      - 29 of 30 caught over all modules (bar 26), 20 of 20 in control logic (bar 14); survivor listed above
-     - sign-off run, mutants
+     - sign-off run and release run, mutants
    * - equivalence
      - the synthesized, placed and final netlists are proved equal to the RTL, with 27 compare points settled by random simulation only
-     - sign-off run and ``make equiv-final``
+     - release run, equiv and rtl, and ``make equiv-final``
    * - scan shift simulation
      - 8 chains of 1,696 and 1,697 flops, 13,573 of 13,573 flops shifted, chains 0 to 4 inverting
-     - ``make signoff`` own checks on the final netlist
+     - release run, own checks on the final netlist
    * - four-state simulation
      - no control output unknown after each reset, on the RTL and the synthesized netlist
-     - ``make signoff`` own checks
+     - release run, own checks
    * - insertion delay and skew at SS and FF
      - SS 241.1 to 287.1 ps, skew 46.0 ps; FF 141.9 to 169.7 ps, skew 27.9 ps
-     - ``make signoff`` own checks, flow parasitics
+     - release run, own checks
    * - SLVT share
      - 1.6% of cells
-     - ``make signoff`` own checks
+     - release run, own checks
    * - operand network slack and longest net
      - setup +494.4 ps at SS, longest net 206.2 um; rest of the block +82.5 ps and 232.7 um
-     - ``make signoff`` own checks, flow parasitics
+     - release run, own checks
    * - clock gating rule
      - no failure in any of the 12 runs; both bad inputs fail in every run
-     - ``make -f signoff/checks.mk check-clock-gates`` and ``check-faults``
+     - release run, own checks and ``check-faults``
    * - SRAM abstract spacing
      - 670 markers over the die, all of them the abstracts' own (134 for each SRAM), none other; the planted shape fails
-     - ``make -f signoff/checks.mk check-sram-abstract-spacing`` and ``check-faults``, final GDS of flow commit 8f31994
+     - release run, own checks and ``check-faults``
    * - floorplan check
      - every item passes on the placed and on the routed DEF; the bad floorplan fails as expected
-     - ``make ci``, ``make signoff``
+     - ``make ci`` on a clean clone; ``make check-floorplan`` after the release run, and the same script on its routed DEF

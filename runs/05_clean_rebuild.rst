@@ -28,6 +28,13 @@ Every marker lies 24 to 48 nm inside the pin edge of an SRAM (stage 2 at x = 84.
 
 The item is pending with a reason that starts with 'tool:', since the command judges the black box's own shapes. The project's check ``sram_abstract_spacing`` stands in: it finds every M4.S.2 place over the whole GDS and those of each SRAM abstract alone at its placement. On the final GDS it found 670 markers, all of them the abstracts' own, and none other; the 56 markers of the draw above are among them. With one M4 shape planted 24 nm beyond a wire's end it fails on the two new markers. With the pending row, the default draw passes with a note that nothing fails under the row, and the draw of seed 2 ends OPEN on this item alone.
 
+Release run
+-----------
+
+After these changes (``signoff`` now also depends on the placed DEF and netlist and on ``layout``, so the hand-off views are rebuilt too; the M4.S.2 row in ``signoff/pending``; the clock gating and SRAM abstract spacing checks; ``check-faults`` in ``make signoff``), ``make signoff`` was run again on a fresh clone of commit 895cfab with an empty ``HOME`` and ``build/``, this time with the customer's lock beside the clone. It took 43 minutes: synthesis and the layout to GDS about six (clock tree 104 s, routing 66 s, ECO 46 s), the three timing views one corner a session, the sign-off command 32 minutes and the own checks and faults the rest. Global routing again left three gcell edges one track over, which detailed routing cleared.
+
+The sign-off command ended in SIGNOFF PASS with 29 checks passed, the lock included, and ``record`` passed 19 of 19: every figure equals the recorded run's. The ``drc`` check printed a note that nothing fails under the M4.S.2 row on its default draw. The final netlist was proved equivalent to the RTL, every own check passed, and ``check-faults`` saw all eight faults. The target ended with status 0. The excerpts in ``signoff/reports/`` come from this run, and the DRC draws of seeds 3 and 4, run on the layout of b1976c5, which equals it, found M4.S.2 alone (18 and 34 markers, all among the 670 of the own check) and nothing else outside the stock rules.
+
 The clock gating mutant
 -----------------------
 

@@ -76,3 +76,23 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router and deck)
      - 9,921 cells, 7,022 SRAM (50.06%)
      - `04_signoff.rst`
+   * - release run: make signoff on a clean clone
+     - 895cfab
+     - sign-off, PASS; own checks and faults pass
+     - +90.5
+     - 0
+     - +3.5 (FF, func and shift)
+     - 3 gcell edges
+     - 0 (router and deck, default draw)
+     - 9,921 cells, 7,022 SRAM (50.06%)
+     - `05_clean_rebuild.rst`
+   * - DRC draws of seeds 2, 3 and 4 on that layout
+     - b1976c5
+     - drc only, FAIL then OPEN
+     - 
+     - 
+     - 
+     - 
+     - M4.S.2 at the SRAM abstracts' own shapes (56, 18, 34), pending as a tool row
+     - 
+     - `05_clean_rebuild.rst`
