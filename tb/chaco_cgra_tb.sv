@@ -1207,6 +1207,18 @@ module chaco_cgra_tb;
   endtask
 
   // resets
+
+  // rst_n alone: falls fall_delay after the call, between clk edges, stays low for low_cycles
+  // clk cycles and rises 0.3 ns after the last of them; fell_at is when it fell
+  task automatic pulse_rst_n(input realtime fall_delay, input int low_cycles, output realtime fell_at);
+    #(fall_delay);
+    rst_n = 1'b0;
+    fell_at = $realtime;
+    wait_clk(low_cycles);
+    #0.3;
+    rst_n = 1'b1;
+  endtask
+
   task automatic apply_reset();
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -1893,6 +1905,7 @@ module chaco_cgra_tb;
     logic [31:0] held_result [0:7];
     int codes [$];
     longint rises;
+    realtime fell_at;
 
     // every stage leaves lane + IMM of row 200 in its result word and row 200 in its memory read word
     for (int s = 0; s < stage_count; s++) begin
@@ -1945,11 +1958,7 @@ module chaco_cgra_tb;
     if (done !== 1'b1)
       fail("array not idle before the rst_n pulse");
 
-    #0.27;
-    rst_n = 1'b0;
-    wait_clk(6);
-    #0.3;
-    rst_n = 1'b1;
+    pulse_rst_n(0.27, 6, fell_at);
     wait_pclk(12);
 
     // each stage alone: its own result first, then the words of every other stage, all 0;
@@ -2007,6 +2016,7 @@ module chaco_cgra_tb;
     realtime release_time;
     realtime start_time;
     realtime reset_time;
+    realtime fell_at;
     bit normal_seen;
     bit written [0:11];
     longint rises;
@@ -2111,11 +2121,7 @@ module chaco_cgra_tb;
     wait_clk(30);
     if (axi_bvalid !== 1'b1 || axi_rvalid !== 1'b1)
       fail("no write response or read data waiting after 30 cycles");
-    #0.21;
-    rst_n = 1'b0;
-    wait_clk(4);
-    #0.3;
-    rst_n = 1'b1;
+    pulse_rst_n(0.21, 4, fell_at);
     axi_bready = 1'b1;
     axi_rready = 1'b1;
     for (int i = 0; i < 40; i++) begin
@@ -2210,12 +2216,7 @@ module chaco_cgra_tb;
     apb_write(REG_START, 32'h1);
     start_time = apb_setup_time;
     wait_clk(60);
-    #0.27;
-    rst_n = 1'b0;
-    reset_time = $realtime;
-    wait_clk(5);
-    #0.3;
-    rst_n = 1'b1;
+    pulse_rst_n(0.27, 5, reset_time);
     wait_pclk(12);
     rises = done_rise_count;
     apb_check(REG_STATUS, 32'h0);
