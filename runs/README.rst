@@ -76,6 +76,16 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router and deck)
      - 9,921 cells, 7,022 SRAM (50.06%)
      - `04_signoff.rst`
+   * - clean rebuild: make signoff on a clean clone
+     - b1976c5
+     - sign-off, PASS; own checks FAIL (placed scan shift: no placed netlist built)
+     - +90.5
+     - 0
+     - +3.5 (FF, func and shift)
+     - 3 gcell edges
+     - 0 (router and deck, default draw)
+     - 9,921 cells, 7,022 SRAM (50.06%)
+     - `05_clean_rebuild.rst`
    * - release run: make signoff on a clean clone
      - 895cfab
      - sign-off, PASS; own checks and faults pass
