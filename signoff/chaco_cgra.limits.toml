@@ -79,3 +79,9 @@ min = 100.0
 [[goal]]
 figure = "bench_axi_drain_beat_pct"
 min = 100.0
+
+# outline fixed at RTL freeze: die 186.57 x 186.84 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34858.0
+max = 34859.5

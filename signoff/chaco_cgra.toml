@@ -109,9 +109,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# the outline frozen at RTL freeze: die 186.57 x 186.84 um, core 184.41 x 184.68 um at 46% starting utilization
-[[goal]]
-figure = "die_area_um2"
-min = 34858.0
-max = 34859.5
