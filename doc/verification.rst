@@ -180,7 +180,7 @@ One mutant remains a survivor of the sign-off command's draw. It holds the force
 Continuous integration
 ----------------------
 
-Every landing runs ``make ci`` (called by ``.ci/run``): the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the customer's lock where that lock is present beside the checkout; where it is not, the check reports N/A and compares nothing.
+Every landing runs ``make ci`` (called by ``.ci/run``): the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the locked limits themselves where they are present beside the checkout; where they are not, the check reports N/A and compares nothing.
 
 Project checks
 --------------
