@@ -1,58 +1,111 @@
 Integration
 ===========
 
-Chaco-CGRA is delivered as one flat hard macro, ``chaco_cgra``, built for ASAP7 with five stages. The SoC places two copies beside its application cores. Each copy is configured by the host over APB and loaded and drained by the SoC's DMA engine over its AXI4 slave, with the interconnect bridge abutting the block. Ports, registers and the behaviour at the ports are specified in 'Interface', and the design in 'Specification'.
+Chaco-CGRA is delivered as one flat ASAP7 hard macro, ``chaco_cgra``, with five stages and five 256x128 SRAMs. The SoC places two copies of the same macro beside its application cores. Each copy is configured by the host over APB and loaded and drained by the SoC's DMA engine over its AXI4 slave, with the interconnect bridge abutting the south edge. Ports, registers and the behaviour at the ports are specified in 'Interface', and the design in 'Specification'.
 
-Views
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - content
-   * - GDS
-     - the routed block, merged with the cell and SRAM layouts
-   * - LEF
-     - outline, pins, supply straps and obstructions
-   * - Liberty
-     - timing of the block at the slow (SS, 0.63 V, 100 C), fast and typical corners, one file for each corner
-   * - netlist
-     - the final Verilog netlist, with scan chains and clock tree
-   * - SPEF
-     - parasitics extracted from the routed block (the kit has one set of extraction rules)
-   * - SDC
-     - constraints for the modes ``func`` and ``shift``
-
-The five SRAMs are the kit's abstract ``fakeram_256x128`` in the GDS, with pins, supply bars and outline only. The abstract's own shapes break the M4 spacing rule M4.S.2 at 134 places each, where a signal pin ends 24 nm short of a supply bar in line with it; the block's own metal breaks it nowhere (see 'Verification'). The memory's real layout must replace the abstract before tape-out, with its pins where the abstract has them.
-
-Each Liberty view is written in a session that has only its own corner loaded, because a session with several corners gives every view the slow clock-to-output and hides hold misses at the top. The SRAM macros have a typical view only and are derated by 10%, so every figure of a path through an SRAM is an estimate.
+The figures below come from the release run, ``make signoff`` on a clean clone of commit 895cfab (run record 'Clean rebuild, other DRC draws and the SRAM abstract', section 'Release run'). The text beside each table names the report of that run that gave its figures. Figures that rest on the kit's SRAM model are marked as estimates.
 
 Outline and pins
 ----------------
 
+The die is 186.57 x 186.84 um (34,858.7 um2), with a core of 184.41 x 184.68 um. Both are whole numbers of row pairs (0.54 um) high and of sites (0.054 um) wide. The outline was fixed at RTL freeze and is a goal of the locked limits. The macro may be placed in R0, MX, MY or R180, but not turned by 90 degrees, because the process has one gate direction.
+
+All 465 signal pins, the clocks included, lie in one field on the south edge (y = 0), grouped by interface from west to east. The pins alternate between M5 and M3 at a pitch of 0.192 um. An M5 pin is 0.024 x 0.084 um and an M3 pin 0.018 x 0.038 um. The positions of single pins are in the LEF of the release run, from which the table below is read.
+
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-   * - die outline
-     - 186.57 x 186.84 um (34,858.7 um2), core 184.41 x 184.68 um, set by the frozen netlist and held as a sign-off goal
-   * - aspect ratio
-     - between 1:1 and 1.2:1
-   * - signal pins
-     - 465, all on the south edge, grouped by interface with ``clk`` at the middle of the edge
-   * - signal layers
-     - M1 to M7
-   * - supply pins
-     - ``VDD`` and ``VSS`` straps on M9
-   * - pin positions and layer
-     - as in the LEF
+   * - group, west to east
+     - ports
+     - pins (in, out)
+     - pin centres, x (um)
+   * - APB
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 83 (49, 34)
+     - 41.10 to 56.84
+   * - AXI write
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - 189 (180, 9)
+     - 57.03 to 93.11
+   * - clock
+     - ``clk`` (M5), ``rst_n`` (M3)
+     - 2 (2, 0)
+     - 93.32, 93.50
+   * - AXI read
+     - ``axi_ar*``, ``axi_r*``
+     - 171 (34, 137)
+     - 93.71 to 126.35
+   * - status
+     - ``done``, ``irq``
+     - 2 (0, 2)
+     - 126.51 to 126.73
+   * - test
+     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18 (10, 8)
+     - 126.91 to 130.19
 
-Supplies
---------
+Supplies and routing over the block
+-----------------------------------
 
-M8 and M9 carry only the block's power mesh, and its M9 straps are the supply pins. The SoC's grid joins the straps from above. The block's own static drop is at most 2% on each rail from the straps inward, and the drop of the SoC's grid down to the straps comes on top of it and is the SoC's share of the limit.
+Signals route on M1 to M7 inside the block. M8 and M9 carry only the power mesh, and its M9 straps are the block's ``VDD`` and ``VSS`` pins. The straps run north to south over the full height of the die, and each strap is a pin over its whole length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M9 straps
+     - width (um)
+     - pitch (um)
+     - first strap, x of centre (um)
+   * - ``VSS``
+     - 9
+     - 1.6
+     - 21.6
+     - 5.08
+   * - ``VDD``
+     - 9
+     - 1.6
+     - 21.6
+     - 7.68
+
+Each ``VDD`` strap lies east of a ``VSS`` strap with 1.0 um between their edges, so the last pair is centred at 177.88 and 180.48 um. The M8 straps below have the same width and pitch, run east to west and are not pins. The figures are from the LEF and DEF of the release run.
+
+The LEF obstructs M1 to M9 over the whole outline, and the SoC may route no signal or supply across the block on those layers. The SoC's grid joins the M9 straps from above, with V9 vias from the Pad layer anywhere along a strap, or continues them in M9 at the die edge. Signal pins are reached from outside the outline.
+
+The static drop limit of 2% on each rail covers the whole path from the SoC's supply to the cells, because the drops of the two levels add. The block's share is measured from ideal supplies on its 27 M9 pin shapes of each rail. The rest of the limit is the SoC's share, down to the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop, measured
+     - SoC's share, at most
+   * - ``VSS``
+     - 0.66% (4.62 mV), at the SRAM of stage 3
+     - 1.34% (9.38 mV)
+   * - ``VDD``
+     - 0.59% (4.10 mV), at the SRAM of stage 3
+     - 1.41% (9.90 mV)
+
+The drop is the sign-off ``ir`` check of the release run at TT (0.70 V), with the activity of the testbench's sustained convolution run. It is an estimate, because the SRAM power is taken from the kit's Liberty view and the specification's 3.5 mW per macro, and the SoC's share moves with the real SRAM power. The same run gives the block's power, without glitch power, because the activity comes from a simulation without cell delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power at TT (mW)
+   * - total (estimate)
+     - 54.0
+   * - clock network
+     - 10.9
+   * - registers and latches, clock pins aside
+     - 8.3
+   * - combinational logic
+     - 4.7
+   * - five SRAMs (estimate)
+     - 30.2
+   * - leakage
+     - 0.74
 
 Clocks and resets
 -----------------
@@ -61,37 +114,43 @@ Clocks and resets
    :header-rows: 1
 
    * - port
-     - use
+     - requirement
    * - ``clk``
-     - compute clock, 850 MHz, for the array, the AXI slave, ``done`` and ``irq``
+     - 850 MHz (1.176 ns), for the array, the AXI slave, ``done`` and ``irq``, with 35 ps setup and 10 ps hold uncertainty and the drive of a ``BUFx4_ASAP7_75t_L``
    * - ``pclk``
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - 100 MHz, asynchronous to ``clk`` in functional operation, with the same uncertainty and drive
    * - ``rst_n``
-     - reset of the ``clk`` domain, active low
+     - active low, may be asserted at any time and for any length, synchronized inside the block
    * - ``presetn``
-     - reset of the ``pclk`` domain, active low
+     - active low, asserted asynchronously inside the block, but timed as a ``pclk`` input from a register beside the block, at most 0.5 ns after the ``pclk`` edge, because it gates ``apb_pready``
 
-Both resets may be asserted at any time and for any length, and are synchronized inside the block, so the SoC needs no reset synchronizer of its own for them. Each domain can be reset alone, with the effects listed in 'Interface'. An AXI burst in flight when ``rst_n`` falls is lost, so the DMA engine must be idle or reset together with the block.
+The SoC needs no reset synchronizer for either reset. Each domain can be reset alone, with the effects listed in 'Interface', section 'Resets'. The AXI master must be idle or reset together with the block when ``rst_n`` falls, and the APB master is reset with ``presetn``. In test mode a reset pulse must last at least two ``pclk`` periods.
 
-The SoC balances ``clk`` to this block against the two neighbours that share the DMA path, without adding delay in front of the block. The insertion delay below is the figure to balance against. Both copies of the array are the same macro and have the same insertion delay.
+The SoC balances ``clk`` to this block against the two neighbours that share the DMA path, without adding delay in front of the block. The insertion delay from the ``clk`` pin to the 13,489 registers, one lockup latch and five SRAM clock pins is the figure to balance against.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - insertion delay, least to greatest (ps)
+     - ``clk`` insertion, all sinks (ps)
+     - SRAM clock pins (ps)
      - skew (ps)
-     - limit
+     - mean at ``clk`` registers (ps)
+     - mean at ``pclk`` registers (ps)
    * - SS, 0.63 V, 100 C
      - 241.1 to 287.1
+     - 244.7 to 267.6
      - 46.0
-     - 350 ps insertion, 80 ps skew
+     - 264.7
+     - 273.0
    * - FF
      - 141.9 to 169.7
+     - 147.4 to 163.6
      - 27.9
-     - 350 ps insertion, 80 ps skew
+     - 156.8
+     - 156.8
 
-These figures are from the project's insertion check on the routed block of flow commit 8f31994 with the flow's extracted parasitics, over every flop, latch and SRAM clock pin of ``clk``. The sign-off run on the same layout reads a mean arrival of 264.7 ps at SS and 156.8 ps at FF at the ``clk`` registers, and a skew of 32.8 ps. The ``pclk`` tree is delayed at its root to arrive with ``clk`` (273.0 ps at SS, 156.8 ps at FF), which matters only in ``shift``.
+The limits are 350 ps of insertion and 80 ps of skew at SS and FF. The insertion, SRAM and skew columns are the project's checks ``clock_insertion_ss`` and ``clock_insertion_ff`` of the release run, on the routed block with the flow's extracted parasitics. The means are the sign-off ``clocks`` check of the same run. The insertion range was measured at SS and FF only, and at TT the sign-off check gives means of 195.8 ps (``clk``) and 199.7 ps (``pclk``). The ``pclk`` tree is delayed at its root to arrive with ``clk``, which matters only in ``shift``.
 
 Port timing
 -----------
@@ -100,68 +159,142 @@ Port timing
    :header-rows: 1
 
    * - ports
-     - budget outside the block
+     - delay outside the block, ``func``
+     - in ``shift``
      - drive and load assumed
    * - ``axi_*``
-     - 470 ps input and output delay, against ``clk``
+     - 470 ps input and output, against ``clk``
+     - 4.0 ns
      - ``BUFx2_ASAP7_75t_L``, 5 fF
    * - ``done``, ``irq``
-     - 530 ps output delay, against ``clk``
+     - 530 ps output, against ``clk``
+     - 4.5 ns
      - ``BUFx2_ASAP7_75t_L``, 5 fF
    * - ``apb_*``
-     - 5 ns input and output delay, against ``pclk``
+     - 5 ns input and output, against ``pclk``
+     - 5 ns
      - ``BUFx2_ASAP7_75t_L``, 5 fF
-   * - ``clk``, ``pclk``
-     -
-     - ``BUFx4_ASAP7_75t_L``
-   * - ``scan_in``, ``scan_en``, ``scan_out`` in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - 470 ps, against ``clk``
      - 5 ns, against ``clk``
      - ``BUFx2_ASAP7_75t_L``, 5 fF
 
-Input delays have a minimum of 0, and every port keeps its hold check inside the block. The resets are asynchronous inputs and ``scan_mode`` is static.
+The delays count from the mean clock arrival at the registers and have a minimum of 0, and the hold check of each port lies inside the block. ``rst_n`` is bounded to one ``clk`` period without a port budget, and ``scan_mode`` and ``scan_en`` are held constant in each mode. The ``clk`` port registers lie within 13.4 ps of the mean at SS (sign-off ``clocks`` check of the release run).
+
+AXI port for the DMA
+--------------------
+
+Each stage's local memory is one 4 KB page of the 15-bit AXI address space. Address bits [14:12] select the stage and [11:4] the row, and each beat carries one 128-bit row. The full rules are in 'Interface', section 'Local memories over AXI'. The DMA engine must keep to the following:
+
+- Bursts are INCR with ``size`` 4 (16 bytes), aligned to 16 bytes, to stages 0 to 4, with all 16 strobes set on each beat.
+- While the array is idle, a write burst and a read burst to different memories each move one beat per cycle (13.6 GB/s each way). A write and a read burst to the same memory take alternate cycles.
+- While a nest runs, the whole array takes one load beat and one drain beat per rotation of four cycles, and each beat waits for its slot. Loads may overlap a run, but the order between an AXI access and the nest's read or write-back of the same row is free, so the DMA must use rows that the running nest does not touch.
+- IDs are returned as received, and responses complete in the order of the accepted addresses. The next burst's address is accepted while the current burst's data moves.
+- In test mode (``scan_mode`` at 1) the port follows its protocol but writes nothing and returns undefined read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - response
+   * - write burst that is FIXED or WRAP, narrow, unaligned or to stage 5 to 7
+     - all beats accepted and none written, SLVERR
+   * - read burst of the same kinds
+     - zero data with SLVERR on each beat
+   * - write beat with any strobe clear
+     - that beat is not written, and the burst ends with SLVERR
+   * - ``axi_wlast`` on another beat than the last
+     - ignored, the length comes from ``axi_awlen``
+   * - burst running past row 255
+     - the row wraps to 0 of the same memory
+
+The testbench's ``axi_rate`` run measured 100% of cycles for a 256-beat load and drain burst to the idle array (sign-off ``bench`` check of the release run).
 
 Scan
 ----
 
-In functional operation ``scan_mode`` and ``scan_en`` must be tied or driven to 0. In ``shift`` both are 1, and the tester drives ``clk`` and ``pclk`` at 100 MHz in phase. ``scan_mode`` then passes both resets straight through to the logic, holds every local memory's chip enable low and opens every clock gate while ``scan_en`` is 1. The local memories keep their contents through a shift.
+Full scan has eight chains, from ``scan_in[i]`` to ``scan_out[i]``, that hold all flops except the eight flops with asynchronous reset in the reset synchronizers. The 1,537 clock gates take their test enable from ``scan_en``. The local memories are not scanned and keep their contents through a shift.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
    * - chains
-     - 8, from ``scan_in[i]`` to ``scan_out[i]``
-   * - length of each chain
-     - 1,697 flops on chains 0 to 4 and 1,696 on chains 5 to 7, 13,573 in all
-   * - inversion from ``scan_in[i]`` to ``scan_out[i]``
-     - chains 0 to 4 invert, chains 5 to 7 do not
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 4
+     - 1,697
+     - inverted
+   * - 5 to 7
+     - 1,696
+     - not inverted
 
-Every scan flop has only an inverted output, so whether a chain inverts depends on the number of flops in it. Chain 0 also holds the 88 ``pclk`` flops in its middle, between two lock-up latches that absorb the skew between the two clock trees, so both ends of every chain are in the ``clk`` domain. The chain figures are from the project's scan shift simulation of the final netlist of flow commit 8f31994.
+The scan flops have only an inverted output, so a chain inverts when it holds an odd number of flops. Chain 0 is the only one that crosses clock domains. From ``scan_in[0]`` it holds 1,607 ``clk`` flops, the lockup latch ``scan_lockup`` on ``clk``, the 88 ``pclk`` flops, the lockup latch ``scan_lockup_return`` on ``pclk`` and two more ``clk`` flops, so both ends of each chain are in the ``clk`` domain. Both latches are ``DLLx1_ASAP7_75t_L``, open while their clock is low. The chain figures are from the chain listing and the project's check ``scan_shift`` of the release run, which shifted all 13,573 flops through the final netlist.
 
-Power
------
+The test protocol is as follows:
 
-Power is taken at the typical corner with the activity of the testbench's sustained convolution run (see 'Verification').
+1. ``scan_mode`` is held at 1 for the whole test. It passes both resets straight through to the logic and holds the SRAM chip enables low.
+2. ``scan_en`` is 1 while the chains shift, which also opens the clock gates.
+3. The tester drives ``clk`` and ``pclk`` at 100 MHz in phase and holds ``rst_n`` and ``presetn`` at 1 while shifting.
+4. In functional operation ``scan_mode`` and ``scan_en`` are 0.
+
+The shift passes sign-off at 100 MHz in mode ``shift``, with 4,584.7 ps of setup slack at SS and 3.5 ps of hold slack at FF (release run). Capture cycles with ``scan_en`` at 0 have no timing mode and were not simulated on the netlist, and no test patterns were generated.
+
+SRAM model
+----------
+
+The five SRAMs are the kit's ``fakeram_256x128``, which has an abstract layout and a typical timing view only.
+
+- In the GDS each SRAM is the abstract, with pins, supply bars and outline only. The memory's real layout must replace it before tape-out, with its pins and M4 supply bars where the abstract has them, and DRC and LVS must then run again on the merged GDS. Because the kit has no LVS deck, LVS of the release run traced the metal to the pins of the cells and SRAMs, extracted no device and did not look inside the SRAMs.
+- The abstract alone breaks the M4 spacing rule M4.S.2 at 134 places, where a signal pin ends 24 nm short of a supply bar in line with it. The project's check ``sram_abstract_spacing`` of the release run found 670 such markers over the die, all of them the abstracts' own and none in the block's metal. The sign-off DRC samples 73 of the die's 361 windows of 10 um. Its default draw in the release run found no marker beyond the rules that stock blocks break, and the draws of seeds 2 to 4, on the equal layout of commit b1976c5, found M4.S.2 alone at the abstracts. That rule stands in ``signoff/pending`` as a fault of the sign-off command.
+- Paths to and from an SRAM are timed on the typical view derated by 10% at each corner, so their slacks and the Liberty arcs that include them are estimates. The SRAM power, and with it the total power and the IR drop, are estimates too.
+- The kit's simulation model ORs each write into the old row and drives X on its read data without a chip enable. Simulations of the netlist need a model with a plain write, such as the project's model named in the sign-off configuration.
+
+Timing views
+------------
+
+The per-port comparison of the Liberty views with the block's own timing follows.
+
+Hand-off set
+------------
+
+``make handoff`` collects the views of one build in a single folder, with a manifest that gives each file's sha256 and the commit that built it. The release run of 895cfab built all views but the written SDC and the manifest, which it predates.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value
-   * - total power
-     - 54.0 mW
-   * - clock network
-     - 10.9 mW
-   * - registers and latches (clock pins aside)
-     - 8.3 mW
-   * - combinational logic
-     - 4.7 mW
-   * - SRAMs, as the sign-off command counts them from their Liberty view and the specification's 3.5 mW each
-     - 30.2 mW for five
-   * - leakage (TT)
-     - 0.74 mW
-   * - static drop, worst rail
-     - 0.66% (4.62 mV, VSS), 0.59% on VDD, both at the SRAM of stage 3
+   * - file
+     - content
+     - use at the SoC
+   * - GDS
+     - the routed block, merged with the cell layouts and the SRAM abstracts
+     - layout merge, after the SRAM abstracts are replaced
+   * - LEF
+     - outline, pins, M9 supply pins and the M1 to M9 obstruction
+     - floorplan, pin access, power grid and routing
+   * - Liberty, SS, TT and FF
+     - the block's timing at the ports, one file for each corner
+     - top-level timing with the block as a black box
+   * - final netlist
+     - Verilog with the scan chains, clock tree and lockup latches
+     - flat timing, LVS, equivalence and gate-level simulation
+   * - SPEF
+     - parasitics of the routed block, one set of extraction rules for all corners
+     - flat timing with the final netlist
+   * - SDC, ``func`` and ``shift``
+     - the block's constraints as the timer wrote them, with all values resolved, sourcing no other file
+     - block timing with the netlist and SPEF, and the reference for the SoC's constraints
+   * - operand network report
+     - worst slack and longest routed net of the operand network apart from the rest of the block
+     - the network's figures reported apart, as the requirements ask
+   * - insertion and skew report, SS and FF
+     - the insertion range and skew per corner as in 'Clocks and resets'
+     - clock balancing
+   * - manifest
+     - each file's sha256 and the commit that built it
+     - checking that a file is the one that was signed off
 
-These are the sign-off command's power and IR drop figures for the routed block of flow commit 8f31994, from the activity of the ``workload`` run at TT in ``func``, with ideal supplies on the 27 M9 pin shapes of each rail. Glitch power is left out, because the activity comes from a simulation without cell delays, and the SRAM figures are estimates. The same figures came again from a clean rebuild (``make signoff`` at commit b1976c5).
+Each Liberty view is written in a session that has only its corner loaded, because a session with several corners gives each view the slow clock-to-output and hides hold misses at the top. The views leave the input drivers to the level above. The slow view of the release run gives ``rst_n`` setup arcs only, as its false hold path asks. Whether the views keep the exceptions written with ``-through`` or ``-to`` was not checked.
+
+The project's constraints place each port delay at the mean clock arrival through a procedure of the sign-off command. The written SDC holds the result of that procedure, a ``-reference_pin`` at the register clock pin nearest the mean. It can therefore be read without the project's files or the sign-off command.
+
+The operand network report of the release run gives +494.4 ps of setup slack at SS and a longest routed net of 206.2 um for the network, against +82.5 ps and 232.7 um for the rest of the block.
