@@ -1493,6 +1493,7 @@ module chaco_cgra_tb;
   // sustained convolution
   longint beats_at_start = 0;
   longint beats_at_rise[$];
+  longint cycles_at_rise[$];
 
   logic done_previous_for_beats = 1'b0;
 
@@ -1500,14 +1501,33 @@ module chaco_cgra_tb;
     done_previous_for_beats <= done;
 
   always @(posedge clk)
-    if (start_edge >= 0 && rst_n === 1'b1 && done === 1'b1 && done_previous_for_beats !== 1'b1)
+    if (start_edge >= 0 && rst_n === 1'b1 && done === 1'b1 && done_previous_for_beats !== 1'b1) begin
       beats_at_rise.push_back(write_handshakes);
+      cycles_at_rise.push_back(cycle);
+    end
+
+  // efficiency window, first load beat to last drain beat
+  longint first_load_edge = -1;
+  longint last_drain_edge = -1;
+
+  always @(posedge clk)
+    if (figure_armed) begin
+      if (axi_wvalid === 1'b1 && axi_wready === 1'b1 && first_load_edge < 0)
+        first_load_edge = cycle + 1;
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1)
+        last_drain_edge = cycle + 1;
+    end
 
   task automatic run_workload();
     longint cycles;
+    longint nest_cycles;
     longint previous;
     string beats;
+    string spacing;
+    string path;
     watchdog_ns = 400000.0;
+    if (!$value$plusargs("case=%s", path))
+      path = "tests/cases/conv.txt";
     figure_armed = 1;
     fork
       begin
@@ -1515,21 +1535,30 @@ module chaco_cgra_tb;
         beats_at_start = write_handshakes;
       end
     join_none
-    play("tests/cases/conv.txt");
+    play(path);
     if (start_edge < 0 || last_done_rise <= start_edge)
       fail("workload: no start followed by done");
+    else if (first_load_edge < 0 || first_load_edge > start_edge || last_drain_edge <= last_done_rise)
+      fail("workload: no load beat before the first start or no drain beat after the last done");
     else if (useful_fmas <= 0)
       fail("workload: the command file gives no USEFUL count");
     else begin
-      cycles = last_done_rise - start_edge;
+      cycles = last_drain_edge - first_load_edge + 1;
+      nest_cycles = last_done_rise - start_edge;
       beats = "";
       previous = beats_at_start;
       foreach (beats_at_rise[i]) begin
         beats = {beats, $sformatf(" %0d", beats_at_rise[i] - previous)};
         previous = beats_at_rise[i];
       end
-      $display("conv: %0d useful FMAs on %0d stages in %0d cycles, %0d nests, load beats before the first start %0d, per nest%s",
+      spacing = "";
+      for (int i = 1; i < cycles_at_rise.size(); i++)
+        spacing = {spacing, $sformatf(" %0d", cycles_at_rise[i] - cycles_at_rise[i - 1])};
+      $display("conv: %0d useful FMAs on %0d stages in %0d cycles from the first load beat to the last drain beat, %0d nests, load beats before the first start %0d, per nest%s",
                useful_fmas, stage_count, cycles, beats_at_rise.size(), beats_at_start, beats);
+      $display("conv: first load beat at cycle %0d, first start at %0d, last done at %0d, last drain beat at %0d, %0d cycles from the first start to the last done",
+               first_load_edge, start_edge, last_done_rise, last_drain_edge, nest_cycles);
+      $display("conv: cycles between the ends of successive nests%s", spacing);
       $display("FIGURE cycles %0d", cycles);
       $display("FIGURE conv_efficiency_pct %0.2f", 100.0 * real'(useful_fmas) / (real'(stage_count) * real'(cycles)));
     end
