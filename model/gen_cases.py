@@ -461,6 +461,11 @@ def build_conv():
     useful = CONV_OUTPUTS * taps * CONV_ROWS * stages * THREADS
     script.emit("USEFUL %x" % useful)
 
+    # configure the first nest before the tile load, because a sequence of tiles keeps the shadows and
+    # changes only the bases, which are written while the previous tile's last nest runs
+    conv_configure(script, 0)
+    script.set(STAGE_ENABLE, (1 << stages) - 1)
+
     # tile and first weights, before the first start
     script.mark("conv_load")
     for index, stage in enumerate(DATA_STAGES):
@@ -471,8 +476,6 @@ def build_conv():
     for stage in range(stages):
         if stage not in DATA_STAGES and stage != WEIGHT_STAGE:
             script.write_lanes(stage, 0xC0, [[0] * THREADS])
-    conv_configure(script, 0)
-    script.set(STAGE_ENABLE, (1 << stages) - 1)
 
     script.mark("conv_run")
     script.start()
@@ -488,8 +491,8 @@ def build_conv():
     conv_drain(script, CONV_OUTPUTS - 2)
     script.wait_done(0x2000)
     script.mark("conv_end")
-    script.check_status()
     conv_drain(script, CONV_OUTPUTS - 1)
+    script.check_status()
 
     check_conv(script, tile, weights)
     return script
@@ -766,16 +769,20 @@ def build_shadows():
 
 
 def main():
-    global STAGES
+    global STAGES, CONV_OUTPUTS
     parser = argparse.ArgumentParser()
     parser.add_argument("--stages", type=int, default=STAGES)
     parser.add_argument("--output", default=OUTPUT)
+    parser.add_argument("--channels", type=int, default=CONV_OUTPUTS)
     arguments = parser.parse_args()
 
     # the directed nests use stages 0 to 4, and the convolution has three data stages for at most six units
     if not 5 <= arguments.stages <= 6:
         parser.error("the cases are written for 5 or 6 stages")
+    if arguments.channels < 2:
+        parser.error("the convolution needs at least two output channels")
     STAGES = arguments.stages
+    CONV_OUTPUTS = arguments.channels
     os.makedirs(arguments.output, exist_ok=True)
     for name, builder in (("ops", build_ops), ("conv", build_conv), ("review", build_review), ("shadows", build_shadows)):
         script = builder()
