@@ -106,3 +106,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - M4.S.2 at the SRAM abstracts' own shapes (56, 18, 34), pending as a tool row
      - 
      - `05_clean_rebuild.rst`
+   * - synthesis of four to seven stages at the frozen RTL
+     - f460c67
+     - synthesis
+     - 
+     - 
+     - not timed
+     - not routed
+     - not routed
+     - 38,814 to 64,643 cells (47,357 at five stages)
+     - `01_stage_count.rst`
