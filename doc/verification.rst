@@ -74,7 +74,7 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
      - findings
    * - ``workload``
      - ``conv.txt``
-     - the sustained 3x3 convolution with loads and drains overlapped and a held start for every nest after the first, checked to the last result; prints ``FIGURE conv_efficiency_pct`` and the load beats of each nest, and gives the activity for power
+     - the sustained 3x3 convolution with loads and drains overlapped and a held start for every nest after the first, checked to the last result; prints ``FIGURE conv_efficiency_pct``, the load beats of each nest and the cycles between nests, and gives the activity for power; ``+case=PATH`` plays another command file of the convolution, such as one that the reference model writes with ``--channels``
      - DR-1, DR-2
    * - ``axi_rate``
      - directed
@@ -123,7 +123,7 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
 
 The project's clock gating check (below) binds an assertion into every stage that its clock gate's enable is 1 in every cycle where ``rst`` is asserted and in the two cycles after (DR-18), and 0 in every other cycle where the stage neither reads, issues, computes nor merges. The testbench asserts that no AXI or APB handshake completes while the corresponding reset pin is low.
 
-The figures become goals of the sign-off configuration. ``conv_efficiency_pct`` is 100 times the useful FMAs divided by S times the ``clk`` cycles from the first ``START`` write to the last ``done``, and its target is 95. ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` are 100 times the beats of one 256-beat burst to an idle array divided by the cycles from its first to its last data handshake inclusive, and their target is 100.
+The figures become goals of the sign-off configuration. ``conv_efficiency_pct`` is 100 times the useful FMAs divided by S times the ``clk`` cycles from the first data handshake of the tile's load to the last data handshake of the drain of its last output channel, inclusive, and its target is 95. The window holds the tile load, which no nest overlaps, because a sustained convolution loads one tile after another. ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` are 100 times the beats of one 256-beat burst to an idle array divided by the cycles from its first to its last data handshake inclusive, and their target is 100.
 
 Coverage and mutants
 --------------------
@@ -233,7 +233,7 @@ Flat timing across a hierarchy does not apply, because the block is hardened fla
 Results
 -------
 
-Each figure names the run that gave it. "Sign-off run" is the whole run ``signoff run signoff/chaco_cgra.toml -j 8`` recorded in 'Runs' as 'Sign-off of the five-stage layout', on the layout of flow commit 8f31994 and RTL freeze commit 5709f99. The release run, ``make signoff`` on a clean clone of commit 895cfab (record 'Clean rebuild, other DRC draws and the SRAM abstract'), rebuilt that layout and gave the same figures, and ran every own check below; its report excerpts are in ``signoff/reports/``.
+Each figure names the run that gave it. "Sign-off run" is the whole run ``signoff run signoff/chaco_cgra.toml -j 8`` recorded in 'Runs' as 'Sign-off of the five-stage layout', on the layout of flow commit 8f31994 and RTL freeze commit 5709f99. The release run, ``make signoff`` on a clean clone of commit 895cfab (record 'Clean rebuild, other DRC draws and the SRAM abstract'), rebuilt that layout and gave the same figures, and ran every own check below; its report excerpts are in ``signoff/reports/``. "Function run" is ``signoff run signoff/chaco_cgra.toml --only lock,design,bench,coverage,mutants -j 4`` at commit 50efda5, after the efficiency window of the workload was changed (record 'Sustained workload over the tile load').
 
 .. list-table::
    :header-rows: 1
@@ -246,17 +246,17 @@ Each figure names the run that gave it. "Sign-off run" is the whole run ``signof
      - 15 hand-worked cases pass; ``gen_cases.py`` rewrites the committed command files unchanged
      - ``python3 model/test_model.py``, at the commit of this table
    * - testbench runs on RTL
-     - all 12 runs pass (``conv_efficiency_pct`` 99.26, ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` 100)
-     - sign-off run and release run, bench
+     - all 12 runs pass (``conv_efficiency_pct`` 96.07, ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` 100), in two-state and in four-state simulation. The sign-off run and the release run gave 99.26 over the earlier window, from the first ``START`` write to the last ``done``.
+     - function run, bench, and ``make sim``
    * - gate-level runs
-     - all 12 runs pass on the synthesized and on the final netlist, from three random starts and from all ones
+     - all 12 runs pass on the synthesized and on the final netlist, from three random starts and from all ones. They ran with the workload's earlier window and host sequence and have not been repeated since.
      - sign-off run and release run, gatesim
    * - coverage
      - lines 806 of 806 and branches 355 of 355 (100% each); the coverage check reported no toggle item
-     - release run, coverage
+     - release run and function run, coverage
    * - mutants
      - 29 of 30 caught over all modules (bar 26), 20 of 20 in control logic (bar 14); survivor listed above
-     - sign-off run and release run, mutants
+     - sign-off run, release run and function run, mutants
    * - equivalence
      - the synthesized, placed and final netlists are proved equal to the RTL, with 27 compare points settled by random simulation only
      - release run, equiv and rtl, and ``make equiv-final``
