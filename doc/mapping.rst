@@ -50,7 +50,7 @@ Each thread accumulates in its own four-cycle loop: ``ADD_SEL`` selects the own 
 Host sequence
 -------------
 
-The host first writes the first nest's configuration and ``STAGE_ENABLE`` (37 APB writes). The tile (3 x 240 beats), the first weights (72 beats) and the zero row of stage 4 are then loaded while the array is idle, and the first start follows. For every later output channel the host waits until ``STATUS.HELD`` is clear, which means that the previous nest has ended and the held start has been taken. It then loads the next channel's weights into the idle half of the weight stage, drains the results of the nest before the previous one (five bursts of 8 beats), writes the shadows that change (the weight stage's ``RADDR`` and every stage's ``WADDR``) and writes ``START``, which is held. After the last held start is taken, the host drains the second-to-last channel, waits for ``done``, drains the last one and reads ``STATUS``. None of these transfers touches a row that the running nest reads or writes.
+The host first writes the first nest's configuration and ``STAGE_ENABLE`` (36 APB writes). The tile (3 x 240 beats), the first weights (72 beats) and the zero row of stage 4 are then loaded while the array is idle, and the first start follows. For every later output channel the host waits until ``STATUS.HELD`` is clear, which means that the previous nest has ended and the held start has been taken. It then loads the next channel's weights into the idle half of the weight stage, drains the results of the nest before the previous one (five bursts of 8 beats), writes the shadows that change (the weight stage's ``RADDR`` and every stage's ``WADDR``) and writes ``START``, which is held. After the last held start is taken, the host drains the second-to-last channel, waits for ``done``, drains the last one and reads ``STATUS``. None of these transfers touches a row that the running nest reads or writes.
 
 The configuration is written ahead of the tile load because a sequence of tiles needs it only once. The shadows keep it from one tile to the next, and the next tile's first nest changes only its bases, like any other nest, which the host writes while the previous tile's last nest runs. The tile load itself cannot overlap a nest, because every nest reads all 240 tile rows of the data stages.
 
