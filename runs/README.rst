@@ -116,3 +116,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - not routed
      - 38,814 to 64,643 cells (47,357 at five stages)
      - `01_stage_count.rst`
+   * - sustained workload counted from the tile's first load beat to the last drain beat
+     - 50efda5
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `07_sustained_workload.rst`
