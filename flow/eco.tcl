@@ -7,17 +7,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_and_read $layout_dir/9_eco_before.spef
 report_stage 9_eco_before
 
-# one round of repair on extracted wires; a design that meets setup and keeps
-# half the routed hold margin passes through unchanged, since sign-off extracts
-# a little differently
+# one round of repair on extracted wires; a design that meets setup and the
+# eco hold margin passes through unchanged
 set missed 0
 foreach corner $corners {
-  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < $routed_hold_margin / 2.0} { set missed 1 }
+  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < $eco_hold_margin} { set missed 1 }
 }
 if {$missed} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_hold $routed_hold_margin
+  repair_hold $eco_hold_margin
+  repair_hold_across_clocks $eco_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/9_eco_drc.rpt -verbose 1

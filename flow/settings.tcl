@@ -105,3 +105,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# eco
+# routing takes a few ps of hold back from ends that the earlier repairs left at
+# the margin, and sign-off's extraction reads up to 4 ps less hold at FF than the
+# router's, so the last repair, on extracted wires, pads to the margin and 4 ps more
+set eco_hold_margin [expr {$hold_margin + 4}]
