@@ -126,3 +126,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 
      - 
      - `07_sustained_workload.rst`
+   * - hold margin: the ECO repairs hold on extracted wires to 12 ps
+     - 1697882
+     - sign-off, slack, clocks and electrical only, PASS
+     - +90.5
+     - 0
+     - +10.1 (FF, func and shift)
+     - 3 gcell edges
+     - 0 (router)
+     - 17,116 (50%)
+     - `06_hold_margin.rst`
