@@ -6,7 +6,7 @@ Clean rebuild
 
 ``make signoff`` was run on a fresh clone of commit b1976c5 with an empty ``HOME``, an empty ``build/`` and the default thread counts (four for synthesis and layout, eight for the sign-off command). The layout inputs of that commit are those of flow commit 8f31994, with the floorplan's height rule of DR-23, which does not move this outline. Synthesis to GDS took about five minutes (clock tree 98 s, routing 36 s) and the sign-off command 28 minutes.
 
-The sign-off command ended in SIGNOFF PASS with 28 checks passed, and every figure equalled the recorded run's (``record`` passed 19 of 19): setup +90.459 ps at SS, hold +3.453 ps at FF, 56,908 placed cells, 54.05 mW, 0.66% drop. The lock check printed N/A, because the clone had no customer lock beside it. The final netlist was proved equivalent to the RTL.
+The sign-off command ended in SIGNOFF PASS with 28 checks passed, and every figure equalled the recorded run's (``record`` passed 19 of 19): setup +90.459 ps at SS, hold +3.453 ps at FF, 56,908 placed cells, 54.05 mW, 0.66% drop. The lock check printed N/A, because the clone had no copy of the locked limits beside it to compare with. The final netlist was proved equivalent to the RTL.
 
 The own checks then failed on one item::
 
@@ -31,7 +31,7 @@ The item is pending with a reason that starts with 'tool:', since the command ju
 Release run
 -----------
 
-After these changes (``signoff`` now also depends on the placed DEF and netlist and on ``layout``, so the hand-off views are rebuilt too; the M4.S.2 row in ``signoff/pending``; the clock gating and SRAM abstract spacing checks; ``check-faults`` in ``make signoff``), ``make signoff`` was run again on a fresh clone of commit 895cfab with an empty ``HOME`` and ``build/``, this time with the customer's lock beside the clone. It took 43 minutes: synthesis and the layout to GDS about six (clock tree 104 s, routing 66 s, ECO 46 s), the three timing views one corner a session, the sign-off command 32 minutes and the own checks and faults the rest. Global routing again left three gcell edges one track over, which detailed routing cleared.
+After these changes (``signoff`` now also depends on the placed DEF and netlist and on ``layout``, so the hand-off views are rebuilt too; the M4.S.2 row in ``signoff/pending``; the clock gating and SRAM abstract spacing checks; ``check-faults`` in ``make signoff``), ``make signoff`` was run again on a fresh clone of commit 895cfab with an empty ``HOME`` and ``build/``, this time with the locked limits beside the clone. It took 43 minutes: synthesis and the layout to GDS about six (clock tree 104 s, routing 66 s, ECO 46 s), the three timing views one corner a session, the sign-off command 32 minutes and the own checks and faults the rest. Global routing again left three gcell edges one track over, which detailed routing cleared.
 
 The sign-off command ended in SIGNOFF PASS with 29 checks passed, the lock included, and ``record`` passed 19 of 19: every figure equals the recorded run's. The ``drc`` check printed a note that nothing fails under the M4.S.2 row on its default draw. The final netlist was proved equivalent to the RTL, every own check passed, and ``check-faults`` saw all eight faults. The target ended with status 0. The excerpts in ``signoff/reports/`` come from this run, and the DRC draws of seeds 3 and 4, run on the layout of b1976c5, which equals it, found M4.S.2 alone (18 and 34 markers, all among the 670 of the own check) and nothing else outside the stock rules.
 
