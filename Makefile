@@ -28,7 +28,7 @@ SYNTH_PARAMETERS ?=
 OWN_CHECKS := checks check-faults
 
 .PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final early \
-	signoff-ci ci signoff clean FORCE
+	signoff-ci ci signoff handoff clean FORCE
 
 all: synth
 
@@ -133,6 +133,19 @@ signoff: layout $(SYNTH)/$(TOP).v $(PLACED_DEF) $(PLACED_NETLIST)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k equiv-final $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# the hand-off set in one folder, with the sha256 of each file and the commit that built them
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES = $(GDS) $(LAYOUT)/$(TOP).lef $(foreach corner,slow typical fast,$(LAYOUT)/$(TOP)_$(corner).lib) \
+	$(FINAL_NETLIST) $(LAYOUT)/$(TOP).spef $(foreach mode,func shift,$(LAYOUT)/$(TOP)_$(mode).sdc) \
+	$(addprefix $(CHECK_DIR)/,operand_network.rpt clock_insertion_ss.rpt clock_insertion_ff.rpt)
+
+handoff: layout check-operand-network check-clock-insertion
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)
+	{ echo "commit $$(git describe --always --dirty)"; cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST
+	cat $(HANDOFF)/MANIFEST
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM) $(STAMPS)

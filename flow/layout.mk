@@ -52,8 +52,13 @@ $(LAYOUT_DIR)/chaco_cgra.def $(LAYOUT_DIR)/chaco_cgra.v: $(LAYOUT_DIR)/10_final.
 $(LAYOUT_DIR)/chaco_cgra.lef $(LAYOUT_DIR)/chaco_cgra.spef: $(LAYOUT_DIR)/10_final.odb
 	cp $(LAYOUT_DIR)/10_final$(suffix $@) $@
 
+# hand-off constraints of each mode, with every port budget resolved on the routed block
+$(LAYOUT_DIR)/chaco_cgra_%.sdc: flow/handoff_sdc.tcl constraints/%.sdc $(LAYOUT_DIR)/10_final.odb
+	HANDOFF_MODE=$* $(call place_and_route,$<,$(LAYOUT_DIR)/sdc_$*.log) > $(LAYOUT_DIR)/sdc_$*.out 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/sdc_$*.out; exit 1; }
+
 # timing views, one corner a session
-$(LAYOUT_DIR)/chaco_cgra_%.lib: flow/views.tcl $(LAYOUT_DIR)/10_final.odb
+$(LAYOUT_DIR)/chaco_cgra_%.lib: flow/views.tcl $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/chaco_cgra_func.sdc
 	VIEW_CORNER=$* $(call place_and_route,$<,$(LAYOUT_DIR)/views_$*.log) > $(LAYOUT_DIR)/views_$*.out 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/views_$*.out; exit 1; }
 
@@ -86,7 +91,7 @@ layout-eco: $(LAYOUT_DIR)/9_eco.odb
 layout-finish: $(LAYOUT_DIR)/chaco_cgra.def $(LAYOUT_DIR)/chaco_cgra.v
 layout-gds: $(LAYOUT_DIR)/chaco_cgra.gds
 layout-views: $(foreach corner,slow typical fast,$(LAYOUT_DIR)/chaco_cgra_$(corner).lib) \
-  $(LAYOUT_DIR)/chaco_cgra.lef $(LAYOUT_DIR)/chaco_cgra.spef
+  $(foreach mode,func shift,$(LAYOUT_DIR)/chaco_cgra_$(mode).sdc) $(LAYOUT_DIR)/chaco_cgra.lef $(LAYOUT_DIR)/chaco_cgra.spef
 layout-picture: $(LAYOUT_DIR)/6_place.png
 
 # floorplan and scan targets, held against the placed design

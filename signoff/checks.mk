@@ -33,14 +33,26 @@ CHECK_MAX_SLVT_PCT := 35
 CHECK_NETWORK_PATTERN := *u_network.operand*
 CHECK_SOURCE_PATTERNS := *u_exec.result* *u_memory.memory_word*
 
+# hand-off constraints and views, timed against sign-off's own timing of the same layout
+CHECK_SIGNOFF_DIR ?= build/signoff/chaco_cgra
+CHECK_HANDOFF_SDC_DIR ?= $(CHECK_LAYOUT_DIR)
+CHECK_HANDOFF_MODES ?= func shift
+CHECK_HANDOFF_CORNERS ?= SS TT FF
+CHECK_VIEW_SS ?= slow
+CHECK_VIEW_TT ?= typical
+CHECK_VIEW_FF ?= fast
+CHECK_JOBS ?= 2
+CHECK_OPENROAD ?= openroad
+
 include tools/checks.mk
 
 .PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
 	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
-	check-slvt-share check-operand-network check-clock-gates check-sram-abstract-spacing check-faults
+	check-slvt-share check-operand-network check-clock-gates check-sram-abstract-spacing check-handoff-sdc \
+	check-handoff-views check-faults
 
 checks: check-scan-shift check-scan-shift-placed check-four-state check-clock-insertion check-slvt-share \
-	check-operand-network check-clock-gates check-sram-abstract-spacing
+	check-operand-network check-clock-gates check-sram-abstract-spacing check-handoff-sdc check-handoff-views
 
 # $(call check_report,name): print the report and fail on its last line
 check_report = cat $(CHECK_DIR)/$(1).rpt; tail -n 1 $(CHECK_DIR)/$(1).rpt | grep -q '^PASS'
@@ -147,6 +159,48 @@ check-operand-network:
 	  CHECK_SPEF=$(CHECK_SPEF_SS) CHECK_SDC=$(CHECK_SDC) CHECK_NETWORK_PATTERN='$(CHECK_NETWORK_PATTERN)' \
 	  CHECK_SOURCE_PATTERNS='$(CHECK_SOURCE_PATTERNS)' CHECK_EXTRA_UNCERTAINTY_PS=$(CHECK_EXTRA_UNCERTAINTY_PS))
 
+# the router's own timer reads this layout 1.6 ps off sign-off at SS, so these sessions run in
+# OpenROAD as sign-off's do, two at a time
+handoff_timing = $(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/handoff_timing.tcl \
+  > $(1) 2>&1
+handoff_sessions = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(CHECK_JOBS) $(1) > /dev/null 2>&1
+
+# the block with each mode's hand-off constraints and sign-off's parasitics, against sign-off's worst slacks
+check-handoff-sdc:
+	@rm -rf $(CHECK_DIR)/handoff_sdc; mkdir -p $(CHECK_DIR)/handoff_sdc
+	@$(call handoff_sessions,$(foreach mode,$(CHECK_HANDOFF_MODES),$(foreach corner,$(CHECK_HANDOFF_CORNERS),\
+	  $(CHECK_DIR)/handoff_sdc/block_$(mode)_$(corner).txt))); \
+	$(CHECK_PYTHON) scripts/handoff_compare.py sdc --results $(CHECK_DIR)/handoff_sdc --signoff $(CHECK_SIGNOFF_DIR)/report.json \
+	  --modes $(CHECK_HANDOFF_MODES) --corners $(CHECK_HANDOFF_CORNERS) --limit 1 --report $(CHECK_DIR)/handoff_sdc.rpt > /dev/null; \
+	$(call check_report,handoff_sdc)
+
+$(CHECK_DIR)/handoff_sdc/block_%.txt:
+	@TIMING_CORNER=$(lastword $(subst _, ,$*)) TIMING_DEF=$(CHECK_FINAL_DEF) \
+	  TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/chaco_cgra_$(firstword $(subst _, ,$*)).sdc \
+	  TIMING_SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$(lastword $(subst _, ,$*)).spef TIMING_RESULT=$@ \
+	  $(call handoff_timing,$(@:.txt=.log))
+
+# each port through the functional view at a top with one instance, against the block with the hand-off
+# parasitics that the view was written from
+check-handoff-views:
+	@rm -rf $(CHECK_DIR)/handoff_views; mkdir -p $(CHECK_DIR)/handoff_views
+	@$(call handoff_sessions,$(foreach corner,$(CHECK_HANDOFF_CORNERS),$(CHECK_DIR)/handoff_views/view_$(corner).txt)); \
+	$(CHECK_PYTHON) scripts/handoff_compare.py views --results $(CHECK_DIR)/handoff_views --corners $(CHECK_HANDOFF_CORNERS) \
+	  --limit 5 --report $(CHECK_DIR)/handoff_views.rpt > /dev/null; \
+	$(call check_report,handoff_views)
+
+# the view's session reads the block session's port budgets, which make would otherwise delete
+.PRECIOUS: $(CHECK_DIR)/handoff_views/block_func_%.txt
+$(CHECK_DIR)/handoff_views/block_func_%.txt:
+	@TIMING_CORNER=$* TIMING_DEF=$(CHECK_FINAL_DEF) TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/chaco_cgra_func.sdc \
+	  TIMING_SPEF=$(CHECK_LAYOUT_DIR)/chaco_cgra.spef TIMING_PORTS=1 TIMING_TOP_SDC=$(@D)/top_$*.sdc TIMING_RESULT=$@ \
+	  $(call handoff_timing,$(@:.txt=.log))
+
+$(CHECK_DIR)/handoff_views/view_%.txt: $(CHECK_DIR)/handoff_views/block_func_%.txt
+	@TIMING_CORNER=$* TIMING_LEF=$(CHECK_LAYOUT_DIR)/chaco_cgra.lef TIMING_VIEW=$(CHECK_LAYOUT_DIR)/chaco_cgra_$(CHECK_VIEW_$*).lib \
+	  TIMING_NETLIST=$(CHECK_FINAL_NETLIST) TIMING_TOP=$(@D)/top_$*.v TIMING_SDC=$(@D)/top_$*.sdc TIMING_PORTS=1 \
+	  TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
+
 # every check fails once on a bad input, for the reason that it names. the clock tree's fault is the
 # placed layout, which has none
 CHECK_FAULTS := $(CHECK_DIR)/faults
@@ -175,4 +229,8 @@ check-faults:
 	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b0;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_shut.sv
 	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_NAME=clock_gates_shut CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
 	$(call expect_fail,sram_abstract_spacing,check-sram-abstract-spacing CHECK_PLANT=1,that no SRAM abstract gives alone)
+	@mkdir -p $(CHECK_FAULTS)/sdc; sed 's/-period 1176.000000/-period 1166.000000/' $(CHECK_LAYOUT_DIR)/chaco_cgra_func.sdc \
+	  > $(CHECK_FAULTS)/sdc/chaco_cgra_func.sdc
+	$(call expect_fail,handoff_sdc,check-handoff-sdc CHECK_HANDOFF_SDC_DIR=$(CHECK_FAULTS)/sdc CHECK_HANDOFF_MODES=func CHECK_HANDOFF_CORNERS=SS,differs by)
+	$(call expect_fail,handoff_views,check-handoff-views CHECK_HANDOFF_CORNERS=SS CHECK_VIEW_SS=fast,differs by)
 	@test ! -e $(CHECK_FAULTS)/missed
