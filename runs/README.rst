@@ -136,3 +136,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router)
      - 17,116 (50%)
      - `06_hold_margin.rst`
+   * - hand-off constraints and views of the layout of 8f31994, against sign-off and the block
+     - f67eac1
+     - hand-off set; own checks pass and fail on their bad inputs
+     - +90.5 (hand-off SDC, equal to sign-off)
+     - 0
+     - +3.5 (FF, func and shift)
+     - not rerun
+     - not rerun
+     - 9,921 cells, 7,022 SRAM (50.06%)
+     - `09_handoff_views.rst`
