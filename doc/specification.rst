@@ -5,7 +5,7 @@ Chaco-CGRA is a linear-array reconfigurable accelerator for a camera and edge-in
 
 The array follows the linear array of "Development and Evaluation of a Linear Array Accelerator with Multithreading" (Kikutani, NAIST, 2019): the four-way time-multiplexed unit with a pipelined floating-point path and one memory row serving four threads (section 3.3), the hop of eight cycles from one unit to the next (section 4.2.1), and the two-deep loop nest with ``LOOP0``, ``LOOP1``, ``INIT0``, ``INIT1`` and read-modify-write of partial sums through the unit's own result (section 4.2.2).
 
-While a nest runs, every enabled stage executes one operation per cycle, so five stages at 850 MHz give 4.25 GFMA/s. Throughput scales with the stage count, and five was chosen because its synthesized count (47,357 cells) came nearest the estimate of 50,000 placed cells (run record 'Trial synthesis and the stage count'). The five-stage block places 56,908 cells, and that measured count replaces the planned 50,000. Note that the requirements' own figures (six FMAs per cycle, 5.1 GFMA/s, six SRAMs) are those of six stages. The requirements accept four to seven stages with the throughput scaling, so the five-stage block gives 4.25 GFMA/s at peak and must reach 95% of that on the workload, 4.04 GFMA/s. While the array is idle, the AXI slave moves one 16-byte beat per cycle in each direction, 13.6 GB/s. What is seen at the ports and registers is specified in 'Interface', which this document does not repeat.
+While a nest runs, every enabled stage executes one operation per cycle, so five stages at 850 MHz give 4.25 GFMA/s. Throughput scales with the stage count, and five was chosen because its synthesized count (47,357 cells) came nearest the estimate of 50,000 placed cells (run record 'Trial synthesis and the stage count'). The five-stage block places 58,069 cells, and that measured count replaces the planned 50,000. Note that the requirements' own figures (six FMAs per cycle, 5.1 GFMA/s, six SRAMs) are those of six stages. The requirements accept four to seven stages with the throughput scaling, so the five-stage block gives 4.25 GFMA/s at peak and must reach 95% of that on the workload, 4.04 GFMA/s. While the array is idle, the AXI slave moves one 16-byte beat per cycle in each direction, 13.6 GB/s. What is seen at the ports and registers is specified in 'Interface', which this document does not repeat.
 
 Units
 -----

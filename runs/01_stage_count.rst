@@ -41,7 +41,7 @@ The slack figures are the synthesis tool's estimate with ideal clocks and fan-ou
 Stage count at the frozen RTL
 -----------------------------
 
-The trial above ran before the first layout, and its estimate for six stages (near 60,000 placed cells) was a guess. The frozen RTL (commit 5709f99, unchanged since) was synthesized again for all four legal counts with the same script (``make synth`` with ``SYNTH_PARAMETERS=STAGE_COUNT=N``, three threads, on commit f460c67). The five-stage netlist is the one that was laid out. Its layout placed 56,908 cells (release run of 895cfab, 'Clean rebuild, other DRC draws and the SRAM abstract'), 1.20 times its 47,357 synthesized cells, and the placed column applies that ratio to the other counts. Cell counts leave out the SRAM macros.
+The trial above ran before the first layout, and its estimate for six stages (near 60,000 placed cells) was a guess. The frozen RTL (commit 5709f99, unchanged since) was synthesized again for all four legal counts with the same script (``make synth`` with ``SYNTH_PARAMETERS=STAGE_COUNT=N``, three threads, on commit f460c67). The five-stage netlist is the one that was laid out. Its layout places 58,069 cells (sign-off of commit 1697882, run record 'Hold margin for flat timing at the SoC', after the ECO's 1,162 hold delay cells; 56,908 before them), 1.23 times its 47,357 synthesized cells, and the placed column applies that ratio to the other counts. Cell counts leave out the SRAM macros.
 
 .. list-table::
    :header-rows: 1
@@ -55,22 +55,22 @@ The trial above ran before the first layout, and its estimate for six stages (ne
      - 38,814
      - 11,460
      - 6,322
-     - about 46,600 (estimate)
+     - about 47,600 (estimate)
    * - 5
      - 47,357
      - 13,581
      - 7,654
-     - 56,908 (measured)
+     - 58,069 (measured)
    * - 6
      - 55,844
      - 15,714
      - 8,976
-     - about 67,100 (estimate)
+     - about 68,500 (estimate)
    * - 7
      - 64,643
      - 17,859
      - 10,380
-     - about 77,700 (estimate)
+     - about 79,300 (estimate)
 
-The count is compared at synthesis, where five stages (47,357) come nearest 50,000. Note that the placed estimates rank four stages nearer (about 3,400 below 50,000, against 6,900 above for five). Five stages are kept, because the outline and the RTL were frozen on them and five come nearer the requirements' six-stage throughput. The specification gives the measured placed count of the five-stage block in place of the planned 50,000. Six stages would place about 67,000 cells, not the 60,000 written above.
+The count is compared at synthesis, where five stages (47,357) come nearest 50,000. Note that the placed figures rank four stages nearer (about 2,400 below 50,000, against 8,100 above for five). Five stages are kept, because the outline and the RTL were frozen on them and five come nearer the requirements' six-stage throughput. The specification gives the measured placed count of the five-stage block in place of the planned 50,000. Six stages would place about 68,500 cells, not the 60,000 written above.
 
