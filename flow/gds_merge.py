@@ -34,5 +34,8 @@ for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 top.name = "chaco_cgra"
-layout.write(out)
+# no time stamps, so that the same layout gives the same file and checksum
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print("wrote %s with %d cells" % (out, layout.cells()))
