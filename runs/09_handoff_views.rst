@@ -178,7 +178,60 @@ Against sign-off's own parasitics the outputs still differ by up to 10 ps at SS.
 
 Three other suspects were ruled out. The views written with and without the driving cells are identical byte for byte, so the 25 ps that a driving cell on the clock port adds to every arc in some versions does not arise here, and the views are still written without them. The model leaves out the exceptions written with ``-to`` (the bounds and hold false paths between ``clk`` and ``pclk``), but the top takes them again from the hand-off SDC, and the hold of ``presetn``, the only port that reaches the other domain, agrees within 0.1 ps. OpenROAD's own timing model, tried in place of the router's, read every port 13 to 40 ps better than the block and was not used.
 
+On the layout of the ECO
+------------------------
+
+Both checks were run again at commit 7361eef on the layout of flow commit 1697882 (run record 'Hold margin for flat timing at the SoC'), after its full sign-off, with the written SDCs and the views rebuilt from that layout. Both passed, and ``make handoff`` collected the set.
+
+.. list-table:: hand-off SDC against sign-off, layout of 1697882 (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, sign-off
+     - setup, hand-off SDC
+     - hold, sign-off
+     - hold, hand-off SDC
+   * - func
+     - SS
+     - +90.46
+     - +90.46
+     - +30.05
+     - +30.05
+   * - func
+     - TT
+     - +317.95
+     - +317.48
+     - +18.56
+     - +18.56
+   * - func
+     - FF
+     - +402.57
+     - +403.00
+     - +10.12
+     - +10.12
+   * - shift
+     - SS
+     - +4569.04
+     - +4569.24
+     - +30.05
+     - +30.59
+   * - shift
+     - TT
+     - +4682.74
+     - +4682.73
+     - +18.56
+     - +18.69
+   * - shift
+     - FF
+     - +4745.82
+     - +4745.78
+     - +10.12
+     - +11.01
+
+The largest difference is 0.89 ps, in shift hold at FF, at a port path whose reference register differs by corner. The views differ from the block by at most 4.47 ps at every port and corner (AXI outputs, setup at SS), apart from the two bounds on ``rst_n`` (+287.3, +211.3 and +168.4 ps at SS, TT and FF) and ``presetn`` (+224.1, +168.1 and +137.0 ps), which the check names as explained. The ECO moved no difference of the view check by more than 0.1 ps.
+
 Not checked
 -----------
 
-The views are functional. ``shift`` is timed at the top with the netlist, the SPEF and ``chaco_cgra_shift.sdc``. The checks have not yet been run on the layout of the ECO at flow commit 1697882.
+The views are functional. ``shift`` is timed at the top with the netlist, the SPEF and ``chaco_cgra_shift.sdc``. The hand-off SPEF was not compared with sign-off's extraction on the layout of the ECO.
