@@ -146,3 +146,23 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - not rerun
      - 9,921 cells, 7,022 SRAM (50.06%)
      - `09_handoff_views.rst`
+   * - DRC draws of seeds 5 to 12 on the layout of the ECO
+     - 1697882
+     - drc only, OPEN (seed 11 PASS)
+     - 
+     - 
+     - 
+     - 
+     - M4.S.2 alone, every marker the SRAM abstracts' own (22, 28, 28, 36, 58, 18, 0 and 34), pending as a tool row
+     - 
+     - `08_drc_draws.rst`
+   * - make signoff on the layout of the ECO, then the hand-off checks and the hand-off set
+     - 1697882, 7361eef
+     - sign-off, FAIL on the record only, then recorded; own checks, faults and hand-off checks pass
+     - +90.5
+     - 0
+     - +10.1 (FF, func and shift)
+     - 3 gcell edges
+     - 0 (router and deck, default draw)
+     - 9,989 cells, 7,022 SRAM (50.26%)
+     - `10_release_1_0.rst`
