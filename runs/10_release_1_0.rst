@@ -44,3 +44,17 @@ Every other figure lay within the record's 2%. The recorded figures were replace
      - 1.6%
 
 The sign-off command took 48 minutes, beside four DRC draws of two threads each.
+
+Release run
+-----------
+
+``make signoff``, then ``make handoff``, on a fresh clone of commit 5195947, tagged ``v1.0``, with an empty ``HOME`` and an empty ``build/``, the locked limits beside the clone and the default threads (four for synthesis and layout, eight for the sign-off command). ``make signoff`` rebuilt synthesis, the layout to GDS (about five minutes, clock tree 111 s, routing 45 s, ECO 40 s), the hand-off constraints and the three timing views, then ran the sign-off command (33 minutes), the equivalence of the final netlist, every own check and the ten faults. It exited 0 after 61 minutes, and ``make handoff`` exited 0 after 30 seconds::
+
+    PASS  drc          3 of 3 items passed, 1893 s
+            note: nothing fails under the pending row chaco_cgra:drc:rule/M4.S.2 in signoff 1.6d: remove the row if its fault is mended
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chaco_cgra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals that of the sign-off above, and the record check passed 19 of 19. The equivalence of the final netlist passed, and so did every own check, ``handoff_sdc`` and ``handoff_views`` among them, with each of the ten faults failing as expected. The manifest names commit 5195947. Its checksums of the LEF, the three Liberty views, the netlist, the SPEF, both SDCs and the three reports equal those of the hand-off set built at 7361eef, so the rebuild repeats exactly. Only the GDS differs, because the merge at 7361eef still wrote time stamps. The layout picture of the README is the routed block of this run (``make doc/layout.png``). Excerpts of its reports are in ``signoff/reports/``.
+
+The CI command, ``.ci/run``, passed on a clean clone of 5195947 with an empty ``HOME`` in 620 seconds. The lock check was not applicable there, because no locked limits stood beside that clone.

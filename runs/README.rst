@@ -166,3 +166,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router and deck, default draw)
      - 9,989 cells, 7,022 SRAM (50.26%)
      - `10_release_1_0.rst`
+   * - release 1.0: make signoff and make handoff on a clean clone
+     - 5195947 (``v1.0``)
+     - sign-off, PASS; own checks, hand-off checks and faults pass; hand-off set built
+     - +90.5
+     - 0
+     - +10.1 (FF, func and shift)
+     - 3 gcell edges
+     - 0 (router and deck, default draw)
+     - 9,989 cells, 7,022 SRAM (50.26%)
+     - `10_release_1_0.rst`
