@@ -1,7 +1,11 @@
-TOP := chaco_cgra
-BUILD := build
+# every path and default follows the level, the name of the macro: make LEVEL=chaco_cgra_s6 signoff
+LEVEL ?= chaco_cgra
+TOP := $(LEVEL)
+CONFIG := signoff/$(LEVEL).toml
+DESIGN_JSON := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' $(CONFIG))
+BUILD := build/$(LEVEL)
 SYNTH := $(BUILD)/synth
-LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_DIR := $(BUILD)/layout
 LAYOUT := $(LAYOUT_DIR)
 EQUIV := $(BUILD)/equiv
 SIM := $(BUILD)/sim
@@ -14,11 +18,10 @@ FINAL_DEF := $(LAYOUT)/$(TOP).def
 FINAL_NETLIST := $(LAYOUT)/$(TOP).v
 GDS := $(LAYOUT)/$(TOP).gds
 
-CONFIG := signoff/$(TOP).toml
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 SIM_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v
 
 # synthesis takes the rtl's own parameters unless a trial names others (STAGE_COUNT=5)
@@ -47,7 +50,7 @@ FORCE:
 # last line before the simulator's own report is BENCH PASS and no line says BENCH FAIL
 define bench
 @mkdir -p $(1); rm -f $(1)/failed; \
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' | \
 while read -r arguments; do \
 	log=$(1)/$$(echo "$$arguments" | tr -c 'a-zA-Z0-9\n' '_').log; \
 	$(2) > $$log 2>&1; \
@@ -71,11 +74,11 @@ synth: $(SYNTH)/$(TOP).v
 
 # simulation
 $(STAMPS)/bench: FORCE
-	$(call stamp,$(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS) design.json,$(shell verilator --version) $(SIM_VERSION))
+	$(call stamp,$(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS) $(DESIGN_JSON),$(shell verilator --version) $(SIM_VERSION))
 
-$(SIM)/files.f: $(STAMPS)/bench
+$(SIM)/files.f: $(STAMPS)/bench scripts/bench_files.py
 	mkdir -p $(@D)
-	printf '%s\n' $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $@
+	python3 scripts/bench_files.py $(DESIGN_JSON) $(SIM_MODELS) > $@
 
 $(SIM)/verilator/V$(BENCH_TOP): $(SIM)/files.f
 	rm -rf $(@D)

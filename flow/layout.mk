@@ -1,6 +1,7 @@
-LAYOUT_DIR ?= build/layout
+LAYOUT_DESIGN ?= $(LEVEL)
+LAYOUT_DIR ?= build/$(LAYOUT_DESIGN)/layout
 LAYOUT_STAMPS ?= $(LAYOUT_DIR)/stamps
-LAYOUT_NETLIST ?= build/synth/chaco_cgra.v
+LAYOUT_NETLIST ?= build/$(LAYOUT_DESIGN)/synth/$(LAYOUT_DESIGN).v
 LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
 OPENROAD ?= openroad
@@ -9,7 +10,7 @@ PYTHON ?= python3
 
 include tools/layout.mk
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS LAYOUT_THREADS PLATFORM_DIR
+export LAYOUT_DESIGN LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS LAYOUT_THREADS PLATFORM_DIR
 
 LAYOUT_INPUTS := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) constraints/func.sdc
 LAYOUT_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -43,27 +44,27 @@ $(eval $(call layout_stage,9_eco,flow/eco.tcl,$(LAYOUT_DIR)/8_route.odb))
 $(eval $(call layout_stage,10_final,flow/finish.tcl,$(LAYOUT_DIR)/9_eco.odb))
 
 # hand-off names
-$(LAYOUT_DIR)/chaco_cgra_placed.def $(LAYOUT_DIR)/chaco_cgra_placed.v: $(LAYOUT_DIR)/6_place.odb
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placed.def $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placed.v: $(LAYOUT_DIR)/6_place.odb
 	cp $(LAYOUT_DIR)/6_place$(suffix $@) $@
 
-$(LAYOUT_DIR)/chaco_cgra.def $(LAYOUT_DIR)/chaco_cgra.v: $(LAYOUT_DIR)/10_final.odb
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN).def $(LAYOUT_DIR)/$(LAYOUT_DESIGN).v: $(LAYOUT_DIR)/10_final.odb
 	cp $(LAYOUT_DIR)/10_final$(suffix $@) $@
 
-$(LAYOUT_DIR)/chaco_cgra.lef $(LAYOUT_DIR)/chaco_cgra.spef: $(LAYOUT_DIR)/10_final.odb
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN).lef $(LAYOUT_DIR)/$(LAYOUT_DESIGN).spef: $(LAYOUT_DIR)/10_final.odb
 	cp $(LAYOUT_DIR)/10_final$(suffix $@) $@
 
 # hand-off constraints of each mode, with every port budget resolved on the routed block
-$(LAYOUT_DIR)/chaco_cgra_%.sdc: flow/handoff_sdc.tcl constraints/%.sdc $(LAYOUT_DIR)/10_final.odb
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_%.sdc: flow/handoff_sdc.tcl constraints/%.sdc $(LAYOUT_DIR)/10_final.odb
 	HANDOFF_MODE=$* $(call place_and_route,$<,$(LAYOUT_DIR)/sdc_$*.log) > $(LAYOUT_DIR)/sdc_$*.out 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/sdc_$*.out; exit 1; }
 
 # timing views, one corner a session
-$(LAYOUT_DIR)/chaco_cgra_%.lib: flow/views.tcl $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/chaco_cgra_func.sdc
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_%.lib: flow/views.tcl $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_func.sdc
 	VIEW_CORNER=$* $(call place_and_route,$<,$(LAYOUT_DIR)/views_$*.log) > $(LAYOUT_DIR)/views_$*.out 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/views_$*.out; exit 1; }
 
-$(LAYOUT_DIR)/chaco_cgra.gds: flow/gds_merge.py $(LAYOUT_DIR)/chaco_cgra.def
-	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(LAYOUT_DIR)/chaco_cgra.def -rd out=$@ \
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN).gds: flow/gds_merge.py $(LAYOUT_DIR)/$(LAYOUT_DESIGN).def
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(LAYOUT_DIR)/$(LAYOUT_DESIGN).def -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) > $(LAYOUT_DIR)/gds_merge.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds_merge.log; exit 1; }
 
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
@@ -71,10 +72,10 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*.picture.log 2>&1
 
 # the routed block for the documents, small enough to keep in the repository
-doc/layout.png: $(LAYOUT_DIR)/chaco_cgra.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(LAYOUT_DIR))/chaco_cgra_routed.png PICTURE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/chaco_cgra.picture.log 2>&1
-	convert $(LAYOUT_DIR)/chaco_cgra_routed.png -colors 128 $@
+doc/$(LAYOUT_DESIGN)_layout.png: $(LAYOUT_DIR)/$(LAYOUT_DESIGN).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(LAYOUT_DIR))/$(LAYOUT_DESIGN)_routed.png PICTURE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$(LAYOUT_DESIGN).picture.log 2>&1
+	convert $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_routed.png -colors 128 $@
 
 .PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-place-global layout-scan-stitch layout-place \
   layout-cts layout-route layout-eco layout-finish layout-gds layout-views layout-picture check-floorplan check-floorplan-bad
@@ -84,14 +85,14 @@ layout-pdn: $(LAYOUT_DIR)/2_pdn.odb
 layout-scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
 layout-place-global: $(LAYOUT_DIR)/4_place_global.odb
 layout-scan-stitch: $(LAYOUT_DIR)/5_scan_stitch.odb
-layout-place: $(LAYOUT_DIR)/chaco_cgra_placed.def $(LAYOUT_DIR)/chaco_cgra_placed.v
+layout-place: $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placed.def $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placed.v
 layout-cts: $(LAYOUT_DIR)/7_cts.odb
 layout-route: $(LAYOUT_DIR)/8_route.odb
 layout-eco: $(LAYOUT_DIR)/9_eco.odb
-layout-finish: $(LAYOUT_DIR)/chaco_cgra.def $(LAYOUT_DIR)/chaco_cgra.v
-layout-gds: $(LAYOUT_DIR)/chaco_cgra.gds
-layout-views: $(foreach corner,slow typical fast,$(LAYOUT_DIR)/chaco_cgra_$(corner).lib) \
-  $(foreach mode,func shift,$(LAYOUT_DIR)/chaco_cgra_$(mode).sdc) $(LAYOUT_DIR)/chaco_cgra.lef $(LAYOUT_DIR)/chaco_cgra.spef
+layout-finish: $(LAYOUT_DIR)/$(LAYOUT_DESIGN).def $(LAYOUT_DIR)/$(LAYOUT_DESIGN).v
+layout-gds: $(LAYOUT_DIR)/$(LAYOUT_DESIGN).gds
+layout-views: $(foreach corner,slow typical fast,$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_$(corner).lib) \
+  $(foreach mode,func shift,$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_$(mode).sdc) $(LAYOUT_DIR)/$(LAYOUT_DESIGN).lef $(LAYOUT_DIR)/$(LAYOUT_DESIGN).spef
 layout-picture: $(LAYOUT_DIR)/6_place.png
 
 # floorplan and scan targets, held against the placed design

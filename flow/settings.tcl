@@ -1,6 +1,6 @@
 set platform $::env(PLATFORM_DIR)
-set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
-set design chaco_cgra
+set design [expr {[info exists ::env(LAYOUT_DESIGN)] ? $::env(LAYOUT_DESIGN) : "chaco_cgra"}]
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/$design/layout"}]
 set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 
 # kit
@@ -24,7 +24,7 @@ set max_aspect 1.2
 set core_margin 1.08
 set macro_halo 2.16
 set sram_pattern {stage\D*(\d+)}
-set network_registers {u_array.u_network.operand*}
+set network_registers {*u_array.u_network.operand*}
 
 # macros by stage count and stage: side of the core, row, and the orientation
 # that turns the pins toward the channel where the stage's logic lies

@@ -55,6 +55,6 @@ Release run
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS chaco_cgra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every figure equals that of the sign-off above, and the record check passed 19 of 19. The equivalence of the final netlist passed, and so did every own check, ``handoff_sdc`` and ``handoff_views`` among them, with each of the ten faults failing as expected. The manifest names commit 5195947. Its checksums of the LEF, the three Liberty views, the netlist, the SPEF, both SDCs and the three reports equal those of the hand-off set built at 7361eef, so the rebuild repeats exactly. Only the GDS differs, because the merge at 7361eef still wrote time stamps. The layout picture of the README is the routed block of this run (``make doc/layout.png``). Excerpts of its reports are in ``signoff/reports/``.
+Every figure equals that of the sign-off above, and the record check passed 19 of 19. The equivalence of the final netlist passed, and so did every own check, ``handoff_sdc`` and ``handoff_views`` among them, with each of the ten faults failing as expected. The manifest names commit 5195947. Its checksums of the LEF, the three Liberty views, the netlist, the SPEF, both SDCs and the three reports equal those of the hand-off set built at 7361eef, so the rebuild repeats exactly. Only the GDS differs, because the merge at 7361eef still wrote time stamps. The layout picture of the README is the routed block of this run (``make doc/layout.png``, now ``make doc/chaco_cgra_layout.png``). Excerpts of its reports are in ``signoff/reports/``.
 
 The CI command, ``.ci/run``, passed on a clean clone of 5195947 with an empty ``HOME`` in 620 seconds. The lock check was not applicable there, because no locked limits stood beside that clone.

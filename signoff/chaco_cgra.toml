@@ -4,9 +4,9 @@ design = "design.json"
 related_clocks = [["clk", "pclk"]]
 
 [files]
-synth = "build/synth/chaco_cgra.v"
-def = "build/layout/chaco_cgra.def"
-gds = "build/layout/chaco_cgra.gds"
+synth = "build/chaco_cgra/synth/chaco_cgra.v"
+def = "build/chaco_cgra/layout/chaco_cgra.def"
+gds = "build/chaco_cgra/layout/chaco_cgra.gds"
 
 [[mode]]
 name = "func"

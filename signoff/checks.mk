@@ -1,14 +1,15 @@
 # checks of the project's own, beside the sign-off command: each writes build/checks/NAME.rpt, which
 # ends with PASS or FAIL, and fails the target on FAIL
 
-CHECK_DIR ?= build/checks
-CHECK_LAYOUT_DIR ?= build/layout
-CHECK_SYNTH_NETLIST ?= build/synth/chaco_cgra.v
-CHECK_PLACED_NETLIST ?= $(CHECK_LAYOUT_DIR)/chaco_cgra_placed.v
-CHECK_PLACED_DEF ?= $(CHECK_LAYOUT_DIR)/chaco_cgra_placed.def
-CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT_DIR)/chaco_cgra.v
-CHECK_FINAL_DEF ?= $(CHECK_LAYOUT_DIR)/chaco_cgra.def
-CHECK_FINAL_GDS ?= $(CHECK_LAYOUT_DIR)/chaco_cgra.gds
+CHECK_LEVEL ?= $(LEVEL)
+CHECK_DIR ?= build/$(CHECK_LEVEL)/checks
+CHECK_LAYOUT_DIR ?= build/$(CHECK_LEVEL)/layout
+CHECK_SYNTH_NETLIST ?= build/$(CHECK_LEVEL)/synth/$(CHECK_LEVEL).v
+CHECK_PLACED_NETLIST ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_placed.v
+CHECK_PLACED_DEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_placed.def
+CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).v
+CHECK_FINAL_DEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).def
+CHECK_FINAL_GDS ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).gds
 CHECK_KLAYOUT ?= klayout
 CHECK_SDC ?= constraints/func.sdc
 # parasitics of the layout flow by corner; without them the routed wires are extracted afresh
@@ -34,7 +35,7 @@ CHECK_NETWORK_PATTERN := *u_network.operand*
 CHECK_SOURCE_PATTERNS := *u_exec.result* *u_memory.memory_word*
 
 # hand-off constraints and views, timed against sign-off's own timing of the same layout
-CHECK_SIGNOFF_DIR ?= build/signoff/chaco_cgra
+CHECK_SIGNOFF_DIR ?= build/signoff/$(CHECK_LEVEL)
 CHECK_HANDOFF_SDC_DIR ?= $(CHECK_LAYOUT_DIR)
 CHECK_HANDOFF_MODES ?= func shift
 CHECK_HANDOFF_CORNERS ?= SS TT FF
