@@ -47,7 +47,7 @@ report_checks -path_count 200 -format end > $out/endpoints.txt
 report_checks -path_count 20 > $out/paths.txt
 
 # the operand network apart from the rest
-set network [get_pins -quiet u_array.u_network.*/D]
+set network [get_pins -quiet *u_array.u_network.*/D]
 if {[llength $network]} {
     report_checks -path_count 20 -format end -to $network > $out/network_endpoints.txt
     report_checks -path_count 4 -to $network > $out/network_paths.txt
