@@ -9,7 +9,7 @@ proc read_kit_lef {} {
   read_lef $platform/lef/fakeram_256x128.lef
 }
 
-# one corner a session: SS or FF
+# one corner a session: SS, TT or FF
 proc read_kit_liberty {corner} {
   global platform
   foreach flavor {LVT RVT SLVT} {
