@@ -6,8 +6,9 @@ read_kit_lef
 read_kit_liberty $corner
 if {[info exists ::env(TIMING_VIEW)]} {
   # a top with one instance of the view and every port passed straight through
-  set ports [regexp -all -line -inline {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} \
-    [read [open $::env(TIMING_NETLIST)]]]
+  set netlist [open $::env(TIMING_NETLIST)]
+  set ports [regexp -all -line -inline {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} [read $netlist]]
+  close $netlist
   set names [lmap {- - - name} $ports { set name }]
   set top [open $::env(TIMING_TOP) w]
   puts $top "module handoff_top ([join $names {, }]);"
@@ -55,8 +56,11 @@ close $out
 # the view's top counts the port budgets from the block's clock pins: inputs are launched and outputs
 # captured at the reference register, late for setup and early for hold
 if {[info exists ::env(TIMING_TOP_SDC)]} {
+  set constraints [open $::env(TIMING_SDC)]
+  set text [read $constraints]
+  close $constraints
   set top [open $::env(TIMING_TOP_SDC) w]
-  foreach line [split [read [open $::env(TIMING_SDC)]] \n] {
+  foreach line [split $text \n] {
     if {[regexp {^set_(input|output)_delay (\S+) (-clock .* -(min|max) -add_delay) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
       $line -> direction delay options side pin ports]} {
       set arrival [get_property [get_pins $pin] arrival_${side}_rise]
