@@ -41,6 +41,12 @@ set column_height [expr {2 * $sram_height + 3 * $macro_halo + 10.0}]
 set core_height [expr {max(sqrt($core_area), $column_height)}]
 set core_height [expr {round($core_height / $row_pitch) * $row_pitch}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: starting utilization gives a core of %.3f x %.3f um" $core_width $core_height]
+
+# an outline fixed at the level's first floorplan stays through closure
+if {[dict exists $core_sizes $design]} {
+  lassign [dict get $core_sizes $design] core_width core_height
+}
 if {$core_height / $core_width > $max_aspect} {
   error "core of $core_width x $core_height um is over the aspect limit of $max_aspect"
 }

@@ -22,6 +22,10 @@ set corner_tag {slow SS fast FF typical TT}
 set start_utilization 0.46
 set max_aspect 1.2
 set core_margin 1.08
+# core width and height by level, once fixed
+set core_sizes {
+  chaco_cgra_s6 {200.718 200.880}
+}
 set macro_halo 2.16
 set sram_pattern {stage\D*(\d+)}
 set network_registers {*u_array.u_network.operand*}
