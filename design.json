@@ -56,6 +56,10 @@
     "data": [
       "tests/cases"
     ],
+    "defines": {
+      "BENCH_STAGES": 5,
+      "BENCH_CASES": "tests/cases"
+    },
     "seconds": 40,
     "plusargs": [
       "+test=workload",

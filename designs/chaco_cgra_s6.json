@@ -57,6 +57,10 @@
     "data": [
       "tests/cases_s6"
     ],
+    "defines": {
+      "BENCH_STAGES": 6,
+      "BENCH_CASES": "tests/cases_s6"
+    },
     "seconds": 40,
     "plusargs": [
       "+test=workload",
