@@ -95,19 +95,22 @@ layout-views: $(foreach corner,slow typical fast,$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_
   $(foreach mode,func shift,$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_$(mode).sdc) $(LAYOUT_DIR)/$(LAYOUT_DESIGN).lef $(LAYOUT_DIR)/$(LAYOUT_DESIGN).spef
 layout-picture: $(LAYOUT_DIR)/6_place.png
 
-# floorplan and scan targets, held against the placed design
+# floorplan and scan targets, held against the placed design and the stage count of the level's netlist
 check-floorplan: $(LAYOUT_DIR)/6_place.odb scripts/check_floorplan.py
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(LAYOUT_DIR)/5_scan_stitch.def \
-	  --placed $(LAYOUT_DIR)/6_place.def $(addprefix --lef ,$(LAYOUT_LEFS))
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(LAYOUT_NETLIST) \
+	  --start $(LAYOUT_DIR)/5_scan_stitch.def --placed $(LAYOUT_DIR)/6_place.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  > $(CHECK_DIR)/floorplan.rpt; status=$$?; cat $(CHECK_DIR)/floorplan.rpt; exit $$status
 
-# the same check on a floorplan that breaks the targets must fail, and name each broken target
-check-floorplan-bad: scripts/check_floorplan.py tests/cases/floorplan_bad.def tests/cases/floorplan_bad.expect
-	@mkdir -p $(LAYOUT_DIR)
-	@$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start tests/cases/floorplan_bad.def \
-	  --placed tests/cases/floorplan_bad.def $(addprefix --lef ,$(LAYOUT_LEFS)) > $(LAYOUT_DIR)/check_bad.txt 2>&1; \
-	status=$$?; cat $(LAYOUT_DIR)/check_bad.txt; \
+# the same check on the level's floorplan that breaks the targets must fail, and name each broken target
+FLOORPLAN_BAD := tests/cases/floorplan_bad_$(LAYOUT_DESIGN).def
+check-floorplan-bad: scripts/check_floorplan.py $(FLOORPLAN_BAD) tests/cases/floorplan_bad.expect
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(LAYOUT_NETLIST) --start $(FLOORPLAN_BAD) \
+	  --placed $(FLOORPLAN_BAD) $(addprefix --lef ,$(LAYOUT_LEFS)) > $(CHECK_DIR)/floorplan_bad.rpt 2>&1; \
+	status=$$?; cat $(CHECK_DIR)/floorplan_bad.rpt; \
 	if [ $$status -eq 0 ]; then echo "the check passed a floorplan that breaks the targets"; exit 1; fi; \
 	for item in $$(grep -v '^#' tests/cases/floorplan_bad.expect); do \
-	  grep -q "^FAIL $$item:" $(LAYOUT_DIR)/check_bad.txt || { echo "the check missed $$item"; exit 1; }; \
+	  grep -q "^FAIL $$item:" $(CHECK_DIR)/floorplan_bad.rpt || { echo "the check missed $$item"; exit 1; }; \
 	done; \
 	echo "the check refused the bad floorplan on every expected target"

@@ -227,16 +227,21 @@ def check_utilization(report, start, macros, settings):
     report.item("aspect", ratio <= float(settings["max_aspect"]) + 1e-6, "%.3f:1, limit %s:1" % (ratio, settings["max_aspect"]))
 
 
-def check_macros(report, placed, macros, settings):
+def netlist_srams(path, master):
+    return len(re.findall(r"^\s*%s\s+\S+\s*\(" % re.escape(master), open(path).read(), re.M))
+
+
+def check_macros(report, placed, macros, settings, stages):
     lx, ly, ux, uy = core_box(placed)
     halo = float(settings["macro_halo"])
     master = settings["sram_master"]
     pattern = words(settings, "sram_pattern")[0]
     by_count = tcl_pairs(settings["sram_places"][1:-1])
     srams = {name: entry for name, entry in placed["components"].items() if entry["master"] == master}
-    places = tcl_pairs(by_count.get(str(len(srams)), ""))
-    report.item("sram_count", bool(places) and len(srams) == len(places), "%d SRAMs, arrangements planned for %s" % (
-        len(srams), " ".join(sorted(by_count))))
+    # the level's stage count comes from its netlist, so a layout is never judged by another level's plan
+    places = tcl_pairs(by_count.get(str(stages), ""))
+    report.item("sram_count", bool(places) and len(srams) == stages == len(places),
+                "%d SRAMs, %d in the netlist, arrangements planned for %s" % (len(srams), stages, " ".join(sorted(by_count))))
 
     width, height = macros[master]["size"]
     middle = round((lx + ux) / 2 / SITE_WIDTH) * SITE_WIDTH
@@ -271,6 +276,7 @@ def check_macros(report, placed, macros, settings):
             if overlaps(boxes[first], boxes[second], -1e-6):
                 wrong.append("%s overlaps %s" % (plain(first), plain(second)))
     report.item("sram_places", not wrong, "; ".join(wrong) if wrong else "every SRAM upright, fixed and at its planned place")
+    check_ring(report, placed, boxes, pattern)
 
     intruders = []
     for name, entry in placed["components"].items():
@@ -284,6 +290,32 @@ def check_macros(report, placed, macros, settings):
                 break
     report.item("halo", not intruders, "%d cells within %.2f um of an SRAM%s" % (
         len(intruders), halo, (", such as " + intruders[0]) if intruders else ""))
+
+
+def check_ring(report, placed, boxes, pattern):
+    # each SRAM on the core edge nearest its center, walked clockwise from the south-west corner: up the
+    # west edge, along the north edge and down the east edge, so that ring neighbors sit side by side
+    lx, ly, ux, uy = core_box(placed)
+    width, height = ux - lx, uy - ly
+    ring, counts = [], {"west": 0, "north": 0, "east": 0, "south": 0}
+    for name, box in boxes.items():
+        stage = re.search(pattern, plain(name))
+        if not stage:
+            continue
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        gaps = {"west": x - lx, "north": uy - y, "east": ux - x, "south": y - ly}
+        side = min(gaps, key=gaps.get)
+        counts[side] += 1
+        position = {"west": y - ly, "north": height + x - lx, "east": height + width + uy - y,
+                    "south": 2 * height + width + ux - x}[side]
+        ring.append((position, int(stage.group(1)), side))
+    ring.sort()
+    order = [stage for _, stage, _ in ring]
+    edges = [counts[side] for side in ("west", "north", "east")]
+    good = bool(ring) and order == list(range(len(ring))) and not counts["south"] and max(edges) - min(edges) <= 1
+    sides = ", ".join("%s %s" % (side, " ".join(str(stage) for _, stage, where in ring if where == side))
+                      for side in ("west", "north", "east", "south") if counts[side])
+    report.item("sram_ring", good, "stages clockwise from the south-west corner: %s" % (sides or "none"))
 
 
 def check_pins(report, placed, settings):
@@ -470,6 +502,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the stitched scan netlist, before repair")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--netlist", required=True, help="the level's netlist, whose SRAM count is the stage count")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
@@ -480,6 +513,7 @@ def main():
         LOCKUP = re.match(r"[A-Z]+x", words(settings, "lockup_latch")[0]).group(0)
         start = read_def(args.start)
         placed = start if args.placed == args.start else read_def(args.placed)
+        stages = netlist_srams(args.netlist, settings["sram_master"])
         unknown = sorted({entry["master"] for entry in placed["components"].values()} - set(macros))
         if unknown:
             raise ValueError("masters without a LEF: %s" % " ".join(unknown[:5]))
@@ -488,7 +522,7 @@ def main():
         return 2
     report = Report()
     for check in (lambda: check_utilization(report, start, macros, settings),
-                  lambda: check_macros(report, placed, macros, settings),
+                  lambda: check_macros(report, placed, macros, settings, stages),
                   lambda: check_pins(report, placed, settings),
                   lambda: check_layers(report, placed, settings),
                   lambda: check_chains(report, placed, macros, settings)):
@@ -496,6 +530,7 @@ def main():
             check()
         except (ValueError, KeyError, IndexError, TypeError, ZeroDivisionError) as error:
             report.item("check", False, "%s: %s" % (type(error).__name__, error))
+    print("FAIL floorplan" if report.failed else "PASS floorplan")
     return 1 if report.failed else 0
 
 

@@ -1,32 +1,33 @@
 # floorplan that breaks every target of the floorplan check: a wide core at low
-# utilization, a turned and a misplaced SRAM, a cell in a halo, a pin on the
-# north edge, a signal wire on M8, uneven chains, a chain that ends on a
-# synchronizer's first stage, and a pclk flop without a lockup latch
+# utilization, a turned and a misplaced SRAM, the last two stages swapped out of
+# ring order, a cell in a halo, a pin on the north edge, a signal wire on M8,
+# uneven chains, a chain that ends on a synchronizer's first stage, and a pclk
+# flop without a lockup latch
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
-DESIGN chaco_cgra ;
+DESIGN chaco_cgra_s6 ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 402160 201960 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 7407 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 200610 FS DO 7407 BY 1 STEP 54 0 ;
 COMPONENTS 17 ;
-    - u_array.g_stage\[0\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 1080 29640 ) S ;
-    - u_array.g_stage\[1\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 1080 117936 ) E ;
-    - u_array.g_stage\[2\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 150000 60000 ) N ;
-    - u_array.g_stage\[3\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 201080 117936 ) FN ;
-    - u_array.g_stage\[4\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 384360 117936 ) N ;
-    - u_array.g_stage\[5\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 384360 29640 ) FS ;
+    - u_core.u_array.g_stage\[0\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 1080 28560 ) S ;
+    - u_core.u_array.g_stage\[1\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 1080 116880 ) E ;
+    - u_core.u_array.g_stage\[2\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 150000 60000 ) N ;
+    - u_core.u_array.g_stage\[3\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 201096 116880 ) FN ;
+    - u_core.u_array.g_stage\[4\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 384338 28560 ) FS ;
+    - u_core.u_array.g_stage\[5\].u_stage.u_memory.u_sram.u_macro fakeram_256x128 + FIXED ( 384338 116880 ) N ;
     - stage0_flop_a SDFHx1_ASAP7_75t_L + PLACED ( 100000 10000 ) N ;
     - stage0_flop_b SDFHx1_ASAP7_75t_L + PLACED ( 102000 10000 ) N ;
-    - u_apb_slave.prdata\[0\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 104000 10000 ) N ;
+    - u_core.u_apb_slave.prdata\[0\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 104000 10000 ) N ;
     - stage1_flop SDFHx1_ASAP7_75t_L + PLACED ( 106000 10000 ) N ;
     - stage2_flop SDFHx1_ASAP7_75t_L + PLACED ( 108000 10000 ) N ;
     - stage3_flop SDFHx1_ASAP7_75t_L + PLACED ( 110000 10000 ) N ;
     - stage4_flop SDFHx1_ASAP7_75t_L + PLACED ( 112000 10000 ) N ;
     - stage5_flop SDFHx1_ASAP7_75t_L + PLACED ( 114000 10000 ) N ;
-    - u_axi_slave.flop SDFHx1_ASAP7_75t_L + PLACED ( 116000 10000 ) N ;
-    - u_reg_bridge_clk.u_line_sync.capture\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 118000 10000 ) N ;
+    - u_core.u_axi_slave.flop SDFHx1_ASAP7_75t_L + PLACED ( 116000 10000 ) N ;
+    - u_core.u_reg_bridge_clk.u_line_sync.capture\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 118000 10000 ) N ;
     - halo_intruder BUFx2_ASAP7_75t_L + PLACED ( 18800 50000 ) N ;
 END COMPONENTS
 PINS 21 ;
@@ -68,13 +69,13 @@ SPECIALNETS 1 ;
       + ROUTED M9 1600 + SHAPE STRIPE ( 20000 0 ) ( 20000 201960 ) ;
 END SPECIALNETS
 NETS 20 ;
-    - clk ( PIN clk ) ( stage0_flop_a CLK ) ( stage0_flop_b CLK ) ( stage1_flop CLK ) ( stage2_flop CLK ) ( stage3_flop CLK ) ( stage4_flop CLK ) ( stage5_flop CLK ) ( u_axi_slave.flop CLK ) ( u_reg_bridge_clk.u_line_sync.capture\[0\]$_DFF_P_ CLK ) + USE CLOCK ;
-    - pclk ( PIN pclk ) ( u_apb_slave.prdata\[0\]$_DFFE_PP_ CLK ) + USE CLOCK ;
+    - clk ( PIN clk ) ( stage0_flop_a CLK ) ( stage0_flop_b CLK ) ( stage1_flop CLK ) ( stage2_flop CLK ) ( stage3_flop CLK ) ( stage4_flop CLK ) ( stage5_flop CLK ) ( u_core.u_axi_slave.flop CLK ) ( u_core.u_reg_bridge_clk.u_line_sync.capture\[0\]$_DFF_P_ CLK ) + USE CLOCK ;
+    - pclk ( PIN pclk ) ( u_core.u_apb_slave.prdata\[0\]$_DFFE_PP_ CLK ) + USE CLOCK ;
     - scan_in[0] ( PIN scan_in[0] ) ( stage0_flop_a SI ) + USE SIGNAL ;
     - chain0_a ( stage0_flop_a QN ) ( stage0_flop_b SI ) + USE SIGNAL ;
-    - chain0_b ( stage0_flop_b QN ) ( u_apb_slave.prdata\[0\]$_DFFE_PP_ SI ) + USE SIGNAL
+    - chain0_b ( stage0_flop_b QN ) ( u_core.u_apb_slave.prdata\[0\]$_DFFE_PP_ SI ) + USE SIGNAL
       + ROUTED M8 ( 102000 10000 ) ( 104000 * ) ;
-    - scan_out[0] ( u_apb_slave.prdata\[0\]$_DFFE_PP_ QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - scan_out[0] ( u_core.u_apb_slave.prdata\[0\]$_DFFE_PP_ QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( stage1_flop SI ) + USE SIGNAL ;
     - scan_out[1] ( stage1_flop QN ) ( PIN scan_out[1] ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( stage2_flop SI ) + USE SIGNAL ;
@@ -85,9 +86,9 @@ NETS 20 ;
     - scan_out[4] ( stage4_flop QN ) ( PIN scan_out[4] ) + USE SIGNAL ;
     - scan_in[5] ( PIN scan_in[5] ) ( stage5_flop SI ) + USE SIGNAL ;
     - scan_out[5] ( stage5_flop QN ) ( PIN scan_out[5] ) + USE SIGNAL ;
-    - scan_in[6] ( PIN scan_in[6] ) ( u_axi_slave.flop SI ) + USE SIGNAL ;
-    - scan_out[6] ( u_axi_slave.flop QN ) ( PIN scan_out[6] ) + USE SIGNAL ;
-    - scan_in[7] ( PIN scan_in[7] ) ( u_reg_bridge_clk.u_line_sync.capture\[0\]$_DFF_P_ SI ) + USE SIGNAL ;
-    - scan_out[7] ( u_reg_bridge_clk.u_line_sync.capture\[0\]$_DFF_P_ QN ) ( PIN scan_out[7] ) + USE SIGNAL ;
+    - scan_in[6] ( PIN scan_in[6] ) ( u_core.u_axi_slave.flop SI ) + USE SIGNAL ;
+    - scan_out[6] ( u_core.u_axi_slave.flop QN ) ( PIN scan_out[6] ) + USE SIGNAL ;
+    - scan_in[7] ( PIN scan_in[7] ) ( u_core.u_reg_bridge_clk.u_line_sync.capture\[0\]$_DFF_P_ SI ) + USE SIGNAL ;
+    - scan_out[7] ( u_core.u_reg_bridge_clk.u_line_sync.capture\[0\]$_DFF_P_ QN ) ( PIN scan_out[7] ) + USE SIGNAL ;
 END NETS
 END DESIGN
