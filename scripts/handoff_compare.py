@@ -10,6 +10,8 @@ parser.add_argument('--signoff')
 parser.add_argument('--modes', nargs='+', default=['func'])
 parser.add_argument('--corners', nargs='+', required=True)
 parser.add_argument('--limit', type=float, required=True)
+parser.add_argument('--bound-ports', nargs='*', default=[],
+                    help='ports whose path delay bound may differ by more than the limit')
 parser.add_argument('--report', required=True)
 arguments = parser.parse_args()
 
@@ -72,6 +74,7 @@ def interface(name, direction):
 
 # each port's worst slack through the view at a top against the block's own, corner by corner
 def compare_views():
+    lines.append(f'path delay bounds excused at: {" ".join(arguments.bound_ports) or "no port"}')
     for corner in arguments.corners:
         _, block = read_result(f'{arguments.results}/block_func_{corner}.txt')
         _, view = read_result(f'{arguments.results}/view_{corner}.txt')
@@ -92,9 +95,12 @@ def compare_views():
             difference = round(other - slack, 2) + 0.0
             if abs(difference) > arguments.limit:
                 row = name
-                if kind == 'bound':
+                if name in arguments.bound_ports and kind == 'bound':
                     lines.append(f'{corner} {name} {check}: {difference:+.2f} ps, explained: a path delay bound '
                                  'that leaves out clock latency, which the view\'s arcs hold')
+                elif kind == 'bound':
+                    faults.append(f'{corner} {name} {check} differs by {difference:+.2f} ps, a path delay bound '
+                                  'at a port that is not excused')
                 else:
                     faults.append(f'{corner} {name} {check} differs by {difference:+.2f} ps')
             group = groups.setdefault((row, check), [0, slack, other, difference])

@@ -42,6 +42,9 @@ CHECK_HANDOFF_CORNERS ?= SS TT FF
 CHECK_VIEW_SS ?= slow
 CHECK_VIEW_TT ?= typical
 CHECK_VIEW_FF ?= fast
+# the reset inputs are timed by path delay bounds, which leave out the clock latency that the views'
+# arcs hold, so these ports alone may differ by more than the limit
+CHECK_VIEW_BOUND_PORTS := rst_n presetn
 CHECK_JOBS ?= 2
 CHECK_OPENROAD ?= openroad
 
@@ -187,7 +190,7 @@ check-handoff-views:
 	@rm -rf $(CHECK_DIR)/handoff_views; mkdir -p $(CHECK_DIR)/handoff_views
 	@$(call handoff_sessions,$(foreach corner,$(CHECK_HANDOFF_CORNERS),$(CHECK_DIR)/handoff_views/view_$(corner).txt)); \
 	$(CHECK_PYTHON) scripts/handoff_compare.py views --results $(CHECK_DIR)/handoff_views --corners $(CHECK_HANDOFF_CORNERS) \
-	  --limit 5 --report $(CHECK_DIR)/handoff_views.rpt > /dev/null; \
+	  --limit 5 --bound-ports $(CHECK_VIEW_BOUND_PORTS) --report $(CHECK_DIR)/handoff_views.rpt > /dev/null; \
 	$(call check_report,handoff_views)
 
 # the view's session reads the block session's port budgets, which make would otherwise delete
