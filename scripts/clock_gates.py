@@ -1,21 +1,15 @@
 #!/usr/bin/env python3
-"""Clock gating rule of the stage datapath, checked in every testbench run.
-
-prepare writes one simulator file list for each run of the testbench, with the
-RTL, the testbench and the checker that tb/clock_gate_check.sv binds into every
-stage. analyze reads each run's log and exit status and writes the report,
-whose last line is PASS or FAIL.
-"""
 import argparse
 import json
 import os
 import re
+import subprocess
 import sys
 
 parser = argparse.ArgumentParser(description="clock gating rule of the stage datapath in every bench run")
 steps = parser.add_subparsers(dest="step", required=True)
 prepare = steps.add_parser("prepare")
-prepare.add_argument("--design", required=True, help="design.json, for the RTL, the bench and its runs")
+prepare.add_argument("--design", required=True, help="the level's design description, for the RTL, the bench and its runs")
 prepare.add_argument("--models", nargs="+", required=True)
 prepare.add_argument("--checker", required=True)
 prepare.add_argument("--replace", nargs="*", default=[],
@@ -35,17 +29,25 @@ def run_folder(arguments):
 if args.step == "prepare":
     with open(args.design) as handle:
         design = json.load(handle)
-    root = os.path.dirname(os.path.abspath(args.design))
     replace = dict(item.split("=", 1) for item in args.replace)
-    files = []
-    for path in design["files"]:
-        files.append(os.path.abspath(replace.pop(path)) if path in replace else os.path.join(root, path))
-    if replace:
-        sys.exit("clock_gates: not an RTL file of the design: " + " ".join(replace))
-    sources = [os.path.abspath(model) for model in args.models] + files
-    sources += [os.path.join(root, path) for path in design["bench"]["files"]]
+    unknown = [path for path in replace if path not in design["files"]]
+    if unknown:
+        sys.exit("clock_gates: not an RTL file of the design: " + " ".join(unknown))
+    # the file list of make's bench targets, with paths from the checkout
+    bench_files = os.path.join(os.path.dirname(os.path.abspath(__file__)), "bench_files.py")
+    bench_list = subprocess.run([sys.executable, bench_files, args.design] + args.models, capture_output=True, text=True)
+    if bench_list.returncode != 0:
+        sys.exit("clock_gates: no file list of the bench: " + bench_list.stderr.strip())
+    sources = []
+    for line in bench_list.stdout.splitlines():
+        if line.startswith("+incdir+"):
+            sources.append("+incdir+" + os.path.abspath(line[len("+incdir+"):]))
+        elif line.startswith("+"):
+            sources.append(line)
+        elif line:
+            sources.append(os.path.abspath(replace.get(line, line)))
     sources.append(os.path.abspath(args.checker))
-    missing = [path for path in sources if not os.path.exists(path)]
+    missing = [path for path in sources if not path.startswith("+") and not os.path.exists(path)]
     if missing:
         sys.exit("clock_gates: missing " + " ".join(missing))
     period = design["clocks"][0]["period_ns"]

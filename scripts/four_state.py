@@ -8,7 +8,7 @@ import sys
 parser = argparse.ArgumentParser(description="four-state simulation of the control outputs after reset")
 steps = parser.add_subparsers(dest="step", required=True)
 prepare = steps.add_parser("prepare")
-prepare.add_argument("--design", help="design.json, for the RTL's file list")
+prepare.add_argument("--design", required=True, help="the level's design description, for its top and RTL")
 prepare.add_argument("--netlist", help="a netlist in place of the RTL")
 prepare.add_argument("--models", nargs="+", required=True)
 prepare.add_argument("--bench", required=True)
@@ -22,17 +22,22 @@ analyze.add_argument("--report", required=True)
 args = parser.parse_args()
 
 if args.step == "prepare":
-    sources = []
+    with open(args.design) as handle:
+        design = json.load(handle)
+    sources = [f"+define+DESIGN_TOP={design['top']}"]
     if args.netlist:
         sources.append("-nospecify")
         sources += [os.path.abspath(model) for model in args.models]
         sources.append(os.path.abspath(args.netlist))
     else:
-        with open(args.design) as handle:
-            design = json.load(handle)
-        root = os.path.dirname(os.path.abspath(args.design))
+        # paths of the description are relative to the checkout, as make gives them
+        sources += [f"+incdir+{os.path.abspath(folder)}" for folder in design.get("inc") or []]
+        defines = design.get("defines") or []
+        if isinstance(defines, dict):
+            defines = [name if value is None else f"{name}={value}" for name, value in defines.items()]
+        sources += [f"+define+{item}" for item in defines]
         sources += [os.path.abspath(model) for model in args.models]
-        sources += [os.path.join(root, path) for path in design["files"]]
+        sources += [os.path.abspath(path) for path in design["files"]]
     sources.append(os.path.abspath(args.bench))
     sources += args.plusargs
     missing = [path for path in sources if path.startswith("/") and not os.path.exists(path)]

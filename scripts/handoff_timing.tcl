@@ -13,7 +13,7 @@ if {[info exists ::env(TIMING_VIEW)]} {
   set top [open $::env(TIMING_TOP) w]
   puts $top "module handoff_top ([join $names {, }]);"
   foreach {- direction range name} $ports { puts $top "  $direction $range$name;" }
-  puts $top "  chaco_cgra block ([join [lmap name $names { string cat .$name ($name) }] {, }]);"
+  puts $top "  $::env(TIMING_BLOCK) block ([join [lmap name $names { string cat .$name ($name) }] {, }]);"
   puts $top "endmodule"
   close $top
   read_lef $::env(TIMING_LEF)

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser(description="scan shift through every chain of 
 steps = parser.add_subparsers(dest="step", required=True)
 prepare = steps.add_parser("prepare")
 prepare.add_argument("--netlist", required=True)
+prepare.add_argument("--top", required=True, help="module of the netlist that the bench instantiates")
 prepare.add_argument("--models", nargs="+", required=True)
 prepare.add_argument("--bench", required=True)
 prepare.add_argument("--work", required=True)
@@ -84,6 +85,8 @@ if args.step == "prepare":
     os.makedirs(args.work, exist_ok=True)
     with open(args.netlist) as handle:
         text = handle.read()
+    if not re.search(r"^\s*module\s+" + re.escape(args.top) + r"\b", text, re.M):
+        sys.exit(f"scan_shift: {args.netlist} holds no module {args.top}")
     netlist = os.path.join(args.work, "netlist.v")
     with open(netlist, "w") as handle:
         handle.write(text)
@@ -104,6 +107,7 @@ if args.step == "prepare":
 
     with open(os.path.join(args.work, "files.f"), "w") as handle:
         handle.write("-nospecify\n")
+        handle.write(f"+define+DESIGN_TOP={args.top}\n")
         for model in args.models:
             handle.write(os.path.abspath(model) + "\n")
         handle.write(os.path.abspath(netlist) + "\n")

@@ -1,7 +1,10 @@
-# checks of the project's own, beside the sign-off command: each writes build/checks/NAME.rpt, which
-# ends with PASS or FAIL, and fails the target on FAIL
+# checks of the project's own, beside the sign-off command: each writes $(CHECK_DIR)/NAME.rpt, which
+# ends with PASS or FAIL, and fails the target on FAIL. every path and name follows the level
 
 CHECK_LEVEL ?= $(LEVEL)
+CHECK_CONFIG ?= signoff/$(CHECK_LEVEL).toml
+CHECK_DESIGN ?= $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' $(CHECK_CONFIG))
+CHECK_BENCH_TOP ?= $(shell $(CHECK_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(CHECK_DESIGN))
 CHECK_DIR ?= build/$(CHECK_LEVEL)/checks
 CHECK_LAYOUT_DIR ?= build/$(CHECK_LEVEL)/layout
 CHECK_SYNTH_NETLIST ?= build/$(CHECK_LEVEL)/synth/$(CHECK_LEVEL).v
@@ -31,6 +34,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_MAX_INSERTION_PS := 350
 CHECK_MAX_SKEW_PS := 80
 CHECK_MAX_SLVT_PCT := 35
+# the leading wildcard also takes the derivative's wrapper instance (u_core.)
 CHECK_NETWORK_PATTERN := *u_network.operand*
 CHECK_SOURCE_PATTERNS := *u_exec.result* *u_memory.memory_word*
 
@@ -66,7 +70,7 @@ define shift_check
 @rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
 @{ $(CHECK_PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(2) \
 	--out $(CHECK_DIR)/$(1)/cells.v && \
-  $(CHECK_PYTHON) scripts/scan_shift.py prepare --netlist $(2) --bench tb/scan_shift_tb.sv $(3) \
+  $(CHECK_PYTHON) scripts/scan_shift.py prepare --netlist $(2) --top $(CHECK_LEVEL) --bench tb/scan_shift_tb.sv $(3) \
 	--models $(CHECK_DIR)/$(1)/cells.v tb/models/fakeram_256x128.v --work $(CHECK_DIR)/$(1) && \
   $(call check_simulate,scan_shift_tb,$(CHECK_DIR)/$(1)/files.f,$(CHECK_DIR)/$(1)/sim.log); \
 } > $(CHECK_DIR)/$(1)/prepare.log 2>&1; \
@@ -83,7 +87,7 @@ check-scan-shift-placed:
 # $(call xprop_check,name,source options,plusargs): control outputs after reset, from an unknown start
 define xprop_check
 @rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
-@{ $(CHECK_PYTHON) scripts/four_state.py prepare $(2) --bench tb/xprop_tb.sv \
+@{ $(CHECK_PYTHON) scripts/four_state.py prepare --design $(CHECK_DESIGN) $(2) --bench tb/xprop_tb.sv \
 	--files $(CHECK_DIR)/$(1)/files.f --plusargs $(3) && \
   $(call check_simulate,xprop_tb,$(CHECK_DIR)/$(1)/files.f,$(CHECK_DIR)/$(1)/sim.log); \
 } > $(CHECK_DIR)/$(1)/prepare.log 2>&1; \
@@ -92,7 +96,7 @@ $(CHECK_PYTHON) scripts/four_state.py analyze --name $(1) --log $(CHECK_DIR)/$(1
 endef
 
 check-four-state-rtl:
-	$(call xprop_check,four_state_rtl,--design design.json --models tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v,$(CHECK_PLUSARGS))
+	$(call xprop_check,four_state_rtl,--models tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v,$(CHECK_PLUSARGS))
 
 check-four-state-synth:
 	@mkdir -p $(CHECK_DIR)/models
@@ -106,11 +110,11 @@ check-four-state: check-four-state-rtl check-four-state-synth
 # bench run on the RTL; a replacement RTL=OTHER simulates a bad input
 define gate_check
 @rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
-@$(CHECK_PYTHON) scripts/clock_gates.py prepare --design design.json --checker tb/clock_gate_check.sv \
+@$(CHECK_PYTHON) scripts/clock_gates.py prepare --design $(CHECK_DESIGN) --checker tb/clock_gate_check.sv \
 	--models tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v $(addprefix --replace ,$(2)) \
 	--work $(CHECK_DIR)/$(1) > $(CHECK_DIR)/$(1)/prepare.log 2>&1; \
 test ! -e $(CHECK_DIR)/$(1)/runs.txt || while read -r folder arguments; do \
-	$(call check_simulate,chaco_cgra_tb,$(CHECK_DIR)/$(1)/$$folder/files.f,$(CHECK_DIR)/$(1)/$$folder/sim.log); \
+	$(call check_simulate,$(CHECK_BENCH_TOP),$(CHECK_DIR)/$(1)/$$folder/files.f,$(CHECK_DIR)/$(1)/$$folder/sim.log); \
 	echo $$? > $(CHECK_DIR)/$(1)/$$folder/status; \
 done < $(CHECK_DIR)/$(1)/runs.txt; \
 $(CHECK_PYTHON) scripts/clock_gates.py analyze --name $(1) --work $(CHECK_DIR)/$(1) \
@@ -180,7 +184,7 @@ check-handoff-sdc:
 
 $(CHECK_DIR)/handoff_sdc/block_%.txt:
 	@TIMING_CORNER=$(lastword $(subst _, ,$*)) TIMING_DEF=$(CHECK_FINAL_DEF) \
-	  TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/chaco_cgra_$(firstword $(subst _, ,$*)).sdc \
+	  TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_$(firstword $(subst _, ,$*)).sdc \
 	  TIMING_SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$(lastword $(subst _, ,$*)).spef TIMING_RESULT=$@ \
 	  $(call handoff_timing,$(@:.txt=.log))
 
@@ -196,17 +200,17 @@ check-handoff-views:
 # the view's session reads the block session's port budgets, which make would otherwise delete
 .PRECIOUS: $(CHECK_DIR)/handoff_views/block_func_%.txt
 $(CHECK_DIR)/handoff_views/block_func_%.txt:
-	@TIMING_CORNER=$* TIMING_DEF=$(CHECK_FINAL_DEF) TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/chaco_cgra_func.sdc \
-	  TIMING_SPEF=$(CHECK_LAYOUT_DIR)/chaco_cgra.spef TIMING_PORTS=1 TIMING_TOP_SDC=$(@D)/top_$*.sdc TIMING_RESULT=$@ \
+	@TIMING_CORNER=$* TIMING_DEF=$(CHECK_FINAL_DEF) TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_func.sdc \
+	  TIMING_SPEF=$(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).spef TIMING_PORTS=1 TIMING_TOP_SDC=$(@D)/top_$*.sdc TIMING_RESULT=$@ \
 	  $(call handoff_timing,$(@:.txt=.log))
 
 $(CHECK_DIR)/handoff_views/view_%.txt: $(CHECK_DIR)/handoff_views/block_func_%.txt
-	@TIMING_CORNER=$* TIMING_LEF=$(CHECK_LAYOUT_DIR)/chaco_cgra.lef TIMING_VIEW=$(CHECK_LAYOUT_DIR)/chaco_cgra_$(CHECK_VIEW_$*).lib \
-	  TIMING_NETLIST=$(CHECK_FINAL_NETLIST) TIMING_TOP=$(@D)/top_$*.v TIMING_SDC=$(@D)/top_$*.sdc TIMING_PORTS=1 \
+	@TIMING_CORNER=$* TIMING_LEF=$(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).lef TIMING_VIEW=$(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_$(CHECK_VIEW_$*).lib \
+	  TIMING_NETLIST=$(CHECK_FINAL_NETLIST) TIMING_BLOCK=$(CHECK_LEVEL) TIMING_TOP=$(@D)/top_$*.v TIMING_SDC=$(@D)/top_$*.sdc TIMING_PORTS=1 \
 	  TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
 
-# every check fails once on a bad input, for the reason that it names. the clock tree's fault is the
-# placed layout, which has none
+# every check fails once on a bad input, for the reason that it names. the small scan netlist takes the
+# level's module name, and the clock tree's fault is the placed layout, which has none
 CHECK_FAULTS := $(CHECK_DIR)/faults
 CHECK_FAULT_DEF = $(firstword $(wildcard $(CHECK_FINAL_DEF)) $(CHECK_PLACED_DEF))
 
@@ -222,7 +226,8 @@ endef
 
 check-faults:
 	@rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS)
-	$(call expect_fail,scan_shift,check-scan-shift CHECK_FINAL_NETLIST=tests/cases/scan_no_lockup.v,the chains shift)
+	@sed 's/^module [A-Za-z0-9_]* /module $(CHECK_LEVEL) /' tests/cases/scan_no_lockup.v > $(CHECK_FAULTS)/scan_no_lockup.v
+	$(call expect_fail,scan_shift,check-scan-shift CHECK_FINAL_NETLIST=$(CHECK_FAULTS)/scan_no_lockup.v,the chains shift)
 	$(call expect_fail,four_state_rtl,check-four-state-rtl CHECK_PLUSARGS=+skip_presetn,apb_pslverr unknown)
 	$(call expect_fail,clock_insertion_ss,check-clock-insertion-ss CHECK_FINAL_DEF=$(CHECK_PLACED_DEF),insertion)
 	@sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(CHECK_PLACED_NETLIST) > $(CHECK_FAULTS)/slvt_everywhere.v
@@ -233,8 +238,8 @@ check-faults:
 	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b0;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_shut.sv
 	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_NAME=clock_gates_shut CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
 	$(call expect_fail,sram_abstract_spacing,check-sram-abstract-spacing CHECK_PLANT=1,that no SRAM abstract gives alone)
-	@mkdir -p $(CHECK_FAULTS)/sdc; sed 's/-period 1176.000000/-period 1166.000000/' $(CHECK_LAYOUT_DIR)/chaco_cgra_func.sdc \
-	  > $(CHECK_FAULTS)/sdc/chaco_cgra_func.sdc
+	@mkdir -p $(CHECK_FAULTS)/sdc; sed 's/-period 1176.000000/-period 1166.000000/' $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_func.sdc \
+	  > $(CHECK_FAULTS)/sdc/$(CHECK_LEVEL)_func.sdc
 	$(call expect_fail,handoff_sdc,check-handoff-sdc CHECK_HANDOFF_SDC_DIR=$(CHECK_FAULTS)/sdc CHECK_HANDOFF_MODES=func CHECK_HANDOFF_CORNERS=SS,differs by)
 	$(call expect_fail,handoff_views,check-handoff-views CHECK_HANDOFF_CORNERS=SS CHECK_VIEW_SS=fast,differs by)
 	@test ! -e $(CHECK_FAULTS)/missed

@@ -16,7 +16,8 @@ module scan_shift_tb;
 
   always @(clk) pclk <= #(pclk_lag) clk;
 
-  chaco_cgra u_dut (
+  // the level's top, given by the check (chaco_cgra or chaco_cgra_s6)
+  `DESIGN_TOP u_dut (
     .clk         (clk),
     .rst_n       (1'b1),
     .pclk        (pclk),

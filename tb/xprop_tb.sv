@@ -52,7 +52,8 @@ module xprop_tb;
   wire          irq;
   wire  [7:0]   scan_out;
 
-  chaco_cgra u_dut (
+  // the level's top, given by the check (chaco_cgra or chaco_cgra_s6)
+  `DESIGN_TOP u_dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
