@@ -14,7 +14,7 @@ from array_model import (THREADS, LOOP, DELAY, RADDR, WADDR, STAGE_ENABLE, INFO,
 from script import Script
 
 STAGES = 5
-OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
 ZERO_CODE = 15
 IMM_CODE = 14
 
@@ -284,16 +284,16 @@ def fma_sweep_nest(script, rng):
         script.write_lanes(operand, 0, words[operand])
 
     # both halves hold the same value, so every unit computes every vector
-    halves = [(1, 1), (0, 0), (1, 0), (0, 1), (1, 1)]
-    for stage in range(5):
+    halves = [(1, 1), (0, 0), (1, 0), (0, 1)]
+    for stage in range(script.stages):
         a_code, b_code, c_code = (memory_code(stage, source) for source in range(3))
-        word = opcfg(FMA, a_code, b_code, c_code, *halves[stage], add_sel=0, init0_sel=0, init1_sel=0, wb_mode=1)
+        word = opcfg(FMA, a_code, b_code, c_code, *halves[stage % 4], add_sel=0, init0_sel=0, init1_sel=0, wb_mode=1)
         configure(script, stage, 1, rows, rstride1=1, wbase=0x80, wstride1=1, target=1, threads=[word] * 4)
-    script.set(STAGE_ENABLE, 0x1F)
+    script.set(STAGE_ENABLE, (1 << script.stages) - 1)
     script.start()
     script.wait_done(0x2000)
     script.check_status()
-    for stage in range(5):
+    for stage in range(script.stages):
         read_results(script, stage, 0x80, rows)
 
 
@@ -333,15 +333,20 @@ def integer_nest(script, rng, rows):
             opcfg(IADD, result_code(4, 3), memory_code(4, 2), ZERO_CODE, add_sel=0, wb_mode=1),
             (opcfg(XOR, result_code(4, 4), IMM_CODE, 2 * stages + 1, add_sel=0, wb_mode=1), 0xA5A5A5A5)],
     }
+    if stages > 5:
+        plan[5] = [opcfg(PASS, result_code(5, 0), wb_mode=1),
+                   opcfg(PASS, memory_code(5, 0), wb_mode=1),
+                   (opcfg(IADD, result_code(5, 4), IMM_CODE, memory_code(5, 1), add_sel=0, wb_mode=1), 0x13579BDF),
+                   opcfg(SAD, memory_code(5, 2), result_code(5, 2), result_code(5, 5), add_sel=0, wb_mode=1)]
     for stage, threads in plan.items():
         n0 = 4 if stage == 3 else 1
         configure(script, stage, n0, rows // n0, rstride0=1, rstride1=n0, wbase=0xA0, wstride1=1, target=1,
                   threads=threads)
-    script.set(STAGE_ENABLE, 0x1F)
+    script.set(STAGE_ENABLE, (1 << stages) - 1)
     script.start()
     script.wait_done(0x2000)
     script.check_status()
-    for stage in range(5):
+    for stage in range(stages):
         read_results(script, stage, 0xA0, rows // 4 if stage == 3 else rows)
 
     # second nest: the other reserved operations, and every zero select code as A and C of an add
@@ -578,7 +583,7 @@ def rmw_distance_section(script, rng):
 
 def write_back_modes_section(script, rng):
     script.comment("mixed thread write-back modes, read-modify-write and second base")
-    for stage in range(5):
+    for stage in range(script.stages):
         script.write_lanes(stage, 0x20, random_rows(rng, 6))
         script.write_lanes(stage, 0x30, random_rows(rng, 4))
 
@@ -591,15 +596,16 @@ def write_back_modes_section(script, rng):
         2: (1, [1, 0, 0, 0]),
         3: (1, [0, 1, 2, 1]),
         4: (0, [0, 3, 0, 3]),
+        5: (0, [2, 2, 1, 0]),
     }
-    for stage, (target, modes) in plans.items():
+    for stage, (target, modes) in list(plans.items())[:script.stages]:
         threads = [thread(mode, 0x1000 * (stage + 1) + t + 1) for t, mode in enumerate(modes)]
         configure(script, stage, 3, 2, rbase=0x20, rstride0=1, rstride1=3, wbase=0x31, wstride1=2, target=target,
                   threads=threads)
-    script.set(STAGE_ENABLE, 0x1F)
+    script.set(STAGE_ENABLE, (1 << script.stages) - 1)
     script.start()
     script.wait_done(0x400)
-    for stage in range(5):
+    for stage in range(script.stages):
         script.read(stage, 0x20, 6)
         script.read(stage, 0x30, 4)
 
@@ -772,7 +778,7 @@ def main():
     global STAGES, CONV_OUTPUTS
     parser = argparse.ArgumentParser()
     parser.add_argument("--stages", type=int, default=STAGES)
-    parser.add_argument("--output", default=OUTPUT)
+    parser.add_argument("--output", help="folder of the command files (default tests/cases for five stages, tests/cases_s6 for six)")
     parser.add_argument("--channels", type=int, default=CONV_OUTPUTS)
     arguments = parser.parse_args()
 
@@ -783,12 +789,13 @@ def main():
         parser.error("the convolution needs at least two output channels")
     STAGES = arguments.stages
     CONV_OUTPUTS = arguments.channels
-    os.makedirs(arguments.output, exist_ok=True)
+    output = arguments.output or os.path.join(CASES, "cases" if STAGES == 5 else "cases_s%d" % STAGES)
+    os.makedirs(output, exist_ok=True)
     for name, builder in (("ops", build_ops), ("conv", build_conv), ("review", build_review), ("shadows", build_shadows)):
         script = builder()
         if operations.tiny_window_hits:
             raise AssertionError("a result lies just below 2^-126, where the flush depends on tininess detection")
-        script.finish(os.path.join(arguments.output, name + ".txt"))
+        script.finish(os.path.join(output, name + ".txt"))
         print("%s: %d lines, %d nests" % (name, len(script.lines), script.nest_count))
 
 
