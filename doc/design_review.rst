@@ -134,7 +134,7 @@ The move from six stages to five and from a U with turned SRAMs to upright ones 
      - operand network report
    * - DR-22
      - low
-     - The efficiency window starts at the first start, so the tile load (793 beats) is left out. With the tile load counted, eight output channels per tile would give 94.8%.
+     - The efficiency window starts at the first start, so the tile load (793 beats) is left out. With the tile load counted, eight output channels per tile give 94.52%.
      - The figure counts from the tile's first load beat to the last drain beat of its last output channel, so every tile load is in it. The host writes the first nest's configuration before the tile load, and the twelve channels of the workload give 96.07%. Nine channels per tile is the least count that meets the target (95.03%, against 94.52% for eight), derived in 'Convolution mapping'.
      - run ``workload``, and the same run on generated command files of eight and nine channels
    * - DR-23
