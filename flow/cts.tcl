@@ -98,6 +98,7 @@ dict for {name net} $sram_clocks {
   set taps {}
   foreach {buffer tap} [tree_nets $net] {
     if {[string match sram_clock* [$buffer getName]]} continue
+    if {![string match $sram_tap_nets [$tap getName]]} continue
     lassign [$buffer getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
     if {$distance <= $sram_tap_radius} { lappend taps [list $distance $buffer $tap] }

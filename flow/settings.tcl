@@ -95,6 +95,9 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BU
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set sram_tap_radius 80
+# branch nets get the tree's wider rule and upper layers, so the estimate read one
+# 60 ps late against its routed arrival: SRAMs tap leaves alone
+set sram_tap_nets clknet_leaf_*
 set max_skew 60
 set pclk_delay_cell BUFx4f_ASAP7_75t_L
 set pclk_delay_limit 24
