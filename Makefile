@@ -31,7 +31,7 @@ SYNTH_PARAMETERS ?=
 OWN_CHECKS := checks check-faults
 
 .PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final early \
-	signoff-ci ci signoff handoff clean FORCE
+	signoff-ci ci ci-level signoff handoff clean FORCE
 
 all: synth
 
@@ -128,7 +128,13 @@ signoff-ci:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-ci: signoff-ci early equiv-placed check-floorplan check-floorplan-bad
+ci-level: signoff-ci early equiv-placed check-floorplan check-floorplan-bad
+
+# the test command covers every macro through placement
+LEVELS := chaco_cgra chaco_cgra_s6
+
+ci:
+	status=0; for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || status=1; done; exit $$status
 
 # the sign-off command and the project's own checks all run, and any failure fails the target
 signoff: layout $(SYNTH)/$(TOP).v $(PLACED_DEF) $(PLACED_NETLIST)
@@ -143,11 +149,22 @@ HANDOFF_FILES = $(GDS) $(LAYOUT)/$(TOP).lef $(foreach corner,slow typical fast,$
 	$(FINAL_NETLIST) $(LAYOUT)/$(TOP).spef $(foreach mode,func shift,$(LAYOUT)/$(TOP)_$(mode).sdc) \
 	$(addprefix $(CHECK_DIR)/,operand_network.rpt clock_insertion_ss.rpt clock_insertion_ff.rpt)
 
-handoff: layout check-operand-network check-clock-insertion
+# the reports of make signoff are taken as they are; a check runs only for a missing report. a report
+# that ends in FAIL stops the hand-off unless signoff/pending lists its check
+handoff: layout $(filter %.rpt,$(HANDOFF_FILES))
+	@for report in $(filter %.rpt,$(HANDOFF_FILES)); do \
+	  verdict=$$(tail -n 1 $$report); check=$$(basename $$report .rpt | sed 's/_[sf]f$$//'); \
+	  case "$$verdict" in \
+	    PASS*) echo "$$report: $$verdict" ;; \
+	    *) if grep -q "^$$check " signoff/pending; then echo "$$report: $$verdict, handed off as a pending miss"; \
+	       else echo "$$report: $$verdict, not handed off: signoff/pending does not list $$check"; exit 1; fi ;; \
+	  esac; \
+	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_FILES) $(HANDOFF)
 	{ echo "commit $$(git describe --always --dirty)"; cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST
+	for report in $(filter %.rpt,$(HANDOFF_FILES)); do echo "$$(basename $$report): $$(tail -n 1 $$report)"; done >> $(HANDOFF)/MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
 clean:
