@@ -336,7 +336,7 @@ def integer_nest(script, rng, rows):
     if stages > 5:
         plan[5] = [opcfg(PASS, result_code(5, 0), wb_mode=1),
                    opcfg(PASS, memory_code(5, 0), wb_mode=1),
-                   (opcfg(IADD, result_code(5, 4), IMM_CODE, memory_code(5, 1), add_sel=0, wb_mode=1), 0x13579BDF),
+                   (opcfg(IADD, result_code(5, 4), IMM_CODE, result_code(5, 0), add_sel=0, wb_mode=1), 0x13579BDF),
                    opcfg(SAD, memory_code(5, 2), result_code(5, 2), result_code(5, 5), add_sel=0, wb_mode=1)]
     for stage, threads in plan.items():
         n0 = 4 if stage == 3 else 1
@@ -677,6 +677,27 @@ def chain_section(script, rng):
     script.read(2, 0x78, 8)
 
 
+def every_stage_section(script, rng):
+    script.comment("every stage: start delays of two and three rotations, the network addend after the first tap, "
+                   "and read-modify-write that keeps the lanes of threads without write-back")
+    stages = script.stages
+    for stage in range(stages):
+        script.write_lanes(stage, 0x90, random_rows(rng, 6))
+    for stage in range(stages):
+        threads = [
+            (opcfg(IADD, 1, IMM_CODE, ZERO_CODE, add_sel=2, init0_sel=1, init1_sel=1, wb_mode=1), 0x100 * (stage + 1)),
+            (opcfg(IADD, 1, ZERO_CODE, IMM_CODE, add_sel=0, init0_sel=1, init1_sel=1, wb_mode=1), 0x01000001 * (stage + 1)),
+            (opcfg(XOR, 1, IMM_CODE, ZERO_CODE, wb_mode=0), 0xFFFFFFFF),
+            (opcfg(ISUB, 1, IMM_CODE, ZERO_CODE, add_sel=2, init0_sel=1, init1_sel=1, wb_mode=2), 0x10 + stage),
+        ]
+        configure(script, stage, 3, 2, delay=2 + stage % 2, rbase=0x90, rstride0=1, rstride1=3, threads=threads)
+    script.set(STAGE_ENABLE, (1 << stages) - 1)
+    script.start()
+    script.wait_done(0x400)
+    for stage in range(stages):
+        script.read(stage, 0x90, 6)
+
+
 def shadow_section(script, rng):
     """Every shadow of the next nest is written while a long nest runs, then starts are held and refused."""
     stages = script.stages
@@ -761,6 +782,11 @@ def build_review():
     subset_section(script, rng)
     script.mark("chain")
     chain_section(script, rng)
+
+    # the five-stage files stay as released, so this section is written for six stages only
+    if script.stages > 5:
+        script.mark("every_stage")
+        every_stage_section(script, rng)
     script.mark("review_done")
     return script
 
