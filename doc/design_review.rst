@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it, and the revised plan was reviewed again in the same way. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the review of the revised plan. Every fix stands in 'Specification' or 'Interface'. Bench runs are named as in 'Verification'.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it, and the revised plan was reviewed again in the same way. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the review of the revised plan. DR-24 to DR-26 come from the review of the plan for the six-stage derivative ``chaco_cgra_s6``. Every fix stands in 'Specification', 'Interface' or 'Convolution mapping'. Bench runs are named as in 'Verification'.
 
 .. list-table::
    :header-rows: 1
@@ -142,4 +142,18 @@ The move from six stages to five and from a U with turned SRAMs to upright ones 
      - The floorplan's least core height leaves out the halo under the lower SRAM of a side column, so a netlist 1% smaller would pass the rule with short rows under the columns.
      - The height rule counts both SRAMs, their gap, the halo and the row band.
      - floorplan check
-
+   * - DR-24
+     - high
+     - The derivative's locked limits hold a goal of at least 5.70 on ``bench_conv_fma_per_cycle`` (95% of six FMAs per cycle), but the workload run prints no such figure, so the derivative could never pass its goals.
+     - The workload run of both macros also prints ``FIGURE conv_fma_per_cycle``, the useful FMAs over the cycles of the efficiency's window. The five-stage record keeps its figures and gains this one.
+     - run ``workload`` on both macros, the derivative's sign-off ``goals``, the ``record`` check of both macros
+   * - DR-25
+     - high
+     - Much of the project outside the RTL parameter is fixed at five stages: the testbench's stage count, the command files, the scan shift and four-state benches, and the make defaults of the own checks, which would read the five-stage block's reports for the derivative. A parameter given only to synthesis leaves the sign-off checks reading five stages.
+     - A port-for-port top ``chaco_cgra_s6`` fixes ``STAGE_COUNT`` at 6 and is the derivative's design top. Its testbench top takes its stage count and case folder from its design description, its command files are generated for six stages, and every make default and own check derives its paths from the level name (``LEVEL``). Instance patterns allow for the wrapper instance ``u_core``.
+     - the twelve runs, coverage and mutants of ``chaco_cgra_s6``; the five-stage sign-off with its record check passing; the own checks of each level reading only that level's build folder
+   * - DR-26
+     - medium
+     - At six stages the tile load gains a zero row and the last drain a sixth burst, so the efficiency window's fixed overhead grows and nine output channels per tile fall below 95%, although the mapping stated that nine are enough for any stage count.
+     - The mapping derives the overhead for each stage count and states the least channel count per tile for each macro: nine for ``chaco_cgra`` and ten for ``chaco_cgra_s6``.
+     - run ``workload`` of each macro on generated command files at its least channel count and one fewer, figures in 'Convolution mapping'
