@@ -209,6 +209,14 @@ $(CHECK_DIR)/handoff_views/view_%.txt: $(CHECK_DIR)/handoff_views/block_func_%.t
 	  TIMING_NETLIST=$(CHECK_FINAL_NETLIST) TIMING_BLOCK=$(CHECK_LEVEL) TIMING_TOP=$(@D)/top_$*.v TIMING_SDC=$(@D)/top_$*.sdc TIMING_PORTS=1 \
 	  TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
 
+# the reports that hand-off takes: a check runs again only when its report is missing or older than
+# the layout, and its verdict stays in the report for hand-off to read
+$(CHECK_DIR)/operand_network.rpt: $(CHECK_FINAL_DEF)
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-operand-network
+
+$(CHECK_DIR)/clock_insertion_%.rpt: $(CHECK_FINAL_DEF)
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-insertion-$*
+
 # every check fails once on a bad input, for the reason that it names. the small scan netlist takes the
 # level's module name, and the clock tree's fault is the placed layout, which has none
 CHECK_FAULTS := $(CHECK_DIR)/faults
