@@ -185,7 +185,7 @@ Every landing runs ``make ci`` (called by ``.ci/run``): the sign-off command's l
 Project checks
 --------------
 
-These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the key given here. ``make signoff`` runs them all on the final layout (``make -f signoff/checks.mk checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, ``gate_force`` held at 1 and at 0, and an M4 shape planted 24 nm beyond a wire's end.
+These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the key given here. ``make signoff`` runs them all on the final layout (``make checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, ``gate_force`` held at 1 and at 0, an M4 shape planted 24 nm beyond a wire's end, a functional hand-off SDC whose ``clk`` period is 10 ps short, and the FF view timed at SS.
 
 .. list-table::
    :header-rows: 1
@@ -223,17 +223,59 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - reads the final GDS in KLayout with pin shapes counted as metal and finds every place on the die where M4 shapes face each other closer than 40 nm across their ends (the kit's rule M4.S.2, minimum horizontal spacing of M4), then the places that each SRAM's abstract gives alone at its placement; it stands in for the sign-off command's ``drc`` item ``rule/M4.S.2``, which judges the abstract's own shapes and is pending; the bad input plants one M4 shape 24 nm beyond a wire's end
      - no marker but the abstracts' own
      - ``sram_abstract_spacing``
+   * - hand-off constraints
+     - times the routed block with each mode's hand-off SDC and sign-off's parasitics at SS, TT and FF, and compares the worst setup and hold slack with sign-off's own
+     - 1 ps
+     - ``handoff_sdc``
+   * - hand-off views
+     - times one instance of each corner's Liberty view at a top that passes every port through, under the block's port budgets, and compares each port's worst slack with the block's on the hand-off SPEF; only the path delay bounds of ``rst_n`` and ``presetn`` may differ by more, because they leave out the clock latency that the views' arcs hold
+     - 5 ps
+     - ``handoff_views``
    * - floorplan check
-     - holds the placed design and the flow's settings to the floorplan: starting utilization, aspect ratio, SRAM edges and orientations (R0, MX, MY or R180 only), keep-outs, pins on the south edge, supply pins on M9, signal layers M1 to M7, scan chains and their lengths
+     - holds the placed design and the flow's settings to the floorplan: starting utilization, aspect ratio, as many SRAMs as the level's netlist holds, each at the place and orientation (R0, MX, MY or R180 only) that the settings plan for that count, the stages in ring order clockwise from the south-west corner over the west, north and east edges, keep-outs, pins on the south edge, supply pins on M9, signal layers M1 to M7, scan chains and their lengths
      - as in 'Specification'
      - ``floorplan``
 
 Flat timing across a hierarchy does not apply, because the block is hardened flat.
 
+Levels
+~~~~~~
+
+The checks run for one macro at a time, the level named by ``LEVEL``: ``chaco_cgra`` (the default) or the six-stage ``chaco_cgra_s6``. Every path and name that a check reads is derived from the level, so a check of one macro never reads the other's files. For a level ``L`` they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - input
+     - file for level ``L``
+   * - configuration and design description
+     - ``signoff/L.toml`` and the description that it names (``design.json``, ``designs/chaco_cgra_s6.json``)
+   * - design top of the scan shift and four-state testbenches
+     - ``L``, given to the simulator as the define ``DESIGN_TOP``
+   * - testbench of the clock gating check
+     - the RTL, testbench files and top of the design description (``chaco_cgra_tb``, ``chaco_cgra_s6_tb``)
+   * - synthesized netlist
+     - ``build/L/synth/L.v``
+   * - placed and final layout
+     - ``L_placed.v``, ``L_placed.def``, ``L.v``, ``L.def`` and ``L.gds`` in ``build/L/layout``
+   * - hand-off files
+     - ``L_func.sdc``, ``L_shift.sdc``, ``L.spef``, ``L.lef`` and ``L_slow.lib``, ``L_typical.lib``, ``L_fast.lib`` in ``build/L/layout``; the views' top instantiates the cell ``L``
+   * - sign-off results
+     - ``build/signoff/L/report.json`` and ``build/signoff/L/parasitics``
+   * - floorplan check
+     - ``5_scan_stitch.def`` and ``6_place.def`` in ``build/L/layout``, the SRAM count of ``build/L/synth/L.v``, and the bad input ``tests/cases/floorplan_bad_L.def``
+   * - reports
+     - ``build/L/checks``, or the folder given as ``CHECK_DIR``
+
+The instance patterns of the operand network check begin with a wildcard, so they also find the derivative's registers under its wrapper instance ``u_core``. The bad scan netlist ``tests/cases/scan_no_lockup.v`` is written once, and ``check-faults`` gives its module the level's name before the run. The other faults are made from the level's own files.
+
+``make handoff`` takes the operand network and insertion reports that ``make signoff`` left in ``build/L/checks`` and runs a check again only where its report is missing or older than the final DEF. A report whose last line is not ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check, and the manifest records the last line of each report.
+
 Results
 -------
 
-Each figure names the run that gave it. "Sign-off run" is the whole run ``signoff run signoff/chaco_cgra.toml -j 8`` recorded in 'Runs' as 'Sign-off of the five-stage layout', on the layout of flow commit 8f31994 and RTL freeze commit 5709f99. The release run, ``make signoff`` on a clean clone of commit 895cfab (record 'Clean rebuild, other DRC draws and the SRAM abstract'), rebuilt that layout and gave the same figures, and ran every own check below; its report excerpts are in ``signoff/reports/``. "Function run" is ``signoff run signoff/chaco_cgra.toml --only lock,design,bench,coverage,mutants -j 4`` at commit 50efda5, after the efficiency window of the workload was changed (record 'Sustained workload over the tile load').
+The figures are those of the five-stage ``chaco_cgra``, and each names the run that gave it. "Sign-off run" is the whole run ``signoff run signoff/chaco_cgra.toml -j 8`` recorded in 'Runs' as 'Sign-off of the five-stage layout', on the layout of flow commit 8f31994 and RTL freeze commit 5709f99. The release run, ``make signoff`` on a clean clone of commit 895cfab (record 'Clean rebuild, other DRC draws and the SRAM abstract'), rebuilt that layout and gave the same figures, and ran every own check below; its report excerpts are in ``signoff/reports/``. "Function run" is ``signoff run signoff/chaco_cgra.toml --only lock,design,bench,coverage,mutants -j 4`` at commit 50efda5, after the efficiency window of the workload was changed (record 'Sustained workload over the tile load').
 
 .. list-table::
    :header-rows: 1
