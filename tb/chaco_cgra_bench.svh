@@ -2311,6 +2311,8 @@
           fail($sformatf("APB access %0d after the rst_n release ended with pslverr after a normal one", i));
         if (apb_setup_time - release_time > 80.0)
           fail($sformatf("APB access %0d, %0.1f ns after the rst_n release, still ended with pslverr", i, apb_setup_time - release_time));
+        if (apb_wait_states != 0)
+          fail($sformatf("APB access %0d after the rst_n release ended with pslverr after %0d wait states, expected none", i, apb_wait_states));
       end
       else
         normal_seen = 1;
