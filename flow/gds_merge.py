@@ -33,7 +33,7 @@ if missing:
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-top.name = "chaco_cgra"
+top.name = design
 # no time stamps, so that the same layout gives the same file and checksum
 options = pya.SaveLayoutOptions()
 options.gds2_write_timestamps = False

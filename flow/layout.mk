@@ -64,7 +64,7 @@ $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_%.lib: flow/views.tcl $(LAYOUT_DIR)/10_final.odb 
 	  || { tail -n 20 $(LAYOUT_DIR)/views_$*.out; exit 1; }
 
 $(LAYOUT_DIR)/$(LAYOUT_DESIGN).gds: flow/gds_merge.py $(LAYOUT_DIR)/$(LAYOUT_DESIGN).def
-	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(LAYOUT_DIR)/$(LAYOUT_DESIGN).def -rd out=$@ \
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(LAYOUT_DIR)/$(LAYOUT_DESIGN).def -rd design=$(LAYOUT_DESIGN) -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) > $(LAYOUT_DIR)/gds_merge.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds_merge.log; exit 1; }
 
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
