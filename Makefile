@@ -23,6 +23,8 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 SIM_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v
+# the bench files include their shared body
+BENCH_HEADERS := $(wildcard tb/*.svh)
 
 # synthesis takes the rtl's own parameters unless a trial names others (STAGE_COUNT=5)
 SYNTH_PARAMETERS ?=
@@ -74,7 +76,7 @@ synth: $(SYNTH)/$(TOP).v
 
 # simulation
 $(STAMPS)/bench: FORCE
-	$(call stamp,$(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS) $(DESIGN_JSON),$(shell verilator --version) $(SIM_VERSION))
+	$(call stamp,$(DESIGN_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(SIM_MODELS) $(DESIGN_JSON),$(shell verilator --version) $(SIM_VERSION))
 
 $(SIM)/files.f: $(STAMPS)/bench scripts/bench_files.py
 	mkdir -p $(@D)
