@@ -2,6 +2,7 @@ name,figure,value
 chaco_cgra,bench_axi_drain_beat_pct,100
 chaco_cgra,bench_axi_load_beat_pct,100
 chaco_cgra,bench_conv_efficiency_pct,96.07
+chaco_cgra,bench_conv_fma_per_cycle,4.803
 chaco_cgra,bench_cycles,28780
 chaco_cgra,cell_area_um2,9988.61
 chaco_cgra,core_area_um2,34056.8
