@@ -9,12 +9,29 @@ proc read_kit_lef {} {
   read_lef $platform/lef/fakeram_256x128.lef
 }
 
+# the kit's clock gate arc from CLK to GCLK holds a when condition under which the timer passes no
+# rising edge while SE is held at 1, so in shift the gated registers went untimed; a copy without
+# the condition is read in place of each sequential library
+proc read_sequential_liberty {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text]
+  if {$count == 0} { error "no clock gate arc with an SE condition in $path" }
+  set channel [file tempfile copy kit_sequential.lib]
+  puts -nonewline $channel $text
+  close $channel
+  read_liberty $copy
+  file delete $copy
+}
+
 # one corner a session: SS, TT or FF
 proc read_kit_liberty {corner} {
   global platform
   foreach flavor {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] 0]
+      set path [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] 0]
+      if {$group eq "SEQ"} { read_sequential_liberty $path } else { read_liberty $path }
     }
   }
   read_liberty $platform/lib/NLDM/fakeram_256x128.lib
