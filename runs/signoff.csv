@@ -17,3 +17,21 @@ chaco_cgra,setup_slack_ns,0.090458
 chaco_cgra,synth_cells,47357
 chaco_cgra,timed_endpoints,59125
 chaco_cgra,wire_length_um,549813
+chaco_cgra_s6,bench_axi_drain_beat_pct,100
+chaco_cgra_s6,bench_axi_load_beat_pct,100
+chaco_cgra_s6,bench_conv_efficiency_pct,95.96
+chaco_cgra_s6,bench_conv_fma_per_cycle,5.757
+chaco_cgra_s6,bench_cycles,28813
+chaco_cgra_s6,cell_area_um2,11708.7
+chaco_cgra_s6,core_area_um2,40320.2
+chaco_cgra_s6,die_area_um2,41192.3
+chaco_cgra_s6,excepted_endpoints,188
+chaco_cgra_s6,exceptions,9
+chaco_cgra_s6,hold_slack_ns,0.010391
+chaco_cgra_s6,max_delays_ns,1.176
+chaco_cgra_s6,period_ns,1.176
+chaco_cgra_s6,power_mw,64.7376
+chaco_cgra_s6,setup_slack_ns,0.136895
+chaco_cgra_s6,synth_cells,55844
+chaco_cgra_s6,timed_endpoints,68384
+chaco_cgra_s6,wire_length_um,671777
