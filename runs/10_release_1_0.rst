@@ -48,7 +48,7 @@ The sign-off command took 48 minutes, beside four DRC draws of two threads each.
 Release run
 -----------
 
-``make signoff``, then ``make handoff``, on a fresh clone of commit 5195947, tagged ``v1.0``, with an empty ``HOME`` and an empty ``build/``, the locked limits beside the clone and the default threads (four for synthesis and layout, eight for the sign-off command). ``make signoff`` rebuilt synthesis, the layout to GDS (about five minutes, clock tree 111 s, routing 45 s, ECO 40 s), the hand-off constraints and the three timing views, then ran the sign-off command (33 minutes), the equivalence of the final netlist, every own check and the ten faults. It exited 0 after 61 minutes, and ``make handoff`` exited 0 after 30 seconds::
+``make signoff``, then ``make handoff``, on a fresh clone of commit 5195947 (release 1.0), with an empty ``HOME`` and an empty ``build/``, the locked limits beside the clone and the default threads (four for synthesis and layout, eight for the sign-off command). ``make signoff`` rebuilt synthesis, the layout to GDS (about five minutes, clock tree 111 s, routing 45 s, ECO 40 s), the hand-off constraints and the three timing views, then ran the sign-off command (33 minutes), the equivalence of the final netlist, every own check and the ten faults. It exited 0 after 61 minutes, and ``make handoff`` exited 0 after 30 seconds::
 
     PASS  drc          3 of 3 items passed, 1893 s
             note: nothing fails under the pending row chaco_cgra:drc:rule/M4.S.2 in signoff 1.6d: remove the row if its fault is mended

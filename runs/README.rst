@@ -167,7 +167,7 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 9,989 cells, 7,022 SRAM (50.26%)
      - `10_release_1_0.rst`
    * - release 1.0: make signoff and make handoff on a clean clone
-     - 5195947 (``v1.0``)
+     - 5195947 (release 1.0)
      - sign-off, PASS; own checks, hand-off checks and faults pass; hand-off set built
      - +90.5
      - 0
@@ -176,3 +176,33 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router and deck, default draw)
      - 9,989 cells, 7,022 SRAM (50.26%)
      - `10_release_1_0.rst`
+   * - six-stage derivative, first routed pass
+     - f11a1e9
+     - GDS
+     - +108.3 (flow's report +67.0)
+     - 0
+     - +12.0 (FF, flow)
+     - 28 gcell edges
+     - 0 (router)
+     - not signed off
+     - `11_six_stage_derivative.rst`
+   * - six-stage derivative, SRAM clock taps on leaves, sign-off
+     - 76d1161
+     - sign-off, FAIL on drc (M4.S.2 only, the SRAM abstracts' own), then pending; own checks and faults pass
+     - +136.9
+     - 0
+     - +10.4 (FF, func and shift)
+     - 22 gcell edges
+     - 0 (router); deck M4.S.2 only
+     - 11,709 cells, 8,427 SRAM (50.24%)
+     - `11_six_stage_derivative.rst`
+   * - DRC draws of seeds 2 to 4 on the derivative
+     - 76d1161
+     - drc only, FAIL
+     - 
+     - 
+     - 
+     - 
+     - M4.S.2 alone, every marker the SRAM abstracts' own (48, 78 and 116)
+     - 
+     - `11_six_stage_derivative.rst`
