@@ -1,11 +1,11 @@
 Specification
 =============
 
-Chaco-CGRA is a linear-array reconfigurable accelerator for a camera and edge-inference SoC, hardened as one flat ASAP7 macro named ``chaco_cgra``. The array has ``STAGE_COUNT`` stages (S below, default 5, legal 4 to 7). Each stage has one execution unit shared by four threads in strict rotation, one address generator that runs a two-deep loop nest from one start, and one 256x128 local memory. An operand network at the center of the block feeds each stage's three operands from every stage's result word and memory read word. The host configures the array over APB on its own clock, and the SoC's DMA engine loads and drains the local memories over a 128-bit AXI4 slave on the compute clock.
+Chaco-CGRA is a linear-array reconfigurable accelerator for a camera and edge-inference SoC, hardened as flat ASAP7 macros from one RTL: ``chaco_cgra`` with five stages, and its six-stage derivative ``chaco_cgra_s6`` (section 'Six-stage derivative'). The array has ``STAGE_COUNT`` stages (S below, default 5, legal 4 to 7). Each stage has one execution unit shared by four threads in strict rotation, one address generator that runs a two-deep loop nest from one start, and one 256x128 local memory. An operand network at the center of the block feeds each stage's three operands from every stage's result word and memory read word. The host configures the array over APB on its own clock, and the SoC's DMA engine loads and drains the local memories over a 128-bit AXI4 slave on the compute clock.
 
 The array follows the linear array of "Development and Evaluation of a Linear Array Accelerator with Multithreading" (Kikutani, NAIST, 2019): the four-way time-multiplexed unit with a pipelined floating-point path and one memory row serving four threads (section 3.3), the hop of eight cycles from one unit to the next (section 4.2.1), and the two-deep loop nest with ``LOOP0``, ``LOOP1``, ``INIT0``, ``INIT1`` and read-modify-write of partial sums through the unit's own result (section 4.2.2).
 
-While a nest runs, every enabled stage executes one operation per cycle, so five stages at 850 MHz give 4.25 GFMA/s. Throughput scales with the stage count, and five was chosen because its synthesized count (47,357 cells) came nearest the estimate of 50,000 placed cells (run record 'Trial synthesis and the stage count'). The five-stage block places 58,069 cells, and that measured count replaces the planned 50,000. Note that the requirements' own figures (six FMAs per cycle, 5.1 GFMA/s, six SRAMs) are those of six stages. The requirements accept four to seven stages with the throughput scaling, so the five-stage block gives 4.25 GFMA/s at peak and must reach 95% of that on the workload, 4.04 GFMA/s. While the array is idle, the AXI slave moves one 16-byte beat per cycle in each direction, 13.6 GB/s. What is seen at the ports and registers is specified in 'Interface', which this document does not repeat.
+While a nest runs, every enabled stage executes one operation per cycle, so five stages at 850 MHz give 4.25 GFMA/s. Throughput scales with the stage count, and five was chosen because its synthesized count (47,357 cells) came nearest the estimate of 50,000 placed cells (run record 'Trial synthesis and the stage count'). The five-stage block places 58,069 cells, and that measured count replaces the planned 50,000. Note that the requirements' own figures (six FMAs per cycle, 5.1 GFMA/s, six SRAMs) are those of six stages. The requirements accept four to seven stages with the throughput scaling, so the five-stage block gives 4.25 GFMA/s at peak and must reach 95% of that on the workload, 4.04 GFMA/s. The derivative ``chaco_cgra_s6`` gives the requirements' six-stage figures. While the array is idle, the AXI slave moves one 16-byte beat per cycle in each direction, 13.6 GB/s. What is seen at the ports and registers is specified in 'Interface', which this document does not repeat.
 
 Units
 -----
@@ -19,6 +19,9 @@ Units
    * - ``chaco_cgra``
      - both
      - top level: ports, reset synchronizers, bridge, AXI slave and array
+   * - ``chaco_cgra_s6``
+     - both
+     - top level of the derivative: ``chaco_cgra`` with ``STAGE_COUNT`` 6, port for port
    * - ``reset_sync``
      - ``clk``, ``pclk``
      - asynchronous assertion, release after two flops, bypassed by ``scan_mode``; also captures the other domain's reset in the bridge
@@ -177,7 +180,7 @@ A stage finishes when its last write-back has taken effect, and a nest ends when
 Operand network
 ---------------
 
-For destination stage ``d``, each of the three operand selects picks one of ``2 x S`` sources, the result word or the memory read word of stage ``(d - k) mod S`` for ring distance ``k`` from 0 to ``S - 1``. The codes for zero and for the thread's immediate are applied in the stage ahead of ``X1``. With five stages, 320 source bits feed 480 operand bits through 32-bit multiplexers of ten sources each. The selects change every cycle with the thread, so the select of cycle ``n + 1`` is registered at the center in cycle ``n``.
+For destination stage ``d``, each of the three operand selects picks one of ``2 x S`` sources, the result word or the memory read word of stage ``(d - k) mod S`` for ring distance ``k`` from 0 to ``S - 1``. The codes for zero and for the thread's immediate are applied in the stage ahead of ``X1``. With five stages, 320 source bits feed 480 operand bits through 32-bit multiplexers of ten sources each, and with six stages 384 source bits feed 576 operand bits through multiplexers of twelve. The selects change every cycle with the thread, so the select of cycle ``n + 1`` is registered at the center in cycle ``n``.
 
 The multiplexers and the ``OPR`` registers sit together around the middle of the core, below the lower end of the stage 2 SRAM, which reaches past the middle. The path from any ``RES`` or memory read word register to any ``OPR`` register, the wire across the block included, is one cycle, and so is the path from ``OPR`` to each stage's ``X1``. The worst slack and the longest routed net of the network are reported apart from the rest of the block.
 
@@ -266,7 +269,7 @@ The outline is sized from the netlist. Starting utilization is the cell area of 
    * - die, 1.08 um margin on each side
      - 186.57 x 186.84 um = 34,858.7 um2
 
-The same scripts lay out six stages, whose trial netlist (10,110.7 um2 of scan cells and 8,426.9 um2 of SRAM) gave a core of 200.61 x 200.88 um. The floorplan chooses the SRAM arrangement by the number of SRAMs in the netlist. It has arrangements for five and six and stops with an error on any other count.
+The same scripts lay out six stages, whose outline is derived in 'Six-stage derivative'. The floorplan chooses the SRAM arrangement by the number of SRAMs in the netlist. It has arrangements for five and six and stops with an error on any other count.
 
 Macros
 ~~~~~~
@@ -311,7 +314,7 @@ The upper row lies at the top of the core, stepped down onto the 0.048 um M4 tra
 
 Stage 2 faces the north-west channel, which it shares with stage 1, and stage 3 faces the north-east channel alone. Stages 0 and 4 face the open lower half of the core. Each north channel is about 63 um wide between the halos. A band of 12.4 um runs across the full width below the side columns.
 
-With six stages, stages 0, 1, 4 and 5 take the side places of stages 0, 1, 3 and 4 above, and stages 2 and 3 stand back to back at the middle of the north edge, stage 2 in R0 west of the middle and stage 3 in MY east of it. Stages 1 and 2 then share the north-west channel, and stages 3 and 4 the north-east one.
+The six-stage arrangement, with two SRAMs back to back at the middle of the north edge, is given in 'Six-stage derivative'.
 
 Every SRAM keeps a halo of 2.16 um (eight rows) on every side. Rows are cut at the halo, no cell is placed inside it, and the halos of the two macros of a column touch, so no sliver of rows lies between them. Tap cells stand every 25 um in every row piece, with one at each end.
 
@@ -391,7 +394,7 @@ Clocking
 
 The clock enters at the middle of the south edge. The tree is built after placement from one ``BUFx24`` root at the pin, through levels of ``BUFx16f``, ``BUFx12f`` and smaller buffers, with the registers grouped in clusters of at most 24 sinks within 40 um. The tree builder is bounded to a skew of 60 ps, inside the limit of 80 ps. Clock wires route on M4 to M7.
 
-The SRAM clock pins leave the clock net while the tree is built, because the builder would otherwise give them a shorter tree of their own that arrives early. Each then gets a ``BUFx12f`` beside its pin, fed from the buffer of the register tree whose arrival, with the new buffer and its wire to the pin, comes nearest the registers' mean arrival at both SS and FF. The few best taps by an estimate are tried in place and timed, and the best is kept.
+The SRAM clock pins leave the clock net while the tree is built, because the builder would otherwise give them a shorter tree of their own that arrives early. Each then gets a buffer beside its pin (``BUFx12f``, ``BUFx8``, ``BUFx6f`` or ``BUFx4f``), fed from the leaf net of the register tree within 80 um whose arrival, with the new buffer and its wire to the pin, comes nearest the registers' mean arrival at both SS and FF. The few best taps and cells by an estimate are tried in place and timed, and the best is kept. Only leaf nets are taken, because a branch net has the tree's wider rule and upper layers and its routed delay falls well below the estimate. On the derivative's first layout a branch tap left the stage 1 SRAM 25 ps ahead of the earliest register and the skew at 74.7 ps at SS (run record 'Six-stage derivative').
 
 The ``pclk`` tree has 92 sinks and alone would arrive about 200 ps before ``clk``'s. In ``shift`` the tester drives both clocks in phase and the paths between them are timed for hold, so buffers (``BUFx4f``) are added at the ``pclk`` root until its mean arrival at the registers meets that of ``clk`` at SS; in the final layout 13 of them give 276.0 ps against 275.8 ps at SS and 158.8 against 163.5 ps at FF. ``pclk`` and ``clk`` are asynchronous in ``func``, so the delay costs nothing there.
 
@@ -480,3 +483,153 @@ Targets
      - eight chains, lengths within one
 
 The convolution's mapping and the derivation of its efficiency are in 'Mapping'. Two rules bound it: a nest's loads must fit into its rotations at one beat per rotation for the whole array, and the next nest is started by the held start, not by the host after ``done``. How each target is checked is in 'Verification'.
+
+Six-stage derivative
+--------------------
+
+``chaco_cgra_s6`` is a second macro of the same RTL at ``STAGE_COUNT`` = 6. Its top module in ``rtl/chaco_cgra_s6.sv`` has exactly the ports of ``chaco_cgra`` and holds one instance, ``chaco_cgra #(.STAGE_COUNT(6)) u_core (.*)``. A parameter given to synthesis alone would not serve, because the sign-off checks read the design top as it stands and the testbench may not override its parameters. Every instance path of the derivative therefore begins with ``u_core``. The level, configuration, top module, LEF macro, Liberty cell and GDS top cell are all named ``chaco_cgra_s6``. Clocks, modes, port names, registers and port budgets are those of ``chaco_cgra``, and everything else in this specification holds with S = 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``chaco_cgra``
+     - ``chaco_cgra_s6``
+   * - top module, ``STAGE_COUNT``
+     - ``chaco_cgra``, 5 (the default)
+     - ``chaco_cgra_s6`` over ``u_core``, 6
+   * - peak throughput at 850 MHz
+     - five FMAs per cycle, 4.25 GFMA/s
+     - six FMAs per cycle, 5.1 GFMA/s
+   * - workload target, 95% of the peak
+     - 4.75 FMAs per cycle
+     - 5.70 FMAs per cycle
+   * - operand network
+     - 320 source bits into 480 operand bits
+     - 384 source bits into 576 operand bits
+   * - design description
+     - ``design.json``
+     - ``designs/chaco_cgra_s6.json``
+   * - configuration and locked limits
+     - ``signoff/chaco_cgra.toml``, ``signoff/chaco_cgra.limits.toml``
+     - ``signoff/chaco_cgra_s6.toml``, ``signoff/chaco_cgra_s6.limits.toml``
+   * - testbench top, command files
+     - ``chaco_cgra_tb``, ``tests/cases``
+     - ``chaco_cgra_s6_tb``, ``tests/cases_s6``
+   * - build folder, make
+     - ``build/chaco_cgra``, ``make`` (``LEVEL`` defaults to ``chaco_cgra``)
+     - ``build/chaco_cgra_s6``, ``make LEVEL=chaco_cgra_s6``
+
+The derivative's locked limits hold the bars of ``chaco_cgra``, a goal of at least 5.70 on ``bench_conv_fma_per_cycle`` and a planned size of 137,000 cells. The workload's mapping uses all six units in every cycle of a nest, and its window and least channel count per tile are derived for both macros in 'Mapping'.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - ``chaco_cgra``
+     - ``chaco_cgra_s6``
+   * - requirements' estimate, placed
+     - 50,000
+     - 50,000
+   * - planned size of the locked limits
+     - 100,000
+     - 137,000
+   * - after synthesis, standard cells (sign-off ``size`` check)
+     - 47,357
+     - 55,844
+   * - after synthesis, with the SRAMs (synthesis' own count)
+     - 47,362
+     - 55,850
+   * - registers after synthesis
+     - 13,581
+     - 15,714
+   * - placed, final layout
+     - 58,069
+     - 68,281
+
+The derivative's figures are those of the sign-off of the derivative's layout (flow commit 76d1161, run record 'Six-stage derivative'), from its synthesis results and its sign-off ``size`` and ``placement`` checks. The five-stage sign-off figures are those of release 1.0, and its synthesis counts are those of the five-stage netlist rebuilt in its own build folder, which is byte for byte that of release 1.0 (run record 'Six-stage derivative'). Synthesis counts the SRAMs among its cells and the sign-off check does not. The planned 137,000 cells were twice an estimate of 68,500 placed cells, from the synthesized count and the five-stage ratio of placed to synthesized cells (1.23). The derivative places 68,281 cells, 1.22 times its synthesized count, 1.37 times the requirements' estimate and half the planned size, and that measured count stands for its size in place of the estimate.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of 'Floorplan'. The figures below are from the floorplan stage of the derivative's netlist (``1_floorplan.log``, flow commit 76d1161). The core has been a fixed setting of the level since the derivative's first floorplan, so a later netlist cannot move it, and its die area is a goal of ``signoff/chaco_cgra_s6.toml`` (``die_area_um2``, 41,191.5 to 41,193.0 um2). At the current netlist the starting utilization gives the same core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - six stages
+   * - scan netlist cell area
+     - 10,120.5 um2
+   * - SRAM area
+     - 6 x 16.72 x 84 = 8,426.9 um2
+   * - core area at 46%
+     - (10,120.5 + 8,426.9) / 0.46 = 40,320 um2
+   * - least core height, two SRAMs of a column, three halos (below, between, above) and 10 um of rows below
+     - 2 x 84 + 3 x 2.16 + 10 = 184.5 um
+   * - core height, the larger of the square's side (200.80 um) and the least height, in whole row pairs (0.54 um)
+     - 200.880 um
+   * - core width, the area over the height, in whole sites (0.054 um)
+     - 200.718 um, 46.00% at start, aspect 1.001:1
+   * - die, 1.08 um margin on each side
+     - 202.878 x 203.040 um = 41,192.3 um2
+
+The core is about 9% wider and taller than the five-stage core. As at five stages, the square's side sets the height, here 16.3 um above the least height of the SRAM columns.
+
+SRAMs
+~~~~~
+
+The six SRAMs stand upright, two on each of the west, north and east edges, in ring order clockwise from the south-west corner. Each stage's ring neighbours therefore sit beside it, and the wrap from stage 5 to stage 0 crosses the south of the core, where the pins and the host interfaces lie. The places follow the rules of 'Macros': the upper row at the top of the core on the M4 track grid (y = 117.936 um), the lower row one macro height and two halos below it, moved up by half a track, and the north pair back to back at the middle of the core (x = 101.466 um). The corners are those of the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - orientation
+     - pin edge faces
+     - lower-left corner (um)
+   * - 0
+     - west edge, lower
+     - R180
+     - east
+     - (1.080, 29.640)
+   * - 1
+     - west edge, upper
+     - MY
+     - east
+     - (1.080, 117.936)
+   * - 2
+     - north edge, west of the middle
+     - R0
+     - west
+     - (84.746, 117.936)
+   * - 3
+     - north edge, east of the middle
+     - MY
+     - east
+     - (101.466, 117.936)
+   * - 4
+     - east edge, upper
+     - R0
+     - west
+     - (185.078, 117.936)
+   * - 5
+     - east edge, lower
+     - MX
+     - west
+     - (185.078, 29.640)
+
+Stages 1 and 2 face the north-west channel and stages 3 and 4 the north-east one, each about 62.6 um wide between the halos. Stages 0 and 5 face the open lower half of the core, and a band of 28.6 um runs across the full width below the side columns. As on the five-stage block, every ``rd_out`` group faces the middle height of the block.
+
+No region is set. Placement draws the operand network to the center, with its 576 ``OPR`` registers centred at (97.1, 114.0) um, just below the north pair, and each stage's logic between its SRAM and the center. In the routed block (the project's own operand network check on the sign-off of the derivative's layout) the worst network path keeps 454.1 ps of setup slack at SS with the flow's extracted parasitics and its longest routed net is 163.8 um, against 128.6 ps and 246.2 um for the rest of the block.
+
+Pins, grid, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin field has the groups, order, layers and pitch of 'Pins' and is centred the same way. The floorplan places it from 49.24 to 138.33 um, so that ``clk`` stands at the middle of the core, and the pin centres of the LEF run from 49.26 to 138.35 um with ``clk`` at 101.48 um. The pin positions of each group are in 'Integration'.
+
+The power grid is that of 'Power grid'. Over the wider core the mesh has ten ``VSS`` straps and nine ``VDD`` straps on M9, and the IR-drop analysis takes 21 mW for the six SRAMs. The clock tree is built by the same script. Sixteen ``BUFx4f`` at the ``pclk`` root give a mean arrival of 321.8 ps against 315.4 ps for ``clk`` at SS when the tree is built. Full scan has 15,706 flops on eight chains of 1,963 and 1,964 flops, stitched again by 2,561 clock leaves with 2,559 changes of leaf along the chains, and 1,764 clock gates take ``scan_en`` as their test enable. The measured insertion, skew, drop, power and timing of both macros are in 'Integration'.
