@@ -1,7 +1,9 @@
-LAYOUT_DESIGN ?= $(LEVEL)
-LAYOUT_DIR ?= build/$(LAYOUT_DESIGN)/layout
-LAYOUT_STAMPS ?= $(LAYOUT_DIR)/stamps
-LAYOUT_NETLIST ?= build/$(LAYOUT_DESIGN)/synth/$(LAYOUT_DESIGN).v
+# the level's names are set here and never taken from the environment, where the make of another
+# level (make ci) has exported its own
+LAYOUT_DESIGN := $(LEVEL)
+LAYOUT_DIR := build/$(LAYOUT_DESIGN)/layout
+LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
+LAYOUT_NETLIST := build/$(LAYOUT_DESIGN)/synth/$(LAYOUT_DESIGN).v
 LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
 OPENROAD ?= openroad
