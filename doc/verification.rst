@@ -224,7 +224,7 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - no marker but the abstracts' own
      - ``sram_abstract_spacing``
    * - hand-off constraints
-     - times the routed block with each mode's hand-off SDC and sign-off's parasitics at SS, TT and FF, and compares the worst setup and hold slack with sign-off's own
+     - times the routed block with each mode's hand-off SDC and sign-off's parasitics at SS, TT and FF, and compares the worst setup and hold slack with sign-off's own; the timing checks read the kit's sequential libraries without the clock gate arc's SE condition, under which the timer passes no edge while ``scan_en`` is held at 1 and would leave the gated registers untimed in ``shift``
      - 1 ps
      - ``handoff_sdc``
    * - hand-off views
