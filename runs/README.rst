@@ -206,3 +206,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - M4.S.2 alone, every marker the SRAM abstracts' own (48, 78 and 116)
      - 
      - `11_six_stage_derivative.rst`
+   * - release 1.1: make signoff and make handoff of both macros on a clean clone
+     - d31aa66
+     - ``chaco_cgra`` sign-off PASS; ``chaco_cgra_s6`` sign-off OPEN on the pending M4.S.2 row alone; own checks, hand-off checks and faults pass for both; hand-off sets built
+     - +90.5, +136.9
+     - 0
+     - +10.1, +10.4 (FF, func and shift)
+     - 3, 22 gcell edges
+     - 0 (router); deck: default draw clean, M4.S.2 at the SRAM abstracts only
+     - 9,989 and 11,709 cells (50.26%, 50.24%)
+     - `12_release_1_1.rst`
