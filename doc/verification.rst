@@ -220,7 +220,7 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - no failure of the rule, every run ``BENCH PASS``
      - ``clock_gates``
    * - SRAM abstract spacing
-     - reads the final GDS in KLayout with pin shapes counted as metal and finds every place on the die where M4 shapes face each other closer than 40 nm across their ends (the kit's rule M4.S.2, minimum horizontal spacing of M4), then the places that each SRAM's abstract gives alone at its placement; it stands in for the sign-off command's ``drc`` item ``rule/M4.S.2``, which judges the abstract's own shapes and is pending; the bad input plants one M4 shape 24 nm beyond a wire's end
+     - reads the final GDS in KLayout with pin shapes counted as metal and finds every place on the die where M4 shapes face each other closer than 40 nm across their ends (the kit's rule M4.S.2, minimum horizontal spacing of M4), then the places that each SRAM's abstract gives alone at its placement; it stands in for the sign-off command's ``drc`` item ``rule/M4.S.2``, which judges the abstract's own shapes and is pending; the bad input plants one M4 shape 24 nm beyond a wire's end; given a sign-off draw's ``violations.txt`` (``-rd violations=``), it also holds that draw's M4.S.2 markers to the abstracts' own
      - no marker but the abstracts' own
      - ``sram_abstract_spacing``
    * - hand-off constraints

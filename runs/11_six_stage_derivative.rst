@@ -111,6 +111,6 @@ The hand-off constraint check first failed in shift at SS, +26.97 ps of hold aga
 DRC draws
 ---------
 
-The draws of seeds 2 to 4 (``signoff run signoff/chaco_cgra_s6.toml --only drc --seed N -j 2 --out DIR``, three at a time) each read 89 of the die's 441 windows and failed on M4.S.2 alone, with 48, 78 and 116 markers. ``scripts/compare_drc_markers.py`` found every one of them among the SRAM abstracts' own, and it fails on a planted marker away from the SRAMs. No other rule beyond the stock list appeared. Excerpts are in ``signoff/reports/chaco_cgra_s6_drc_draws.txt``.
+The draws of seeds 2 to 4 (``signoff run signoff/chaco_cgra_s6.toml --only drc --seed N -j 2 --out DIR``, three at a time) each read 89 of the die's 441 windows and failed on M4.S.2 alone, with 48, 78 and 116 markers. The own check's script, given each draw's markers (``-rd violations=``), found every one of them among the SRAM abstracts' own, and it fails on a planted marker away from the SRAMs. No other rule beyond the stock list appeared. Excerpts are in ``signoff/reports/chaco_cgra_s6_drc_draws.txt``.
 
 Not run on this layout: flat timing of copies at a top, scan capture, and DRC beyond the four draws read (each samples 89 of 441 windows, and the draws overlap).

@@ -9,6 +9,8 @@
 # marker that the abstracts do not give by themselves: a marker of the block's own metal.
 #
 # -rd plant=1 adds one M4 shape 24 nm beyond the end of a routed M4 wire, as a bad input.
+# -rd violations=FILE also holds the M4.S.2 markers of a sign-off DRC draw (its violations.txt) to the
+# abstracts' own, and fails on any other.
 
 import sys
 import klayout.db as db
@@ -40,6 +42,10 @@ try:
     plant
 except NameError:
     plant = "0"
+try:
+    violations
+except NameError:
+    violations = ""
 
 layout = db.Layout()
 try:
@@ -106,4 +112,21 @@ for edge in list(extra.each())[:20]:
 if extra.count():
     faults.append("%d M4 spacing markers that no SRAM abstract gives alone, the first at %s" % (
         extra.count(), next(iter(extra.each())).to_dtype(layout.dbu)))
+
+# a draw's markers are edges given in um as: rule x1 y1 x2 y2
+if violations:
+    drawn = []
+    for line in open(violations):
+        fields = line.split()
+        if fields and fields[0] == "M4.S.2":
+            x1, y1, x2, y2 = [int(round(float(value) / layout.dbu)) for value in fields[1:5]]
+            drawn.append(db.Edge(x1, y1, x2, y2))
+    others = [edge for edge in drawn if (db.Edges([edge]) & own).length() != edge.length()]
+    lines.append("markers of the draw %s: %d; the SRAM abstracts' own: %d; others: %d" % (
+        violations, len(drawn), len(drawn) - len(others), len(others)))
+    for edge in others[:20]:
+        lines.append("  other marker of the draw at %s" % edge.to_dtype(layout.dbu))
+    if others:
+        faults.append("%d M4.S.2 markers of the draw that no SRAM abstract gives alone, the first at %s" % (
+            len(others), others[0].to_dtype(layout.dbu)))
 finish()
