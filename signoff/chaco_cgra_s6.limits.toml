@@ -84,3 +84,9 @@ min = 100.0
 [[goal]]
 figure = "bench_axi_drain_beat_pct"
 min = 100.0
+
+# outline fixed at the first floorplan from 46% starting utilization: die 202.878 x 203.040 um
+[[goal]]
+figure = "die_area_um2"
+min = 41191.5
+max = 41193.0

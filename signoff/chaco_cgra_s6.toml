@@ -109,9 +109,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# outline fixed at the first floorplan: die 202.878 x 203.040 um at 46% starting utilization
-[[goal]]
-figure = "die_area_um2"
-min = 41191.5
-max = 41193.0
