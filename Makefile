@@ -11,6 +11,11 @@ EQUIV := $(BUILD)/equiv
 SIM := $(BUILD)/sim
 STAMPS := $(BUILD)/stamps
 
+# a level with constraints of its own keeps them in constraints/LEVEL, and the others share the
+# released ones
+mode_sdc = $(firstword $(wildcard constraints/$(LEVEL)/$(1).sdc) constraints/$(1).sdc)
+FUNC_SDC := $(call mode_sdc,func)
+
 # layout results, built by flow/layout.mk
 PLACED_DEF := $(LAYOUT)/$(TOP)_placed.def
 PLACED_NETLIST := $(LAYOUT)/$(TOP)_placed.v
@@ -64,12 +69,12 @@ endef
 
 # synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(DESIGN_FILES) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(SYNTH_PARAMETERS))
+	$(call stamp,$(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VERSION) $(SYNTH_PARAMETERS))
 
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth
 	rm -rf $(SYNTH)
 	mkdir -p $(SYNTH)
-	$(call synthesize,$(TOP),$(SYNTH),constraints/func.sdc,$(SYNTH_PARAMETERS),$(DESIGN_FILES))
+	$(call synthesize,$(TOP),$(SYNTH),$(FUNC_SDC),$(SYNTH_PARAMETERS),$(DESIGN_FILES))
 	grep -h "FLOW-040\|^cells\|^registers\|^area\|slack" $(SYNTH)/synth.log $(SYNTH)/results.txt
 
 synth: $(SYNTH)/$(TOP).v
@@ -133,7 +138,7 @@ early: $(PLACED_DEF)
 ci-level: signoff-ci early equiv-placed check-floorplan check-floorplan-bad
 
 # the test command covers every macro through placement
-LEVELS := chaco_cgra chaco_cgra_s6
+LEVELS := chaco_cgra chaco_cgra_s6 chaco_cgra_s6_1g
 
 ci:
 	status=0; for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || status=1; done; exit $$status

@@ -10,7 +10,7 @@ foreach corner $corners {
   read_spef -corner $corner $layout_dir/10_final.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/$::env(HANDOFF_MODE).sdc
+read_sdc $::env(HANDOFF_SDC)
 
 set sdc $layout_dir/${design}_$::env(HANDOFF_MODE).sdc
 write_sdc -no_timestamp -digits 6 $sdc

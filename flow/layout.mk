@@ -4,7 +4,7 @@ LAYOUT_DESIGN := $(LEVEL)
 LAYOUT_DIR := build/$(LAYOUT_DESIGN)/layout
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 LAYOUT_NETLIST := build/$(LAYOUT_DESIGN)/synth/$(LAYOUT_DESIGN).v
-LAYOUT_SDC ?= constraints/flow.sdc
+LAYOUT_SDC := $(call mode_sdc,flow)
 LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -14,7 +14,7 @@ include tools/layout.mk
 
 export LAYOUT_DESIGN LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS LAYOUT_THREADS PLATFORM_DIR
 
-LAYOUT_INPUTS := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) constraints/func.sdc
+LAYOUT_INPUTS := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(call mode_sdc,func)
 LAYOUT_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
@@ -56,8 +56,8 @@ $(LAYOUT_DIR)/$(LAYOUT_DESIGN).lef $(LAYOUT_DIR)/$(LAYOUT_DESIGN).spef: $(LAYOUT
 	cp $(LAYOUT_DIR)/10_final$(suffix $@) $@
 
 # hand-off constraints of each mode, with every port budget resolved on the routed block
-$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_%.sdc: flow/handoff_sdc.tcl constraints/%.sdc $(LAYOUT_DIR)/10_final.odb
-	HANDOFF_MODE=$* $(call place_and_route,$<,$(LAYOUT_DIR)/sdc_$*.log) > $(LAYOUT_DIR)/sdc_$*.out 2>&1 \
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_%.sdc: flow/handoff_sdc.tcl $(foreach mode,func shift,$(call mode_sdc,$(mode))) $(LAYOUT_DIR)/10_final.odb
+	HANDOFF_MODE=$* HANDOFF_SDC=$(call mode_sdc,$*) $(call place_and_route,$<,$(LAYOUT_DIR)/sdc_$*.log) > $(LAYOUT_DIR)/sdc_$*.out 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/sdc_$*.out; exit 1; }
 
 # timing views, one corner a session

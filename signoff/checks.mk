@@ -14,11 +14,12 @@ CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).v
 CHECK_FINAL_DEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).def
 CHECK_FINAL_GDS ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).gds
 CHECK_KLAYOUT ?= klayout
-CHECK_SDC ?= constraints/func.sdc
+CHECK_SDC ?= $(firstword $(wildcard constraints/$(CHECK_LEVEL)/func.sdc) constraints/func.sdc)
 # parasitics of the layout flow by corner; without them the routed wires are extracted afresh
 CHECK_SPEF_SS ?=
 CHECK_SPEF_FF ?=
 CHECK_PYTHON ?= python3
+CHECK_CLK_PERIOD_PS := $(shell sed -n 's/^create_clock -name clk -period \([0-9]*\) .*/\1/p' $(CHECK_SDC))
 # fault injection for check-faults: plusargs of the four-state bench, and setup uncertainty added at the
 # operand network
 CHECK_PLUSARGS ?=
@@ -246,8 +247,9 @@ check-faults:
 	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b0;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_shut.sv
 	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_NAME=clock_gates_shut CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
 	$(call expect_fail,sram_abstract_spacing,check-sram-abstract-spacing CHECK_PLANT=1,that no SRAM abstract gives alone)
-	@mkdir -p $(CHECK_FAULTS)/sdc; sed 's/-period 1176.000000/-period 1166.000000/' $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_func.sdc \
-	  > $(CHECK_FAULTS)/sdc/$(CHECK_LEVEL)_func.sdc
+	@mkdir -p $(CHECK_FAULTS)/sdc; sed 's/-period $(CHECK_CLK_PERIOD_PS).000000/-period $(shell expr $(CHECK_CLK_PERIOD_PS) - 10).000000/' \
+	  $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_func.sdc > $(CHECK_FAULTS)/sdc/$(CHECK_LEVEL)_func.sdc
+	@! cmp -s $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_func.sdc $(CHECK_FAULTS)/sdc/$(CHECK_LEVEL)_func.sdc
 	$(call expect_fail,handoff_sdc,check-handoff-sdc CHECK_HANDOFF_SDC_DIR=$(CHECK_FAULTS)/sdc CHECK_HANDOFF_MODES=func CHECK_HANDOFF_CORNERS=SS,differs by)
 	$(call expect_fail,handoff_views,check-handoff-views CHECK_HANDOFF_CORNERS=SS CHECK_VIEW_SS=fast,differs by)
 	@test ! -e $(CHECK_FAULTS)/missed
