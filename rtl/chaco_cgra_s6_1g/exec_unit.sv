@@ -89,9 +89,23 @@ module exec_unit (
   logic [31:0] int_x1;
 
   assign int_addsub = (x1_op == OP_ISUB) ? x1_a - x1_b : x1_a + x1_b;
-  assign int_shl = x1_a << x1_b[4:0];
-  assign int_shr = x1_a >> x1_b[4:0];
-  assign int_sra = $signed(x1_a) >>> x1_b[4:0];
+
+  // one right shifter serves all three shifts, so the shift amount drives 32 multiplexers, not 96.
+  // a left shift runs through it bit-reversed
+  logic        shift_left;
+  logic        shift_fill;
+  logic [31:0] shift_in;
+  logic [63:0] shift_wide;
+  logic [31:0] shift_out;
+
+  assign shift_left = x1_op == OP_SHL;
+  assign shift_fill = (x1_op == OP_SRA) && x1_a[31];
+  assign shift_in = shift_left ? {<<{x1_a}} : x1_a;
+  assign shift_wide = {{32{shift_fill}}, shift_in} >> x1_b[4:0];
+  assign shift_out = shift_wide[31:0];
+  assign int_shl = {<<{shift_out}};
+  assign int_shr = shift_out;
+  assign int_sra = shift_out;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -228,7 +242,6 @@ module exec_unit (
   logic        c_zero;
   logic        c_inf;
   logic        c_nan;
-  logic [23:0] c_sig;
 
   always_comb begin
     case (x3_add_sel)
@@ -240,41 +253,76 @@ module exec_unit (
 
   assign c_sign = addend[31];
   assign c_exp = addend[30:23];
-  assign c_zero = c_exp == 8'd0;
   assign c_inf = (c_exp == 8'hff) && (addend[22:0] == 23'd0);
   assign c_nan = (c_exp == 8'hff) && (addend[22:0] != 23'd0);
-  assign c_sig = c_zero ? 24'd0 : {1'b1, addend[22:0]};
 
   // exponent compare
   logic [10:0] shift_raw;
   logic        addend_above;
   logic        addend_anchor;
-  logic [5:0]  shift;
+  logic        shift_beyond;
   logic [10:0] base_exp;
 
-  assign shift_raw = x3_product_shift - {3'b000, c_exp};
-  assign addend_above = !c_zero && shift_raw[10];
-  assign addend_anchor = x3_product_zero || addend_above;
+  // the difference and the zero test are formed for each addend source and chosen after, so that
+  // the subtraction starts at the registers and not behind the addend multiplexer
+  logic [10:0] shift_from_c;
+  logic [10:0] shift_from_result;
+
+  assign shift_from_c = x3_product_shift - {3'b000, x3_c[30:23]};
+  assign shift_from_result = x3_product_shift - {3'b000, result[30:23]};
 
   always_comb begin
-    if (addend_anchor) begin
-      shift = 6'd0;
-    end else if (shift_raw[10:6] != 5'd0) begin
-      shift = 6'd63;
-    end else begin
-      shift = shift_raw[5:0];
-    end
+    case (x3_add_sel)
+      2'd0: begin
+        shift_raw = shift_from_c;
+        c_zero = x3_c[30:23] == 8'd0;
+      end
+      2'd2: begin
+        shift_raw = shift_from_result;
+        c_zero = result[30:23] == 8'd0;
+      end
+      default: begin
+        shift_raw = x3_product_shift;
+        c_zero = 1'b1;
+      end
+    endcase
   end
 
+  assign addend_above = !c_zero && shift_raw[10];
+  assign addend_anchor = x3_product_zero || addend_above;
+  assign shift_beyond = shift_raw[10:6] != 5'd0;
+
   // biased exponent of window bit 54
-  assign base_exp = (addend_anchor ? {3'b000, c_exp} : x3_product_shift) + 11'd1;
+  assign base_exp = addend_anchor ? {3'b000, c_exp} + 11'd1 : x3_product_shift + 11'd1;
 
   // alignment
+  // the shifter starts on the low bits of the difference, and the anchored and far cases, which
+  // need its sign and top bits, choose among fixed windows after it. a zero addend gives a zero
+  // window in every case
+  logic [23:0] c_man;
   logic [77:0] aligned;
+  logic [54:0] window_shifted;
+  logic [54:0] window_anchored;
+  logic [54:0] window_beyond;
   logic [54:0] addend_window;
 
-  assign aligned = {c_sig, 54'd0} >> shift;
-  assign addend_window = {1'b0, aligned[77:25], aligned[24:0] != 25'd0};
+  assign c_man = {1'b1, addend[22:0]};
+  assign aligned = {c_man, 54'd0} >> shift_raw[5:0];
+  assign window_shifted = {1'b0, aligned[77:25], aligned[24:0] != 25'd0};
+  assign window_anchored = {1'b0, c_man, 30'd0};
+  assign window_beyond = {54'd0, c_man[23:9] != 15'd0};
+
+  always_comb begin
+    if (c_zero) begin
+      addend_window = 55'd0;
+    end else if (addend_anchor) begin
+      addend_window = window_anchored;
+    end else if (shift_beyond) begin
+      addend_window = window_beyond;
+    end else begin
+      addend_window = window_shifted;
+    end
+  end
 
   // x4
   logic        x4_valid;
@@ -343,45 +391,63 @@ module exec_unit (
   end
 
   // leading zero count
-  logic [63:0] lz_in;
-  logic [31:0] lz_valid_1;
-  logic [5:0]  lz_count_1 [32];
-  logic [15:0] lz_valid_2;
-  logic [5:0]  lz_count_2 [16];
-  logic [7:0]  lz_valid_3;
-  logic [5:0]  lz_count_3 [8];
-  logic [3:0]  lz_valid_4;
-  logic [5:0]  lz_count_4 [4];
-  logic [1:0]  lz_valid_5;
-  logic [5:0]  lz_count_5 [2];
+  // each candidate of the magnitude is counted while the subtraction's sign settles, and the sign
+  // then chooses the count with the magnitude
+  function automatic logic [6:0] count_lead_zeros(input logic [54:0] value);
+    logic [63:0] bits;
+    logic [31:0] valid_1;
+    logic [5:0]  count_1 [32];
+    logic [15:0] valid_2;
+    logic [5:0]  count_2 [16];
+    logic [7:0]  valid_3;
+    logic [5:0]  count_3 [8];
+    logic [3:0]  valid_4;
+    logic [5:0]  count_4 [4];
+    logic [1:0]  valid_5;
+    logic [5:0]  count_5 [2];
+
+    bits = {value, 9'd0};
+    for (int i = 0; i < 32; i++) begin
+      valid_1[i] = bits[2*i+1] || bits[2*i];
+      count_1[i] = {5'd0, !bits[2*i+1]};
+    end
+    for (int i = 0; i < 16; i++) begin
+      valid_2[i] = valid_1[2*i+1] || valid_1[2*i];
+      count_2[i] = valid_1[2*i+1] ? count_1[2*i+1] : (count_1[2*i] | 6'd2);
+    end
+    for (int i = 0; i < 8; i++) begin
+      valid_3[i] = valid_2[2*i+1] || valid_2[2*i];
+      count_3[i] = valid_2[2*i+1] ? count_2[2*i+1] : (count_2[2*i] | 6'd4);
+    end
+    for (int i = 0; i < 4; i++) begin
+      valid_4[i] = valid_3[2*i+1] || valid_3[2*i];
+      count_4[i] = valid_3[2*i+1] ? count_3[2*i+1] : (count_3[2*i] | 6'd8);
+    end
+    for (int i = 0; i < 2; i++) begin
+      valid_5[i] = valid_4[2*i+1] || valid_4[2*i];
+      count_5[i] = valid_4[2*i+1] ? count_4[2*i+1] : (count_4[2*i] | 6'd16);
+    end
+    return {!(valid_5[1] || valid_5[0]), valid_5[1] ? count_5[1] : (count_5[0] | 6'd32)};
+  endfunction
+
+  logic [6:0]  count_sum;
+  logic [6:0]  count_xy;
+  logic [6:0]  count_yx;
   logic        magnitude_zero;
   logic [5:0]  lead_zeros;
 
-  assign lz_in = {magnitude, 9'd0};
+  assign count_sum = count_lead_zeros(sum);
+  assign count_xy = count_lead_zeros(diff_xy[54:0]);
+  assign count_yx = count_lead_zeros(diff_yx);
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      lz_valid_1[i] = lz_in[2*i+1] || lz_in[2*i];
-      lz_count_1[i] = {5'd0, !lz_in[2*i+1]};
+    if (!x4_subtract) begin
+      {magnitude_zero, lead_zeros} = count_sum;
+    end else if (diff_xy[55]) begin
+      {magnitude_zero, lead_zeros} = count_yx;
+    end else begin
+      {magnitude_zero, lead_zeros} = count_xy;
     end
-    for (int i = 0; i < 16; i++) begin
-      lz_valid_2[i] = lz_valid_1[2*i+1] || lz_valid_1[2*i];
-      lz_count_2[i] = lz_valid_1[2*i+1] ? lz_count_1[2*i+1] : (lz_count_1[2*i] | 6'd2);
-    end
-    for (int i = 0; i < 8; i++) begin
-      lz_valid_3[i] = lz_valid_2[2*i+1] || lz_valid_2[2*i];
-      lz_count_3[i] = lz_valid_2[2*i+1] ? lz_count_2[2*i+1] : (lz_count_2[2*i] | 6'd4);
-    end
-    for (int i = 0; i < 4; i++) begin
-      lz_valid_4[i] = lz_valid_3[2*i+1] || lz_valid_3[2*i];
-      lz_count_4[i] = lz_valid_3[2*i+1] ? lz_count_3[2*i+1] : (lz_count_3[2*i] | 6'd8);
-    end
-    for (int i = 0; i < 2; i++) begin
-      lz_valid_5[i] = lz_valid_4[2*i+1] || lz_valid_4[2*i];
-      lz_count_5[i] = lz_valid_4[2*i+1] ? lz_count_4[2*i+1] : (lz_count_4[2*i] | 6'd16);
-    end
-    magnitude_zero = !(lz_valid_5[1] || lz_valid_5[0]);
-    lead_zeros = lz_valid_5[1] ? lz_count_5[1] : (lz_count_5[0] | 6'd32);
   end
 
   // x5
