@@ -37,7 +37,7 @@ SYNTH_PARAMETERS ?=
 # checks of the project's own that make signoff runs beside the sign-off command
 OWN_CHECKS := checks check-faults
 
-.PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final early \
+.PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final equiv-units early \
 	signoff-ci ci ci-level signoff handoff clean FORCE
 
 all: synth
@@ -121,6 +121,26 @@ $(EQUIV)/placed/passed: $(PLACED_NETLIST) $(SYNTH)/$(TOP).v
 
 $(EQUIV)/final/passed: $(FINAL_NETLIST) $(SYNTH)/$(TOP).v
 	$(call equivalence,final,$(FINAL_NETLIST))
+
+# a level's own copy of a released unit (rtl/LEVEL/NAME.sv, same module and ports) is synthesized
+# alone and proved equal to the released text, register for register
+UNIT_FILES := $(filter-out rtl/$(LEVEL)/$(TOP).sv,$(filter rtl/$(LEVEL)/%,$(DESIGN_FILES)))
+UNITS := $(basename $(notdir $(UNIT_FILES)))
+
+$(EQUIV)/unit_%/passed: rtl/$(LEVEL)/%.sv rtl/%.sv $(FUNC_SDC) tools/synth.tcl
+	rm -rf $(EQUIV)/unit_$*
+	mkdir -p $(EQUIV)/unit_$*/in $(EQUIV)/unit_$*/synth
+	$(call equiv_unit_reference,$*,rtl/$*.sv,$(EQUIV)/unit_$*/in/ref.v)
+	$(call synthesize,$*,$(EQUIV)/unit_$*/synth,$(FUNC_SDC),,rtl/$(LEVEL)/$*.sv)
+	cp $(EQUIV)/unit_$*/synth/$*.v $(EQUIV)/unit_$*/in/net.v
+	cp -r $(EQUIV)/unit_$*/synth/hints $(EQUIV)/unit_$*/in/hints
+	$(call equiv_unit_job,$*,$(EQUIV)/unit_$*)
+	$(call equiv_run,$$(realpath $(EQUIV)/unit_$*)) || { tail -n 5 $(EQUIV)/unit_$*/equiv.log; exit 1; }
+	tail -n 1 $(EQUIV)/unit_$*/equiv.log
+	touch $@
+
+equiv-units: $(foreach unit,$(UNITS),$(EQUIV)/unit_$(unit)/passed)
+	@test -n "$(UNITS)" || { echo "$(LEVEL) has no units of its own"; exit 1; }
 
 equiv-synth: $(EQUIV)/synth/passed
 equiv-placed: $(EQUIV)/placed/passed
