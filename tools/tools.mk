@@ -30,6 +30,13 @@ EQUIV_LIBS := '$(subst $(space),'$(comma) ',$(strip $(KIT_LIBS)))'
 equiv_job = sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	tools/eqcheck_job.yaml.in > $(2)/job.yaml
 
+# $(call equiv_unit_reference,top,rtl files,output) and $(call equiv_unit_job,top,folder): one module
+# alone, on clk, with no scan ports
+equiv_unit_reference = gatesyn ref --top $(1) $(foreach lib,$(KIT_LIBS),--lib $(lib)) \
+	--findings $(3).findings -o $(3) $(2) > $(3).log 2>&1
+equiv_unit_job = sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	-e "s|^clock: .*|clock: ['clk']|" -e '/^constants:/d' tools/eqcheck_job.yaml.in > $(2)/job.yaml
+
 # $(call equiv_prepare,netlist,folder): eqcheck compares no scan output, and takes no input through a link
 equiv_prepare = tclsh tools/drop_port.tcl $(1) $(2)/in/net.v scan_out
 
