@@ -87,6 +87,9 @@ proc repair_hold {{margin ""}} {
 proc repair_hold_across_clocks {{margin ""}} {
   unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
   unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+  if {[dict exists $::shift_constant_inputs $::design]} {
+    set_false_path -hold -from [get_ports [dict get $::shift_constant_inputs $::design]] -to [get_clocks clk]
+  }
   repair_hold $margin
   read_sdc $::env(LAYOUT_SDC)
   set_propagated_clock [all_clocks]

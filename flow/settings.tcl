@@ -25,6 +25,7 @@ set core_margin 1.08
 # core width and height by level, once fixed
 set core_sizes {
   chaco_cgra_s6 {200.718 200.880}
+  chaco_cgra_s6_1g {201.852 201.420}
 }
 set macro_halo 2.16
 set sram_pattern {stage\D*(\d+)}
@@ -90,6 +91,12 @@ set setup_margin 0.0
 set hold_margin 8
 
 # clock tree
+# the hold repair across clocks leaves out the inputs that shift holds constant. presetn's only
+# path into clk is the reset capture, bounded at one clk period, which at 1.0 GHz has no room for
+# the delay cells that this repair put on it. the released macros keep their layouts as signed off
+set shift_constant_inputs {
+  chaco_cgra_s6_1g {presetn}
+}
 set clock_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
