@@ -44,6 +44,7 @@ all: synth
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/pictures.mk
 include signoff/checks.mk
 
 # A stamp holds the md5 of its inputs and is rewritten only when that changes, so a stage runs again
