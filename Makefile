@@ -34,8 +34,9 @@ BENCH_HEADERS := $(wildcard tb/*.svh)
 # synthesis takes the rtl's own parameters unless a trial names others (STAGE_COUNT=5)
 SYNTH_PARAMETERS ?=
 
-# checks of the project's own that make signoff runs beside the sign-off command
-OWN_CHECKS := checks check-faults
+# checks of the project's own that make signoff runs beside the sign-off command. a level with units of
+# its own is also held to its released form, unit by unit and at the ports
+OWN_CHECKS = checks check-faults $(if $(UNITS),equiv-units check-port-record check-port-record-bad)
 
 .PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final equiv-units early \
 	signoff-ci ci ci-level signoff handoff clean FORCE
@@ -46,6 +47,7 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/pictures.mk
 include signoff/checks.mk
+include signoff/port_record.mk
 
 # A stamp holds the md5 of its inputs and is rewritten only when that changes, so a stage runs again
 # on a change of content and never on a bare change of time.

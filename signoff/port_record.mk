@@ -1,0 +1,78 @@
+# the level against its reference at the ports: every bench run on both at the level's own period, with
+# every port recorded at each falling edge of clk and of pclk, and the two records compared sample by
+# sample. it follows the own checks' rules, and reads CHECK_LEVEL, CHECK_DESIGN, CHECK_DIR and check_report
+# from signoff/checks.mk, so it is included after that
+
+PORT_RECORD_REFERENCE ?= chaco_cgra_s6
+PORT_RECORD_REFERENCE_DESIGN ?= $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$(PORT_RECORD_REFERENCE).toml)
+PORT_RECORD_PERIOD ?= $(shell $(CHECK_PYTHON) -c 'import json, sys; \
+  print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"][0])' $(CHECK_DESIGN))
+# the bench draws its stimulus from $urandom, so both sides take the same seed
+PORT_RECORD_SEED ?= 1
+# each side simulates with the recorder bound into its top, so neither shares make's bench binary in
+# build/LEVEL/sim. a reference record is remade only when its sources, runs or period change
+PORT_RECORD_REFERENCE_WORK ?= build/$(PORT_RECORD_REFERENCE)/port_record
+PORT_RECORD_WORK ?= build/$(CHECK_LEVEL)/port_record
+# RTL=OTHER simulates OTHER in place of the level's RTL file RTL (a bad input)
+PORT_RECORD_REPLACE ?=
+PORT_RECORD_THREADS ?= 4
+PORT_RECORD_JOBS ?= 4
+PORT_RECORD_TIMEOUT ?= 1800
+
+.PHONY: check-port-record check-port-record-bad
+
+port_record_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# $(call port_record_side,design,work,replacements): the simulation of one side and its runs
+define port_record_side
+$(2)/sources.md5: FORCE
+	@$$(CHECK_PYTHON) scripts/port_record.py sources --design $(1) --models $$(SIM_MODELS) --recorder tb/port_recorder.sv \
+	  --headers $$(wildcard tb/*.svh) $$(addprefix --replace ,$(3)) --work $(2)
+
+$(2)/runs.txt: FORCE
+	@$$(CHECK_PYTHON) scripts/port_record.py runs --design $(1) --work $(2) \
+	  --plusargs +period_ns=$$(PORT_RECORD_PERIOD) +verilator+seed+$$(PORT_RECORD_SEED)
+
+$(2)/verilator/sim: $(2)/sources.md5
+	rm -rf $$(@D)
+	verilator --binary --timing -Wno-fatal -j $$(PORT_RECORD_THREADS) -Mdir $$(@D) -o sim -f $(2)/files.f \
+	  > $(2)/verilator.log 2>&1
+
+$(2)/%/status: $(2)/verilator/sim $(2)/runs.txt
+	@rm -f $$@ $$(@D)/record.txt; mkdir -p $$(@D)
+	@timeout $$(PORT_RECORD_TIMEOUT) $(2)/verilator/sim $$$$(sed -n 's/^$$* //p' $(2)/runs.txt) \
+	  +port_record=$$(@D)/record.txt > $$(@D)/sim.log 2>&1; echo $$$$? > $$@
+endef
+
+$(eval $(call port_record_side,$(PORT_RECORD_REFERENCE_DESIGN),$(PORT_RECORD_REFERENCE_WORK)))
+ifneq ($(PORT_RECORD_WORK),$(PORT_RECORD_REFERENCE_WORK))
+$(eval $(call port_record_side,$(CHECK_DESIGN),$(PORT_RECORD_WORK),$(PORT_RECORD_REPLACE)))
+endif
+
+# the two builds run one after the other to keep within the thread count, and then every run of both
+# sides in one pool
+check-port-record:
+	@mkdir -p $(CHECK_DIR) $(PORT_RECORD_WORK); rm -f $(CHECK_DIR)/port_record.rpt
+	@{ $(port_record_make) $(PORT_RECORD_REFERENCE_WORK)/verilator/sim $(PORT_RECORD_REFERENCE_WORK)/runs.txt && \
+	  $(port_record_make) $(PORT_RECORD_WORK)/verilator/sim $(PORT_RECORD_WORK)/runs.txt && \
+	  $(port_record_make) -k -j $(PORT_RECORD_JOBS) $$(for work in $(PORT_RECORD_REFERENCE_WORK) $(PORT_RECORD_WORK); do \
+	    sed "s|^\([^ ]*\) .*|$$work/\1/status|" $$work/runs.txt; done); \
+	} > $(PORT_RECORD_WORK)/make.log 2>&1; \
+	$(CHECK_PYTHON) scripts/port_record.py compare --name port_record --status $$? --log $(PORT_RECORD_WORK)/make.log \
+	  --reference $(PORT_RECORD_REFERENCE) $(PORT_RECORD_REFERENCE_DESIGN) $(PORT_RECORD_REFERENCE_WORK) \
+	  --level $(CHECK_LEVEL) $(CHECK_DESIGN) $(PORT_RECORD_WORK) --report $(CHECK_DIR)/port_record.rpt > /dev/null; \
+	$(call check_report,port_record)
+
+# the write response shown one cycle late: axi_bvalid rises a cycle after the skid holds the response,
+# and the skid lets it go only on a handshake at the port, so the bench's handshakes still hold
+check-port-record-bad: CHECK_FAULTS = $(CHECK_DIR)/port_record_faults
+check-port-record-bad:
+	@rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS)
+	@sed -e 's/^  logic b_valid;/  logic b_valid;\n  logic b_shown;/' \
+	  -e 's/^    \.out_ready (axi_bready),/    .out_ready (axi_bready \& b_shown),/' \
+	  -e 's/^  assign axi_bvalid = b_valid & port_open;/  always_ff @(posedge clk) b_shown <= !rst \&\& b_valid \&\& !(b_shown \&\& axi_bready);\n  assign axi_bvalid = b_valid \& b_shown \& port_open;/' \
+	  rtl/axi_slave.sv > $(CHECK_FAULTS)/axi_slave_bvalid_late.sv
+	@test $$(grep -c b_shown $(CHECK_FAULTS)/axi_slave_bvalid_late.sv) -eq 4
+	$(call expect_fail,port_record,check-port-record PORT_RECORD_WORK=build/$(CHECK_LEVEL)/port_record_bvalid_late \
+	  PORT_RECORD_REPLACE=rtl/axi_slave.sv=$(CHECK_FAULTS)/axi_slave_bvalid_late.sv,the first in clk cycle [0-9]* .*: axi_bvalid $(PORT_RECORD_REFERENCE) 1)
+	@test ! -e $(CHECK_FAULTS)/missed
