@@ -7,3 +7,6 @@ check_simulate = poppy sim -f $(2) --top $(1) --threads $(CHECK_THREADS) > $(3) 
 
 # $(call check_layout_tool,script,log): OpenROAD Tcl on the layout, with the variables of the make call
 check_layout_tool = laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS) $(1) > $(2) 2>&1
+
+# the version that the stamps of the layout checks hold
+CHECK_LAYOUT_TOOL_VERSION := $(shell laypnr -version)
