@@ -5,6 +5,8 @@ CONFIG := signoff/$(LEVEL).toml
 DESIGN_JSON := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' $(CONFIG))
 BUILD := build/$(LEVEL)
 SYNTH := $(BUILD)/synth
+# the only setting of the layout folder, from the level and never from the environment, where the make
+# of another level (make ci) has exported its own
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT := $(LAYOUT_DIR)
 EQUIV := $(BUILD)/equiv
@@ -179,11 +181,14 @@ HANDOFF_FILES = $(GDS) $(LAYOUT)/$(TOP).lef $(foreach corner,slow typical fast,$
 	$(FINAL_NETLIST) $(LAYOUT)/$(TOP).spef $(foreach mode,func shift,$(LAYOUT)/$(TOP)_$(mode).sdc) \
 	$(addprefix $(CHECK_DIR)/,operand_network.rpt clock_insertion_ss.rpt clock_insertion_ff.rpt)
 
-# the reports of make signoff are taken as they are; a check runs only for a missing report. a report
-# that ends in FAIL stops the hand-off unless signoff/pending lists its check
-handoff: layout $(filter %.rpt,$(HANDOFF_FILES))
+# the reports of make signoff are taken as they are, and a check runs again only for a missing report
+# or a change in the content of its inputs. the layout is finished first (.WAIT), because the reports'
+# stamps read it. a report that does not end in PASS stops the hand-off unless signoff/pending has a
+# row for it, keyed LEVEL/CHECK without the corner (chaco_cgra_s6/clock_insertion), because the keys
+# with colons are the sign-off command's
+handoff: layout .WAIT $(filter %.rpt,$(HANDOFF_FILES))
 	@for report in $(filter %.rpt,$(HANDOFF_FILES)); do \
-	  verdict=$$(tail -n 1 $$report); check=$$(basename $$report .rpt | sed 's/_[sf]f$$//'); \
+	  verdict=$$(tail -n 1 $$report); check=$(LEVEL)/$$(basename $$report .rpt | sed -E 's/_(ss|ff)$$//'); \
 	  case "$$verdict" in \
 	    PASS*) echo "$$report: $$verdict" ;; \
 	    *) if grep -q "^$$check " signoff/pending; then echo "$$report: $$verdict, handed off as a pending miss"; \

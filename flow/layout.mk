@@ -1,7 +1,9 @@
-# the level's names are set here and never taken from the environment, where the make of another
-# level (make ci) has exported its own
+# the level's names are set here from LEVEL and never taken from the environment, where the make of
+# another level (make ci) has exported its own. the layout folder is set in the Makefile
+ifeq ($(filter file command override,$(firstword $(origin LAYOUT_DIR))),)
+$(error LAYOUT_DIR must be set from LEVEL before flow/layout.mk is included, not taken from the environment)
+endif
 LAYOUT_DESIGN := $(LEVEL)
-LAYOUT_DIR := build/$(LAYOUT_DESIGN)/layout
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 LAYOUT_NETLIST := build/$(LAYOUT_DESIGN)/synth/$(LAYOUT_DESIGN).v
 LAYOUT_SDC := $(call mode_sdc,flow)

@@ -58,7 +58,7 @@ include tools/checks.mk
 .PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
 	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
 	check-slvt-share check-operand-network check-clock-gates check-sram-abstract-spacing check-handoff-sdc \
-	check-handoff-views check-faults
+	check-handoff-views check-faults measure-handoff-spef
 
 checks: check-scan-shift check-scan-shift-placed check-four-state check-clock-insertion check-slvt-share \
 	check-operand-network check-clock-gates check-sram-abstract-spacing check-handoff-sdc check-handoff-views
@@ -145,16 +145,33 @@ test -s $(CHECK_DIR)/$(1).rpt || echo "FAIL $(1): the check ended without a repo
 $(call check_report,$(1))
 endef
 
-# one corner a session
-check-clock-insertion-ss:
-	$(call layout_check,clock_insertion_ss,scripts/clock_insertion.tcl,CHECK_CORNER=SS CHECK_DEF=$(CHECK_FINAL_DEF) \
-	  CHECK_SPEF=$(CHECK_SPEF_SS) CHECK_SDC=$(CHECK_SDC) CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) \
-	  CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS))
+# the checks whose reports hand-off takes refresh a stamp of their inputs before they run, so that a
+# report is remade only when that content changes. the stamps run under make -n and -q too (+), so that
+# these answer by content
+CHECK_STAMPS := $(CHECK_DIR)/stamps
 
-check-clock-insertion-ff:
-	$(call layout_check,clock_insertion_ff,scripts/clock_insertion.tcl,CHECK_CORNER=FF CHECK_DEF=$(CHECK_FINAL_DEF) \
-	  CHECK_SPEF=$(CHECK_SPEF_FF) CHECK_SDC=$(CHECK_SDC) CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) \
-	  CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS))
+$(CHECK_STAMPS)/operand_network: FORCE
+	+$(call stamp,$(CHECK_FINAL_DEF) $(CHECK_SDC) $(CHECK_SPEF_SS) scripts/operand_network.tcl scripts/kit.tcl,\
+	  $(CHECK_NETWORK_PATTERN) $(CHECK_SOURCE_PATTERNS) $(CHECK_EXTRA_UNCERTAINTY_PS) $(CHECK_LAYOUT_TOOL_VERSION))
+
+$(CHECK_STAMPS)/clock_insertion_ss: FORCE
+	+$(call stamp,$(CHECK_FINAL_DEF) $(CHECK_SDC) $(CHECK_SPEF_SS) scripts/clock_insertion.tcl scripts/kit.tcl,\
+	  $(CHECK_MAX_INSERTION_PS) $(CHECK_MAX_SKEW_PS) $(CHECK_LAYOUT_TOOL_VERSION))
+
+$(CHECK_STAMPS)/clock_insertion_ff: FORCE
+	+$(call stamp,$(CHECK_FINAL_DEF) $(CHECK_SDC) $(CHECK_SPEF_FF) scripts/clock_insertion.tcl scripts/kit.tcl,\
+	  $(CHECK_MAX_INSERTION_PS) $(CHECK_MAX_SKEW_PS) $(CHECK_LAYOUT_TOOL_VERSION))
+
+# $(call clock_insertion_check,ss or ff,SS or FF): one corner a session
+clock_insertion_check = $(call layout_check,clock_insertion_$(1),scripts/clock_insertion.tcl,CHECK_CORNER=$(2) \
+  CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF_$(2)) CHECK_SDC=$(CHECK_SDC) \
+  CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS))
+
+check-clock-insertion-ss: $(CHECK_STAMPS)/clock_insertion_ss
+	$(call clock_insertion_check,ss,SS)
+
+check-clock-insertion-ff: $(CHECK_STAMPS)/clock_insertion_ff
+	$(call clock_insertion_check,ff,FF)
 
 check-clock-insertion: check-clock-insertion-ss check-clock-insertion-ff
 
@@ -163,10 +180,12 @@ check-slvt-share:
 	@$(CHECK_PYTHON) scripts/slvt_share.py --netlist $(CHECK_FINAL_NETLIST) --limit $(CHECK_MAX_SLVT_PCT) \
 	  --report $(CHECK_DIR)/slvt_share.rpt > /dev/null; $(call check_report,slvt_share)
 
-check-operand-network:
-	$(call layout_check,operand_network,scripts/operand_network.tcl,CHECK_DEF=$(CHECK_FINAL_DEF) \
-	  CHECK_SPEF=$(CHECK_SPEF_SS) CHECK_SDC=$(CHECK_SDC) CHECK_NETWORK_PATTERN='$(CHECK_NETWORK_PATTERN)' \
-	  CHECK_SOURCE_PATTERNS='$(CHECK_SOURCE_PATTERNS)' CHECK_EXTRA_UNCERTAINTY_PS=$(CHECK_EXTRA_UNCERTAINTY_PS))
+operand_network_check = $(call layout_check,operand_network,scripts/operand_network.tcl,CHECK_DEF=$(CHECK_FINAL_DEF) \
+  CHECK_SPEF=$(CHECK_SPEF_SS) CHECK_SDC=$(CHECK_SDC) CHECK_NETWORK_PATTERN='$(CHECK_NETWORK_PATTERN)' \
+  CHECK_SOURCE_PATTERNS='$(CHECK_SOURCE_PATTERNS)' CHECK_EXTRA_UNCERTAINTY_PS=$(CHECK_EXTRA_UNCERTAINTY_PS))
+
+check-operand-network: $(CHECK_STAMPS)/operand_network
+	$(operand_network_check)
 
 # the router's own timer reads this layout 1.6 ps off sign-off at SS, so these sessions run in
 # OpenROAD as sign-off's do, two at a time
@@ -210,13 +229,41 @@ $(CHECK_DIR)/handoff_views/view_%.txt: $(CHECK_DIR)/handoff_views/block_func_%.t
 	  TIMING_NETLIST=$(CHECK_FINAL_NETLIST) TIMING_BLOCK=$(CHECK_LEVEL) TIMING_TOP=$(@D)/top_$*.v TIMING_SDC=$(@D)/top_$*.sdc TIMING_PORTS=1 \
 	  TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
 
-# the reports that hand-off takes: a check runs again only when its report is missing or older than
-# the layout, and its verdict stays in the report for hand-off to read
-$(CHECK_DIR)/operand_network.rpt: $(CHECK_FINAL_DEF)
-	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-operand-network
+# the block with the hand-off SPEF against the block with sign-off's extraction, under the functional
+# hand-off constraints, at each corner. a measurement for the integration notes with no limit, so the
+# target fails only when a figure is missing
+CHECK_SPEF_CORNERS ?= SS FF
 
-$(CHECK_DIR)/clock_insertion_%.rpt: $(CHECK_FINAL_DEF)
-	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-insertion-$*
+measure-handoff-spef:
+	@rm -rf $(CHECK_DIR)/handoff_spef; mkdir -p $(CHECK_DIR)/handoff_spef
+	@$(call handoff_sessions,$(foreach corner,$(CHECK_SPEF_CORNERS),\
+	  $(CHECK_DIR)/handoff_spef/handoff_$(corner).txt $(CHECK_DIR)/handoff_spef/signoff_$(corner).txt)); \
+	$(CHECK_PYTHON) scripts/handoff_spef.py --results $(CHECK_DIR)/handoff_spef --signoff $(CHECK_SIGNOFF_DIR)/report.json \
+	  --corners $(CHECK_SPEF_CORNERS) --handoff-spef $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).spef \
+	  --signoff-parasitics $(CHECK_SIGNOFF_DIR)/parasitics --report $(CHECK_DIR)/handoff_spef.rpt; \
+	status=$$?; cat $(CHECK_DIR)/handoff_spef.rpt; exit $$status
+
+$(CHECK_DIR)/handoff_spef/handoff_%.txt:
+	@TIMING_CORNER=$* TIMING_DEF=$(CHECK_FINAL_DEF) TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_func.sdc \
+	  TIMING_SPEF=$(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).spef TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
+
+$(CHECK_DIR)/handoff_spef/signoff_%.txt:
+	@TIMING_CORNER=$* TIMING_DEF=$(CHECK_FINAL_DEF) TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_func.sdc \
+	  TIMING_SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$*.spef TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
+
+# the reports that hand-off takes: a check runs again only when its report is missing or the content
+# of its inputs has changed, and a failed check is not an error here, because its verdict stays in the
+# report for hand-off to read
+.IGNORE: $(addprefix $(CHECK_DIR)/,operand_network.rpt clock_insertion_ss.rpt clock_insertion_ff.rpt)
+
+$(CHECK_DIR)/operand_network.rpt: $(CHECK_STAMPS)/operand_network
+	$(operand_network_check)
+
+$(CHECK_DIR)/clock_insertion_ss.rpt: $(CHECK_STAMPS)/clock_insertion_ss
+	$(call clock_insertion_check,ss,SS)
+
+$(CHECK_DIR)/clock_insertion_ff.rpt: $(CHECK_STAMPS)/clock_insertion_ff
+	$(call clock_insertion_check,ff,FF)
 
 # every check fails once on a bad input, for the reason that it names. the small scan netlist takes the
 # level's module name, and the clock tree's fault is the placed layout, which has none
