@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it, and the revised plan was reviewed again in the same way. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the review of the revised plan. DR-24 to DR-26 come from the review of the plan for the six-stage derivative ``chaco_cgra_s6``. Every fix stands in 'Specification', 'Interface' or 'Convolution mapping'. Bench runs are named as in 'Verification'.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it, and the revised plan was reviewed again in the same way. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the review of the revised plan. DR-24 to DR-26 come from the review of the plan for the six-stage derivative ``chaco_cgra_s6``, and DR-27 to DR-31 from the review of the plan for its speed grade ``chaco_cgra_s6_1g``. Every fix stands in 'Specification', 'Interface' or 'Convolution mapping'. Bench runs are named as in 'Verification'.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,28 @@ The move from six stages to five and from a U with turned SRAMs to upright ones 
      - At six stages the tile load gains a zero row and the last drain a sixth burst, so the efficiency window's fixed overhead grows and nine output channels per tile fall below 95%, although the mapping stated that nine are enough for any stage count.
      - The mapping derives the overhead for each stage count and states the least channel count per tile for each macro: nine for ``chaco_cgra`` and ten for ``chaco_cgra_s6``.
      - run ``workload`` of each macro on generated command files at its least channel count and one fewer, figures in 'Convolution mapping'
+   * - DR-27
+     - high
+     - The locked testbench top ``chaco_cgra_s6_tb`` instantiates ``chaco_cgra_s6``. A grade description that carried ``rtl/chaco_cgra_s6.sv`` so that this top builds would have the bench, coverage and mutants judge the released logic and pass, while gatesim finds no ``chaco_cgra_s6`` in the grade's netlist.
+     - The grade has a testbench top of its own, ``tb/chaco_cgra_s6_1g_tb.sv``, which is the six-stage top with only the module names changed and includes the locked bench body. The grade's description lists the grade's top and execution unit and no released top.
+     - the grade's bench, coverage, mutants and gatesim on its own top; the two tops' difference in run record 'Speed grade'
+   * - DR-28
+     - high
+     - A parameter or generate block added to ``chaco_cgra``, ``cgra_array``, ``stage`` or ``exec_unit`` to choose the grade's logic renames released registers (``u_exec.x5_lead_zeros`` under a generate scope), so both released netlists, DEFs and GDS files change at the next release run.
+     - Released RTL files stay as they are. The grade's description lists ``rtl/chaco_cgra_s6_1g/exec_unit.sv``, with the module name and ports of the released unit. Flow settings that only the grade needs are keyed by level.
+     - DEF and GDS checksums of ``chaco_cgra`` and ``chaco_cgra_s6`` against release 1.1 in the release run
+   * - DR-29
+     - medium
+     - An outline fixed at the grade's first floorplan while its RTL still changes leaves a later netlist with 5% more cell area at 47.3% in a core sized for 46%, and a locked die area cannot follow.
+     - Trial layouts ran on the outline that the starting utilization gives each trial netlist. The RTL was frozen at dabef98, once a placed trial met 1.000 ns at SS, and only then was the outline fixed from that scan netlist.
+     - the floorplan check's starting utilization on the frozen netlist; the sign-off ``goals`` check on ``die_area_um2``
+   * - DR-30
+     - medium
+     - At 1.0 GHz the block's power rises about 1.18 times and its IR drop from 1.00% to about 1.17%. Integration notes that give the SoC one remainder for both six-stage macros would let an SoC that swaps in the grade reach about 2.17%.
+     - The block keeps the requirements' 2% a rail, and 'Integration' states each macro's own drop and the SoC's remaining share for that macro.
+     - the grade's sign-off ``ir``; the grade's column in 'Integration'
+   * - DR-31
+     - medium
+     - Nothing shows that the grade behaves as ``chaco_cgra_s6`` at its ports in every cycle. The locked bench waits on handshakes and does not bound every latency, so an ``rvalid`` or ``bvalid`` a cycle late still passes, and a proof register by register does not apply where logic crosses a register.
+     - A check of the project's own runs every bench run on both macros at the same period, records every port in every cycle and compares the records. It fails on a grade with one cycle of added latency at a port. The grade keeps every register of the released unit in place, and the changed unit is proved equivalent to the released one.
+     - ``make LEVEL=chaco_cgra_s6_1g check-port-record`` over the twelve runs and its planted fault; ``make LEVEL=chaco_cgra_s6_1g equiv-units``
