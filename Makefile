@@ -160,7 +160,7 @@ signoff-ci:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-ci-level: signoff-ci early equiv-placed check-floorplan check-floorplan-bad
+ci-level: signoff-ci early equiv-placed check-floorplan check-floorplan-bad $(if $(UNITS),equiv-units)
 
 # the test command covers every macro through placement
 LEVELS := chaco_cgra chaco_cgra_s6 chaco_cgra_s6_1g
@@ -203,4 +203,4 @@ handoff: layout .WAIT $(filter %.rpt,$(HANDOFF_FILES))
 	cat $(HANDOFF)/MANIFEST
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM) $(STAMPS)
+	rm -rf $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM) $(STAMPS) $(BUILD)/port_record*
