@@ -35,3 +35,22 @@ chaco_cgra_s6,setup_slack_ns,0.136895
 chaco_cgra_s6,synth_cells,55844
 chaco_cgra_s6,timed_endpoints,68384
 chaco_cgra_s6,wire_length_um,671777
+chaco_cgra_s6_1g,bench_axi_drain_beat_pct,100
+chaco_cgra_s6_1g,bench_axi_load_beat_pct,100
+chaco_cgra_s6_1g,bench_conv_efficiency_pct,95.94
+chaco_cgra_s6_1g,bench_conv_fma_per_cycle,5.757
+chaco_cgra_s6_1g,bench_cycles,28817
+chaco_cgra_s6_1g,cell_area_um2,11892.2
+chaco_cgra_s6_1g,conv_gfma_per_s,5.757
+chaco_cgra_s6_1g,core_area_um2,40657
+chaco_cgra_s6_1g,die_area_um2,41532.8
+chaco_cgra_s6_1g,excepted_endpoints,188
+chaco_cgra_s6_1g,exceptions,9
+chaco_cgra_s6_1g,hold_slack_ns,0.010328
+chaco_cgra_s6_1g,max_delays_ns,1
+chaco_cgra_s6_1g,period_ns,1
+chaco_cgra_s6_1g,power_mw,75.0974
+chaco_cgra_s6_1g,setup_slack_ns,0.04696
+chaco_cgra_s6_1g,synth_cells,57240
+chaco_cgra_s6_1g,timed_endpoints,68384
+chaco_cgra_s6_1g,wire_length_um,645741
