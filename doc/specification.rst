@@ -555,7 +555,7 @@ The derivative's figures are those of the sign-off of the derivative's layout (f
 Outline
 ~~~~~~~
 
-The outline follows the rule of 'Floorplan'. The figures below are from the floorplan stage of the derivative's netlist (``1_floorplan.log``, flow commit 76d1161). The core has been a fixed setting of the level since the derivative's first floorplan, so a later netlist cannot move it, and its die area is a goal of ``signoff/chaco_cgra_s6.toml`` (``die_area_um2``, 41,191.5 to 41,193.0 um2). At the current netlist the starting utilization gives the same core.
+The outline follows the rule of 'Floorplan'. The figures below are from the floorplan stage of the derivative's netlist (``1_floorplan.log``, flow commit 76d1161). The core has been a fixed setting of the level since the derivative's first floorplan, so a later netlist cannot move it, and its die area is a goal of the locked limits ``signoff/chaco_cgra_s6.limits.toml`` (``die_area_um2``, 41,191.5 to 41,193.0 um2), which took it from the derivative's own configuration. At the current netlist the starting utilization gives the same core.
 
 .. list-table::
    :header-rows: 1
@@ -633,3 +633,108 @@ Pins, grid, clock and scan
 The pin field has the groups, order, layers and pitch of 'Pins' and is centred the same way. The floorplan places it from 49.24 to 138.33 um, so that ``clk`` stands at the middle of the core, and the pin centres of the LEF run from 49.26 to 138.35 um with ``clk`` at 101.48 um. The pin positions of each group are in 'Integration'.
 
 The power grid is that of 'Power grid'. Over the wider core the mesh has ten ``VSS`` straps and nine ``VDD`` straps on M9, and the IR-drop analysis takes 21 mW for the six SRAMs. The clock tree is built by the same script. Sixteen ``BUFx4f`` at the ``pclk`` root give a mean arrival of 321.8 ps against 315.4 ps for ``clk`` at SS when the tree is built. Full scan has 15,706 flops on eight chains of 1,963 and 1,964 flops, stitched again by 2,561 clock leaves with 2,559 changes of leaf along the chains, and 1,764 clock gates take ``scan_en`` as their test enable. The measured insertion, skew, drop, power and timing of both macros are in 'Integration'.
+
+Speed grade ``chaco_cgra_s6_1g``
+--------------------------------
+
+``chaco_cgra_s6_1g`` is the six-stage block closed at 1.0 GHz (a ``clk`` period of 1.000 ns). Its ports behave as those of ``chaco_cgra_s6`` in every cycle, so software, DMA programs and the SoC's verification carry over unchanged. Corners, derates, uncertainties, port budgets, modes, layers and the other targets are those of the six-stage block. The grade peaks at 6.0 GFMA/s and sustains the convolution at 5.757 FMAs per cycle, 5.757 GFMA/s. The level, configuration, top module, LEF macro, Liberty cell and GDS top cell are all named ``chaco_cgra_s6_1g``. Clocks, modes, port names and registers are those of ``chaco_cgra``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``chaco_cgra_s6``
+     - ``chaco_cgra_s6_1g``
+   * - ``clk`` period, bound on crossings and resets
+     - 1.176 ns (850 MHz)
+     - 1.000 ns (1.0 GHz)
+   * - peak throughput
+     - 5.1 GFMA/s
+     - 6.0 GFMA/s
+   * - top module
+     - ``rtl/chaco_cgra_s6.sv``
+     - ``rtl/chaco_cgra_s6_1g/chaco_cgra_s6_1g.sv``
+   * - execution unit
+     - ``rtl/exec_unit.sv``
+     - ``rtl/chaco_cgra_s6_1g/exec_unit.sv``
+   * - design description
+     - ``designs/chaco_cgra_s6.json``
+     - ``designs/chaco_cgra_s6_1g.json``
+   * - functional and flow constraints
+     - ``constraints/func.sdc``, ``constraints/flow.sdc``
+     - ``constraints/chaco_cgra_s6_1g/func.sdc``, ``constraints/chaco_cgra_s6_1g/flow.sdc``
+   * - testbench top, command files
+     - ``chaco_cgra_s6_tb``, ``tests/cases_s6``
+     - ``chaco_cgra_s6_1g_tb``, ``tests/cases_s6``
+   * - SRAM power for power and IR drop
+     - 3.5 mW each
+     - 4.12 mW each
+
+The grade's design description lists the released RTL files except two. Its top holds ``chaco_cgra #(.STAGE_COUNT(6)) u_core (.*)`` as the six-stage top does, so every instance path is the same. Its execution unit has the module name, ports, registers and latencies of the released unit and differs only in the logic between the registers. No released RTL file carries a parameter or generate block for the grade, because that would rename released registers and change both released netlists. The testbench top is the six-stage top with only the module names changed, and shift constraints are shared with the released macros.
+
+Execution unit
+~~~~~~~~~~~~~~
+
+At 1.176 ns the six-stage sign-off left 55 of 34,082 ``clk`` setup endpoints with less than the 176 ps that the shorter period takes away, all in the execution unit. The released netlist, synthesized and placed at 1.000 ns, missed by 64.3 ps at SS, with the leading-zero count after the wide add as its worst path. Four changes remove the depth at its cause. They keep every register and its contents, so the four-cycle accumulate loop, the one-cycle network crossing and every latency seen at a port are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - released unit
+     - grade
+   * - integer shift into ``x2_int``
+     - three shifters (left, logical right, arithmetic right) on the shift amount, which drives 96 multiplexers
+     - one right shifter with a fill bit, a left shift passing through it bit-reversed, so the amount drives 32
+   * - exponent difference into ``x4_y`` and ``x4_base_exp``
+     - addend chosen first (operand ``C``, the unit's own result, or zero), then its exponent subtracted
+     - the difference and zero test formed for each addend source from the registers, then chosen
+   * - alignment into ``x4_y``
+     - the shift amount clamped (to 0 for an anchored addend, to 63 beyond the window) before the shifter
+     - the shifter takes the low bits of the raw difference, and the anchored, far and zero cases choose fixed windows after it
+   * - leading zeros into ``x5_lead_zeros`` and ``x5_zero``
+     - counted on the magnitude after the subtraction's sign has chosen it
+     - counted on each of the three candidates (sum and both differences) while the sign settles, then chosen with the magnitude
+
+The grade's unit is proved equal to the released one by the equivalence tool (``make LEVEL=chaco_cgra_s6_1g equiv-units``). The RTL was frozen at commit dabef98, when a placed trial met 1.000 ns at SS with scan flops, clock gates, OCV and uncertainty in. The trials' figures are in run record 'Speed grade'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist at 1.000 ns
+     - released unit
+     - grade's unit
+   * - cells after synthesis (with the SRAMs)
+     - 55,830
+     - 57,246
+   * - synthesis estimate of the layout
+     - met with 0 ps to spare
+     - met with 32 ps to spare
+   * - worst setup slack at SS after placement
+     - -64.3 ps
+     - +56.5 ps
+
+Outline
+~~~~~~~
+
+The outline follows the rule of 'Floorplan' on the frozen scan netlist (``1_floorplan.log`` of commit 18c0d39). It is a fixed setting of the level, and its die area a goal of ``signoff/chaco_cgra_s6_1g.toml`` (``die_area_um2``, 41,532.0 to 41,533.5 um2) until the locked limits take it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - grade
+   * - scan netlist cell area
+     - 10,277.8 um2
+   * - SRAM area
+     - 6 x 16.72 x 84 = 8,426.9 um2
+   * - core area at 46%
+     - (10,277.8 + 8,426.9) / 0.46 = 40,662 um2
+   * - core height, the square's side (201.65 um) in whole row pairs (0.54 um)
+     - 201.420 um
+   * - core width, the area over the height, in whole sites (0.054 um)
+     - 201.852 um, 46.01% at start, aspect 1.002:1
+   * - die, 1.08 um margin on each side
+     - 204.012 x 203.580 um = 41,532.8 um2
+
+The SRAMs keep the ring order, orientations and rules of the six-stage block, at the lower-left corners (1.080, 30.168), (1.080, 118.464), (85.286, 118.464), (102.006, 118.464), (186.212, 118.464) and (186.212, 30.168) um for stages 0 to 5. The pin field, power grid, clock tree scripts and scan are those of the six-stage block. The pins run from 49.78 to 138.87 um, so that ``clk`` stands at the middle of the core. One flow setting differs. The hold repair across clocks, which pads paths between ``pclk`` and ``clk`` for ``shift``, leaves out ``presetn``'s path into the ``clk`` domain. Shift holds ``presetn`` inactive, and the bound of one 1.000 ns period on its reset capture has no room for the delay cells that this repair put on it in the released layouts.

@@ -180,12 +180,12 @@ One mutant remains a survivor of the sign-off command's draw. It holds the force
 Continuous integration
 ----------------------
 
-Every landing runs ``make ci`` (called by ``.ci/run``): the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the locked limits themselves where they are present beside the checkout; where they are not, the check reports N/A and compares nothing.
+Every landing runs ``make ci`` (called by ``.ci/run``) for the three macros one after another: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL, and on the grade between its execution unit and the released one. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the locked limits themselves where they are present beside the checkout; where they are not, the check reports N/A and compares nothing.
 
 Project checks
 --------------
 
-These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the key given here. ``make signoff`` runs them all on the final layout (``make checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, ``gate_force`` held at 1 and at 0, an M4 shape planted 24 nm beyond a wire's end, a functional hand-off SDC whose ``clk`` period is 10 ps short, and the FF view timed at SS.
+These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the level and the key given here, joined by a slash (``chaco_cgra_s6_1g/handoff_views``), because keys with colons belong to the sign-off command. ``make signoff`` runs them all on the final layout (``make checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, ``gate_force`` held at 1 and at 0, an M4 shape planted 24 nm beyond a wire's end, a functional hand-off SDC whose ``clk`` period is 10 ps short, and the FF view timed at SS. On the grade ``check-port-record-bad`` also runs, with ``axi_bvalid`` a cycle late.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +231,14 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - times one instance of each corner's Liberty view at a top that passes every port through, under the block's port budgets, and compares each port's worst slack with the block's on the hand-off SPEF; only the path delay bounds of ``rst_n`` and ``presetn`` may differ by more, because they leave out the clock latency that the views' arcs hold
      - 5 ps
      - ``handoff_views``
+   * - port record
+     - on a level with units of its own (the grade), runs every testbench run on that level and on ``chaco_cgra_s6`` at the level's period and one seed, with ``tb/port_recorder.sv`` bound into each top, which writes every port at each falling edge of ``clk`` and of ``pclk``, and compares the two records sample by sample; the bad input delays ``axi_bvalid`` by one cycle in a copy of the AXI slave, which every testbench run still passes
+     - no differing sample, every run ``BENCH PASS`` on both
+     - ``port_record``
+   * - unit equivalence
+     - on a level with units of its own, synthesizes each (``rtl/L/NAME.sv``) alone and proves it equal to the released text (``rtl/NAME.sv``) with the equivalence tool (``make equiv-units``)
+     - a proof; an unfinished one fails
+     - ``equiv_units``
    * - floorplan check
      - holds the placed design and the flow's settings to the floorplan: starting utilization, aspect ratio, as many SRAMs as the level's netlist holds, each at the place and orientation (R0, MX, MY or R180 only) that the settings plan for that count, the stages in ring order clockwise from the south-west corner over the west, north and east edges, keep-outs, pins on the south edge, supply pins on M9, signal layers M1 to M7, scan chains and their lengths
      - as in 'Specification'
@@ -241,7 +249,7 @@ Flat timing across a hierarchy does not apply, because the block is hardened fla
 Levels
 ~~~~~~
 
-The checks run for one macro at a time, the level named by ``LEVEL``: ``chaco_cgra`` (the default) or the six-stage ``chaco_cgra_s6``. Every path and name that a check reads is derived from the level, so a check of one macro never reads the other's files. For a level ``L`` they are:
+The checks run for one macro at a time, the level named by ``LEVEL``: ``chaco_cgra`` (the default), the six-stage ``chaco_cgra_s6`` or its speed grade ``chaco_cgra_s6_1g``. Every path and name that a check reads is derived from the level, so a check of one macro never reads the other's files. For a level ``L`` they are:
 
 .. list-table::
    :header-rows: 1
@@ -250,11 +258,11 @@ The checks run for one macro at a time, the level named by ``LEVEL``: ``chaco_cg
    * - input
      - file for level ``L``
    * - configuration and design description
-     - ``signoff/L.toml`` and the description that it names (``design.json``, ``designs/chaco_cgra_s6.json``)
+     - ``signoff/L.toml`` and the description that it names (``design.json``, ``designs/chaco_cgra_s6.json``, ``designs/chaco_cgra_s6_1g.json``)
    * - design top of the scan shift and four-state testbenches
      - ``L``, given to the simulator as the define ``DESIGN_TOP``
    * - testbench of the clock gating check
-     - the RTL, testbench files and top of the design description (``chaco_cgra_tb``, ``chaco_cgra_s6_tb``)
+     - the RTL, testbench files and top of the design description (``chaco_cgra_tb``, ``chaco_cgra_s6_tb``, ``chaco_cgra_s6_1g_tb``)
    * - synthesized netlist
      - ``build/L/synth/L.v``
    * - placed and final layout
@@ -265,12 +273,14 @@ The checks run for one macro at a time, the level named by ``LEVEL``: ``chaco_cg
      - ``build/signoff/L/report.json`` and ``build/signoff/L/parasitics``
    * - floorplan check
      - ``5_scan_stitch.def`` and ``6_place.def`` in ``build/L/layout``, the SRAM count of ``build/L/synth/L.v``, and the bad input ``tests/cases/floorplan_bad_L.def``
+   * - functional and flow constraints
+     - ``constraints/L/func.sdc`` and ``constraints/L/flow.sdc`` where the level has its own (the grade), else ``constraints/func.sdc`` and ``constraints/flow.sdc``
    * - reports
      - ``build/L/checks``, or the folder given as ``CHECK_DIR``
 
 The instance patterns of the operand network check begin with a wildcard, so they also find the derivative's registers under its wrapper instance ``u_core``. The bad scan netlist ``tests/cases/scan_no_lockup.v`` is written once, and ``check-faults`` gives its module the level's name before the run. The other faults are made from the level's own files.
 
-``make handoff`` takes the operand network and insertion reports that ``make signoff`` left in ``build/L/checks`` and runs a check again only where its report is missing or older than the final DEF. A report whose last line is not ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check, and the manifest records the last line of each report.
+``make handoff`` takes the operand network and insertion reports that ``make signoff`` left in ``build/L/checks`` and runs a check again only when its report is missing or the content of its inputs has changed: the final DEF, the constraints, the check's scripts and limits, and the tool version. The dates of these files do not matter. A report whose last line is not ``PASS`` stops the hand-off unless ``signoff/pending`` has a row for that level and check, such as ``chaco_cgra_s6/clock_insertion``, and the manifest records the last line of each report.
 
 Results
 -------
@@ -326,3 +336,33 @@ The figures are those of the five-stage ``chaco_cgra``, and each names the run t
    * - floorplan check
      - every item passes on the placed and on the routed DEF; the bad floorplan fails as expected
      - ``make ci`` on a clean clone; ``make check-floorplan`` after the release run, and the same script on its routed DEF
+
+The results of ``chaco_cgra_s6`` are in run record 'Six-stage derivative', and those of the speed grade below come from the sign-off of its layout (flow commit 18c0d39) and the own checks on it, in run record 'Speed grade'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check of ``chaco_cgra_s6_1g``
+     - result
+     - run
+   * - testbench runs on RTL, gate-level runs
+     - all 12 runs pass at 1.000 ns (``conv_efficiency_pct`` 95.94, 28,817 cycles, ``conv_fma_per_cycle`` 5.757), and all 12 on the synthesized and final netlists
+     - sign-off, bench and gatesim
+   * - coverage, mutants
+     - lines 838 of 838 and branches 362 of 362; 28 of 30 and 19 of 20 caught, the survivors those of ``chaco_cgra_s6``
+     - sign-off, coverage and mutants
+   * - port record
+     - 12 runs at 1.000 ns, 289,015 ``clk`` and 28,892 ``pclk`` cycles the same at every port as ``chaco_cgra_s6``; ``axi_bvalid`` a cycle late differs in 11 runs
+     - own checks
+   * - equivalence
+     - the execution unit equals the released one; the final netlist equals the grade's RTL
+     - ``make equiv-units``, ``make equiv-final``
+   * - hand-off views
+     - FAIL on ``axi_rready``: its setup through the SS and TT views reads 9.12 and 6.14 ps below the block's, over the 5 ps limit, on the pessimistic side; listed in ``signoff/pending``
+     - own checks
+   * - every other own check
+     - passes, and each fails on its bad input
+     - own checks and ``check-faults``
+
+The workload takes 28,817 cycles at 1.000 ns on both six-stage macros, four more than ``chaco_cgra_s6`` takes at 1.176 ns, because the host's APB accesses stay at 100 MHz and take more ``clk`` cycles at the shorter period.
