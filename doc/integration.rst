@@ -1,7 +1,9 @@
 Integration
 ===========
 
-Chaco-CGRA is delivered as two flat ASAP7 hard macros built from the same RTL. ``chaco_cgra`` has five stages and five 256x128 SRAMs and is release 1.0. ``chaco_cgra_s6`` has six stages and six SRAMs. Its top module is a port-for-port wrapper that instantiates ``chaco_cgra`` with ``STAGE_COUNT`` set to 6 under the instance ``u_core``. Both macros have the same ports, pin order, clocks, modes, register map and port budgets, and their cell, library and GDS top cell names differ, so both can sit in one SoC library. Software tells them apart by ``INFO[3:0]``, which reads 5 or 6.
+Chaco-CGRA is delivered as three flat ASAP7 hard macros. ``chaco_cgra`` has five stages and five 256x128 SRAMs and is release 1.0. ``chaco_cgra_s6`` has six stages and six SRAMs. Its top module is a port-for-port wrapper that instantiates ``chaco_cgra`` with ``STAGE_COUNT`` set to 6 under the instance ``u_core``. ``chaco_cgra_s6_1g`` is the speed grade of ``chaco_cgra_s6``, the six-stage block closed at a ``clk`` period of 1.000 ns (1.0 GHz) instead of 1.176 ns. Its top module is a wrapper of the same kind, with ``chaco_cgra`` at ``STAGE_COUNT`` 6 under ``u_core``, so every instance path is the same. Its execution unit has the module name, ports, registers and latencies of the released unit and differs only in the logic between the registers ('Specification', section 'Speed grade'). With the same clocks, its ports behave as those of ``chaco_cgra_s6`` in every cycle (project check ``port_record``). All three macros have the same ports, pin order, clocks, modes, register map and port budgets, and their cell, library and GDS top cell names differ, so all three can sit in one SoC library.
+
+Software reads the stage count in ``INFO[3:0]``, which reads 5 on ``chaco_cgra`` and 6 on both six-stage macros. ``INFO`` holds only the stage count and the threads per stage ('Interface', section 'Register map'), and no other register tells the grade from ``chaco_cgra_s6``. Software that must know which of the two is fitted has to learn it from the SoC.
 
 The SoC carries two arrays beside its application cores. Each array is configured by the host over APB and loaded and drained by the SoC's DMA engine over its AXI4 slave, with the interconnect bridge abutting the south edge. Ports, registers and the behaviour at the ports are specified in 'Interface', and the design in 'Specification'.
 
@@ -11,32 +13,45 @@ The SoC carries two arrays beside its application cores. Each array is configure
    * - 
      - ``chaco_cgra``
      - ``chaco_cgra_s6``
+     - ``chaco_cgra_s6_1g``
    * - stages, SRAMs
      - 5, 5
      - 6, 6
-   * - FMAs per cycle at peak, at 850 MHz
+     - 6, 6
+   * - ``clk``
+     - 850 MHz (1.176 ns)
+     - 850 MHz (1.176 ns)
+     - 1.0 GHz (1.000 ns)
+   * - FMAs per cycle at peak, at that clock
      - 5, 4.25 GFMA/s
      - 6, 5.1 GFMA/s
+     - 6, 6.0 GFMA/s
    * - sustained 3x3 convolution, twelve output channels per tile
      - 4.803 FMAs per cycle (96.07%)
      - 5.757 FMAs per cycle (95.96%)
+     - 5.757 FMAs per cycle (95.94%), 5.757 GFMA/s
    * - least output channels per tile for 95% ('Mapping')
      - 9
      - 10
+     - 10 by the six-stage derivation, not measured on the grade
    * - AXI stages, APB stage pages
      - 0 to 4
+     - 0 to 5
      - 0 to 5
    * - die (um)
      - 186.57 x 186.84
      - 202.878 x 203.040
+     - 204.012 x 203.580
    * - cells after synthesis, placed
      - 47,357, 58,069
      - 55,844, 68,281
+     - 57,240, 69,778
    * - sign-off
      - SIGNOFF PASS
      - SIGNOFF OPEN: ``drc`` fails on the pending tool row alone (see 'SRAM model'), every other check passes
+     - every check passes but ``drc``, which fails on the pending tool row alone (see 'SRAM model'), and ``record``, which found no row for the grade until a run with ``--record`` wrote one
 
-The five-stage figures come from the sign-off of release 1.0, ``make signoff`` on the layout of flow commit 1697882 (run record 'Release 1.0'), except its FMAs per cycle, which the bench check recorded later over the same window (commit 04f40a5). The derivative's figures come from the sign-off of the derivative's layout (flow commit 76d1161, run record 'Six-stage derivative'), which is the run ``signoff run signoff/chaco_cgra_s6.toml -j 6 --record`` followed by ``make LEVEL=chaco_cgra_s6 equiv-final checks check-faults``. In the second step the final netlist was proved equal to the RTL, every own check passed and each of the ten faults failed as expected. The text beside each table names the report that gave its figures. Figures that rest on the kit's SRAM model are marked as estimates.
+The five-stage figures come from the sign-off of release 1.0, ``make signoff`` on the layout of flow commit 1697882 (run record 'Release 1.0'), except its FMAs per cycle, which the bench check recorded later over the same window (commit 04f40a5). The derivative's figures come from the sign-off of the derivative's layout (flow commit 76d1161, run record 'Six-stage derivative'), which is the run ``signoff run signoff/chaco_cgra_s6.toml -j 6 --record`` followed by ``make LEVEL=chaco_cgra_s6 equiv-final checks check-faults``. In the second step the final netlist was proved equal to the RTL, every own check passed and each of the ten faults failed as expected. The grade's figures come from the sign-off of the grade's layout (flow commit 18c0d39, run record 'Speed grade'), which is the run ``signoff run signoff/chaco_cgra_s6_1g.toml -j 4`` with ``drc`` in a run of its own, and from the project's own checks on the same layout. Every own check of the grade passed but ``handoff_views`` (see 'Timing views'). The text beside each table names the report that gave its figures. Figures that rest on the kit's SRAM model are marked as estimates.
 
 Outline and pins
 ----------------
@@ -47,19 +62,23 @@ Outline and pins
    * - 
      - ``chaco_cgra``
      - ``chaco_cgra_s6``
+     - ``chaco_cgra_s6_1g``
    * - die (um)
      - 186.57 x 186.84 = 34,858.7 um2
      - 202.878 x 203.040 = 41,192.3 um2
+     - 204.012 x 203.580 = 41,532.8 um2
    * - core (um)
      - 184.41 x 184.68
      - 200.718 x 200.880
+     - 201.852 x 201.420
    * - outline held by
      - the goal ``die_area_um2`` of the locked limits
-     - the goal ``die_area_um2`` of ``signoff/chaco_cgra_s6.toml``
+     - the goal ``die_area_um2`` of the locked limits ``signoff/chaco_cgra_s6.limits.toml``
+     - the goal ``die_area_um2`` of ``signoff/chaco_cgra_s6_1g.toml``
 
-Die and core are whole numbers of row pairs (0.54 um) high and of sites (0.054 um) wide, and the die adds 1.08 um to the core on each side. Both outlines follow from 46% starting utilization. The five-stage outline was fixed at RTL freeze and the derivative's at its first floorplan, and neither moved during closure. A macro may be placed in R0, MX, MY or R180, but not turned by 90 degrees, because the process has one gate direction.
+Die and core are whole numbers of row pairs (0.54 um) high and of sites (0.054 um) wide, and the die adds 1.08 um to the core on each side. All three outlines follow from 46% starting utilization. The five-stage outline was fixed at RTL freeze and the derivative's at its first floorplan, and neither moved during closure. The grade's outline was derived from its frozen scan netlist (46.01% at start) and fixed in the flow settings at commit 18c0d39, whose layout is the one signed off. The grade's die is 1.134 um wider and 0.540 um higher than the derivative's, so a floorplan made for ``chaco_cgra_s6`` must leave that room to take the grade. A macro may be placed in R0, MX, MY or R180, but not turned by 90 degrees, because the process has one gate direction.
 
-All 465 signal pins, the clocks included, lie in one field on the south edge (y = 0), grouped by interface from west to east in the same order on both macros. The pins alternate between M5 and M3 at a pitch of 0.192 um, so each field is 89.09 um wide. An M5 pin is 0.024 x 0.084 um and an M3 pin 0.018 x 0.038 um. The field is placed so that ``clk`` stands at the middle of the core, which moves it 8.16 um east on the derivative. The floorplan places the pins from 41.09 to 130.18 um on ``chaco_cgra`` and from 49.24 to 138.33 um on ``chaco_cgra_s6`` (the lines ``floorplan:`` of each ``1_floorplan.log``). The table gives the pin centres of each LEF (``chaco_cgra.lef`` and ``chaco_cgra_s6.lef``), which lie up to 0.02 um east of those positions. The positions of single pins are in the LEF.
+All 465 signal pins, the clocks included, lie in one field on the south edge (y = 0), grouped by interface from west to east in the same order on all three macros. The pins alternate between M5 and M3 at a pitch of 0.192 um, so each field is 89.09 um wide. An M5 pin is 0.024 x 0.084 um and an M3 pin 0.018 x 0.038 um. The field is placed so that ``clk`` stands at the middle of the core, which moves it 8.16 um east on the derivative and 8.69 um east on the grade (0.53 um east of the derivative's field). The floorplan places the pins from 41.09 to 130.18 um on ``chaco_cgra``, from 49.24 to 138.33 um on ``chaco_cgra_s6`` and from 49.78 to 138.87 um on ``chaco_cgra_s6_1g`` (the lines ``floorplan:`` of each ``1_floorplan.log``). The table gives the pin centres of each LEF (``chaco_cgra.lef``, ``chaco_cgra_s6.lef`` and ``chaco_cgra_s6_1g.lef``), which lie up to 0.02 um east of those positions. The positions of single pins are in the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -69,36 +88,43 @@ All 465 signal pins, the clocks included, lie in one field on the south edge (y 
      - pins (in, out)
      - ``chaco_cgra``, x (um)
      - ``chaco_cgra_s6``, x (um)
+     - ``chaco_cgra_s6_1g``, x (um)
    * - APB
      - ``pclk``, ``presetn``, ``apb_*``
      - 83 (49, 34)
      - 41.10 to 56.84
      - 49.26 to 65.00
+     - 49.79 to 65.53
    * - AXI write
      - ``axi_aw*``, ``axi_w*``, ``axi_b*``
      - 189 (180, 9)
      - 57.03 to 93.11
      - 65.17 to 101.28
+     - 65.71 to 101.82
    * - clock
      - ``clk`` (M5), ``rst_n`` (M3)
      - 2 (2, 0)
      - 93.32, 93.50
      - 101.48, 101.67
+     - 102.01, 102.21
    * - AXI read
      - ``axi_ar*``, ``axi_r*``
      - 171 (34, 137)
      - 93.71 to 126.35
      - 101.87 to 134.51
+     - 102.40 to 135.04
    * - status
      - ``done``, ``irq``
      - 2 (0, 2)
      - 126.51 to 126.73
      - 134.69 to 134.89
+     - 135.23 to 135.42
    * - test
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18 (10, 8)
      - 126.91 to 130.19
      - 135.08 to 138.35
+     - 135.62 to 138.88
 
 Supplies and routing over the block
 -----------------------------------
@@ -113,9 +139,13 @@ Signals route on M1 to M7 inside the block. M8 and M9 carry only the power mesh,
      - ``chaco_cgra``, centres, x (um)
      - ``chaco_cgra_s6``, straps
      - ``chaco_cgra_s6``, centres, x (um)
+     - ``chaco_cgra_s6_1g``, straps
+     - ``chaco_cgra_s6_1g``, centres, x (um)
    * - ``VSS``
      - 9
      - 5.08 to 177.88
+     - 10
+     - 5.08 to 199.48
      - 10
      - 5.08 to 199.48
    * - ``VDD``
@@ -123,12 +153,14 @@ Signals route on M1 to M7 inside the block. M8 and M9 carry only the power mesh,
      - 7.68 to 180.48
      - 9
      - 7.68 to 180.48
+     - 10
+     - 7.68 to 202.08
 
-The derivative's core is wide enough for a tenth ``VSS`` strap at 199.48 um but not for the ``VDD`` strap beside it, so its last strap stands alone. The M8 straps below have the same width and pitch and the same counts, run east to west and are not pins. The figures are from the LEF and DEF of each macro.
+The derivative's core is wide enough for a tenth ``VSS`` strap at 199.48 um but not for the ``VDD`` strap beside it, so its last strap stands alone. The grade's core, 1.134 um wider, also holds the tenth ``VDD`` strap at 202.08 um, so every strap of the grade has its pair. The M8 straps below have the same width and pitch and the same counts, run east to west and are not pins. The figures are from the LEF and DEF of each macro.
 
 The LEF obstructs M1 to M9 over the whole outline, and the SoC may route no signal or supply across the block on those layers. The SoC's grid joins the M9 straps from above, with V9 vias from the Pad layer anywhere along a strap, or continues them in M9 at the die edge. Signal pins are reached from outside the outline.
 
-The static drop limit of 2% on each rail covers the whole path from the SoC's supply to the cells, because the drops of the two levels add. The block's share is measured from ideal supplies on its M9 pin shapes (27 of each rail on ``chaco_cgra``, 27 of ``VDD`` and 30 of ``VSS`` on ``chaco_cgra_s6``). The rest of the limit is the SoC's share, down to the straps.
+The static drop limit of 2% on each rail covers the whole path from the SoC's supply to the cells, because the drops of the two levels add. The block's share is measured from ideal supplies on its M9 pin shapes (27 of each rail on ``chaco_cgra``, 27 of ``VDD`` and 30 of ``VSS`` on ``chaco_cgra_s6``, 30 of each rail on ``chaco_cgra_s6_1g``). The rest of the limit is the SoC's share, down to the straps.
 
 .. list-table::
    :header-rows: 1
@@ -138,18 +170,30 @@ The static drop limit of 2% on each rail covers the whole path from the SoC's su
      - ``chaco_cgra``, SoC's share at most
      - ``chaco_cgra_s6``, block's drop
      - ``chaco_cgra_s6``, SoC's share at most
+     - ``chaco_cgra_s6_1g``, block's drop
+     - ``chaco_cgra_s6_1g``, SoC's share at most
    * - ``VSS``
      - 0.66% (4.62 mV), at the SRAM of stage 3
      - 1.34% (9.38 mV)
      - 0.72% (5.04 mV), at a clock buffer east of the SRAM of stage 3
      - 1.28% (8.96 mV)
+     - 0.77% (5.41 mV), at a clock buffer east of the SRAM of stage 3
+     - 1.23% (8.59 mV)
    * - ``VDD``
      - 0.59% (4.10 mV), at the SRAM of stage 3
      - 1.41% (9.90 mV)
      - 1.00% (6.97 mV), at the SRAM of stage 4
      - 1.00% (7.03 mV)
+     - 0.80% (5.58 mV), at the same clock buffer
+     - 1.20% (8.42 mV)
 
-The drop is the sign-off ``ir`` check at TT (0.70 V), with the activity of the testbench's sustained convolution run. It is an estimate, because the SRAM power is taken from the kit's Liberty view and the specification's 3.5 mW per macro, and the SoC's share moves with the real SRAM power. On the derivative the ``VDD`` drop takes half the limit, so the SoC's grid has 7 mV left for that rail. The same runs give the block's power, without glitch power, because the activity comes from a simulation without cell delays (sign-off ``power`` check):
+Per macro, the block's own drop and the share left to the SoC are:
+
+- ``chaco_cgra`` drops 0.66% on ``VSS`` and 0.59% on ``VDD``. The SoC may drop up to 1.34% on ``VSS`` and 1.41% on ``VDD``.
+- ``chaco_cgra_s6`` drops 0.72% on ``VSS`` and 1.00% on ``VDD``, half the limit. The SoC may drop up to 1.28% on ``VSS`` and 1.00% on ``VDD``, which leaves the SoC's grid 7 mV on that rail.
+- ``chaco_cgra_s6_1g`` drops 0.77% on ``VSS`` and 0.80% on ``VDD``. The SoC may drop up to 1.23% on ``VSS`` and 1.20% on ``VDD``.
+
+The drop is the sign-off ``ir`` check at TT (0.70 V), with the activity of the testbench's sustained convolution run. It is an estimate, because the SRAM power is taken from the kit's Liberty view and a fixed power per macro (3.5 mW, and 4.12 mW on the grade, which is 3.5 mW scaled with the clock), and the SoC's share moves with the real SRAM power. The grade draws more power than the derivative but drops less. The grade's tenth ``VDD`` strap lies over the east SRAMs, where the derivative's worst ``VDD`` drop lay, and the grade's worst drop of each rail lies at a clock buffer beside the SRAM of stage 3. Note that the SoC's own drop grows with the current that the macro draws, so a grid checked against the derivative's share must be checked again with the grade's current before the grade is fitted in its place. The same runs give the block's power, without glitch power, because the activity comes from a simulation without cell delays (sign-off ``power`` check):
 
 .. list-table::
    :header-rows: 1
@@ -157,24 +201,31 @@ The drop is the sign-off ``ir`` check at TT (0.70 V), with the activity of the t
    * - part, power at TT (mW)
      - ``chaco_cgra``
      - ``chaco_cgra_s6``
+     - ``chaco_cgra_s6_1g``
    * - total (estimate)
      - 54.1
      - 64.7
+     - 75.1
    * - clock network
      - 10.9
      - 13.0
+     - 14.7
    * - registers and latches, clock pins aside
      - 8.3
      - 9.9
+     - 11.4
    * - combinational logic
      - 4.7
      - 5.9
+     - 6.8
    * - SRAMs (estimate)
      - 30.2 (five)
      - 36.0 (six)
+     - 42.1 (six)
    * - leakage, included above
      - 0.74
      - 0.91
+     - 0.90
 
 Clocks and resets
 -----------------
@@ -185,7 +236,7 @@ Clocks and resets
    * - port
      - requirement
    * - ``clk``
-     - 850 MHz (1.176 ns), for the array, the AXI slave, ``done`` and ``irq``, with 35 ps setup and 10 ps hold uncertainty and the drive of a ``BUFx4_ASAP7_75t_L``
+     - 850 MHz (1.176 ns) on ``chaco_cgra`` and ``chaco_cgra_s6``, 1.0 GHz (1.000 ns) on ``chaco_cgra_s6_1g``, for the array, the AXI slave, ``done`` and ``irq``, with 35 ps setup and 10 ps hold uncertainty and the drive of a ``BUFx4_ASAP7_75t_L``
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk`` in functional operation, with the same uncertainty and drive
    * - ``rst_n``
@@ -195,7 +246,7 @@ Clocks and resets
 
 The SoC needs no reset synchronizer for either reset. Each domain can be reset alone, with the effects listed in 'Interface', section 'Resets'. The AXI master must be idle or reset together with the block when ``rst_n`` falls, and the APB master is reset with ``presetn``. In test mode a reset pulse must last at least two ``pclk`` periods.
 
-The SoC balances ``clk`` to each array against the two neighbours that share the DMA path, without adding delay in front of the block. The insertion delay from the ``clk`` pin to every sink is the figure to balance against. The sinks are 13,489 registers, one lockup latch and five SRAM clock pins on ``chaco_cgra``, and 15,622 registers, one lockup latch and six SRAM clock pins on ``chaco_cgra_s6``. Note that the derivative's tree arrives later, by 36.8 ps in the mean at SS (301.5 against 264.7 ps), so an SoC that carries one of each macro must balance them apart.
+The SoC balances ``clk`` to each array against the two neighbours that share the DMA path, without adding delay in front of the block. The insertion delay from the ``clk`` pin to every sink is the figure to balance against. The sinks are 13,489 registers, one lockup latch and five SRAM clock pins on ``chaco_cgra``, and 15,622 registers, one lockup latch and six SRAM clock pins on each six-stage macro. Note that the derivative's tree arrives later, by 36.8 ps in the mean at SS (301.5 against 264.7 ps), so an SoC that carries one of each macro must balance them apart. The grade's tree arrives 27.5 ps earlier than the derivative's (274.0 ps), so an SoC that fits the grade in place of ``chaco_cgra_s6`` must balance the clock again.
 
 .. list-table::
    :header-rows: 1
@@ -205,38 +256,50 @@ The SoC balances ``clk`` to each array against the two neighbours that share the
      - ``chaco_cgra``, FF
      - ``chaco_cgra_s6``, SS
      - ``chaco_cgra_s6``, FF
+     - ``chaco_cgra_s6_1g``, SS
+     - ``chaco_cgra_s6_1g``, FF
    * - insertion, all sinks
      - 241.1 to 287.1
      - 141.9 to 169.7
      - 258.1 to 325.3
      - 157.3 to 195.9
+     - 248.3 to 297.4
+     - 148.3 to 177.2
    * - SRAM clock pins
      - 244.7 to 267.6
      - 147.4 to 163.6
      - 258.1 to 310.8
      - 157.3 to 179.7
+     - 248.3 to 275.8
+     - 150.8 to 167.5
    * - skew
      - 46.0
      - 27.9
      - 67.1
      - 38.6
+     - 49.1
+     - 28.9
    * - mean at ``clk`` registers
      - 264.7
      - 156.8
      - 301.5
      - 180.3
+     - 274.0
+     - 163.9
    * - mean at ``pclk`` registers
      - 273.0
      - 156.8
      - 321.4
      - 184.4
+     - 279.5
+     - 161.0
 
-SS is 0.63 V and 100 C. The limits are 350 ps of insertion and 80 ps of skew at SS and FF. The insertion, SRAM and skew rows are the project's checks ``clock_insertion_ss`` and ``clock_insertion_ff``, on the routed block with the flow's extracted parasitics. The means are the sign-off ``clocks`` check. On the derivative the latest sink (a register of stage 1) is 24.7 ps inside the insertion limit and the skew 12.9 ps inside its own, against 62.9 and 34.0 ps on ``chaco_cgra``. The insertion range was measured at SS and FF only. At TT the sign-off check gives means of 195.8 ps (``clk``) and 199.7 ps (``pclk``) on ``chaco_cgra`` and 224.0 and 235.1 ps on ``chaco_cgra_s6``. The ``pclk`` tree is delayed at its root to arrive with ``clk`` (8.3 ps after it at SS on ``chaco_cgra`` and 19.9 ps after it on ``chaco_cgra_s6``), which matters only in ``shift``.
+SS is 0.63 V and 100 C. The limits are 350 ps of insertion and 80 ps of skew at SS and FF. The insertion, SRAM and skew rows are the project's checks ``clock_insertion_ss`` and ``clock_insertion_ff``, on the routed block with the flow's extracted parasitics. The means are the sign-off ``clocks`` check. On the derivative the latest sink (a register of stage 1) is 24.7 ps inside the insertion limit and the skew 12.9 ps inside its own, against 62.9 and 34.0 ps on ``chaco_cgra``. On the grade the latest sink, a register of stage 1 too, is 52.6 ps inside the limit and the skew 30.9 ps inside its own. The insertion range was measured at SS and FF only. At TT the sign-off check gives means of 195.8 ps (``clk``) and 199.7 ps (``pclk``) on ``chaco_cgra``, 224.0 and 235.1 ps on ``chaco_cgra_s6``, and 203.8 and 204.8 ps on ``chaco_cgra_s6_1g``. The ``pclk`` tree is delayed at its root to arrive with ``clk`` (at SS 8.3 ps after it on ``chaco_cgra``, 19.9 ps on ``chaco_cgra_s6`` and 5.5 ps on ``chaco_cgra_s6_1g``), which matters only in ``shift``.
 
 Port timing
 -----------
 
-The port budgets are the same for both macros.
+The port budgets are the same for all three macros. They are absolute, so on the grade they take a larger part of the shorter ``clk`` period.
 
 .. list-table::
    :header-rows: 1
@@ -262,15 +325,15 @@ The port budgets are the same for both macros.
      - 5 ns, against ``clk``
      - ``BUFx2_ASAP7_75t_L``, 5 fF
 
-The delays count from the mean clock arrival at the registers and have a minimum of 0, and the hold check of each port lies inside the block. ``rst_n`` is bounded to one ``clk`` period without a port budget, and ``scan_mode`` and ``scan_en`` are held constant in each mode. The ``clk`` port registers lie within 13.5 ps of the mean at SS on ``chaco_cgra`` and within 14.1 ps on ``chaco_cgra_s6`` (sign-off ``clocks`` check).
+The delays count from the mean clock arrival at the registers and have a minimum of 0, and the hold check of each port lies inside the block. ``rst_n`` is bounded to one ``clk`` period without a port budget, and ``scan_mode`` and ``scan_en`` are held constant in each mode. The ``clk`` port registers lie within 13.5 ps of the mean at SS on ``chaco_cgra``, within 14.1 ps on ``chaco_cgra_s6`` and within 12.4 ps on ``chaco_cgra_s6_1g`` (sign-off ``clocks`` check).
 
 AXI port for the DMA
 --------------------
 
 Each stage's local memory is one 4 KB page of the 15-bit AXI address space. Address bits [14:12] select the stage and [11:4] the row, and each beat carries one 128-bit row. The full rules are in 'Interface', section 'Local memories over AXI'. The DMA engine must keep to the following:
 
-- Bursts are INCR with ``size`` 4 (16 bytes), aligned to 16 bytes, with all 16 strobes set on each beat, to stages 0 to 4 on ``chaco_cgra`` and 0 to 5 on ``chaco_cgra_s6``.
-- While the array is idle, a write burst and a read burst to different memories each move one beat per cycle (13.6 GB/s each way). A write and a read burst to the same memory take alternate cycles.
+- Bursts are INCR with ``size`` 4 (16 bytes), aligned to 16 bytes, with all 16 strobes set on each beat, to stages 0 to 4 on ``chaco_cgra`` and 0 to 5 on the two six-stage macros.
+- While the array is idle, a write burst and a read burst to different memories each move one beat per cycle (13.6 GB/s each way at 850 MHz, 16 GB/s on the grade). A write and a read burst to the same memory take alternate cycles.
 - While a nest runs, the whole array takes one load beat and one drain beat per rotation of four cycles, and each beat waits for its slot. Loads may overlap a run, but the order between an AXI access and the nest's read or write-back of the same row is free, so the DMA must use rows that the running nest does not touch.
 - IDs are returned as received, and responses complete in the order of the accepted addresses. The next burst's address is accepted while the current burst's data moves.
 - In test mode (``scan_mode`` at 1) the port follows its protocol but writes nothing and returns undefined read data.
@@ -280,7 +343,7 @@ Each stage's local memory is one 4 KB page of the 15-bit AXI address space. Addr
 
    * - request
      - response
-   * - write burst that is FIXED or WRAP, narrow or unaligned, or to a stage at or above the stage count (5 to 7 on ``chaco_cgra``, 6 and 7 on ``chaco_cgra_s6``)
+   * - write burst that is FIXED or WRAP, narrow or unaligned, or to a stage at or above the stage count (5 to 7 on ``chaco_cgra``, 6 and 7 on the six-stage macros)
      - all beats accepted and none written, SLVERR
    * - read burst of the same kinds
      - zero data with SLVERR on each beat
@@ -291,7 +354,7 @@ Each stage's local memory is one 4 KB page of the 15-bit AXI address space. Addr
    * - burst running past row 255
      - the row wraps to 0 of the same memory
 
-The testbench's ``axi_rate`` run measured 100% of cycles for a 256-beat load and drain burst to the idle array on both macros (sign-off ``bench`` check).
+The testbench's ``axi_rate`` run measured 100% of cycles for a 256-beat load and drain burst to the idle array on all three macros (sign-off ``bench`` check).
 
 Scan
 ----
@@ -304,20 +367,25 @@ Full scan has eight chains, from ``scan_in[i]`` to ``scan_out[i]``, that hold al
    * - 
      - ``chaco_cgra``
      - ``chaco_cgra_s6``
+     - ``chaco_cgra_s6_1g``
    * - scan flops
      - 13,573
+     - 15,706
      - 15,706
    * - chains and flops each
      - 0 to 4: 1,697, inverted; 5 to 7: 1,696
      - 0 and 1: 1,964; 2 to 7: 1,963, inverted
+     - 0 and 1: 1,964; 2 to 7: 1,963, inverted
    * - chain 0 from ``scan_in[0]``
      - 1,607 ``clk`` flops, ``scan_lockup``, 88 ``pclk`` flops, ``scan_lockup_return``, 2 ``clk`` flops
      - 1,867 ``clk`` flops, ``scan_lockup``, 88 ``pclk`` flops, ``scan_lockup_return``, 9 ``clk`` flops
+     - 1,854 ``clk`` flops, ``scan_lockup``, 88 ``pclk`` flops, ``scan_lockup_return``, 22 ``clk`` flops
    * - clock gates with ``scan_en`` as test enable
      - 1,537
      - 1,764
+     - 1,764
 
-The scan flops have only an inverted output, so a chain inverts ``scan_in`` when it holds an odd number of flops. Chain 0 is the only one that crosses clock domains, and both ends of each chain are in the ``clk`` domain. Both lockup latches are ``DLLx1_ASAP7_75t_L``, open while their clock is low. The chain figures are from each chain listing (``scan_chains.txt``) and the project's check ``scan_shift``, which shifted every scan flop through the final netlist.
+The scan flops have only an inverted output, so a chain inverts ``scan_in`` when it holds an odd number of flops. Chain 0 is the only one that crosses clock domains, and both ends of each chain are in the ``clk`` domain. Both lockup latches are inserted as ``DLLx1_ASAP7_75t_L``, open while their clock is low, and the repair after the clock tree resizes them to ``DLLx3`` cells in each final netlist. The chain figures are from each chain listing (``scan_chains.txt``) and the project's check ``scan_shift``, which shifted every scan flop through the final netlist.
 
 The test protocol is as follows:
 
@@ -326,7 +394,7 @@ The test protocol is as follows:
 3. The tester drives ``clk`` and ``pclk`` at 100 MHz in phase and holds ``rst_n`` and ``presetn`` at 1 while shifting.
 4. In functional operation ``scan_mode`` and ``scan_en`` are 0.
 
-The shift passes sign-off at 100 MHz in mode ``shift``, with 4,569.0 ps of setup slack at SS and 10.1 ps of hold slack at FF on ``chaco_cgra``, and 4,554.3 ps and 10.4 ps on ``chaco_cgra_s6``. Capture cycles with ``scan_en`` at 0 have no timing mode and were not simulated on the netlist, and no test patterns were generated.
+The shift passes sign-off at 100 MHz in mode ``shift``, with 4,569.0 ps of setup slack at SS and 10.1 ps of hold slack at FF on ``chaco_cgra``, 4,554.3 ps and 10.4 ps on ``chaco_cgra_s6``, and 4,597.9 ps and 10.3 ps on ``chaco_cgra_s6_1g``. Capture cycles with ``scan_en`` at 0 have no timing mode and were not simulated on the netlist, and no test patterns were generated.
 
 Shift timing at the SoC
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,15 +407,15 @@ SRAM model
 The SRAMs are the kit's ``fakeram_256x128``, which has an abstract layout and a typical timing view only.
 
 - In the GDS each SRAM is the abstract, with pins, supply bars and outline only. The memory's real layout must replace it before tape-out, with its pins and M4 supply bars where the abstract has them, and DRC and LVS must then run again on the merged GDS. Because the kit has no LVS deck, the sign-off LVS traced the metal to the pins of the cells and SRAMs, extracted no device and did not look inside the SRAMs.
-- The abstract alone breaks the M4 spacing rule M4.S.2 at 134 places, where a signal pin ends 24 nm short of a supply bar in line with it. The project's check ``sram_abstract_spacing`` found 670 such markers over the die of ``chaco_cgra`` and 804 over that of ``chaco_cgra_s6``, all of them the abstracts' own and none in the block's metal.
-- The sign-off DRC samples windows of 10 um. On ``chaco_cgra`` its default draw took 73 of the die's 361 windows and found no marker beyond the rules that stock blocks break. The draws of seeds 2 to 4 (on the layout before the ECO) and 5 to 12 (run record 'DRC draws of seeds 5 to 12') found M4.S.2 alone, every marker at the abstracts. On ``chaco_cgra_s6`` the default draw took 89 of 441 windows and found 76 markers of M4.S.2, all of them on the pin edges of the abstracts of stages 2 and 3, and nothing else beyond the stock rules. The rule stands in ``signoff/pending`` for each macro as a fault of the sign-off command, so the derivative's sign-off ends OPEN on that row, and the draws of seeds 2 to 4 found M4.S.2 alone too, every marker the abstracts' own (run record 'Six-stage derivative').
+- The abstract alone breaks the M4 spacing rule M4.S.2 at 134 places, where a signal pin ends 24 nm short of a supply bar in line with it. The project's check ``sram_abstract_spacing`` found 670 such markers over the die of ``chaco_cgra`` and 804 over that of each six-stage macro, all of them the abstracts' own and none in the block's metal.
+- The sign-off DRC samples windows of 10 um. On ``chaco_cgra`` its default draw took 73 of the die's 361 windows and found no marker beyond the rules that stock blocks break. The draws of seeds 2 to 4 (on the layout before the ECO) and 5 to 12 (run record 'DRC draws of seeds 5 to 12') found M4.S.2 alone, every marker at the abstracts. On ``chaco_cgra_s6`` the default draw took 89 of 441 windows and found 76 markers of M4.S.2, all of them on the pin edges of the abstracts of stages 2 and 3, and nothing else beyond the stock rules. The rule stands in ``signoff/pending`` for each macro as a fault of the sign-off command, so the derivative's sign-off ends OPEN on that row, and the draws of seeds 2 to 4 found M4.S.2 alone too, every marker the abstracts' own (run record 'Six-stage derivative'). On ``chaco_cgra_s6_1g`` the default draw took 89 of 441 windows and found 66 markers of M4.S.2, on the pin edges of the abstracts of stages 2 and 4, and nothing else beyond the stock rules. The check ``sram_abstract_spacing``, given that draw's markers, found all 66 among the abstracts' own, so the pending row was extended to the grade. The grade's draws of seeds 2 to 4 are not reported here.
 - Paths to and from an SRAM are timed on the typical view derated by 10% at each corner, so their slacks and the Liberty arcs that include them are estimates. The SRAM power, and with it the total power and the IR drop, are estimates too.
 - The kit's simulation model ORs each write into the old row and drives X on its read data without a chip enable. Simulations of the netlist need a model with a plain write, such as the project's model named in each sign-off configuration.
 
 Timing views
 ------------
 
-The constraints are handed off as ``L_func.sdc`` and ``L_shift.sdc``, where ``L`` is the macro's name, written from the routed block. Each port budget names the register whose clock arrival lies nearest the mean at SS, TT and FF, and the files source nothing. Timed with them and sign-off's parasitics, the block's worst setup and hold slack equal sign-off's within 0.89 ps on ``chaco_cgra`` in release 1.0 and within 0.65 ps on ``chaco_cgra_s6``, in both modes at every corner (project check ``handoff_sdc``, limit 1 ps).
+The constraints are handed off as ``L_func.sdc`` and ``L_shift.sdc``, where ``L`` is the macro's name, written from the routed block. Each port budget names the register whose clock arrival lies nearest the mean at SS, TT and FF, and the files source nothing. Timed with them and sign-off's parasitics, the block's worst setup and hold slack equal sign-off's within 0.89 ps on ``chaco_cgra`` in release 1.0, within 0.65 ps on ``chaco_cgra_s6`` and within 0.85 ps on ``chaco_cgra_s6_1g``, in both modes at every corner (project check ``handoff_sdc``, limit 1 ps).
 
 The Liberty views describe the block in ``func`` only, and ``shift`` is timed at the top with the netlist, the SPEF and the shift constraints. The views' setup and hold arcs include the block's 5% derates and the SRAMs' 10%, but their clock-to-output and combinational arcs are nominal. The SoC must derate the block's delay arcs as it derates its own cells (``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell delays) and must not derate the views' checks. The project check ``handoff_views`` times one instance of each view so, under the block's own port budgets, and compares each port's worst slack with the block's timing on the handed-off SPEF. The table gives the largest difference over SS, TT and FF, and the check's report gives each corner.
 
@@ -359,53 +427,75 @@ The Liberty views describe the block in ``func`` only, and ``shift`` is timed at
      - ``chaco_cgra``, hold
      - ``chaco_cgra_s6``, setup
      - ``chaco_cgra_s6``, hold
+     - ``chaco_cgra_s6_1g``, setup
+     - ``chaco_cgra_s6_1g``, hold
    * - AXI inputs (213)
      - +2.23
      - -2.70
      - +2.69
      - -3.59
+     - -9.12 at ``axi_rready``, +2.46 at the other 212
+     - -3.30
    * - AXI outputs (146)
      - +4.47
      - +2.23
      - -3.63
      - +2.73
+     - -3.14
+     - +2.49
    * - APB inputs (44)
      - -0.35
      - -0.37
      - -0.40
      - -0.31
+     - -0.31
+     - -0.37
    * - APB outputs (34)
      - -0.36
      - -0.21
      - -0.56
      - -0.36
+     - -0.59
+     - -0.29
    * - ``done``, ``irq``
      - -2.94
      - +2.06
      - -3.41
      - +2.72
+     - -3.01
+     - +2.43
    * - ``scan_in`` (8)
      - +2.13
      - -2.61
      - +2.59
      - -3.04
+     - +2.39
+     - -2.86
    * - ``scan_out`` (8)
      - -2.99
      - +2.22
      - -3.39
      - +2.69
+     - -3.20
+     - +2.36
    * - ``presetn``
      - +137.0 to +224.1
      - -0.06
      - +157.7 to +258.7
      - -0.07
+     - +145.3 to +235.9
+     - -0.10
    * - ``rst_n``
      - +168.4 to +287.3
      - untimed
      - +191.9 to +324.4
      - untimed
+     - +175.5 to +295.3
+     - untimed
 
-The limit of the check is 5 ps for every port but ``rst_n`` and ``presetn``. The bounds on ``rst_n`` and on the paths from ``presetn`` into the ``clk`` domain leave clock latency out. A Liberty check arc counts from the clock pin and holds the insertion up to the register, so no view can carry such a bound, and the views read them better than the block by about the insertion. The block's own timing holds them at SS, with +538.9 ps for ``rst_n`` and +231.5 ps for ``presetn`` on ``chaco_cgra`` and +563.9 ps and +148.2 ps on ``chaco_cgra_s6``, and the SoC times these two inputs only up to the block's pins.
+The limit of the check is 5 ps for every port but ``rst_n`` and ``presetn``. The bounds on ``rst_n`` and on the paths from ``presetn`` into the ``clk`` domain leave clock latency out. A Liberty check arc counts from the clock pin and holds the insertion up to the register, so no view can carry such a bound, and the views read them better than the block by about the insertion. The block's own timing holds them at SS, with +538.9 ps for ``rst_n`` and +231.5 ps for ``presetn`` on ``chaco_cgra``, +563.9 ps and +148.2 ps on ``chaco_cgra_s6``, and +366.7 ps and +181.2 ps on ``chaco_cgra_s6_1g`` under its bound of 1.000 ns, and the SoC times these two inputs only up to the block's pins.
+
+On ``chaco_cgra_s6_1g`` the check fails on one port, ``axi_rready``. Its setup through the SS view reads 181.56 ps of slack where the block's own timing on the handed-off SPEF reads 190.68 ps, 9.12 ps less, and through the TT view 272.32 against 278.46 ps, 6.14 ps less. Both lie beyond the limit of 5 ps, and at FF the difference is 4.30 ps. Every other port of the grade lies within 3.30 ps. The view is on the pessimistic side, so a top-level timing with it gives ``axi_rready`` less setup slack than the block has and hides no violation. The miss stands in ``signoff/pending`` under ``chaco_cgra_s6_1g/handoff_views``, and its cause in the view writer has not been found.
 
 At the top each budget counts from the block's ``clk`` or ``pclk`` pin. An input delay is the budget plus the reference register's clock arrival, and an output delay is the budget less it, with the late arrival for setup and the early one for hold. With the handed-off SPEF these arrivals are:
 
@@ -415,31 +505,66 @@ At the top each budget counts from the block's ``clk`` or ``pclk`` pin. An input
    * - clock, corner
      - ``chaco_cgra``
      - ``chaco_cgra_s6``
+     - ``chaco_cgra_s6_1g``
    * - ``clk``, SS
      - 287.6, 241.2
      - 324.6, 275.8
+     - 295.5, 249.3
    * - ``pclk``, SS
      - 293.4, 254.5
      - 344.6, 299.5
+     - 300.9, 261.0
    * - ``clk``, TT
      - 211.5, 178.8
      - 240.1, 205.2
+     - 218.9, 185.7
    * - ``pclk``, TT
      - 214.3, 186.6
      - 251.7, 219.6
+     - 219.7, 191.3
    * - ``clk``, FF
      - 168.5, 143.4
      - 192.1, 165.0
+     - 175.6, 149.4
    * - ``pclk``, FF
      - 167.8, 146.9
      - 197.0, 172.7
+     - 172.0, 150.5
 
-The derivative's figures are read from the top constraints that ``handoff_views`` writes. The handed-off SPEF is the layout's own extraction. Timed with it, ``chaco_cgra`` reads about 6 ps less setup slack at SS than with sign-off's extraction (+84.1 against +90.5 ps), so block-level figures from it are slightly pessimistic.
+The figures of the two six-stage macros are read from the top constraints that ``handoff_views`` writes.
+
+The handed-off SPEF is the layout's own extraction, with one set of rules for every corner. ``make measure-handoff-spef`` times the routed block under the functional hand-off SDC with that SPEF and with sign-off's extraction of the same layout. Setup read with the hand-off SPEF is slightly pessimistic and hold slightly optimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - ``chaco_cgra``, sign-off / hand-off
+     - ``chaco_cgra_s6``, sign-off / hand-off
+     - ``chaco_cgra_s6_1g``, sign-off / hand-off
+   * - setup, SS
+     - +90.46 / +84.07
+     - +136.90 / +129.33
+     - +46.96 / +39.18
+   * - hold, SS
+     - +30.05 / +30.57
+     - +22.56 / +23.36
+     - +26.99 / +28.36
+   * - setup, FF
+     - +403.00 / +400.66
+     - +382.11 / +380.95
+     - +314.26 / +312.35
+   * - hold, FF
+     - +10.12 / +11.74
+     - +10.39 / +11.86
+     - +10.00 / +11.88
+
+The grade's column is ``make LEVEL=chaco_cgra_s6_1g measure-handoff-spef`` on the grade's layout (flow commit 18c0d39) against the extraction of its sign-off (run record 'Speed grade').
 
 Hand-off set
 ------------
 
-``make handoff`` collects the views of one macro in ``build/L/handoff``. ``make handoff`` fills ``build/chaco_cgra/handoff``, and ``make LEVEL=chaco_cgra_s6 handoff`` fills ``build/chaco_cgra_s6/handoff``. A manifest gives each file's sha256, the commit that built it and the last line of each report. The target takes the reports that ``make signoff`` left and runs a check again only for a missing or outdated report. A report that does not end in ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check. The GDS is written without time stamps, so a rebuild of the same commit gives the same checksums.
+``make handoff`` collects the views of one macro in ``build/L/handoff``. ``make handoff`` fills ``build/chaco_cgra/handoff``, ``make LEVEL=chaco_cgra_s6 handoff`` fills ``build/chaco_cgra_s6/handoff``, and ``make LEVEL=chaco_cgra_s6_1g handoff`` fills ``build/chaco_cgra_s6_1g/handoff``. A manifest gives each file's sha256, the commit that built it and the last line of each report. The target takes the reports that ``make signoff`` left and runs a check again only for a missing or outdated report. A report that does not end in ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check. The GDS is written without time stamps, so a rebuild of the same commit gives the same checksums. The grade's Liberty views are handed off with the miss on ``axi_rready`` described in 'Timing views'.
 
 .. list-table::
    :header-rows: 1
@@ -487,12 +612,16 @@ The operand network report gives the network's figures apart from the rest of th
    * - 
      - ``chaco_cgra``
      - ``chaco_cgra_s6``
+     - ``chaco_cgra_s6_1g``
    * - operand network, worst slack, longest routed net
      - +494.4 ps, 206.2 um
      - +454.1 ps, 163.8 um
+     - +402.2 ps, 150.1 um
    * - rest of the block
      - +82.5 ps, 232.7 um
      - +128.6 ps, 246.2 um
+     - +39.1 ps, 226.0 um
    * - source bits into operand bits
      - 320 into 480
+     - 384 into 576
      - 384 into 576
