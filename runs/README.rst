@@ -216,3 +216,43 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router); deck: default draw clean, M4.S.2 at the SRAM abstracts only
      - 9,989 and 11,709 cells (50.26%, 50.24%)
      - `12_release_1_1.rst`
+   * - speed grade, released execution unit at 1.000 ns, placement trial
+     - 537c3e6
+     - placement
+     - -64.3
+     - -0.36
+     - -17.4 (FF, before the tree)
+     - not routed
+     - not routed
+     - 55,830 cells after synthesis
+     - `13_speed_grade.rst`
+   * - speed grade, restructured execution unit, placement trial and RTL freeze
+     - dabef98
+     - placement
+     - +56.5
+     - 0
+     - -17.0 (FF, before the tree)
+     - not routed
+     - not routed
+     - 57,246 cells after synthesis
+     - `13_speed_grade.rst`
+   * - speed grade, layout at the fixed outline, sign-off
+     - 18c0d39
+     - sign-off, FAIL on drc (M4.S.2 only, the SRAM abstracts' own) and on record (no row yet), then pending and recorded; own checks pass but handoff_views (pending miss); faults pass
+     - +47.0
+     - 0
+     - +10.3 (FF, func and shift)
+     - 11 gcell edges
+     - 0 (router); deck M4.S.2 only
+     - 11,892 cells, 8,427 SRAM (50.28%)
+     - `13_speed_grade.rst`
+   * - DRC draws of seeds 2 to 4 on the speed grade
+     - 18c0d39
+     - drc only, FAIL
+     - 
+     - 
+     - 
+     - 
+     - M4.S.2 alone, every marker the SRAM abstracts' own (96, 52 and 18)
+     - 
+     - `13_speed_grade.rst`
