@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the speed grade ``chaco_cgra_s6_1g`` beside the two macros of release 1.1, which do not change. The grade is the six-stage block closed at 1.0 GHz, with the ports, pin order, clocks, modes and register map of the others, and it behaves at its ports as ``chaco_cgra_s6`` in every cycle. Its top and execution unit are files of its own, and every released RTL file is unchanged. The unit keeps every register and latency of the released one and is proved equal to it, and its logic between the registers is restructured for the shorter period: one shifter for the three integer shifts, exponent differences formed for each addend source, clamps after the alignment shifter, and the leading zeros counted on each candidate of the sum. Its RTL was frozen at commit dabef98, and its outline (die 204.012 x 203.580 um) at commit 18c0d39, which is also the grade's layout. Release 1.2 is commit ec7212a. Its release run, ``make signoff`` and ``make handoff`` of the three macros on a clean clone of that commit, ended in SIGNOFF PASS for ``chaco_cgra``, and in SIGNOFF OPEN on the pending tool row alone for ``chaco_cgra_s6`` and the grade (run record 'Release 1.2'). The two released macros rebuilt to their release 1.1 DEF, GDS and hand-off checksums, with every own check and fault passing. On the grade every own check and fault passed but the hand-off view check, which misses on one port as described below.
+
+``make LEVEL=chaco_cgra_s6_1g handoff`` collects the grade's hand-off set into ``build/chaco_cgra_s6_1g/handoff``, with the same files and manifest as the other macros. 'Integration' lists the three macros side by side, with each macro's own IR drop and the SoC's share of the 2% that remains beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - ``chaco_cgra_s6_1g``
+   * - setup at SS, ``func``, at 1.000 ns
+     - at least 0
+     - +47.0 ps (TT +263.2, FF +314.9)
+   * - hold at SS and FF, ``func`` and ``shift``
+     - at least 0, and 8 ps kept for flat timing at the SoC
+     - +27.0 ps, +10.3 ps
+   * - reset and crossing bounds of 1.000 ns
+     - met
+     - ``presetn`` into ``clk`` +183.9 ps
+   * - clock insertion at SS and FF
+     - at most 350 ps
+     - 248.3 to 297.4 ps, 148.3 to 177.2 ps
+   * - clock skew at SS and FF
+     - at most 80 ps
+     - 49.1 ps, 28.9 ps
+   * - SLVT share
+     - at most 35%
+     - 2.3%
+   * - static IR drop, 4.12 mW a SRAM
+     - at most 2% a rail
+     - 0.80% at 75.1 mW (estimate)
+   * - sustained 3x3 convolution
+     - at least 95%, 5.70 FMAs a cycle, 5.70 GFMA/s
+     - 95.94%, 5.757 FMAs a cycle, 5.757 GFMA/s
+   * - AXI beats while idle
+     - 100%
+     - 100% load and drain
+   * - full scan
+     - eight chains within one flop
+     - 1,963 to 1,964 flops
+   * - operand network, reported apart
+     - one cycle
+     - +402.2 ps, longest net 150.1 um
+   * - placed cells
+     - 137,000 planned
+     - 69,778 (57,240 after synthesis)
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 100%; 28 of 30 and 19 of 20
+
+Changes since release 1.1:
+
+- A level may keep its own files for released units (``rtl/LEVEL/``) and its own functional and flow constraints (``constraints/LEVEL/``). ``make equiv-units`` proves each such unit equal to the released one, and ``make ci`` runs it.
+- The port record check runs every testbench run on the grade and on ``chaco_cgra_s6`` at one period and seed and compares every port in every cycle. ``make signoff`` runs it on the grade.
+- The hold repair across clocks leaves ``presetn``'s path into ``clk`` alone on the grade, a flow setting keyed by level.
+- Hand-off reports are remade when the content of their inputs changes, not their dates. The layout folder is set in one place, and own-check rows in ``signoff/pending`` are keyed by level.
+- ``make measure-handoff-spef`` compares the hand-off SPEF with sign-off's extraction.
+- Placement pictures of the three macros show the stages, the operand network and the host interfaces in their own colors.
+- The six-stage outline became a goal of the locked limits, in place of the derivative's own configuration.
+
+Pending in 1.2: the tool row for M4.S.2, extended to the grade, whose default draw flags 66 markers, all the SRAM abstracts' own, as are the 96, 52 and 18 of the draws of seeds 2 to 4. One own check of the grade misses: the SS and TT timing views give ``axi_rready`` 9.12 and 6.14 ps less setup slack than the block's own timing, over the check's 5 ps. The views err on the pessimistic side there, and every other port lies within 3.30 ps. The cause in the view writer was not found, and the row ``chaco_cgra_s6_1g/handoff_views`` stands in ``signoff/pending``, so ``make LEVEL=chaco_cgra_s6_1g signoff`` ends with that failure.
+
+Caveats of 1.2, beside those of 1.1 and 1.0 below:
+
+- The hand-off SPEF is the layout's own extraction. Against sign-off's it reads setup at SS 6.4 ps worse on ``chaco_cgra`` and 7.6 ps worse on ``chaco_cgra_s6``, and hold at FF 1.6 and 1.5 ps better.
+- The workload takes 28,817 cycles on the grade at 1.000 ns against 28,813 on ``chaco_cgra_s6`` at 1.176 ns, because the 100 MHz host takes more ``clk`` cycles an access. At one period the two macros give the same cycles.
+- The grade's mutant survivors are those of ``chaco_cgra_s6``, since the locked testbench cannot change.
+- The port record's planted fault is on the ``clk`` side (``axi_bvalid``). No fault was planted on the ``pclk`` side.
+- Flat timing of copies at a top, scan capture and the single-tile case were not run on the grade.
+
 Release 1.1
 -----------
 

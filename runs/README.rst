@@ -256,3 +256,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - M4.S.2 alone, every marker the SRAM abstracts' own (96, 52 and 18)
      - 
      - `13_speed_grade.rst`
+   * - release 1.2: make signoff and make handoff of the three macros on a clean clone
+     - ec7212a
+     - ``chaco_cgra`` sign-off PASS; ``chaco_cgra_s6`` and the grade sign-off OPEN on the pending M4.S.2 row alone; own checks and faults pass but the grade's handoff_views (pending miss); hand-off sets built, the released ones equal to release 1.1's
+     - +90.5, +136.9, +47.0
+     - 0
+     - +10.1, +10.4, +10.3 (FF, func and shift)
+     - 3, 22, 11 gcell edges
+     - 0 (router); deck: default draw clean on ``chaco_cgra``, M4.S.2 at the SRAM abstracts only on the six-stage macros
+     - 9,989, 11,709 and 11,892 cells (50.26%, 50.24%, 50.28%)
+     - `14_release_1_2.rst`
