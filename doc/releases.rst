@@ -68,7 +68,7 @@ Pending in 1.2: the tool row for M4.S.2, extended to the grade, whose default dr
 
 Caveats of 1.2, beside those of 1.1 and 1.0 below:
 
-- The hand-off SPEF is the layout's own extraction. Against sign-off's it reads setup at SS 6.4 ps worse on ``chaco_cgra`` and 7.6 ps worse on ``chaco_cgra_s6``, and hold at FF 1.6 and 1.5 ps better.
+- The hand-off SPEF is the layout's own extraction. Against sign-off's it reads setup at SS 6.4 ps worse on ``chaco_cgra``, 7.6 ps worse on ``chaco_cgra_s6`` and 7.8 ps worse on the grade, and hold at FF 1.6, 1.5 and 1.9 ps better.
 - The workload takes 28,817 cycles on the grade at 1.000 ns against 28,813 on ``chaco_cgra_s6`` at 1.176 ns, because the 100 MHz host takes more ``clk`` cycles an access. At one period the two macros give the same cycles.
 - The grade's mutant survivors are those of ``chaco_cgra_s6``, since the locked testbench cannot change.
 - The port record's planted fault is on the ``clk`` side (``axi_bvalid``). No fault was planted on the ``pclk`` side.
