@@ -178,7 +178,7 @@ Own checks
    * - faults
      - each failed as expected, the port record's planted ``axi_bvalid`` one cycle late included
 
-The view check's miss is on the pessimistic side. In the view, the setup arc of ``axi_rready`` at the clock slew of the top (43 ps) is 33.57 ps, where the block's own timing of the same path asks for 24.45 ps. The block's worst path for the port ends at the AXI read skid's output register, whose clock arrives 54 ps before the reference register of the port budgets. The miss stands in ``signoff/pending`` under ``chaco_cgra_s6_1g/handoff_views``, and its cause in the view writer was not found.
+The view check's miss is on the pessimistic side. In the view, the setup arc of ``axi_rready`` at the clock slew of the top (43 ps) is 33.57 ps, where the block's own timing of the same path asks for 24.45 ps. The block's worst path for the port ends at the AXI read skid's output register, whose clock arrives 54 ps before the reference register of the port budgets. At the top, the driving cell of ``clk`` reaches the view's clock pin after 17.45 ps, where in the block it reaches the clock net after 25.22 ps, so the top's capture clock starts 7.8 ps earlier for every port, and for this port alone the view's arcs do not make it up. The miss stands in ``signoff/pending`` under ``chaco_cgra_s6_1g/handoff_views``, and its cause in the view writer was not established.
 
 The scan shift check of the placed netlist first failed with no netlist to read, because the run above had built ``make layout`` alone, which does not copy the placed netlist to its hand-off name as ``make signoff`` does. Run again once the copy was made, it shifted all 15,706 flops.
 
