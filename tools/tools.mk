@@ -17,9 +17,10 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5) > $(2)/synth.log
 # $(call simulate_4state,top,file list,plusargs)
 simulate_4state = poppy sim -f $(2) --top $(1) --threads $(SIM_THREADS) $(3)
 
-# $(call equiv_reference,top,rtl files,output)
-equiv_reference = gatesyn ref --top $(1) $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out \
+# $(call equiv_reference,top,rtl files,output), and $(call reference_netlist,...,options) beneath it
+reference_netlist = gatesyn ref --top $(1) $(foreach lib,$(KIT_LIBS),--lib $(lib)) $(4) \
 	--findings $(3).findings -o $(3) $(2) > $(3).log 2>&1
+equiv_reference = $(call reference_netlist,$(1),$(2),$(3),--remove-port scan_out)
 
 empty :=
 space := $(empty) $(empty)
@@ -32,10 +33,8 @@ equiv_job = sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@THREADS@
 
 # $(call equiv_unit_reference,top,rtl files,output) and $(call equiv_unit_job,top,folder): one module
 # alone, on clk, with no scan ports
-equiv_unit_reference = gatesyn ref --top $(1) $(foreach lib,$(KIT_LIBS),--lib $(lib)) \
-	--findings $(3).findings -o $(3) $(2) > $(3).log 2>&1
-equiv_unit_job = sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
-	-e "s|^clock: .*|clock: ['clk']|" -e '/^constants:/d' tools/eqcheck_job.yaml.in > $(2)/job.yaml
+equiv_unit_reference = $(call reference_netlist,$(1),$(2),$(3))
+equiv_unit_job = $(call equiv_job,$(1),$(2)) && sed -i -e "s|^clock: .*|clock: ['clk']|" -e '/^constants:/d' $(2)/job.yaml
 
 # $(call equiv_prepare,netlist,folder): eqcheck compares no scan output, and takes no input through a link
 equiv_prepare = tclsh tools/drop_port.tcl $(1) $(2)/in/net.v scan_out
