@@ -14,8 +14,9 @@ SIM := $(BUILD)/sim
 STAMPS := $(BUILD)/stamps
 
 # a level with constraints of its own keeps them in constraints/LEVEL, and the others share the
-# released ones
-mode_sdc = $(firstword $(wildcard constraints/$(LEVEL)/$(1).sdc) constraints/$(1).sdc)
+# released ones: $(call level_sdc,mode,level), or $(call mode_sdc,mode) for this level
+level_sdc = $(firstword $(wildcard constraints/$(2)/$(1).sdc) constraints/$(1).sdc)
+mode_sdc = $(call level_sdc,$(1),$(LEVEL))
 FUNC_SDC := $(call mode_sdc,func)
 
 # layout results, built by flow/layout.mk

@@ -14,7 +14,7 @@ CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).v
 CHECK_FINAL_DEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).def
 CHECK_FINAL_GDS ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).gds
 CHECK_KLAYOUT ?= klayout
-CHECK_SDC ?= $(firstword $(wildcard constraints/$(CHECK_LEVEL)/func.sdc) constraints/func.sdc)
+CHECK_SDC ?= $(call level_sdc,func,$(CHECK_LEVEL))
 # parasitics of the layout flow by corner; without them the routed wires are extracted afresh
 CHECK_SPEF_SS ?=
 CHECK_SPEF_FF ?=
