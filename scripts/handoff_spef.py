@@ -3,7 +3,8 @@ import argparse
 import json
 
 parser = argparse.ArgumentParser()
-parser.add_argument('--results', required=True)
+parser.add_argument('--handoff-results', required=True, help='block sessions on the hand-off SPEF')
+parser.add_argument('--signoff-results', required=True, help="block sessions on sign-off's parasitics")
 parser.add_argument('--signoff', required=True, help="sign-off's report.json of the same layout")
 parser.add_argument('--corners', nargs='+', required=True)
 parser.add_argument('--handoff-spef', required=True)
@@ -46,8 +47,8 @@ lines = [
 ]
 largest = None
 for corner in arguments.corners:
-    handoff = read_worst(f'{arguments.results}/handoff_{corner}.txt')
-    signoff = read_worst(f'{arguments.results}/signoff_{corner}.txt')
+    handoff = read_worst(f'{arguments.handoff_results}/block_func_{corner}.txt')
+    signoff = read_worst(f'{arguments.signoff_results}/block_func_{corner}.txt')
     for check in ('setup', 'hold'):
         key = f'{check}_slack_func_{corner}_ns'
         if key not in figures:

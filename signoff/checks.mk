@@ -230,26 +230,20 @@ $(CHECK_DIR)/handoff_views/view_%.txt: $(CHECK_DIR)/handoff_views/block_func_%.t
 	  TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
 
 # the block with the hand-off SPEF against the block with sign-off's extraction, under the functional
-# hand-off constraints, at each corner. a measurement for the integration notes with no limit, so the
-# target fails only when a figure is missing
+# hand-off constraints, at each corner: the block sessions of the view check and of the constraint check,
+# made afresh. a measurement for the integration notes with no limit, so the target fails only when a
+# figure is missing
 CHECK_SPEF_CORNERS ?= SS FF
+CHECK_SPEF_SESSIONS = $(foreach corner,$(CHECK_SPEF_CORNERS),$(CHECK_DIR)/handoff_views/block_func_$(corner).txt \
+  $(CHECK_DIR)/handoff_sdc/block_func_$(corner).txt)
 
 measure-handoff-spef:
-	@rm -rf $(CHECK_DIR)/handoff_spef; mkdir -p $(CHECK_DIR)/handoff_spef
-	@$(call handoff_sessions,$(foreach corner,$(CHECK_SPEF_CORNERS),\
-	  $(CHECK_DIR)/handoff_spef/handoff_$(corner).txt $(CHECK_DIR)/handoff_spef/signoff_$(corner).txt)); \
-	$(CHECK_PYTHON) scripts/handoff_spef.py --results $(CHECK_DIR)/handoff_spef --signoff $(CHECK_SIGNOFF_DIR)/report.json \
-	  --corners $(CHECK_SPEF_CORNERS) --handoff-spef $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).spef \
+	@rm -f $(CHECK_SPEF_SESSIONS); mkdir -p $(CHECK_DIR)/handoff_views $(CHECK_DIR)/handoff_sdc
+	@$(call handoff_sessions,$(CHECK_SPEF_SESSIONS)); \
+	$(CHECK_PYTHON) scripts/handoff_spef.py --handoff-results $(CHECK_DIR)/handoff_views --signoff-results $(CHECK_DIR)/handoff_sdc \
+	  --signoff $(CHECK_SIGNOFF_DIR)/report.json --corners $(CHECK_SPEF_CORNERS) --handoff-spef $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).spef \
 	  --signoff-parasitics $(CHECK_SIGNOFF_DIR)/parasitics --report $(CHECK_DIR)/handoff_spef.rpt; \
 	status=$$?; cat $(CHECK_DIR)/handoff_spef.rpt; exit $$status
-
-$(CHECK_DIR)/handoff_spef/handoff_%.txt:
-	@TIMING_CORNER=$* TIMING_DEF=$(CHECK_FINAL_DEF) TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_func.sdc \
-	  TIMING_SPEF=$(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).spef TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
-
-$(CHECK_DIR)/handoff_spef/signoff_%.txt:
-	@TIMING_CORNER=$* TIMING_DEF=$(CHECK_FINAL_DEF) TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_func.sdc \
-	  TIMING_SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$*.spef TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
 
 # the reports that hand-off takes: a check runs again only when its report is missing or the content
 # of its inputs has changed, and a failed check is not an error here, because its verdict stays in the
