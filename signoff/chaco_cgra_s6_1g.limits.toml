@@ -91,3 +91,9 @@ min = 100.0
 [[goal]]
 figure = "bench_axi_drain_beat_pct"
 min = 100.0
+
+# outline fixed at the grade's RTL freeze from 46% starting utilization: die 204.012 x 203.580 um
+[[goal]]
+figure = "die_area_um2"
+min = 41532.0
+max = 41533.5

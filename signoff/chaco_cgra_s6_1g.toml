@@ -109,9 +109,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# outline fixed at the grade's rtl freeze from 46% starting utilization: die 204.012 x 203.580 um
-[[goal]]
-figure = "die_area_um2"
-min = 41532.0
-max = 41533.5
