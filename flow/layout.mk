@@ -8,13 +8,14 @@ LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 LAYOUT_NETLIST := build/$(LAYOUT_DESIGN)/synth/$(LAYOUT_DESIGN).v
 LAYOUT_SDC := $(call mode_sdc,flow)
 LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
+VIEW_HOOKS ?= $(wildcard tools/view_hooks.tcl)
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
 
 include tools/layout.mk
 
-export LAYOUT_DESIGN LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS LAYOUT_THREADS PLATFORM_DIR
+export LAYOUT_DESIGN LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS VIEW_HOOKS LAYOUT_THREADS PLATFORM_DIR
 
 LAYOUT_INPUTS := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(call mode_sdc,func)
 LAYOUT_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -63,7 +64,7 @@ $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_%.sdc: flow/handoff_sdc.tcl $(foreach mode,func s
 	  || { tail -n 20 $(LAYOUT_DIR)/sdc_$*.out; exit 1; }
 
 # timing views, one corner a session
-$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_%.lib: flow/views.tcl $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_func.sdc
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_%.lib: flow/views.tcl $(VIEW_HOOKS) $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_func.sdc
 	VIEW_CORNER=$* $(call place_and_route,$<,$(LAYOUT_DIR)/views_$*.log) > $(LAYOUT_DIR)/views_$*.out 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/views_$*.out; exit 1; }
 

@@ -12,6 +12,9 @@ read_spef $layout_dir/10_final.spef
 # the model's checks take their derates, its delay arcs are nominal and take the level above's
 proc set_driving_cell {args} {}
 read_sdc $layout_dir/${design}_func.sdc
+if {[info exists ::env(VIEW_HOOKS)] && $::env(VIEW_HOOKS) ne ""} {
+  source $::env(VIEW_HOOKS)
+}
 
 write_timing_model -corner $::env(VIEW_CORNER) -library_name ${design}_$::env(VIEW_CORNER) \
   $layout_dir/${design}_$::env(VIEW_CORNER).lib
