@@ -30,14 +30,24 @@ set_thread_count $threads
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+# with SYNTH_WORDS set, the text is also written in word cells under the netlist's register names, as the
+# reference of a proof that pairs registers. that file is written only without clock gates
+if {[info exists ::env(SYNTH_WORDS)]} {
+    set read_options {-undefined fixed}
+    set synthesize_options [list -words $out/words.v]
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L
+    set read_options {}
+    set synthesize_options {}
+}
 
 set params {}
 foreach assignment $parameters { lappend params -parameter $assignment }
-read_rtl -top $top {*}$params $files
+read_rtl -top $top {*}$read_options {*}$params $files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}$synthesize_options
 write_hints $out/hints
 write_netlist $out/$top.v
 report_results > $out/results.txt

@@ -27,14 +27,71 @@ space := $(empty) $(empty)
 comma := ,
 EQUIV_LIBS := '$(subst $(space),'$(comma) ',$(strip $(KIT_LIBS)))'
 
-# $(call equiv_job,top,folder): the folder holds in/ref.v, in/net.v and in/hints
-equiv_job = sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
-	tools/eqcheck_job.yaml.in > $(2)/job.yaml
+# $(call equiv_job,top,folder): the folder holds in/ref.v, in/net.v and in/hints. equiv_job_from takes
+# another template as its third argument
+equiv_job_from = sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	$(3) > $(2)/job.yaml
+equiv_job = $(call equiv_job_from,$(1),$(2),tools/eqcheck_job.yaml.in)
 
 # $(call equiv_unit_reference,top,rtl files,output) and $(call equiv_unit_job,top,folder): one module
 # alone, on clk, with no scan ports
 equiv_unit_reference = $(call reference_netlist,$(1),$(2),$(3))
 equiv_unit_job = $(call equiv_job,$(1),$(2)) && sed -i -e "s|^clock: .*|clock: ['clk']|" -e '/^constants:/d' $(2)/job.yaml
+
+# $(call equiv_unit_replace,top,released rtl,unit rtl,folder): inputs and job of a unit's proof with free
+# registers, the same as those of equiv-units
+define equiv_unit_replace
+rm -rf $(4)
+mkdir -p $(4)/in $(4)/synth
+$(call equiv_unit_reference,$(1),$(2),$(4)/in/ref.v)
+$(call synthesize,$(1),$(4)/synth,$(FUNC_SDC),,$(3))
+cp $(4)/synth/$(1).v $(4)/in/net.v
+cp -r $(4)/synth/hints $(4)/in/hints
+$(call equiv_unit_job,$(1),$(4))
+endef
+
+# $(call equiv_unit_strict,top,released rtl,unit rtl,folder): inputs and job of the proof register by
+# register. its reference is the released text in word cells, written by synthesis under the register
+# names of its own netlist (in/words.v), so that they pair by name with the unit's. the unit's clock gates
+# are read as the enables they stand for
+define equiv_unit_strict
+rm -rf $(4)
+mkdir -p $(4)/in $(4)/released $(4)/synth
+SYNTH_WORDS=1 $(call synthesize,$(1),$(4)/released,$(FUNC_SDC),,$(2))
+$(call synthesize,$(1),$(4)/synth,$(FUNC_SDC),,$(3))
+cp $(4)/released/words.v $(4)/in/words.v
+cp $(4)/synth/$(1).v $(4)/in/net.v
+cp -r $(4)/synth/hints $(4)/in/hints
+$(call equiv_job_from,$(1),$(4),tools/eqcheck_unit_strict.yaml.in)
+endef
+
+# a SYNTH_WORDS left in the environment would take the clock gates out of every synthesis
+unexport SYNTH_WORDS
+
+$(EQUIV)/strict_%/passed: rtl/$(LEVEL)/%.sv rtl/%.sv $(FUNC_SDC) tools/synth.tcl tools/eqcheck_unit_strict.yaml.in
+	$(call equiv_unit_strict,$*,rtl/$*.sv,rtl/$(LEVEL)/$*.sv,$(EQUIV)/strict_$*)
+	$(call equiv_run,$$(realpath $(EQUIV)/strict_$*)) || { tail -n 5 $(EQUIV)/strict_$*/equiv.log; exit 1; }
+	tail -n 1 $(EQUIV)/strict_$*/equiv.log
+	touch $@
+
+# bad input of the unit proofs: the unit with one bit of a constant changed (the exponent of an anchored
+# addend). both jobs must end in a difference (exit 1), because an undecided one has found nothing
+EQUIV_UNIT_FAULT_exec_unit := s/{3'b000, c_exp} + 11'd1/{3'b000, c_exp} + 11'd3/
+
+$(EQUIV)/bad_%/caught: rtl/$(LEVEL)/%.sv rtl/%.sv $(FUNC_SDC) tools/synth.tcl tools/eqcheck_job.yaml.in \
+		tools/eqcheck_unit_strict.yaml.in
+	rm -rf $(EQUIV)/bad_$*
+	mkdir -p $(EQUIV)/bad_$*
+	sed "$(EQUIV_UNIT_FAULT_$*)" rtl/$(LEVEL)/$*.sv > $(EQUIV)/bad_$*/$*.sv
+	! cmp -s rtl/$(LEVEL)/$*.sv $(EQUIV)/bad_$*/$*.sv
+	$(call equiv_unit_replace,$*,rtl/$*.sv,$(EQUIV)/bad_$*/$*.sv,$(EQUIV)/bad_$*/replace)
+	$(call equiv_unit_strict,$*,rtl/$*.sv,$(EQUIV)/bad_$*/$*.sv,$(EQUIV)/bad_$*/strict)
+	status=0; for job in replace strict; do \
+		$(call equiv_run,$$(realpath $(EQUIV)/bad_$*/$$job)); code=$$?; \
+		echo "$$job: exit $$code, $$(grep -o 'Verdict: .*' $(EQUIV)/bad_$*/$$job/equiv.log | cut -c 1-100)"; \
+		test $$code -eq 1 || status=1; \
+	done; exit $$status
+	touch $@
 
 # $(call equiv_prepare,netlist,folder): eqcheck compares no scan output, and takes no input through a link
 equiv_prepare = tclsh tools/drop_port.tcl $(1) $(2)/in/net.v scan_out
