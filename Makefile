@@ -39,9 +39,9 @@ SYNTH_PARAMETERS ?=
 
 # checks of the project's own that make signoff runs beside the sign-off command. a level with units of
 # its own is also held to its released form, unit by unit and at the ports
-OWN_CHECKS = checks check-faults $(if $(UNITS),equiv-units check-port-record check-port-record-bad)
+OWN_CHECKS = checks check-faults $(if $(UNITS),equiv-units equiv-units-bad check-port-record check-port-record-bad)
 
-.PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final equiv-units early \
+.PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final equiv-units equiv-units-bad early \
 	signoff-ci ci ci-level signoff handoff clean FORCE
 
 all: synth
@@ -145,7 +145,10 @@ $(EQUIV)/unit_%/passed: rtl/$(LEVEL)/%.sv rtl/%.sv $(FUNC_SDC) tools/synth.tcl
 	tail -n 1 $(EQUIV)/unit_$*/equiv.log
 	touch $@
 
-equiv-units: $(foreach unit,$(UNITS),$(EQUIV)/unit_$(unit)/passed)
+equiv-units: $(foreach unit,$(UNITS),$(EQUIV)/unit_$(unit)/passed $(EQUIV)/strict_$(unit)/passed)
+	@test -n "$(UNITS)" || { echo "$(LEVEL) has no units of its own"; exit 1; }
+
+equiv-units-bad: $(foreach unit,$(UNITS),$(EQUIV)/bad_$(unit)/caught)
 	@test -n "$(UNITS)" || { echo "$(LEVEL) has no units of its own"; exit 1; }
 
 equiv-synth: $(EQUIV)/synth/passed
