@@ -24,10 +24,12 @@ CHECK_CLK_PERIOD_PS := $(shell sed -n 's/^create_clock -name clk -period \([0-9]
 # operand network
 CHECK_PLUSARGS ?=
 CHECK_EXTRA_UNCERTAINTY_PS ?=
-# fault injection for check-faults: RTL files replaced by bad ones in the clock gating check, and an
-# M4 shape planted beside a wire in the SRAM abstract spacing check
+# fault injection for check-faults: RTL files replaced by bad ones in the clock gating and SRAM enable
+# checks, and an M4 shape planted beside a wire in the SRAM abstract spacing check
 CHECK_GATE_REPLACE ?=
 CHECK_GATE_NAME ?= clock_gates
+CHECK_SRAM_REPLACE ?=
+CHECK_SRAM_NAME ?= sram_enables
 CHECK_PLANT ?= 0
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -57,11 +59,12 @@ include tools/checks.mk
 
 .PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
 	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
-	check-slvt-share check-operand-network check-clock-gates check-sram-abstract-spacing check-handoff-sdc \
-	check-handoff-views check-faults measure-handoff-spef
+	check-slvt-share check-operand-network check-clock-gates check-sram-enables check-sram-abstract-spacing \
+	check-handoff-sdc check-handoff-views check-faults measure-handoff-spef
 
 checks: check-scan-shift check-scan-shift-placed check-four-state check-clock-insertion check-slvt-share \
-	check-operand-network check-clock-gates check-sram-abstract-spacing check-handoff-sdc check-handoff-views
+	check-operand-network check-clock-gates check-sram-enables check-sram-abstract-spacing check-handoff-sdc \
+	check-handoff-views
 
 # $(call check_report,name): print the report and fail on its last line
 check_report = cat $(CHECK_DIR)/$(1).rpt; tail -n 1 $(CHECK_DIR)/$(1).rpt | grep -q '^PASS'
@@ -107,23 +110,30 @@ check-four-state-synth:
 
 check-four-state: check-four-state-rtl check-four-state-synth
 
-# $(call gate_check,name,replacements): the stage clock gating rule, bound into every stage, in every
-# bench run on the RTL; a replacement RTL=OTHER simulates a bad input
-define gate_check
+# $(call bound_check,name,checkers,rules,replacements): assertions bound into the RTL, in every bench
+# run; a rule NAME=TEXT counts the log lines with TEXT, and a replacement RTL=OTHER simulates a bad input
+define bound_check
 @rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
-@$(CHECK_PYTHON) scripts/clock_gates.py prepare --design $(CHECK_DESIGN) --checker tb/clock_gate_check.sv \
-	--models tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v $(addprefix --replace ,$(2)) \
+@$(CHECK_PYTHON) scripts/bench_assertions.py prepare --design $(CHECK_DESIGN) --checkers $(2) \
+	--models tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v $(addprefix --replace ,$(4)) \
 	--work $(CHECK_DIR)/$(1) > $(CHECK_DIR)/$(1)/prepare.log 2>&1; \
 test ! -e $(CHECK_DIR)/$(1)/runs.txt || while read -r folder arguments; do \
 	$(call check_simulate,$(CHECK_BENCH_TOP),$(CHECK_DIR)/$(1)/$$folder/files.f,$(CHECK_DIR)/$(1)/$$folder/sim.log); \
 	echo $$? > $(CHECK_DIR)/$(1)/$$folder/status; \
 done < $(CHECK_DIR)/$(1)/runs.txt; \
-$(CHECK_PYTHON) scripts/clock_gates.py analyze --name $(1) --work $(CHECK_DIR)/$(1) \
+$(CHECK_PYTHON) scripts/bench_assertions.py analyze --name $(1) --rules $(3) --work $(CHECK_DIR)/$(1) \
 	--report $(CHECK_DIR)/$(1).rpt > /dev/null; $(call check_report,$(1))
 endef
 
+# the stage datapath gate against the stage's work (stage_gate), and every gate's edges against its
+# own enable and scan_en (gate_pulses)
 check-clock-gates:
-	$(call gate_check,$(CHECK_GATE_NAME),$(CHECK_GATE_REPLACE))
+	$(call bound_check,$(CHECK_GATE_NAME),tb/clock_gate_check.sv,'stage_gate=clock gate of' \
+	  'gate_pulses=gated clock of',$(CHECK_GATE_REPLACE))
+
+# every SRAM chip enable pin low in reset and in each cycle with no read, write, load or drain
+check-sram-enables:
+	$(call bound_check,$(CHECK_SRAM_NAME),tb/sram_enable_check.sv,'sram_enable=chip enable of',$(CHECK_SRAM_REPLACE))
 
 # M4 spacing over the whole GDS, where the sign-off deck also judges the SRAM abstract's own shapes:
 # every marker must be one that an SRAM abstract gives alone
@@ -264,6 +274,12 @@ $(CHECK_DIR)/clock_insertion_ff.rpt: $(CHECK_STAMPS)/clock_insertion_ff
 CHECK_FAULTS := $(CHECK_DIR)/faults
 CHECK_FAULT_DEF = $(firstword $(wildcard $(CHECK_FINAL_DEF)) $(CHECK_PLACED_DEF))
 
+# sed text that declares planted, set only in the instance whose path ends in $(1), so that a planted
+# fault changes the one instance that its mutant changes: the test enable of stage 4's clock gate
+# inverted at the cell, and the reset value of stage 1's chip enable stuck at 1
+planted_only_in = string path = $$sformatf("%m");\n  string target = "$(1)";\n  logic planted;\n\n  initial \
+planted = path.len() >= target.len() \&\& path.substr(path.len() - target.len(), path.len() - 1) == target;\n
+
 # $(call expect_fail,name,make target and variables,reason)
 define expect_fail
 @$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) CHECK_DIR=$(CHECK_FAULTS) > $(CHECK_FAULTS)/$(1).out 2>&1; status=$$?; \
@@ -287,6 +303,14 @@ check-faults:
 	$(call expect_fail,clock_gates_open,check-clock-gates CHECK_GATE_NAME=clock_gates_open CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_open.sv,open in an idle cycle)
 	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b0;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_shut.sv
 	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_NAME=clock_gates_shut CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
+	@sed -e 's/^  ICGx1_ASAP7_75t_L u_cell (/  $(call planted_only_in,g_stage[4].u_stage.u_clock_gate)\n&/' \
+	  -e 's/^    \.SE   (scan_en),/    .SE   (scan_en ^ planted),/' rtl/clock_gate.sv > $(CHECK_FAULTS)/clock_gate_scan_inverted.sv
+	@test $$(grep -c planted $(CHECK_FAULTS)/clock_gate_scan_inverted.sv) -eq 3
+	$(call expect_fail,clock_gates_scan_inverted,check-clock-gates CHECK_GATE_NAME=clock_gates_scan_inverted CHECK_GATE_REPLACE=rtl/clock_gate.sv=$(CHECK_FAULTS)/clock_gate_scan_inverted.sv,gated clock of .*g_stage.4.* pulsed with neither enable nor scan_en set .enable 0)
+	@sed -e 's/^  logic \[127:0\] write_data;/&\n  $(call planted_only_in,g_stage[1].u_stage.u_memory)/' \
+	  -e "/^    if (rst) begin/{n;s/^      chip_enable <= 1'b0;/      chip_enable <= planted;/}" rtl/memory_port.sv > $(CHECK_FAULTS)/memory_port_enable_reset.sv
+	@test $$(grep -c planted $(CHECK_FAULTS)/memory_port_enable_reset.sv) -eq 3
+	$(call expect_fail,sram_enables_reset,check-sram-enables CHECK_SRAM_NAME=sram_enables_reset CHECK_SRAM_REPLACE=rtl/memory_port.sv=$(CHECK_FAULTS)/memory_port_enable_reset.sv,chip enable of .*g_stage.1.* high while the port is in reset)
 	$(call expect_fail,sram_abstract_spacing,check-sram-abstract-spacing CHECK_PLANT=1,that no SRAM abstract gives alone)
 	@mkdir -p $(CHECK_FAULTS)/sdc; sed 's/-period $(CHECK_CLK_PERIOD_PS).000000/-period $(shell expr $(CHECK_CLK_PERIOD_PS) - 10).000000/' \
 	  $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_func.sdc > $(CHECK_FAULTS)/sdc/$(CHECK_LEVEL)_func.sdc

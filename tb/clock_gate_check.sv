@@ -31,3 +31,23 @@ bind stage clock_gate_check u_clock_gate_check (
   .working     (read_valid || issue_valid || compute_valid || merge_valid),
   .gate_enable (datapath_enable)
 );
+
+// every clock_gate instance: a gated edge needs enable or scan_en at the gate's own inputs, which the
+// cell latches while clk is low, so their values sampled at the edge are the ones that let it through
+module gate_pulse_check (
+  input logic enable,
+  input logic scan_en,
+  input logic gated_clk
+);
+
+  pulses_when_enabled: assert property (@(posedge gated_clk) enable || scan_en)
+    else $error("gated clock of %m pulsed with neither enable nor scan_en set (enable %b, scan_en %b)",
+             $sampled(enable), $sampled(scan_en));
+
+endmodule
+
+bind clock_gate gate_pulse_check u_gate_pulse_check (
+  .enable    (enable),
+  .scan_en   (scan_en),
+  .gated_clk (gated_clk)
+);
