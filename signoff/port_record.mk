@@ -15,6 +15,7 @@ PORT_RECORD_REFERENCE_WORK ?= build/$(PORT_RECORD_REFERENCE)/port_record
 PORT_RECORD_WORK ?= build/$(CHECK_LEVEL)/port_record
 # RTL=OTHER simulates OTHER in place of the level's RTL file RTL (a bad input)
 PORT_RECORD_REPLACE ?=
+PORT_RECORD_NAME ?= port_record
 PORT_RECORD_THREADS ?= 4
 PORT_RECORD_JOBS ?= 4
 PORT_RECORD_TIMEOUT ?= 1800
@@ -52,19 +53,20 @@ endif
 # the two builds run one after the other to keep within the thread count, and then every run of both
 # sides in one pool
 check-port-record:
-	@mkdir -p $(CHECK_DIR) $(PORT_RECORD_WORK); rm -f $(CHECK_DIR)/port_record.rpt
+	@mkdir -p $(CHECK_DIR) $(PORT_RECORD_WORK); rm -f $(CHECK_DIR)/$(PORT_RECORD_NAME).rpt
 	@{ $(port_record_make) $(PORT_RECORD_REFERENCE_WORK)/verilator/sim $(PORT_RECORD_REFERENCE_WORK)/runs.txt && \
 	  $(port_record_make) $(PORT_RECORD_WORK)/verilator/sim $(PORT_RECORD_WORK)/runs.txt && \
 	  $(port_record_make) -k -j $(PORT_RECORD_JOBS) $$(for work in $(PORT_RECORD_REFERENCE_WORK) $(PORT_RECORD_WORK); do \
 	    sed "s|^\([^ ]*\) .*|$$work/\1/status|" $$work/runs.txt; done); \
 	} > $(PORT_RECORD_WORK)/make.log 2>&1; \
-	$(CHECK_PYTHON) scripts/port_record.py compare --name port_record --status $$? --log $(PORT_RECORD_WORK)/make.log \
+	$(CHECK_PYTHON) scripts/port_record.py compare --name $(PORT_RECORD_NAME) --status $$? --log $(PORT_RECORD_WORK)/make.log \
 	  --reference $(PORT_RECORD_REFERENCE) $(PORT_RECORD_REFERENCE_DESIGN) $(PORT_RECORD_REFERENCE_WORK) \
-	  --level $(CHECK_LEVEL) $(CHECK_DESIGN) $(PORT_RECORD_WORK) --report $(CHECK_DIR)/port_record.rpt > /dev/null; \
-	$(call check_report,port_record)
+	  --level $(CHECK_LEVEL) $(CHECK_DESIGN) $(PORT_RECORD_WORK) --report $(CHECK_DIR)/$(PORT_RECORD_NAME).rpt > /dev/null; \
+	$(call check_report,$(PORT_RECORD_NAME))
 
-# the write response shown one cycle late: axi_bvalid rises a cycle after the skid holds the response,
-# and the skid lets it go only on a handshake at the port, so the bench's handshakes still hold
+# two bad inputs, each a copy of one RTL file, which every bench run still passes. the write response
+# shown one cycle late: axi_bvalid rises a cycle after the skid holds the response, and the skid lets it
+# go only on a handshake at the port, so the bench's handshakes still hold
 check-port-record-bad: CHECK_FAULTS = $(CHECK_DIR)/port_record_faults
 check-port-record-bad:
 	@rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS)
@@ -73,6 +75,18 @@ check-port-record-bad:
 	  -e 's/^  assign axi_bvalid = b_valid & port_open;/  always_ff @(posedge clk) b_shown <= !rst \&\& b_valid \&\& !(b_shown \&\& axi_bready);\n  assign axi_bvalid = b_valid \& b_shown \& port_open;/' \
 	  rtl/axi_slave.sv > $(CHECK_FAULTS)/axi_slave_bvalid_late.sv
 	@test $$(grep -c b_shown $(CHECK_FAULTS)/axi_slave_bvalid_late.sv) -eq 4
-	$(call expect_fail,port_record,check-port-record PORT_RECORD_WORK=build/$(CHECK_LEVEL)/port_record_bvalid_late \
+	$(call expect_fail,port_record_bvalid_late,check-port-record PORT_RECORD_NAME=port_record_bvalid_late \
+	  PORT_RECORD_WORK=build/$(CHECK_LEVEL)/port_record_bvalid_late \
 	  PORT_RECORD_REPLACE=rtl/axi_slave.sv=$(CHECK_FAULTS)/axi_slave_bvalid_late.sv,the first in clk cycle [0-9]* .*: axi_bvalid $(PORT_RECORD_REFERENCE) 1)
+# the answer to a forwarded APB access shown one pclk cycle late: pready_q stays high over the extra
+# cycle, so the access is not forwarded again, and an access refused while the clk side is in reset
+# keeps its timing, because the bench holds those to no wait states
+	@sed -e 's/^  logic pready_q;/  logic pready_q;\n  logic pready_held;/' \
+	  -e 's/^      pready_q <= respond;/      pready_q <= respond | pready_held;/' \
+	  -e 's/^  assign apb_pready = pready_q & presetn & ~rst;/  always_ff @(posedge pclk) pready_held <= !rst \&\& respond \&\& !clk_down;\n  assign apb_pready = pready_q \& ~pready_held \& presetn \& ~rst;/' \
+	  rtl/apb_slave.sv > $(CHECK_FAULTS)/apb_slave_pready_late.sv
+	@test $$(grep -c pready_held $(CHECK_FAULTS)/apb_slave_pready_late.sv) -eq 4
+	$(call expect_fail,port_record_pready_late,check-port-record PORT_RECORD_NAME=port_record_pready_late \
+	  PORT_RECORD_WORK=build/$(CHECK_LEVEL)/port_record_pready_late \
+	  PORT_RECORD_REPLACE=rtl/apb_slave.sv=$(CHECK_FAULTS)/apb_slave_pready_late.sv,the first in clk cycle [0-9]* .*: apb_pready $(PORT_RECORD_REFERENCE) 1)
 	@test ! -e $(CHECK_FAULTS)/missed
