@@ -266,9 +266,35 @@ def fma_sweep_vectors(rng):
     return vectors
 
 
+# infinity against a zero, a tiny or a finite partner, and a NaN in each input
+FMA_SPECIALS = [
+    (0x7F80, 0x0D80, 0x3F800000),
+    (0x0D80, 0x7F80, 0x3F800000),
+    (0xFF80, 0x0D80, 0xC0000000),
+    (0x0D80, 0xFF80, 0x40000000),
+    (0x0000, 0x7F80, 0x3F800000),
+    (0x7F80, 0x8000, 0x3F800000),
+    (0x3F80, 0x7F80, 0xFF800000),
+    (0xBF80, 0x7F80, 0x7F800000),
+    (0x3F80, 0x7F80, 0x7F800000),
+    (0x7F80, 0x3F80, 0x7F7FFFFF),
+    (0x3F80, 0xFF80, 0x7F7FFFFF),
+    (0x3F80, 0x3F80, 0xFF800000),
+    (0x7FC0, 0x3F80, 0x3F800000),
+    (0x3F80, 0xFFC0, 0x00000000),
+    (0xFF81, 0x7F80, 0x7F800000),
+    (0x0000, 0x7F81, 0x3F800000),
+    (0x3F80, 0x3F80, 0x7FFFFFFF),
+    (0x0000, 0x0000, 0xFF800001),
+    (0x7F80, 0x3F80, 0x7FC00000),
+    (0x7FFF, 0x7FFF, 0x7F800000),
+]
+
+
 def fma_sweep_nest(script, rng):
-    script.comment("FMA: rounding carries into the next binade, and addend exponents swept around the product's")
-    vectors = fma_carry_vectors() + fma_sweep_vectors(rng)
+    script.comment("FMA: rounding carries into the next binade, addend exponents swept around the product's, "
+                   "then the corner cases and special operands")
+    vectors = fma_carry_vectors() + fma_sweep_vectors(rng) + FMA_CORNERS + FMA_SPECIALS
     while len(vectors) % THREADS:
         vectors.append((0x3F80, 0x3F80, 0))
     rows = len(vectors) // THREADS
@@ -364,6 +390,29 @@ def integer_nest(script, rng, rows):
     read_results(script, 4, 0xC0, 8)
 
 
+def shift_nest(script, rng):
+    script.comment("shifts by every amount on every stage, one inner iteration a row and a start delay of two rotations")
+    stages = script.stages
+    rows = 32
+
+    # the low five bits of each word run through every shift amount in each lane
+    for stage in range(stages):
+        script.write_lanes(stage, 0x00, [[rng.getrandbits(27) << 5 | (5 * row + 7 * thread + 3 * stage) % 32
+                                          for thread in range(THREADS)] for row in range(rows)])
+    # with one inner iteration the last-inner flag is already true while a stage waits out its delay,
+    # so a delay of two shows any advance of the outer row before iteration 0
+    for stage in range(stages):
+        b_code = memory_code(stage, (stage - 1) % stages)
+        threads = [opcfg(op, 1, b_code, wb_mode=1) for op in (SHL, SHR, SRA, SRA)]
+        configure(script, stage, 1, rows, delay=2, rstride1=1, wbase=0x40, wstride1=1, target=1, threads=threads)
+    script.set(STAGE_ENABLE, (1 << stages) - 1)
+    script.start()
+    script.wait_done(0x400)
+    script.check_status()
+    for stage in range(stages):
+        read_results(script, stage, 0x40, rows)
+
+
 def build_ops():
     script = Script("operation corner cases and random vectors through the array", STAGES)
     rng = random.Random(0x0C4AC0)
@@ -377,6 +426,9 @@ def build_ops():
     script.clear_irq()
     script.mark("integer")
     integer_nest(script, rng, 32)
+    script.clear_irq()
+    script.mark("shift")
+    shift_nest(script, random.Random(0x5A1F))
     script.clear_irq()
     script.mark("ops_done")
     return script
