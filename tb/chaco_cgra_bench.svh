@@ -2139,7 +2139,7 @@
     bit written [0:11];
     longint rises;
     int issued;
-    watchdog_ns = 150000.0;
+    watchdog_ns = 300000.0;
 
     // bursts cut by rst_n between edges; the master keeps its valids up for three edges
     load_random_rows(0, 0, 64);
@@ -2399,6 +2399,11 @@
     end
 
     idle_stage_reset();
+
+    // rst_n at every point of APB accesses and inside AXI bursts, then a nest on a new configuration
+    resets_in_apb_accesses(1);
+    resets_in_bursts(1);
+    run_after_resets("nest after the rst_n cases", 1);
   endtask
 
   // resets of the pclk domain
@@ -2414,7 +2419,7 @@
     logic [31:0] status;
     int nests;
     longint rises;
-    watchdog_ns = 150000.0;
+    watchdog_ns = 300000.0;
     apb_write(REG_IRQ_ENABLE, 32'h1);
 
     // a long presetn across AXI traffic and a running nest
@@ -2521,7 +2526,455 @@
       fail("a nest started after presetn pulses with no APB access in flight");
     apb_check(stage_reg(0, 'h14), stage_config[0].imm[0]);
     apb_check(REG_IRQ_ENABLE, 32'h1);
+
+    // presetn at every point of APB accesses and inside AXI bursts, then a nest on the
+    // configuration written across them
+    copy_nest(8, 0, 160);
+    write_all_config();
+    resets_in_apb_accesses(0);
+    resets_in_bursts(0);
+    run_after_resets("nest after the presetn cases", 0);
   endtask
+
+  // resets placed in APB accesses: in the setup cycle, in each access cycle with apb_pready low,
+  // in the cycle where apb_pready is high, and in the cycles after, while the bridge returns to idle
+  localparam int APB_SETUP = 0;
+  localparam int APB_WAITING = 1;
+  localparam int APB_READY = 2;
+  localparam int APB_AFTER = 3;
+
+  int point_phase[$];
+  int point_cycle[$];
+  real point_offset[$];
+
+  function automatic void add_apb_point(input int phase, input int cycle, input real offset);
+    point_phase.push_back(phase);
+    point_cycle.push_back(cycle);
+    point_offset.push_back(offset);
+  endfunction
+
+  // the wait states of a plain access set the points of the access phase
+  task automatic list_apb_points();
+    logic [31:0] data;
+    int waits;
+    apb_read(REG_STATUS, data);
+    waits = apb_wait_states;
+    if (waits < 1)
+      fail($sformatf("APB access with %0d wait states, expected the bridge to take some", waits));
+    point_phase = {};
+    point_cycle = {};
+    point_offset = {};
+    add_apb_point(APB_SETUP, 0, 1.0);
+    add_apb_point(APB_SETUP, 0, 8.5);
+    for (int c = 0; c < waits; c++) begin
+      add_apb_point(APB_WAITING, c, 1.0);
+      add_apb_point(APB_WAITING, c, 6.0);
+    end
+    add_apb_point(APB_READY, 0, 0.7);
+    add_apb_point(APB_READY, 0, 6.0);
+    for (int c = 0; c < 3; c++)
+      add_apb_point(APB_AFTER, c, 1.0);
+  endtask
+
+  // called at the start of an access, returns at point p of it
+  task automatic wait_apb_point(input int p);
+    wait (apb_psel === 1'b1);
+    case (point_phase[p])
+      APB_WAITING: begin
+        wait (apb_penable === 1'b1);
+        #(10.0 * point_cycle[p]);
+      end
+      APB_READY:
+        wait (apb_pready === 1'b1);
+      APB_AFTER: begin
+        wait (apb_psel === 1'b0);
+        #(10.0 * point_cycle[p]);
+      end
+      default: ;
+    endcase
+    #(point_offset[p]);
+  endtask
+
+  function automatic string apb_state();
+    if (apb_psel !== 1'b1)
+      return "no access";
+    if (apb_penable !== 1'b1)
+      return "setup";
+    return apb_pready === 1'b1 ? "access, pready high" : "access, pready low";
+  endfunction
+
+  function automatic logic [11:0] imm_reg(input int stage, input int thread);
+    return stage_reg(stage, 'h14 + 'h10 * thread);
+  endfunction
+
+  // every register of a stage, and STAGE_ENABLE, against the bench's configuration
+  task automatic check_stage_registers(input int stage, input string what);
+    stage_config_t c;
+    logic [31:0] data;
+    c = stage_config[stage];
+    apb_read(stage_reg(stage, 'h00), data);
+    if (data !== {16'h0, c.loop1_last, c.loop0_last})
+      fail($sformatf("%s: stage %0d LOOP %h, expected %h", what, stage, data, {16'h0, c.loop1_last, c.loop0_last}));
+    apb_read(stage_reg(stage, 'h04), data);
+    if (data !== {24'h0, c.delay})
+      fail($sformatf("%s: stage %0d DELAY %h, expected %h", what, stage, data, {24'h0, c.delay}));
+    apb_read(stage_reg(stage, 'h08), data);
+    if (data !== {8'h0, c.rstride1, c.rstride0, c.rbase})
+      fail($sformatf("%s: stage %0d RADDR %h, expected %h", what, stage, data, {8'h0, c.rstride1, c.rstride0, c.rbase}));
+    apb_read(stage_reg(stage, 'h0c), data);
+    if (data !== {15'h0, c.wb_target, c.wstride1, c.wbase})
+      fail($sformatf("%s: stage %0d WADDR %h, expected %h", what, stage, data, {15'h0, c.wb_target, c.wstride1, c.wbase}));
+    for (int t = 0; t < THREADS; t++) begin
+      apb_read(stage_reg(stage, 'h10 + 'h10 * t), data);
+      if (data !== c.opcfg[t])
+        fail($sformatf("%s: stage %0d OPCFG%0d %h, expected %h", what, stage, t, data, c.opcfg[t]));
+      apb_read(imm_reg(stage, t), data);
+      if (data !== c.imm[t])
+        fail($sformatf("%s: stage %0d IMM%0d %h, expected %h", what, stage, t, data, c.imm[t]));
+    end
+    apb_read(REG_STAGE_ENABLE, data);
+    if (data !== {24'h0, stage_enable_config})
+      fail($sformatf("%s: STAGE_ENABLE %h, expected %h", what, data, {24'h0, stage_enable_config}));
+  endtask
+
+  // presetn at point p of a write or a read of one IMM register: a write takes effect or not, a
+  // completed one has, and no access is replayed or invented after the reset. The access before
+  // is to another register, and the first one after, in the first pclk cycle after the release,
+  // is a read of a third, so that a stale address, data or direction shows.
+  task automatic presetn_in_access(input bit write, input int stage, input int thread, input int p, input bit short_pulse);
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    int other;
+    bit completed;
+    string what;
+    other = (stage + 1) % stage_count;
+    addr = imm_reg(stage, thread);
+    old_value = stage_config[stage].imm[thread];
+    value = $urandom;
+    if (value == old_value)
+      value = ~value;
+    stage_config[other].imm[(thread + 1) % THREADS] = $urandom;
+    apb_write(imm_reg(other, (thread + 1) % THREADS), stage_config[other].imm[(thread + 1) % THREADS]);
+    what = "";
+    fork
+      begin
+        logic error;
+        apb_access(write, addr, value, data, error, completed);
+        if (completed && error !== 1'b0)
+          fail($sformatf("APB access to %h across presetn ended with pslverr", addr));
+        if (completed && !write && data !== old_value)
+          fail($sformatf("APB read of %h completed across presetn with %h, expected %h", addr, data, old_value));
+      end
+      begin
+        wait_apb_point(p);
+        what = $sformatf("presetn %s in an APB %s of stage %0d IMM%0d (%s, %0.1f ns after setup)",
+                         short_pulse ? "pulse of 0.8 ns" : "low for a pclk cycle", write ? "write" : "read",
+                         stage, thread, apb_state(), $realtime - apb_setup_time);
+        presetn = 1'b0;
+        if (short_pulse) begin
+          apb_abort = 1;
+          #0.8;
+          presetn = 1'b1;
+        end
+        else begin
+          @(posedge pclk);
+          #(PCLK_SKEW);
+          apb_abort = 1;
+          @(posedge pclk);
+          #(PCLK_SKEW + 1.8);
+          presetn = 1'b1;
+        end
+      end
+    join
+    apb_abort = 0;
+    if (completed && write)
+      stage_config[stage].imm[thread] = value;
+
+    apb_read(imm_reg(other, thread), data);
+    if (data !== stage_config[other].imm[thread])
+      fail($sformatf("%s: first read after it gave %h, expected %h", what, data, stage_config[other].imm[thread]));
+    apb_read(addr, data);
+    if (data !== stage_config[stage].imm[thread] && !(write && !completed && data === value))
+      fail($sformatf("%s: the register holds %h, expected %h%s", what, data, stage_config[stage].imm[thread],
+                     write && !completed ? $sformatf(" or %h", value) : ""));
+    $display("%s: %s", what, !write ? "unchanged" : data === value ? "written" : "not written");
+    stage_config[stage].imm[thread] = data;
+    check_stage_registers(stage, what);
+    apb_check(imm_reg(other, (thread + 1) % THREADS), stage_config[other].imm[(thread + 1) % THREADS]);
+  endtask
+
+  // rst_n at point p of a write or a read of one IMM register, low for a few pclk cycles or for two
+  // clk periods only: the access completes, a read without pslverr with the value before the reset
+  // or the reset value, every register is at its reset value afterwards, so a write done again
+  // after the release shows, and the first access after the release, in its first pclk cycle, ends
+  // with pslverr and no effect, or normally. A pulse shorter than a pclk period reaches the pclk half
+  // two pclk edges late, so that access may already wait when it is refused.
+  task automatic rst_n_in_access(input bit write, input int stage, input int thread, input int p, input bit short_pulse);
+    logic [11:0] addr;
+    logic [11:0] next_addr;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] next_value;
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    int other;
+    string what;
+    other = (stage + 1) % stage_count;
+    addr = imm_reg(stage, thread);
+    next_addr = imm_reg(other, thread);
+    old_value = $urandom | 32'h1;
+    value = ~old_value;
+    next_value = $urandom | 32'h1;
+    apb_write(addr, old_value);
+    apb_write(imm_reg(other, (thread + 1) % THREADS), $urandom);
+    what = "";
+    fork
+      begin
+        logic [31:0] rdata;
+        logic rerror;
+        bit done_access;
+        apb_access(write, addr, value, rdata, rerror, done_access);
+        if (!done_access)
+          fail($sformatf("APB access to %h across rst_n did not complete", addr));
+        if (!write && rerror === 1'b0 && rdata !== old_value && rdata !== 32'h0)
+          fail($sformatf("APB read of %h across rst_n ended without pslverr with %h, expected %h or the reset value 0",
+                         addr, rdata, old_value));
+      end
+      begin
+        wait_apb_point(p);
+        what = $sformatf("rst_n %s in an APB %s of stage %0d IMM%0d (%s, %0.1f ns after setup)",
+                         short_pulse ? "pulse of two clk periods" : "low for four pclk cycles", write ? "write" : "read",
+                         stage, thread, apb_state(), $realtime - apb_setup_time);
+        rst_n = 1'b0;
+        if (short_pulse)
+          #(2.0 * clk_period);
+        else
+          wait_pclk(4);
+        rst_n = 1'b1;
+      end
+    join
+    clear_clk_side_model();
+
+    apb_access(1, next_addr, next_value, data, error, completed);
+    if (!completed)
+      fail($sformatf("%s: the first access after the release did not complete", what));
+    else if (error === 1'b0)
+      stage_config[other].imm[thread] = next_value;
+    else if (apb_wait_states != 0 && !short_pulse)
+      fail($sformatf("%s: the first access after the release ended with pslverr after %0d wait states, expected none", what, apb_wait_states));
+    wait_pclk(12);
+    apb_read(addr, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: the register holds %h after the release, expected its reset value 0", what, data));
+    check_stage_registers(stage, what);
+    apb_check(next_addr, stage_config[other].imm[thread]);
+    apb_check(imm_reg(other, (thread + 1) % THREADS), 32'h0);
+    apb_check(REG_STATUS, 32'h0);
+    apb_check(REG_IRQ_ENABLE, 32'h0);
+    $display("%s: next access %s", what, error === 1'b0 ? "normal" : "refused");
+  endtask
+
+  // every point of an access, writes with both reset lengths and reads with one
+  task automatic resets_in_apb_accesses(input bit clk_side);
+    int n;
+    list_apb_points();
+    n = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < point_phase.size(); p++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 3; k++) begin
+        if (clk_side)
+          rst_n_in_access(k < 2, n % stage_count, n % THREADS, p, k == 1 || (k == 2 && p % 2 == 1));
+        else
+          presetn_in_access(k < 2, n % stage_count, n % THREADS, p, k == 1 || (k == 2 && p % 2 == 1));
+        n++;
+      end
+    end
+    for (int s = 0; s < stage_count; s++)
+      check_stage_registers(s, clk_side ? "after the rst_n cases" : "after the presetn cases");
+  endtask
+
+  // AXI handshakes at the pins, for resets placed by beat
+  longint write_address_handshakes = 0;
+  longint read_address_handshakes = 0;
+  longint read_handshakes = 0;
+
+  always @(posedge clk) begin
+    if (axi_awvalid === 1'b1 && axi_awready === 1'b1)
+      write_address_handshakes++;
+    if (axi_arvalid === 1'b1 && axi_arready === 1'b1)
+      read_address_handshakes++;
+    if (axi_rvalid === 1'b1 && axi_rready === 1'b1)
+      read_handshakes++;
+  end
+
+  // a write burst to one stage and a read burst from another, with a reset of either domain once
+  // `count` handshakes of one channel have passed (0: its address). rst_n cuts both bursts: rows
+  // beyond the beats accepted keep their data, at most one row holds neither the old nor the new
+  // data, beats read before it are right, nothing returns after it and no row of either stage is
+  // written afterwards. presetn leaves both bursts as they are.
+  task automatic reset_in_bursts(input bit clk_side, input int write_stage, input int read_stage, input int row,
+                                 input int beats, input bit on_read, input int count, input bit short_pulse);
+    logic [127:0] old_rows [0:255];
+    logic [127:0] new_rows [0:255];
+    longint base_addresses;
+    longint base_beats;
+    longint base_read_beats;
+    bit write_completed;
+    bit read_completed;
+    logic [1:0] resp;
+    int accepted;
+    int received;
+    int strange;
+    string what;
+    for (int i = 0; i < beats; i++) begin
+      old_rows[i] = memory_model[write_stage][(row + i) % 256];
+      new_rows[i] = random_row();
+      write_beats[i] = new_rows[i];
+      write_strobes[i] = 16'hffff;
+      write_early_last[i] = 0;
+    end
+    base_addresses = on_read ? read_address_handshakes : write_address_handshakes;
+    base_beats = write_handshakes;
+    base_read_beats = read_handshakes;
+    what = "";
+    fork
+      axi_write(4'h3, row_addr(write_stage, row), beats, 3'd4, INCR, resp, write_completed);
+      axi_read(4'h4, row_addr(read_stage, row), beats, 3'd4, INCR, read_completed);
+      begin
+        if (count == 0)
+          wait ((on_read ? read_address_handshakes : write_address_handshakes) > base_addresses);
+        else
+          wait ((on_read ? read_handshakes - base_read_beats : write_handshakes - base_beats) >= count);
+        #0.23;
+        what = $sformatf("%s %s after %0d %s of %0d (write beats %0d, read beats %0d)",
+                         clk_side ? "rst_n" : "presetn", short_pulse ? "pulse" : "held",
+                         count, on_read ? "read beats" : "write beats", beats,
+                         write_handshakes - base_beats, read_handshakes - base_read_beats);
+        if (clk_side) begin
+          rst_n = 1'b0;
+          axi_abort = 1;
+          wait_clk(short_pulse ? 2 : 8);
+          #0.31;
+          rst_n = 1'b1;
+        end
+        else begin
+          presetn = 1'b0;
+          if (short_pulse)
+            #0.8;
+          else
+            wait_pclk(2);
+          presetn = 1'b1;
+        end
+      end
+    join
+    axi_abort = 0;
+    if (clk_side)
+      clear_clk_side_model();
+    accepted = int'(write_handshakes - base_beats);
+    received = int'(read_handshakes - base_read_beats);
+    $display("%s: write %s, read %s", what, write_completed ? "completed" : "cut", read_completed ? "completed" : "cut");
+
+    // read beats before the reset
+    for (int i = 0; i < received; i++)
+      if (memory_known[read_stage][(row + i) % 256] && read_beats[i] !== memory_model[read_stage][(row + i) % 256])
+        fail($sformatf("%s: stage %0d row %0d read %h, expected %h", what, read_stage, (row + i) % 256,
+                       read_beats[i], memory_model[read_stage][(row + i) % 256]));
+    if (!clk_side) begin
+      if (!write_completed || resp !== OKAY || !read_completed)
+        fail($sformatf("%s: bursts not completed with OKAY (write %0d, bresp %b, read %0d)", what, write_completed, resp, read_completed));
+      check_read_beats(read_stage, row, beats, what);
+      for (int i = 0; i < beats; i++)
+        memory_model[write_stage][(row + i) % 256] = new_rows[i];
+    end
+    else begin
+      if (read_completed)
+        fail($sformatf("%s: the read burst cut by rst_n completed", what));
+      if (write_completed && accepted != beats)
+        fail($sformatf("%s: write response after %0d of %0d beats", what, accepted, beats));
+
+      // nothing from before the reset comes back
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      for (int e = 0; e < 30; e++) begin
+        @(posedge clk);
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+          fail($sformatf("%s: write response or read data after the release", what));
+      end
+      #(CLK_SKEW);
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+
+      for (int i = 0; i < beats; i++)
+        memory_known[write_stage][(row + i) % 256] = 0;
+      check_rows(write_stage, row, beats, what);
+      strange = 0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < beats; i++) begin
+        if ((i >= accepted || (write_completed && i < beats)) && read_beats[i] !== (i >= accepted ? old_rows[i] : new_rows[i]))
+          fail($sformatf("%s: stage %0d row %0d holds %h, expected %h", what, write_stage, (row + i) % 256,
+                         read_beats[i], i >= accepted ? old_rows[i] : new_rows[i]));
+        else if (read_beats[i] !== old_rows[i] && read_beats[i] !== new_rows[i])
+          strange++;
+        memory_model[write_stage][(row + i) % 256] = read_beats[i];
+        memory_known[write_stage][(row + i) % 256] = 1;
+      end
+      if (strange > 1)
+        fail($sformatf("%s: %0d rows of the cut burst hold neither the old nor the new data", what, strange));
+    end
+    check_rows(write_stage, 0, 256, what);
+    check_rows(read_stage, 0, 256, what);
+  endtask
+
+  // the points of a burst: its address, the first beats, the middle, the last beat and, for a
+  // write, all beats in with the response still to come
+  task automatic resets_in_bursts(input bit clk_side);
+    int counts [$];
+    int n;
+    counts = '{0, 1, 2, 5, 9, 15, 16};
+    for (int s = 0; s < stage_count; s++)
+      load_random_rows(s, 0, 256);
+    n = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < counts.size(); i++) begin
+      /*verilator unroll_disable*/
+      for (int on_read = 0; on_read < 2; on_read++) begin
+        if (on_read == 1 && counts[i] == 16)
+          continue;
+        reset_in_bursts(clk_side, n % stage_count, (n + 2) % stage_count, 16 * (n % 16), 16, on_read, counts[i], n % 2 == 1);
+        n++;
+      end
+    end
+  endtask
+
+  // a short run afterwards: every stage copies rows 0 to 7 plus IMM to rows 160 to 167, on the
+  // configuration as it stands or on one written anew
+  task automatic run_after_resets(input string what, input bit configure);
+    longint rises;
+    if (configure) begin
+      copy_nest(8, 0, 160);
+      write_all_config();
+    end
+    rises = done_rise_count;
+    apb_write(REG_START, 32'h1);
+    wait_nests(rises, 1, 2000, what);
+    predict_nest();
+    check_all_memories(what);
+  endtask
+
+  // rst_n clears the configuration and the words that the stages hold
+  function automatic void clear_clk_side_model();
+    for (int s = 0; s < 8; s++) begin
+      stage_config[s] = '0;
+      memory_word[s] = '0;
+      memory_word_known[s] = 1;
+    end
+    stage_enable_config = '0;
+  endfunction
+
   // a start taken inside full-rate bursts (DR-4)
   task automatic run_start_in_burst();
     watchdog_ns = 150000.0;
