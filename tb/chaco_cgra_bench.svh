@@ -1834,11 +1834,238 @@
     check_all_memories("after random bursts with gaps");
   endtask
 
-  // command files of the reference model
+  // FMA results that the special-value rules fix alone, and exact products with a zero addend;
+  // known is 0 where rounding would decide
+  function automatic logic [31:0] fma_expected(input logic [15:0] a, input logic [15:0] b, input logic [31:0] c, output bit known);
+    bit a_nan;
+    bit b_nan;
+    bit c_nan;
+    bit a_inf;
+    bit b_inf;
+    bit c_inf;
+    bit a_zero;
+    bit b_zero;
+    bit c_zero;
+    bit sign;
+    logic [15:0] product;
+    int exponent;
+    a_nan = a[14:7] == 8'hff && a[6:0] != 0;
+    b_nan = b[14:7] == 8'hff && b[6:0] != 0;
+    c_nan = c[30:23] == 8'hff && c[22:0] != 0;
+    a_inf = a[14:7] == 8'hff && a[6:0] == 0;
+    b_inf = b[14:7] == 8'hff && b[6:0] == 0;
+    c_inf = c[30:23] == 8'hff && c[22:0] == 0;
+    a_zero = a[14:7] == 8'h00;
+    b_zero = b[14:7] == 8'h00;
+    c_zero = c[30:23] == 8'h00;
+    sign = a[15] ^ b[15];
+    known = 1;
+    if (a_nan || b_nan || c_nan || (a_inf && b_zero) || (a_zero && b_inf))
+      return 32'h7fc0_0000;
+    if (a_inf || b_inf)
+      return c_inf && c[31] != sign ? 32'h7fc0_0000 : {sign, 8'hff, 23'h0};
+    if (c_inf)
+      return c;
+    if (a_zero || b_zero) begin
+      if (!c_zero)
+        return c;
+      return {sign & c[31], 31'h0};
+    end
+    if (!c_zero) begin
+      known = 0;
+      return 32'h0;
+    end
+    product = 16'({1'b1, a[6:0]}) * 16'({1'b1, b[6:0]});
+    exponent = int'(a[14:7]) + int'(b[14:7]) - 127 + int'(product[15]);
+    if (exponent < 1 || exponent > 254) begin
+      known = 0;
+      return 32'h0;
+    end
+    return product[15] ? {sign, 8'(exponent), product[14:0], 8'h0} : {sign, 8'(exponent), product[13:0], 9'h0};
+  endfunction
+
+  // every stage takes NaNs, infinities, zeros and exact products, each pair with each addend;
+  // then shifts by amounts that set and clear every bit of B[4:0]
+  task automatic special_operations();
+    logic [15:0] a_values [0:15];
+    logic [15:0] b_values [0:15];
+    logic [31:0] addends [0:4];
+    logic [31:0] amounts [0:7];
+    logic [3:0] shifts [0:2];
+    longint rises;
+    a_values = '{16'h7fc1, 16'h3f80, 16'h4000, 16'h7f80, 16'h8000, 16'h7f80, 16'hff80, 16'h3f80,
+                 16'h3f80, 16'h4040, 16'h7f80, 16'h7f80, 16'hc000, 16'h7f81, 16'h0000, 16'h3f80};
+    b_values = '{16'h3f80, 16'hff81, 16'h4040, 16'h0000, 16'hff80, 16'h4000, 16'h4000, 16'h7f80,
+                 16'hff80, 16'hff80, 16'h7f80, 16'hff80, 16'h3fc0, 16'h7f80, 16'h40a0, 16'hbf80};
+    addends = '{32'h0000_0000, 32'h7f80_0000, 32'hff80_0000, 32'h7fa0_0000, 32'h3f80_0000};
+    for (int s = 0; s < stage_count; s++) begin
+      for (int r = 0; r < 4; r++)
+        for (int t = 0; t < THREADS; t++)
+          write_beats[r][32 * t +: 32] = {a_values[4 * r + t], b_values[4 * r + t]};
+      write_rows(s, 230, 4);
+      stage_config[s] = '0;
+      stage_config[s].loop1_last = 8'd3;
+      stage_config[s].rbase = 8'd230;
+      stage_config[s].rstride1 = 8'd1;
+      stage_config[s].wbase = 8'd240;
+      stage_config[s].wstride1 = 8'd1;
+      stage_config[s].wb_target = 1'b1;
+      for (int t = 0; t < THREADS; t++)
+        stage_config[s].opcfg[t] = opcfg(0, 1, 1, 14, 0, 0, 0, 1, 1, 0);
+    end
+    stage_enable_config = 8'((1 << stage_count) - 1);
+    write_all_config();
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 5; n++) begin
+      for (int s = 0; s < stage_count; s++)
+        for (int t = 0; t < THREADS; t++) begin
+          stage_config[s].imm[t] = addends[(t + n) % 5];
+          apb_write(imm_reg(s, t), stage_config[s].imm[t]);
+        end
+      rises = done_rise_count;
+      apb_write(REG_START, 32'h1);
+      wait_nests(rises, 1, 2000, "FMA special values");
+      /*verilator unroll_disable*/
+      for (int s = 0; s < stage_count; s++) begin
+        for (int r = 0; r < 4; r++)
+          memory_known[s][240 + r] = 0;
+        check_rows(s, 240, 4, "FMA special values");
+        for (int r = 0; r < 4; r++) begin
+          for (int t = 0; t < THREADS; t++) begin
+            logic [31:0] expected;
+            bit known;
+            expected = fma_expected(a_values[4 * r + t], b_values[4 * r + t], addends[(t + n) % 5], known);
+            if (known && read_beats[r][32 * t +: 32] !== expected)
+              fail($sformatf("stage %0d: FMA of %h and %h plus %h gave %h, expected %h", s, a_values[4 * r + t],
+                             b_values[4 * r + t], addends[(t + n) % 5], read_beats[r][32 * t +: 32], expected));
+          end
+          memory_model[s][240 + r] = read_beats[r];
+          memory_known[s][240 + r] = 1;
+        end
+      end
+    end
+
+    amounts = '{32'h0, 32'h1f, 32'h15, 32'h0a, 32'h1, 32'h2, 32'h4, 32'h10};
+    shifts = '{4'd6, 4'd7, 4'd8};
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 6; n++) begin
+      for (int s = 0; s < stage_count; s++)
+        load_random_rows(s, 230, 8);
+      copy_nest(8, 230, 244);
+      for (int s = 0; s < stage_count; s++)
+        for (int t = 0; t < THREADS; t++) begin
+          stage_config[s].opcfg[t] = opcfg(shifts[n % 3], 1, 14, 15, 1, 1, 1, 1);
+          stage_config[s].imm[t] = amounts[4 * (n / 3) + t] | (32'($urandom) & 32'hffff_ffe0);
+        end
+      write_all_config();
+      rises = done_rise_count;
+      apb_write(REG_START, 32'h1);
+      wait_nests(rises, 1, 2000, "shifts");
+      predict_nest();
+      for (int s = 0; s < stage_count; s++)
+        check_rows(s, 244, 8, $sformatf("shift %0d", shifts[n % 3]));
+    end
+  endtask
+
+  // start delays of one to S rotations before nests whose inner loop has one or two iterations,
+  // so that a stage waiting for its first iteration must not move its rows on
+  task automatic delayed_nests();
+    longint rises;
+    for (int s = 0; s < stage_count; s++)
+      load_random_rows(s, 0, 32);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 2; n++) begin
+      copy_nest(8, 0, 100);
+      for (int s = 0; s < stage_count; s++) begin
+        stage_config[s].delay = 8'(1 + (s + n) % stage_count);
+        stage_config[s].loop0_last = 8'(n);
+        stage_config[s].loop1_last = 8'(n == 0 ? 7 : 3);
+        stage_config[s].rstride0 = 8'd1;
+        stage_config[s].rstride1 = 8'(3 + n);
+        for (int t = 0; t < THREADS; t++)
+          stage_config[s].opcfg[t] = opcfg(1, 1, 14, 15, 1, 1, 1, 1 + n);
+      end
+      write_all_config();
+      rises = done_rise_count;
+      apb_write(REG_START, 32'h1);
+      wait_nests(rises, 1, 2000, "delayed nests");
+      predict_nest();
+      for (int s = 0; s < stage_count; s++)
+        check_rows(s, 100, 8, $sformatf("nest delayed by %0d rotations", 1 + (s + n) % stage_count));
+    end
+  endtask
+
+  // write responses held back by bready: the slave stops taking bursts once it holds as many
+  // responses as it can, keeps bid and bresp while bvalid waits, and returns them all in order;
+  // then read beats held back by rready fill the read buffer
+  task automatic responses_held_back();
+    int saved_write_gap;
+    int saved_read_gap;
+    saved_write_gap = write_gap_pct;
+    saved_read_gap = read_gap_pct;
+    write_gap_pct = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2; k++) begin
+      read_gap_pct = 40 * k;
+      fork
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 10; i++) begin
+          bit accepted;
+          int sent;
+          write_beats[0] = random_row();
+          write_strobes[0] = 16'hffff;
+          write_early_last[0] = 0;
+          fork
+            axi_send_aw(4'(3 * i + k), row_addr(i % stage_count, 150 + 10 * k + i), 1, 3'd4, i % 3 == 2 ? FIXED : INCR, accepted);
+            axi_send_w(1, sent);
+          join
+          if (i % 3 != 2)
+            memory_model[i % stage_count][150 + 10 * k + i] = write_beats[0];
+        end
+        begin
+          wait_clk(200);
+          /*verilator unroll_disable*/
+          for (int i = 0; i < 10; i++) begin
+            logic [1:0] resp;
+            bit received;
+            axi_receive_b(4'(3 * i + k), resp, received);
+            if (!received || resp !== (i % 3 == 2 ? SLVERR : OKAY))
+              fail($sformatf("write response %0d of 10 held back by bready: received %0d bresp %b", i, received, resp));
+          end
+        end
+      join
+    end
+    for (int s = 0; s < stage_count; s++)
+      check_rows(s, 150, 20, "bursts whose responses were held back");
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      read_gap_pct = k == 0 ? 0 : k == 1 ? 40 : 85;
+      fork
+        begin
+          bit accepted;
+          axi_send_ar(4'(5 + k), row_addr(k, 16 * k), 40, 3'd4, INCR, accepted);
+        end
+        begin
+          int received;
+          wait_clk(60);
+          axi_receive_r(4'(5 + k), 40, received);
+          if (received != 40)
+            fail($sformatf("read burst held back by rready: %0d of 40 beats", received));
+        end
+      join
+      check_read_beats(k, 16 * k, 40, "read burst held back by rready");
+    end
+    write_gap_pct = saved_write_gap;
+    read_gap_pct = saved_read_gap;
+  endtask
+
+  // command files of the reference model, with directed nests after them
   task automatic run_ops();
     watchdog_ns = 300000.0;
     player_gap_pct = 25;
     play({CASES, "/ops.txt"});
+    special_operations();
   endtask
 
   task automatic run_review();
@@ -1866,6 +2093,7 @@
       end
       play(names[i]);
     end
+    delayed_nests();
   endtask
   // illegal and partial requests
   bit illegal_write_request = 0;
@@ -2015,6 +2243,8 @@
     for (int s = stage_count; s < 8; s++)
       illegal_read($sformatf("stage %0d", s), row_addr(s, 3), 5, 3'd4, INCR);
     check_all_memories("after illegal read bursts");
+
+    responses_held_back();
   endtask
 
   // an idle stage's datapath clock is gated, so its result word and memory read word
