@@ -30,6 +30,8 @@ CHECK_GATE_REPLACE ?=
 CHECK_GATE_NAME ?= clock_gates
 CHECK_SRAM_REPLACE ?=
 CHECK_SRAM_NAME ?= sram_enables
+CHECK_BRIDGE_REPLACE ?=
+CHECK_BRIDGE_NAME ?= bridge
 CHECK_PLANT ?= 0
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -59,11 +61,11 @@ include tools/checks.mk
 
 .PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
 	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
-	check-slvt-share check-operand-network check-clock-gates check-sram-enables check-sram-abstract-spacing \
+	check-slvt-share check-operand-network check-clock-gates check-sram-enables check-bridge check-sram-abstract-spacing \
 	check-handoff-sdc check-handoff-views check-faults measure-handoff-spef
 
 checks: check-scan-shift check-scan-shift-placed check-four-state check-clock-insertion check-slvt-share \
-	check-operand-network check-clock-gates check-sram-enables check-sram-abstract-spacing check-handoff-sdc \
+	check-operand-network check-clock-gates check-sram-enables check-bridge check-sram-abstract-spacing check-handoff-sdc \
 	check-handoff-views
 
 # $(call check_report,name): print the report and fail on its last line
@@ -134,6 +136,10 @@ check-clock-gates:
 # every SRAM chip enable pin low in reset and in each cycle with no read, write, load or drain
 check-sram-enables:
 	$(call bound_check,$(CHECK_SRAM_NAME),tb/sram_enable_check.sv,'sram_enable=chip enable of',$(CHECK_SRAM_REPLACE))
+
+# the register bridge's request lines clear in a pclk reset, and its link comes up only after confirm
+check-bridge:
+	$(call bound_check,$(CHECK_BRIDGE_NAME),tb/bridge_check.sv,'request_reset=request lines of' 'link_after_confirm=link of',$(CHECK_BRIDGE_REPLACE))
 
 # M4 spacing over the whole GDS, where the sign-off deck also judges the SRAM abstract's own shapes:
 # every marker must be one that an SRAM abstract gives alone
@@ -311,6 +317,12 @@ check-faults:
 	  -e "/^    if (rst) begin/{n;s/^      chip_enable <= 1'b0;/      chip_enable <= planted;/}" rtl/memory_port.sv > $(CHECK_FAULTS)/memory_port_enable_reset.sv
 	@test $$(grep -c planted $(CHECK_FAULTS)/memory_port_enable_reset.sv) -eq 3
 	$(call expect_fail,sram_enables_reset,check-sram-enables CHECK_SRAM_NAME=sram_enables_reset CHECK_SRAM_REPLACE=rtl/memory_port.sv=$(CHECK_FAULTS)/memory_port_enable_reset.sv,chip enable of .*g_stage.1.* high while the port is in reset)
+	@sed "/^    if (rst) begin/{n;s/^      req_write <= 1'b0;/      req_write <= req_write;/}" rtl/reg_bridge_pclk.sv > $(CHECK_FAULTS)/bridge_write_unreset.sv
+	@test $$(grep -c 'req_write <= req_write' $(CHECK_FAULTS)/bridge_write_unreset.sv) -eq 1
+	$(call expect_fail,bridge_write_unreset,check-bridge CHECK_BRIDGE_NAME=bridge_write_unreset CHECK_BRIDGE_REPLACE=rtl/reg_bridge_pclk.sv=$(CHECK_FAULTS)/bridge_write_unreset.sv,request lines of .* hold a value after a pclk reset .req 0, write 1)
+	@sed 's/^    end else if (!hold \&\& !up \&\& !confirm_sync) begin/    end else if (!hold \&\& !up) begin/' rtl/reg_bridge_pclk.sv > $(CHECK_FAULTS)/bridge_early_link.sv
+	@! cmp -s rtl/reg_bridge_pclk.sv $(CHECK_FAULTS)/bridge_early_link.sv
+	$(call expect_fail,bridge_early_link,check-bridge CHECK_BRIDGE_NAME=bridge_early_link CHECK_BRIDGE_REPLACE=rtl/reg_bridge_pclk.sv=$(CHECK_FAULTS)/bridge_early_link.sv,link of .* up before confirm fell behind hold)
 	$(call expect_fail,sram_abstract_spacing,check-sram-abstract-spacing CHECK_PLANT=1,that no SRAM abstract gives alone)
 	@mkdir -p $(CHECK_FAULTS)/sdc; sed 's/-period $(CHECK_CLK_PERIOD_PS).000000/-period $(shell expr $(CHECK_CLK_PERIOD_PS) - 10).000000/' \
 	  $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_func.sdc > $(CHECK_FAULTS)/sdc/$(CHECK_LEVEL)_func.sdc
