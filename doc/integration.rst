@@ -431,11 +431,11 @@ The Liberty views describe the block in ``func`` only, and ``shift`` is timed at
      - ``chaco_cgra_s6_1g``, hold
    * - AXI inputs (213)
      - +2.23
-     - -2.70
+     - -2.68
      - +2.69
-     - -3.59
-     - -9.12 at ``axi_rready``, +2.46 at the other 212
-     - -3.30
+     - -3.23
+     - +2.46
+     - -2.93
    * - AXI outputs (146)
      - +4.47
      - +2.23
@@ -444,12 +444,12 @@ The Liberty views describe the block in ``func`` only, and ``shift`` is timed at
      - -3.14
      - +2.49
    * - APB inputs (44)
-     - -0.35
-     - -0.37
-     - -0.40
-     - -0.31
-     - -0.31
-     - -0.37
+     - -0.09
+     - -0.14
+     - -0.12
+     - -0.13
+     - -0.11
+     - -0.12
    * - APB outputs (34)
      - -0.36
      - -0.21
@@ -480,7 +480,7 @@ The Liberty views describe the block in ``func`` only, and ``shift`` is timed at
      - +2.36
    * - ``presetn``
      - +137.0 to +224.1
-     - -0.06
+     - -0.05
      - +157.7 to +258.7
      - -0.07
      - +145.3 to +235.9
@@ -488,14 +488,14 @@ The Liberty views describe the block in ``func`` only, and ``shift`` is timed at
    * - ``rst_n``
      - +168.4 to +287.3
      - untimed
-     - +191.9 to +324.4
+     - +191.8 to +324.4
      - untimed
-     - +175.5 to +295.3
+     - +175.4 to +295.3
      - untimed
 
 The limit of the check is 5 ps for every port but ``rst_n`` and ``presetn``. The bounds on ``rst_n`` and on the paths from ``presetn`` into the ``clk`` domain leave clock latency out. A Liberty check arc counts from the clock pin and holds the insertion up to the register, so no view can carry such a bound, and the views read them better than the block by about the insertion. The block's own timing holds them at SS, with +538.9 ps for ``rst_n`` and +231.5 ps for ``presetn`` on ``chaco_cgra``, +563.9 ps and +148.2 ps on ``chaco_cgra_s6``, and +366.7 ps and +181.2 ps on ``chaco_cgra_s6_1g`` under its bound of 1.000 ns, and the SoC times these two inputs only up to the block's pins.
 
-On ``chaco_cgra_s6_1g`` the check fails on one port, ``axi_rready``. Its setup through the SS view reads 181.56 ps of slack where the block's own timing on the handed-off SPEF reads 190.68 ps, 9.12 ps less, and through the TT view 272.32 against 278.46 ps, 6.14 ps less. Both lie beyond the limit of 5 ps, and at FF the difference is 4.30 ps. Every other port of the grade lies within 3.30 ps. The view is on the pessimistic side, so a top-level timing with it gives ``axi_rready`` less setup slack than the block has and hides no violation. The miss stands in ``signoff/pending`` under ``chaco_cgra_s6_1g/handoff_views``, and its cause in the view writer has not been found.
+Every port of every macro lies within the limit at SS, TT and FF. The views are written by the router with the inputs of a gate that share a net timed one by one, as sign-off times them. With the router's default, which takes such inputs as switching together, the grade's views of release 1.2 gave ``axi_rready`` 9.12 ps (SS) and 6.14 ps (TT) less setup slack than the block, through one AO33x2 on its path whose A1 and B1 share a net; the views of release 1.3 read its setup slack 2.40 ps above the block's (run record 'Timing views and mutant survivors'). The spread of about 3 ps at the ``clk`` ports comes from the top's driving cell, which reaches a view's clock pin through the pin's capacitance alone where the block gives it the wire of its root net.
 
 At the top each budget counts from the block's ``clk`` or ``pclk`` pin. An input delay is the budget plus the reference register's clock arrival, and an output delay is the budget less it, with the late arrival for setup and the early one for hold. With the handed-off SPEF these arrivals are:
 
@@ -564,7 +564,7 @@ The grade's column is ``make LEVEL=chaco_cgra_s6_1g measure-handoff-spef`` on th
 Hand-off set
 ------------
 
-``make handoff`` collects the views of one macro in ``build/L/handoff``. ``make handoff`` fills ``build/chaco_cgra/handoff``, ``make LEVEL=chaco_cgra_s6 handoff`` fills ``build/chaco_cgra_s6/handoff``, and ``make LEVEL=chaco_cgra_s6_1g handoff`` fills ``build/chaco_cgra_s6_1g/handoff``. A manifest gives each file's sha256, the commit that built it and the last line of each report. The target takes the reports that ``make signoff`` left and runs a check again only for a missing or outdated report. A report that does not end in ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check. The GDS is written without time stamps, so a rebuild of the same commit gives the same checksums. The grade's Liberty views are handed off with the miss on ``axi_rready`` described in 'Timing views'.
+``make handoff`` collects the views of one macro in ``build/L/handoff``. ``make handoff`` fills ``build/chaco_cgra/handoff``, ``make LEVEL=chaco_cgra_s6 handoff`` fills ``build/chaco_cgra_s6/handoff``, and ``make LEVEL=chaco_cgra_s6_1g handoff`` fills ``build/chaco_cgra_s6_1g/handoff``. A manifest gives each file's sha256, the commit that built it and the last line of each report. The target takes the reports that ``make signoff`` left and runs a check again only for a missing or outdated report. A report that does not end in ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check. The GDS is written without time stamps, so a rebuild of the same commit gives the same checksums.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +600,7 @@ Hand-off set
      - each file's sha256, the commit that built it and the verdict of each report
      - checking that a file is the one that was signed off
 
-Each Liberty view is written in a session that has only its corner loaded, because a session with several corners gives each view the slow clock-to-output and hides hold misses at the top. The views are written from the functional hand-off SDC and leave the input drivers to the level above.
+Each Liberty view is written in a session that has only its corner loaded, because a session with several corners gives each view the slow clock-to-output and hides hold misses at the top. The views are written from the functional hand-off SDC and leave the input drivers to the level above, and the router writes them with the inputs of a gate that share a net timed one by one, as sign-off does.
 
 The project's constraints place each port delay at the mean clock arrival through a procedure of the sign-off command. The written SDC holds the result of that procedure, a ``-reference_pin`` at the register clock pin nearest the mean. It can therefore be read without the project's files or the sign-off command.
 

@@ -82,7 +82,7 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
      - DR-12
    * - ``ops``
      - ``ops.txt``
-     - every operation, FMA corner cases and random vectors in every half combination, immediates and zero selects, result-word hops and accumulation
+     - every operation, FMA corner cases and random vectors in every half combination, immediates and zero selects, result-word hops and accumulation; on every stage the FMA corner cases and special operands (infinities against zeros, tiny and finite partners, infinities of both signs added, a NaN in each input), and SHL, SHR and SRA by all 32 amounts in a nest of one inner iteration, an outer stride and a start delay of two rotations
      -
    * - ``review``
      - ``review.txt``
@@ -177,6 +177,52 @@ With these tests the same draw gives 29 of 30 caught over all modules and 20 of 
 
 One mutant remains a survivor of the sign-off command's draw. It holds the forced opening of stage 0's clock gate (``gate_force``) on in every cycle, not only during and after a reset. The gated registers then also take the clock in idle cycles, where they load nothing that reaches an output, so only the dynamic power of the stage rises. No port of the block shows it, and the command's proof that it changes no output did not finish within its time. The project's clock gating check answers it: its assertion, bound into every stage, fails in every bench run when ``gate_force`` is held at 1, and again when it is held at 0. The check runs on the RTL only, because the gate-level runs have no stage to bind to, and the sign-off command's mutant count does not include it.
 
+On the six-stage macros the default draw leaves three survivors. None of them changes a port: the register bridge keeps its request fields for the next access, and the other two change only clock pins and SRAM pins inside the block. Each is caught by a project check bound into the RTL and run over every bench run, seen to fail on a planted change equal to the mutant, which ``check-faults`` repeats on every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - surviving mutant (default draw, ``chaco_cgra_s6`` and the grade)
+     - check that catches it
+   * - ``rtl/reg_bridge_pclk.sv:114``: the ``pclk`` reset of ``req_write`` lost
+     - ``bridge``, rule ``request_reset``: after a ``pclk`` edge in reset the bridge's request lines (``req``, ``req_write``, ``req_addr``, ``req_wdata``) are clear. At the ports the mutant does not show, because ``req_write`` is loaded together with every request that the ``clk`` half reads, and the extended ``reset_pclk`` run, which resets the ``pclk`` side at 13 points of an APB write and inside AXI bursts, passes on it.
+   * - ``rtl/clock_gate.sv:8``: stage 4's clock gate with its test enable inverted at the cell
+     - ``clock_gates``, rule ``gate_pulses``: the gated clock of every clock gate rises only where its own ``enable`` or ``scan_en`` is set
+   * - ``rtl/memory_port.sv:40``: the reset value of stage 1's SRAM chip enable stuck at 1
+     - ``sram_enables``: every SRAM chip enable pin is low after a ``clk`` edge in reset and after every edge where the port asked for no access
+
+A second draw on ``chaco_cgra_s6`` (``--seed 2``) left ten survivors on the bench of release 1.2, 24 of 30 and 16 of 20 caught. Seven are now caught by the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - surviving mutant (seed 2)
+     - test or check that catches it
+   * - ``rtl/axi_skid.sv:45``: the B channel skid loads while its output is taken
+     - ``axi_errors``: ten one-beat bursts, every third illegal, with ``axi_bready`` held low, each response checked in order
+   * - ``rtl/axi_fifo.sv:42``: bit 3 of the read buffer's count stuck at 0 as it is decremented
+     - ``axi_errors``: a 40-beat read burst behind a low ``axi_rready``, then taken at 100%, 60% and 15% of cycles (the run hangs)
+   * - ``rtl/axi_slave.sv:138``: the write response space stuck at 1
+     - ``axi_errors``, the held ``axi_bready`` above
+   * - ``rtl/exec_unit.sv:408``: stage 5's NaN flag after the wide add stuck at 0
+     - ``ops``: FMA special operands on every stage
+   * - ``rtl/exec_unit.sv:152``: stage 5's infinity flag of B stuck at 0
+     - ``ops``: FMA special operands on every stage
+   * - ``rtl/exec_unit.sv:94``: bit 0 of stage 5's SRA amount stuck at 1
+     - ``ops``: SHL, SHR and SRA by all 32 amounts on every stage
+   * - ``rtl/address_generator.sv:93``: stage 4's outer row advancing while the stage waits out its start delay
+     - ``ops`` (the shift nest has one inner iteration, an outer stride and a start delay) and ``review`` (nests delayed one to S rotations)
+   * - ``rtl/clock_gate.sv:8``: stage 1's clock gate with its test enable stuck at 1
+     - ``clock_gates``, rule ``gate_pulses``
+   * - ``rtl/stage.sv:178``: stage 1's datapath clock enable stuck at 1
+     - ``clock_gates``, rule ``stage_gate``: the gate is closed in idle cycles
+   * - ``rtl/reg_bridge_pclk.sv:73``: the ``pclk`` half's link up one cycle early, before ``confirm`` has fallen behind ``hold``
+     - ``bridge``, rule ``link_after_confirm``. At the ports it only shortens the bring-up, for which 'Interface' gives an upper bound of eight ``pclk`` cycles, so no test from the specification can reject it.
+
+The last three stay survivors of the sign-off command's count, and the planted equal of each was seen to fail its check (run record 'Timing views and mutant survivors').
+
 Continuous integration
 ----------------------
 
@@ -185,7 +231,7 @@ Every landing runs ``make ci`` (called by ``.ci/run``) for the three macros one 
 Project checks
 --------------
 
-These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the level and the key given here, joined by a slash (``chaco_cgra_s6_1g/handoff_views``), because keys with colons belong to the sign-off command. ``make signoff`` runs them all on the final layout (``make checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, ``gate_force`` held at 1 and at 0, an M4 shape planted 24 nm beyond a wire's end, a functional hand-off SDC whose ``clk`` period is 10 ps short, and the FF view timed at SS. On the grade ``check-port-record-bad`` also runs, with ``axi_bvalid`` a cycle late.
+These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the level and the key given here, joined by a slash (``chaco_cgra_s6_1g/handoff_views``), because keys with colons belong to the sign-off command. ``make signoff`` runs them all on the final layout (``make checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, ``gate_force`` held at 1 and at 0, an M4 shape planted 24 nm beyond a wire's end, a functional hand-off SDC whose ``clk`` period is 10 ps short, the FF view timed at SS, stage 4's clock gate with its test enable inverted at the cell, stage 1's SRAM chip enable reset to 1, the bridge's ``req_write`` left out of the ``pclk`` reset, and the bridge's link up before ``confirm`` falls. On the grade ``check-port-record-bad`` also runs, with ``axi_bvalid`` a ``clk`` cycle late and with ``apb_pready`` a ``pclk`` cycle late, and ``equiv-units-bad`` with one constant bit of the execution unit changed.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +262,17 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - no negative slack
      - ``operand_network``
    * - clock gating rule
-     - runs every testbench run on the RTL in the simulator with ``tb/clock_gate_check.sv``, which binds into every stage the assertion that its datapath clock gate is open during ``rst`` and the two cycles after it, and otherwise only in the stage's read, issue, compute and merge cycles; bad inputs hold ``gate_force`` at 1 and at 0
-     - no failure of the rule, every run ``BENCH PASS``
+     - runs every testbench run on the RTL in the simulator with ``tb/clock_gate_check.sv``, which binds two rules: into every stage, that its datapath clock gate is open during ``rst`` and the two cycles after it, and otherwise only in the stage's read, issue, compute and merge cycles (``stage_gate``); into every clock gate, that its gated clock rises only where the gate's own ``enable`` or ``scan_en`` input is set (``gate_pulses``); bad inputs hold ``gate_force`` at 1 and at 0, and invert stage 4's test enable at the cell
+     - no failure of either rule, every run ``BENCH PASS``
      - ``clock_gates``
+   * - SRAM chip enables
+     - runs every testbench run on the RTL with ``tb/sram_enable_check.sv``, which binds into every memory port the rule that the SRAM's chip enable pin is low after every ``clk`` edge with ``rst`` asserted and after every edge where the port asked for no access (a row read in slot R, a write-back in slot W, a load beat or a drain beat); the bad input resets stage 1's chip enable to 1
+     - no failure of the rule, every run ``BENCH PASS``
+     - ``sram_enables``
+   * - register bridge
+     - runs every testbench run on the RTL with ``tb/bridge_check.sv``, which binds into the ``pclk`` half of the register bridge two rules: after every ``pclk`` edge in reset the request lines that cross to ``clk`` (``req``, ``req_write``, ``req_addr``, ``req_wdata``) are clear (``request_reset``), and the link comes up only after ``confirm`` has fallen behind ``hold`` (``link_after_confirm``); bad inputs leave ``req_write`` out of the reset, and bring the link up without waiting for ``confirm`` to fall
+     - no failure of either rule, every run ``BENCH PASS``
+     - ``bridge``
    * - SRAM abstract spacing
      - reads the final GDS in KLayout with pin shapes counted as metal and finds every place on the die where M4 shapes face each other closer than 40 nm across their ends (the kit's rule M4.S.2, minimum horizontal spacing of M4), then the places that each SRAM's abstract gives alone at its placement; it stands in for the sign-off command's ``drc`` item ``rule/M4.S.2``, which judges the abstract's own shapes and is pending; the bad input plants one M4 shape 24 nm beyond a wire's end; given a sign-off draw's ``violations.txt`` (``-rd violations=``), it also holds that draw's M4.S.2 markers to the abstracts' own
      - no marker but the abstracts' own
@@ -232,11 +286,11 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - 5 ps
      - ``handoff_views``
    * - port record
-     - on a level with units of its own (the grade), runs every testbench run on that level and on ``chaco_cgra_s6`` at the level's period and one seed, with ``tb/port_recorder.sv`` bound into each top, which writes every port at each falling edge of ``clk`` and of ``pclk``, and compares the two records sample by sample; the bad input delays ``axi_bvalid`` by one cycle in a copy of the AXI slave, which every testbench run still passes
+     - on a level with units of its own (the grade), runs every testbench run on that level and on ``chaco_cgra_s6`` at the level's period and one seed, with ``tb/port_recorder.sv`` bound into each top, which writes every port at each falling edge of ``clk`` and of ``pclk``, and compares the two records sample by sample; the bad inputs delay ``axi_bvalid`` by one ``clk`` cycle in a copy of the AXI slave, and the answer to a forwarded APB access (``apb_pready``) by one ``pclk`` cycle in a copy of the APB slave, and every testbench run still passes each
      - no differing sample, every run ``BENCH PASS`` on both
      - ``port_record``
    * - unit equivalence
-     - on a level with units of its own, synthesizes each (``rtl/L/NAME.sv``) alone and proves it equal to the released text (``rtl/NAME.sv``) with the equivalence tool (``make equiv-units``)
+     - on a level with units of its own, synthesizes each (``rtl/L/NAME.sv``) alone and proves it equal to the released text (``rtl/NAME.sv``) with the equivalence tool (``make equiv-units``), twice: at the outputs with registers free, and register by register with registers paired by name; ``make equiv-units-bad`` changes one constant bit of the unit, and both proofs must find it different
      - a proof; an unfinished one fails
      - ``equiv_units``
    * - floorplan check
