@@ -1,6 +1,30 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 changes no RTL, floorplan or layout setting, and the three layouts are those of release 1.2, byte for byte. It is commit beef8be. Its release run, ``make signoff`` and ``make handoff`` of the three macros on a clean clone of that commit, is recorded in run record 'Release 1.3', with each macro's hand-off manifest in full.
+
+Changes since release 1.2:
+
+- The router writes every macro's timing views with the inputs of a gate that share a net timed one by one, as sign-off and the level above time them (``tools/view_hooks.tcl``, sourced only by the view sessions). Its default timed them as switching together, and gave ``axi_rready`` on the grade 9.12 ps (SS) and 6.14 ps (TT) less setup slack than the block, through an AO33x2 whose A1 and B1 share a net. The grade's view check now passes with every port within 3.2 ps, and its row has left ``signoff/pending``. Every view of every macro has new checksums. The other macros' view differences moved by 0.42 ps at most.
+- The testbench resets each domain at 13 points of an APB write or read and inside AXI bursts, runs FMA special operands and every shift amount on every stage, delays nests by one to S rotations, and holds ``axi_bready`` and ``axi_rready`` low under bursts. The generated ``ops.txt`` of five and six stages has the same cases on every stage. The runs, the workload and its figures are unchanged.
+- Three checks bound into the RTL and run over every bench run catch the mutants that no port shows: every clock gate's edges against its own enable and ``scan_en`` (``clock_gates``, rule ``gate_pulses``), every SRAM chip enable low in reset and in idle cycles (``sram_enables``), and the register bridge's request lines clear after a ``pclk`` reset with its link up only after ``confirm`` has fallen (``bridge``). Each fails on a planted change equal to its mutant in ``check-faults``.
+- The port record check has a second bad input, ``apb_pready`` one ``pclk`` cycle late.
+- ``make equiv-units`` also proves the grade's execution unit register by register (585 register bits paired), and ``make equiv-units-bad`` changes one constant bit of the unit, which both proofs must find.
+- The grade's outline is a goal of the locked limits, in place of its own configuration.
+
+Mutants: the default draw of ``chaco_cgra_s6`` and of the grade still gives 28 of 30 and 19 of 20, and its three survivors are caught by the bound checks above. The draw with ``--seed 2`` on ``chaco_cgra_s6`` went from 24 of 30 and 16 of 20, under the bar of 26, to 29 of 30 and 18 of 20.
+
+Pending in 1.3: the tool row for M4.S.2 on each macro, tried again in the release run.
+
+Caveats of 1.3, beside those of the earlier releases below:
+
+- The bound checks run on the RTL only, and the sign-off command's mutant count leaves them out.
+- Two outcomes at an ``rst_n`` edge, which 'Interface' does not fix, are accepted either way by the reset runs: an APB read already forwarded when ``rst_n`` falls may end with data 0 and no error, and the access after a pulse shorter than one ``pclk`` period may wait before it is refused.
+- The spread of about 3 ps between a view and the block at the ``clk`` ports comes from the top's driving cell, which meets the view's clock pin as one lumped load.
+
 Release 1.2
 -----------
 

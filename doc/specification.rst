@@ -717,7 +717,7 @@ The grade's unit is proved equal to the released one by the equivalence tool (``
 Outline
 ~~~~~~~
 
-The outline follows the rule of 'Floorplan' on the frozen scan netlist (``1_floorplan.log`` of commit 18c0d39). It is a fixed setting of the level, and its die area a goal of ``signoff/chaco_cgra_s6_1g.toml`` (``die_area_um2``, 41,532.0 to 41,533.5 um2) until the locked limits take it.
+The outline follows the rule of 'Floorplan' on the frozen scan netlist (``1_floorplan.log`` of commit 18c0d39). It is a fixed setting of the level, and its die area a goal of the locked limits ``signoff/chaco_cgra_s6_1g.limits.toml`` (``die_area_um2``, 41,532.0 to 41,533.5 um2), which took it from the grade's own configuration.
 
 .. list-table::
    :header-rows: 1

@@ -86,11 +86,11 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
      -
    * - ``review``
      - ``review.txt``
-     - shadow read-back, unmapped addresses, a row reloaded with other data, read-modify-write at distances 3 and 4, mixed write-back modes with both targets, ``INIT1``, stage subsets, a two-stage chain
+     - shadow read-back, unmapped addresses, a row reloaded with other data, read-modify-write at distances 3 and 4, mixed write-back modes with both targets, ``INIT1``, stage subsets, a two-stage chain; then nests whose stages wait one to S rotations before an inner loop of one or two iterations, so that a stage that moves its rows while it waits fails
      - DR-7, DR-8, DR-11, DR-13
    * - ``axi_errors``
      - directed
-     - FIXED and WRAP bursts, narrow sizes, unaligned addresses, partial strobes, a stage at or above S, an early ``axi_wlast``, IDs and response order
+     - FIXED and WRAP bursts, narrow sizes, unaligned addresses, partial strobes, a stage at or above S, an early ``axi_wlast``, IDs and response order; ten one-beat write bursts, every third illegal, with ``axi_bready`` held low, so the slave must stop taking addresses, hold ``axi_bid`` and ``axi_bresp`` while ``axi_bvalid`` waits and answer in order; a 40-beat read burst behind a low ``axi_rready``, then taken at 100%, 60% and 15% of cycles
      -
    * - ``start_in_burst``
      - directed
@@ -110,11 +110,11 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
      - DR-16
    * - ``reset_clk``
      - directed
-     - ``rst_n`` alone, falling between clock edges in the middle of an APB access, an AXI burst and a nest; no handshake completes after the pin falls; APB ends with ``apb_pslverr`` meanwhile; an access in the first cycle after the reset ends; every register at its reset value after a reset in mid-nest; ``rst_n`` pulsed while every stage is idle with its clock gate closed and nonzero words held, then each stage run alone to copy every other stage's words, which must all be 0; ``rst_n`` pulses of two ``clk`` periods, shorter than one ``pclk`` period, while the ``pclk`` half holds a start request, with no access performed after the pulse
+     - ``rst_n`` alone, falling between clock edges in the middle of an APB access, an AXI burst and a nest; no handshake completes after the pin falls; APB ends with ``apb_pslverr`` meanwhile; an access in the first cycle after the reset ends; every register at its reset value after a reset in mid-nest; ``rst_n`` pulsed while every stage is idle with its clock gate closed and nonzero words held, then each stage run alone to copy every other stage's words, which must all be 0; ``rst_n`` pulses of two ``clk`` periods, shorter than one ``pclk`` period, while the ``pclk`` half holds a start request, with no access performed after the pulse; ``rst_n`` held for four ``pclk`` cycles or for two ``clk`` periods at 13 points of an APB write or read (its setup cycle, each access cycle with ``apb_pready`` low, the cycle with ``apb_pready`` high and the three cycles after), every register at its reset value afterwards and the first access after the release either completed or refused with no effect; ``rst_n`` after 0 to 16 beats of a 16-beat write burst beside a read burst, rows beyond the accepted beats keeping their data, at most one row neither old nor new, and no response, beat or row write afterwards; a nest checked against the model at the end
      - DR-3, DR-6, DR-15, DR-17, DR-18
    * - ``reset_pclk``
      - directed
-     - ``presetn`` alone in the middle of an APB access while a nest and AXI traffic go on; no access replayed or invented; an access in the first cycle after the reset ends; ``presetn`` while a start write is in flight, long and then shorter than one ``clk`` period; ``presetn`` with no access in flight invents none
+     - ``presetn`` alone in the middle of an APB access while a nest and AXI traffic go on; no access replayed or invented; an access in the first cycle after the reset ends; ``presetn`` while a start write is in flight, long and then shorter than one ``clk`` period; ``presetn`` with no access in flight invents none; ``presetn``, long and shorter than a ``clk`` period, at the same 13 points of an APB write or read, with the access before it to another register and the first one after it reading a third, and the stage's registers read back against the written configuration, so that a write replayed, lost after it completed or invented fails; ``presetn`` after 0 to 16 beats of a 16-beat write burst beside a read burst, both bursts completing with their data; a nest on the configuration written across the resets, checked against the model
      - DR-3, DR-6, DR-15, DR-17
    * - ``test_mode``
      - directed
@@ -122,6 +122,8 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
      - 
 
 The project's clock gating check (below) binds an assertion into every stage that its clock gate's enable is 1 in every cycle where ``rst`` is asserted and in the two cycles after (DR-18), and 0 in every other cycle where the stage neither reads, issues, computes nor merges. The testbench asserts that no AXI or APB handshake completes while the corresponding reset pin is low.
+
+Two outcomes at a ``rst_n`` edge are not fixed by 'Interface', and the reset runs accept either. An APB read already forwarded to the ``clk`` side when ``rst_n`` falls may end without ``apb_pslverr`` and with read data 0 instead of an error. After an ``rst_n`` pulse shorter than one ``pclk`` period, the next APB access may wait before it is refused, because the ``pclk`` half sees such a pulse two ``pclk`` edges late. Neither changes a register.
 
 The figures become goals of the sign-off configuration. ``conv_efficiency_pct`` is 100 times the useful FMAs divided by S times the ``clk`` cycles from the first data handshake of the tile's load to the last data handshake of the drain of its last output channel, inclusive, and its target is 95. The window holds the tile load, which no nest overlaps, because a sustained convolution loads one tile after another. ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` are 100 times the beats of one 256-beat burst to an idle array divided by the cycles from its first to its last data handshake inclusive, and their target is 100.
 
@@ -226,7 +228,7 @@ The last three stay survivors of the sign-off command's count, and the planted e
 Continuous integration
 ----------------------
 
-Every landing runs ``make ci`` (called by ``.ci/run``) for the three macros one after another: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL, and on the grade between its execution unit and the released one. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the locked limits themselves where they are present beside the checkout; where they are not, the check reports N/A and compares nothing.
+Every landing runs ``make ci`` (called by ``.ci/run``) for the three macros one after another: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL, and on the grade between its execution unit and the released one, at its outputs and register by register. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the locked limits themselves where they are present beside the checkout; where they are not, the check reports N/A and compares nothing.
 
 Project checks
 --------------

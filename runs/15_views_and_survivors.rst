@@ -35,3 +35,96 @@ The fix is a hook of the view sessions (``tools/view_hooks.tcl``), sourced after
      - PASS
 
 The released macros' differences moved by 0.42 ps at most, so few of their port paths pass such a gate. Every view of every macro changed all the same, so the manifests of release 1.3 record new view checksums. The view check with the FF view timed at SS still fails (``differs by`` on every port, up to 170.9 ps). The remaining spread of about 3 ps on every ``clk`` port comes from the lumped clock pin described above.
+
+Testbench
+---------
+
+The bench gained cases in five runs, all within the twelve runs that the configuration lists:
+
+- ``reset_pclk`` and ``reset_clk`` reset their domain at 13 points of an APB write or read and after 0 to 16 beats of a 16-beat write burst beside a read burst, then read the registers back and end with a nest checked against the model;
+- ``ops`` runs FMA special operands and SHL, SHR and SRA by all 32 amounts on every stage, both as directed nests of the bench and in the generated ``ops.txt`` of five and six stages;
+- ``review`` ends with nests whose stages wait one to S rotations before a short inner loop;
+- ``axi_errors`` holds ``axi_bready`` low under ten one-beat bursts and ``axi_rready`` low under a 40-beat read burst.
+
+``conv.txt`` did not change, nor did the workload figures. The figures below come from ``signoff run signoff/LEVEL.toml --only bench,gatesim,coverage -j 4`` on commit 6d63f7b, on the netlists of release 1.2, whose RTL is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``chaco_cgra``
+     - ``chaco_cgra_s6``
+     - ``chaco_cgra_s6_1g``
+   * - workload cycles
+     - 28,780
+     - 28,813
+     - 28,817
+   * - twelve runs on the RTL, simulation time (release 1.2)
+     - 6.5 s
+     - 7.5 s (4.6 s)
+     - 8.2 s
+   * - gate-level runs (synthesized and final netlists, four starts)
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+   * - lines, branches
+     - 806 of 806, 355 of 355
+     - 806 of 806, 355 of 355
+     - 838 of 838, 362 of 362
+
+The simulation times were taken with three such runs side by side on a loaded machine.
+
+Mutant survivors
+----------------
+
+The default draw of ``chaco_cgra_s6`` (and of the grade, whose draw is the same) gives 28 of 30 and 19 of 20 with the old bench and with the new one. Its three survivors change no port:
+
+- ``rtl/reg_bridge_pclk.sv:114``, the ``pclk`` reset of ``req_write`` lost. ``req_write`` is loaded by the same condition that raises ``req``, and the ``clk`` half reads it only while ``req`` is high, so its value from before a reset never reaches a register. The new ``reset_pclk`` cases pass on it. Even a ``presetn`` edge just before a ``pclk`` edge gives the same access in the good and the mutated design.
+- ``rtl/clock_gate.sv:8``, stage 4's test enable inverted at the cell: only the gated clock of stage 4 changes.
+- ``rtl/memory_port.sv:40``, stage 1's chip enable reset to 1: only the SRAM's pins in reset change.
+
+Each is answered by a check bound into the RTL over every bench run (``make check-bridge``, ``check-clock-gates``, ``check-sram-enables``), and ``check-faults`` plants an equal change on every level, which must fail it. On ``chaco_cgra_s6`` each planted change failed its rule in all 12 runs while every run passed. On ``chaco_cgra`` the one survivor of the default draw, ``gate_force`` held at 1, stays answered by the clock gating check.
+
+The draw with ``--seed 2`` (``signoff run signoff/chaco_cgra_s6.toml --only mutants --seed 2``) gave 24 of 30 and 16 of 20 on the bench of release 1.2, short of the bar of 26 over all modules. On the new bench it gives 29 of 30 and 18 of 20. Seven survivors are caught by the runs named in 'Verification'. The three left are caught by bound checks, and the planted equal of each was run once on ``chaco_cgra_s6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (seed 2)
+     - check
+     - planted equal
+     - result
+   * - 10, stage 1's clock gate test enable stuck at 1
+     - ``clock_gates``, ``gate_pulses``
+     - ``.SE (scan_en | planted)`` in stage 1's gate alone
+     - fails in 12 of 12 runs (3,410 failures in ``workload``), ``stage_gate`` passes
+   * - 103, stage 1's datapath clock enable stuck at 1
+     - ``clock_gates``, ``stage_gate``
+     - the work term of stage 1's enable forced to 1
+     - fails in 12 of 12 runs, ``gate_pulses`` passes
+   * - 94, the ``pclk`` half's link up without waiting for ``confirm`` to fall
+     - ``bridge``, ``link_after_confirm``
+     - the ``!confirm_sync`` term dropped from the bring-up
+     - fails in 12 of 12 runs, ``request_reset`` passes
+
+94 makes the bring-up one ``pclk`` cycle shorter. 'Interface' bounds that bring-up by eight ``pclk`` cycles and gives no least time, so no bench run written from it can reject the change.
+
+Unit proof
+----------
+
+``make LEVEL=chaco_cgra_s6_1g equiv-units`` now runs two proofs of the grade's execution unit against the released one. Both end in ``EQUIVALENT`` with exit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - compare points
+     - time
+   * - outputs, registers free (mode ``replace``)
+     - 33 outputs
+     - 3.5 s
+   * - register by register (mode ``strict``, registers paired by name)
+     - 1,203: 33 outputs and the data and enable pins of 585 register bits
+     - 2.7 s
+
+Both texts hold the same 78 registers (585 bits) with the same names and widths, and synthesis kept all of them, because the grade's four changes are logic between the same registers. The 66 clock gates of the unit's netlist are the only points left unpaired, read as the enables that they stand for. ``make equiv-units-bad`` changes the constant of an anchored addend's exponent from 1 to 3 in a copy of the grade's unit, and both proofs end in ``NOT-EQUIVALENT`` with exit 1: the first at output ``result[24]``, the second at the data pins of ``x4_base_exp[1]`` to ``x4_base_exp[8]``.
