@@ -266,3 +266,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router); deck: default draw clean on ``chaco_cgra``, M4.S.2 at the SRAM abstracts only on the six-stage macros
      - 9,989, 11,709 and 11,892 cells (50.26%, 50.24%, 50.28%)
      - `14_release_1_2.rst`
+   * - timing views written with a gate's inputs on one net timed one by one; bench cases, bound checks and the seed-2 draw of the mutants; strict unit proof
+     - beef8be
+     - own checks ``handoff_views`` on the layouts of release 1.2 (all three PASS, the grade's largest difference 3.20 ps); bench, gatesim and coverage of the three macros; mutants of ``chaco_cgra_s6``, default draw and ``--seed 2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `15_views_and_survivors.rst`
