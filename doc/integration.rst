@@ -51,7 +51,7 @@ The SoC carries two arrays beside its application cores. Each array is configure
      - SIGNOFF OPEN: ``drc`` fails on the pending tool row alone (see 'SRAM model'), every other check passes
      - every check passes but ``drc``, which fails on the pending tool row alone (see 'SRAM model'), and ``record``, which found no row for the grade until a run with ``--record`` wrote one
 
-The five-stage figures come from the sign-off of release 1.0, ``make signoff`` on the layout of flow commit 1697882 (run record 'Release 1.0'), except its FMAs per cycle, which the bench check recorded later over the same window (commit 04f40a5). The derivative's figures come from the sign-off of the derivative's layout (flow commit 76d1161, run record 'Six-stage derivative'), which is the run ``signoff run signoff/chaco_cgra_s6.toml -j 6 --record`` followed by ``make LEVEL=chaco_cgra_s6 equiv-final checks check-faults``. In the second step the final netlist was proved equal to the RTL, every own check passed and each of the ten faults failed as expected. The grade's figures come from the sign-off of the grade's layout (flow commit 18c0d39, run record 'Speed grade'), which is the run ``signoff run signoff/chaco_cgra_s6_1g.toml -j 4`` with ``drc`` in a run of its own, and from the project's own checks on the same layout. Every own check of the grade passed but ``handoff_views`` (see 'Timing views'). The text beside each table names the report that gave its figures. Figures that rest on the kit's SRAM model are marked as estimates.
+The five-stage figures come from the sign-off of release 1.0, ``make signoff`` on the layout of flow commit 1697882 (run record 'Release 1.0'), except its FMAs per cycle, which the bench check recorded later over the same window (commit 04f40a5). The derivative's figures come from the sign-off of the derivative's layout (flow commit 76d1161, run record 'Six-stage derivative'), which is the run ``signoff run signoff/chaco_cgra_s6.toml -j 6 --record`` followed by ``make LEVEL=chaco_cgra_s6 equiv-final checks check-faults``. In the second step the final netlist was proved equal to the RTL, every own check passed and each of the ten faults failed as expected. The grade's figures come from the sign-off of the grade's layout (flow commit 18c0d39, run record 'Speed grade'), which is the run ``signoff run signoff/chaco_cgra_s6_1g.toml -j 4`` with ``drc`` in a run of its own, and from the project's own checks on the same layout. Every own check of the grade passed there but ``handoff_views``, which passes since release 1.3 (run record 'Release 1.3', commit 7dc4612; see 'Timing views'). The text beside each table names the report that gave its figures. Figures that rest on the kit's SRAM model are marked as estimates.
 
 Outline and pins
 ----------------

@@ -4,7 +4,7 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 changes no RTL, floorplan or layout setting, and the three layouts are those of release 1.2, byte for byte. It is commit beef8be. Its release run, ``make signoff`` and ``make handoff`` of the three macros on a clean clone of that commit, is recorded in run record 'Release 1.3', with each macro's hand-off manifest in full.
+Release 1.3 changes no RTL, floorplan or layout setting, and the three layouts are those of release 1.2, byte for byte. It is commit 7dc4612, whose build files equal those of commit beef8be, where the code changes end. Its release run, ``make signoff`` and ``make handoff`` of the three macros on a clean clone of that commit, ended in SIGNOFF PASS for ``chaco_cgra`` and in SIGNOFF OPEN on the pending tool row alone for ``chaco_cgra_s6`` and the grade, with ``make signoff`` exiting 0 on all three and every own check and fault passing. It is recorded in run record 'Release 1.3', with each macro's hand-off manifest in full.
 
 Changes since release 1.2:
 
@@ -17,7 +17,7 @@ Changes since release 1.2:
 
 Mutants: the default draw of ``chaco_cgra_s6`` and of the grade still gives 28 of 30 and 19 of 20, and its three survivors are caught by the bound checks above. The draw with ``--seed 2`` on ``chaco_cgra_s6`` went from 24 of 30 and 16 of 20, under the bar of 26, to 29 of 30 and 18 of 20.
 
-Pending in 1.3: the tool row for M4.S.2 on each macro, tried again in the release run.
+Pending in 1.3: the tool row for M4.S.2 on each macro. Tried again with the sign-off command 1.6d, the default draws flagged 76 and 66 markers on the six-stage macros and a draw with ``--seed 2`` flagged 56 on ``chaco_cgra``, all of them the SRAM abstracts' own.
 
 Caveats of 1.3, beside those of the earlier releases below:
 

@@ -393,7 +393,7 @@ The figures are those of the five-stage ``chaco_cgra``, and each names the run t
      - every item passes on the placed and on the routed DEF; the bad floorplan fails as expected
      - ``make ci`` on a clean clone; ``make check-floorplan`` after the release run, and the same script on its routed DEF
 
-The results of ``chaco_cgra_s6`` are in run record 'Six-stage derivative', and those of the speed grade below come from the sign-off of its layout (flow commit 18c0d39) and the own checks on it, in run record 'Speed grade'.
+The results of ``chaco_cgra_s6`` are in run record 'Six-stage derivative', and those of the speed grade below come from the sign-off of its layout (flow commit 18c0d39) and the own checks on it, in run record 'Speed grade', except the rows that name the release run of release 1.3 (commit 7dc4612, run record 'Release 1.3'), on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -409,16 +409,18 @@ The results of ``chaco_cgra_s6`` are in run record 'Six-stage derivative', and t
      - lines 838 of 838 and branches 362 of 362; 28 of 30 and 19 of 20 caught, the survivors those of ``chaco_cgra_s6``
      - sign-off, coverage and mutants
    * - port record
-     - 12 runs at 1.000 ns, 289,015 ``clk`` and 28,892 ``pclk`` cycles the same at every port as ``chaco_cgra_s6``; ``axi_bvalid`` a cycle late differs in 11 runs
-     - own checks
+     - 12 runs at 1.000 ns with the cases of release 1.3, 483,351 ``clk`` and 48,326 ``pclk`` cycles the same at every port as ``chaco_cgra_s6``; ``axi_bvalid`` one ``clk`` cycle late and ``apb_pready`` one ``pclk`` cycle late each fail on their own port
+     - release run of 1.3, own checks and ``check-port-record-bad``
    * - equivalence
-     - the execution unit equals the released one; the final netlist equals the grade's RTL
-     - ``make equiv-units``, ``make equiv-final``
+     - the execution unit equals the released one at its outputs with registers free and register by register (585 register bits paired); both proofs find the bad unit different; the final netlist equals the grade's RTL
+     - release run of 1.3, ``make equiv-units``, ``equiv-units-bad``, ``equiv-final``
    * - hand-off views
-     - FAIL on ``axi_rready``: its setup through the SS and TT views reads 9.12 and 6.14 ps below the block's, over the 5 ps limit, on the pessimistic side; listed in ``signoff/pending``
-     - own checks
+     - PASS at SS, TT and FF, every port within 3.20 ps of the block; ``axi_rready`` setup reads 2.40, 2.15 and 2.41 ps above the block's. With the views of release 1.2, written with a gate's inputs on one net switching together, it read 9.12 and 6.14 ps below at SS and TT and failed
+     - release run of 1.3, own checks
    * - every other own check
      - passes, and each fails on its bad input
      - own checks and ``check-faults``
 
 The workload takes 28,817 cycles at 1.000 ns on both six-stage macros, four more than ``chaco_cgra_s6`` takes at 1.176 ns, because the host's APB accesses stay at 100 MHz and take more ``clk`` cycles at the shorter period.
+
+In the release run of release 1.3 (commit 7dc4612, run record 'Release 1.3'), on the layouts of release 1.2, all twelve bench runs and 24 gate-level runs passed on each of the three macros, with the workload at 28,780, 28,813 and 28,817 cycles. Coverage stayed at 100% of lines and branches. The default mutant draws gave 29 of 30 and 20 of 20 on ``chaco_cgra`` and 28 of 30 and 19 of 20 on both six-stage macros, as in release 1.2, and each survivor is caught by the bound check named in 'Mutants'. Every own check passed, ``clock_gates``, ``sram_enables``, ``bridge`` and ``handoff_views`` among them, and each of the 14 faults of ``check-faults`` failed for its reason.

@@ -276,3 +276,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 
      - 
      - `15_views_and_survivors.rst`
+   * - release 1.3: make signoff and make handoff of the three macros on a clean clone
+     - 7dc4612
+     - ``chaco_cgra`` sign-off PASS; ``chaco_cgra_s6`` and the grade sign-off OPEN on the pending M4.S.2 row alone; every own check and fault passes, the grade's handoff_views among them; hand-off sets built, with new views only; layouts equal to release 1.2's
+     - +90.5, +136.9, +47.0
+     - 0
+     - +10.1, +10.4, +10.3 (FF, func and shift)
+     - 3, 22, 11 gcell edges
+     - 0 (router); deck: default draw clean on ``chaco_cgra`` (seed 2: 56 M4.S.2 markers at the abstracts), M4.S.2 at the SRAM abstracts only on the six-stage macros (76, 66)
+     - 9,989, 11,709 and 11,892 cells (50.26%, 50.24%, 50.28%)
+     - `16_release_1_3.rst`
