@@ -195,7 +195,7 @@ The reports of ``chaco_cgra`` and ``chaco_cgra_s6`` were not compared with relea
 CI
 --
 
-CI_LINE
+``.ci/run`` on a fresh clone with an empty ``HOME`` (``env -i``, only ``PATH`` kept) passed in 782 s at commit 7dc4612, after the release run, and in 760 s at commit f29aa8e, which adds only this record, the notes and the report excerpts with their script. It ran ``make ci`` for the three macros in turn: the function checks of the sign-off command, the early run on the placed DEF, the equivalence of the placed netlist, the floorplan check with its bad input and, on the grade, both proofs of its execution unit.
 
 Excerpts of the reports of this run are in ``signoff/reports/`` (``chaco_cgra_*``, ``chaco_cgra_s6_*`` and ``chaco_cgra_s6_1g_*``), written by ``scripts/report_excerpts.py`` from the run's make output and build folder.
 
