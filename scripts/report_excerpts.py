@@ -46,9 +46,14 @@ def main():
     end = [i for i, l in enumerate(log) if l.startswith("SIGNOFF ")]
     if len(start) != 1 or len(end) != 1 or end[0] < start[0]:
         fail(f"{log_path} does not hold one summary of the sign-off command")
+    # the command line as make printed it, for the header
+    command = [l.strip() for l in log if l.strip().startswith(f"signoff run signoff/{level}.toml ")]
+    if len(command) != 1:
+        fail(f"{log_path} does not hold one command line of the sign-off command")
+    command = command[0].split(" || ")[0]
     report = json.load(open(f"build/signoff/{level}/report.json"))
     figures = report["figures"]
-    lines = [f"# signoff run signoff/{level}.toml, as run by make LEVEL={level} SIGNOFF_CORES=4 signoff on a clean clone;",
+    lines = [f"# {command}, as run by make LEVEL={level} signoff on a clean clone;",
              "# " + header,
              f"# its summary as printed, then figures of build/signoff/{level}/report.json", ""]
     lines += log[start[0]:end[0] + 1] + [""]
@@ -56,7 +61,8 @@ def main():
         if key not in figures:
             fail(f"report.json has no figure {key}")
         value = figures[key]["value"] if isinstance(figures[key], dict) else figures[key]
-        lines.append(f"{key} {value:g}" if isinstance(value, float) else f"{key} {value}")
+        # six decimals, as the report gives them; a float is never cut to six digits in all
+        lines.append(f"{key} {round(value, 6)}" if isinstance(value, float) else f"{key} {value}")
     with open(f"signoff/reports/{level}_signoff.txt", "w") as out:
         out.write("\n".join(lines) + "\n")
 
