@@ -167,7 +167,7 @@ early: $(PLACED_DEF)
 ci-level: signoff-ci early equiv-placed check-floorplan check-floorplan-bad $(if $(UNITS),equiv-units)
 
 # the test command covers every macro through placement
-LEVELS := chaco_cgra chaco_cgra_s6 chaco_cgra_s6_1g
+LEVELS := chaco_cgra chaco_cgra_s6 chaco_cgra_s6_1g chaco_cgra_s6_lp
 
 ci:
 	status=0; for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || status=1; done; exit $$status

@@ -26,6 +26,7 @@ set core_margin 1.08
 set core_sizes {
   chaco_cgra_s6 {200.718 200.880}
   chaco_cgra_s6_1g {201.852 201.420}
+  chaco_cgra_s6_lp {200.718 200.880}
 }
 set macro_halo 2.16
 set sram_pattern {stage\D*(\d+)}
