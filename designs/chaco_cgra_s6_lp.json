@@ -11,7 +11,7 @@
     "rtl/axi_skid.sv",
     "rtl/axi_fifo.sv",
     "rtl/axi_slave.sv",
-    "rtl/stage_config.sv",
+    "rtl/chaco_cgra_s6_lp/stage_config.sv",
     "rtl/address_generator.sv",
     "rtl/exec_unit.sv",
     "rtl/memory_port.sv",
