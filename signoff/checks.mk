@@ -32,6 +32,8 @@ CHECK_SRAM_REPLACE ?=
 CHECK_SRAM_NAME ?= sram_enables
 CHECK_BRIDGE_REPLACE ?=
 CHECK_BRIDGE_NAME ?= bridge
+CHECK_REGISTER_GATE_REPLACE ?=
+CHECK_REGISTER_GATE_NAME ?= register_gates
 CHECK_PLANT ?= 0
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -140,6 +142,24 @@ check-sram-enables:
 # the register bridge's request lines clear in a pclk reset, and its link comes up only after confirm
 check-bridge:
 	$(call bound_check,$(CHECK_BRIDGE_NAME),tb/bridge_check.sv,'request_reset=request lines of' 'link_after_confirm=link of',$(CHECK_BRIDGE_REPLACE))
+
+# the power revision gates registers with a synchronous reset by gates of its own RTL, which the other
+# bound checks see only at their pulses: each must be open in every cycle of rst
+CHECK_REGISTER_GATE_LEVELS := chaco_cgra_s6_lp
+CHECK_REGISTER_GATES := $(filter $(CHECK_LEVEL),$(CHECK_REGISTER_GATE_LEVELS))
+
+.PHONY: check-register-gates
+ifneq ($(CHECK_REGISTER_GATES),)
+checks: check-register-gates
+endif
+
+check-register-gates:
+	$(call bound_check,$(CHECK_REGISTER_GATE_NAME),tb/register_gate_check.sv,'reset_open=register clock gate of',\
+	  $(CHECK_REGISTER_GATE_REPLACE))
+
+# bad input of the unit proofs of the power revision: the shadow clock gate no longer opens in reset.
+# the unit proofs take their rule by the unit's name
+EQUIV_UNIT_FAULT_stage_config := s/^  assign shadow_enable = rst || config_write;/  assign shadow_enable = config_write;/
 
 # M4 spacing over the whole GDS, where the sign-off deck also judges the SRAM abstract's own shapes:
 # every marker must be one that an SRAM abstract gives alone
@@ -329,4 +349,12 @@ check-faults:
 	@! cmp -s $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_func.sdc $(CHECK_FAULTS)/sdc/$(CHECK_LEVEL)_func.sdc
 	$(call expect_fail,handoff_sdc,check-handoff-sdc CHECK_HANDOFF_SDC_DIR=$(CHECK_FAULTS)/sdc CHECK_HANDOFF_MODES=func CHECK_HANDOFF_CORNERS=SS,differs by)
 	$(call expect_fail,handoff_views,check-handoff-views CHECK_HANDOFF_CORNERS=SS CHECK_VIEW_SS=fast,differs by)
+ifneq ($(CHECK_REGISTER_GATES),)
+	@sed 's/^  assign shadow_enable = rst || config_write;/  assign shadow_enable = config_write;/' \
+	  rtl/$(CHECK_LEVEL)/stage_config.sv > $(CHECK_FAULTS)/stage_config_gate_shut.sv
+	@! cmp -s rtl/$(CHECK_LEVEL)/stage_config.sv $(CHECK_FAULTS)/stage_config_gate_shut.sv
+	$(call expect_fail,register_gates_shut,check-register-gates CHECK_REGISTER_GATE_NAME=register_gates_shut \
+	  CHECK_REGISTER_GATE_REPLACE=rtl/$(CHECK_LEVEL)/stage_config.sv=$(CHECK_FAULTS)/stage_config_gate_shut.sv,\
+	  register clock gate of .*u_config.u_shadow_gate_check.open_in_reset closed during rst)
+endif
 	@test ! -e $(CHECK_FAULTS)/missed
