@@ -16,7 +16,8 @@ foreach inst [$block getInsts] {
 }
 
 if {![info exists clock_tree_options]} { set clock_tree_options {} }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+set root_buffers [expr {[dict exists $clock_root_sizes $design] ? [dict get $clock_root_sizes $design] : $clock_root_buffer}]
+clock_tree_synthesis -root_buf $root_buffers -buf_list $clock_buffers \
   -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
   {*}$clock_tree_options
 
@@ -33,6 +34,26 @@ proc mean_arrival {clock} {
     dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
   return $means
+}
+
+# clk port delay, given back to the released arrival
+if {[dict exists $clock_arrival_targets $design]} {
+  set target [dict get $clock_arrival_targets $design]
+  set clk_port_net [[$block findBTerm clk] getNet]
+  set previous ""
+  set delays 0
+  while {1} {
+    estimate_parasitics -placement
+    set clk_mean [mean_arrival clk]
+    set gap [expr {[dict get $target slow] - [dict get $clk_mean slow]}]
+    set step [expr {$previous eq "" ? 0 : $previous - $gap}]
+    if {$gap <= $step / 2.0 || $delays >= $clock_delay_limit} break
+    insert_buffer -buffer_cell $clock_delay_cell -net $clk_port_net -buffer_name clk_delay -net_name clk_delay
+    incr delays
+    set previous $gap
+  }
+  puts [format "cts: clk delayed by %d buffers, mean arrival %.1f ps against %.1f ps at SS, %.1f against %.1f at FF" \
+    $delays [dict get $clk_mean slow] [dict get $target slow] [dict get $clk_mean fast] [dict get $target fast]]
 }
 
 # the tester drives pclk and clk in phase in shift, where the paths between the

@@ -85,6 +85,20 @@ set test_clock_domain pclk
 set synchronizer_first_stage {*_sync.capture*}
 
 # placement
+# regions by level, in um of the die: the power revision keeps each stage's registers between its
+# SRAM and the center, facing the SRAM's pins, and the operand network in the center, where the
+# released placement let stages 1 to 3 drift into the south-west quarter
+set placement_regions {
+  chaco_cgra_s6_lp {
+    stage_0 {g_stage\\?\[0\\?\]\.u_stage\.} {{18 30 64 98}}
+    stage_1 {g_stage\\?\[1\\?\]\.u_stage\.} {{18 98 51 202}}
+    stage_2 {g_stage\\?\[2\\?\]\.u_stage\.} {{51 98 84.7 202}}
+    stage_3 {g_stage\\?\[3\\?\]\.u_stage\.} {{118.2 98 151.6 202}}
+    stage_4 {g_stage\\?\[4\\?\]\.u_stage\.} {{151.6 98 185 202}}
+    stage_5 {g_stage\\?\[5\\?\]\.u_stage\.} {{139 30 185 98}}
+    network {u_array\.u_network\.} {{64 40 139 98} {84.7 98 118.2 117.9}}
+  }
+}
 set stitch_density 0.40
 set place_density 0.45
 set setup_margin 0.0
@@ -101,6 +115,18 @@ set shift_constant_inputs {
 set clock_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# the power revision lets the builder size the root of every tree for its load, the gated nets'
+# included, where the released macros root each of them in the trunk's own cell
+set clock_root_sizes {
+  chaco_cgra_s6_lp {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+}
+# the delay that the smaller roots take off goes back in at the clk port, up to the released
+# six-stage tree's mean register arrival at this stage, because the soc balances against it
+set clock_arrival_targets {
+  chaco_cgra_s6_lp {slow 315.5 fast 189.0}
+}
+set clock_delay_cell BUFx4f_ASAP7_75t_L
+set clock_delay_limit 8
 set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set sram_tap_radius 80
 # branch nets get the tree's wider rule and upper layers, so the estimate read one
