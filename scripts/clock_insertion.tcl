@@ -54,10 +54,17 @@ if {[dict get $counts register] == 0 || [dict get $counts sram] == 0} {
   finish
 }
 
-set source_arrival [get_property [get_ports clk] arrival_max_rise]
-if {$source_arrival eq ""} { set source_arrival 0.0 }
+proc source_arrival {port} {
+  set arrival [get_property [get_ports $port] arrival_max_rise]
+  expr {$arrival eq "" ? 0.0 : $arrival}
+}
+
+set source_arrival [source_arrival clk]
 set latest [dict create]
 set earliest [dict create]
+set register_late 0.0
+set register_early 0.0
+set register_count 0
 foreach {kind pin} $sinks {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
@@ -67,6 +74,11 @@ foreach {kind pin} $sinks {
   }
   set late [expr {$late - $source_arrival}]
   set early [expr {$early - $source_arrival}]
+  if {$kind eq "register"} {
+    set register_late [expr {$register_late + $late}]
+    set register_early [expr {$register_early + $early}]
+    incr register_count
+  }
   foreach group [list $kind all] {
     if {![dict exists $latest $group] || $late > [lindex [dict get $latest $group] 0]} {
       dict set latest $group [list $late [get_full_name $pin]]
@@ -93,6 +105,45 @@ set skew [expr {$latest - $earliest}]
 lappend lines [format "largest insertion %.1f ps at %s, limit %s ps" $latest $latest_pin $max_insertion]
 lappend lines [format "smallest insertion %.1f ps at %s" $earliest $earliest_pin]
 lappend lines [format "skew %.1f ps over all sinks, limit %s ps" $skew $max_skew]
+
+# mean arrival at the registers, and at the register that each clock's port budgets count from in
+# the hand-off constraints
+if {$register_count > 0} {
+  lappend lines [format "mean arrival at the registers %.1f ps late, %.1f ps early" \
+    [expr {$register_late / $register_count}] [expr {$register_early / $register_count}]]
+}
+set handoff_sdc [expr {[info exists ::env(CHECK_HANDOFF_SDC)] ? $::env(CHECK_HANDOFF_SDC) : ""}]
+if {$handoff_sdc eq "" || ![file exists $handoff_sdc]} {
+  lappend faults "no hand-off constraints: '$handoff_sdc'"
+} else {
+  set channel [open $handoff_sdc]
+  set references [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(input|output)_delay .* -clock \[get_clocks \{(\w+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+      $line -> - clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+  close $channel
+  foreach clock {clk pclk} {
+    set pins {}
+    if {[dict exists $references $clock]} { set pins [dict keys [dict get $references $clock]] }
+    if {[llength $pins] != 1} {
+      lappend faults "the hand-off constraints name [llength $pins] reference registers for $clock, not one"
+      continue
+    }
+    set pin [lindex $pins 0]
+    if {[catch {
+      set late [get_property [get_pins $pin] arrival_max_rise]
+      set early [get_property [get_pins $pin] arrival_min_rise]
+    }] || $late eq "" || $early eq ""} {
+      lappend faults "no clock arrival at the reference register $pin"
+      continue
+    }
+    lappend lines [format "reference register of %s %.1f ps late, %.1f ps early at %s" $clock \
+      [expr {$late - [source_arrival $clock]}] [expr {$early - [source_arrival $clock]}] $pin]
+  }
+}
 lappend lines ""
 if {$latest > $max_insertion} { lappend faults [format "insertion %.1f ps is over %s ps" $latest $max_insertion] }
 if {$skew > $max_skew} { lappend faults [format "skew %.1f ps is over %s ps" $skew $max_skew] }

@@ -191,17 +191,19 @@ $(CHECK_STAMPS)/operand_network: FORCE
 	  $(CHECK_NETWORK_PATTERN) $(CHECK_SOURCE_PATTERNS) $(CHECK_EXTRA_UNCERTAINTY_PS) $(CHECK_LAYOUT_TOOL_VERSION))
 
 $(CHECK_STAMPS)/clock_insertion_ss: FORCE
-	+$(call stamp,$(CHECK_FINAL_DEF) $(CHECK_SDC) $(CHECK_SPEF_SS) scripts/clock_insertion.tcl scripts/kit.tcl,\
+	+$(call stamp,$(CHECK_FINAL_DEF) $(CHECK_SDC) $(CHECK_SPEF_SS) $(CHECK_HANDOFF_FUNC_SDC) scripts/clock_insertion.tcl scripts/kit.tcl,\
 	  $(CHECK_MAX_INSERTION_PS) $(CHECK_MAX_SKEW_PS) $(CHECK_LAYOUT_TOOL_VERSION))
 
 $(CHECK_STAMPS)/clock_insertion_ff: FORCE
-	+$(call stamp,$(CHECK_FINAL_DEF) $(CHECK_SDC) $(CHECK_SPEF_FF) scripts/clock_insertion.tcl scripts/kit.tcl,\
+	+$(call stamp,$(CHECK_FINAL_DEF) $(CHECK_SDC) $(CHECK_SPEF_FF) $(CHECK_HANDOFF_FUNC_SDC) scripts/clock_insertion.tcl scripts/kit.tcl,\
 	  $(CHECK_MAX_INSERTION_PS) $(CHECK_MAX_SKEW_PS) $(CHECK_LAYOUT_TOOL_VERSION))
 
-# $(call clock_insertion_check,ss or ff,SS or FF): one corner a session
+# $(call clock_insertion_check,ss or ff,SS or FF): one corner a session. the hand-off constraints name
+# the register that each clock's port budgets count from
+CHECK_HANDOFF_FUNC_SDC = $(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_func.sdc
 clock_insertion_check = $(call layout_check,clock_insertion_$(1),scripts/clock_insertion.tcl,CHECK_CORNER=$(2) \
   CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF_$(2)) CHECK_SDC=$(CHECK_SDC) \
-  CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS))
+  CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS) CHECK_HANDOFF_SDC=$(CHECK_HANDOFF_FUNC_SDC))
 
 check-clock-insertion-ss: $(CHECK_STAMPS)/clock_insertion_ss
 	$(call clock_insertion_check,ss,SS)
