@@ -9,11 +9,6 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # timing-driven placement again, now with the chains in the netlist
 global_placement -timing_driven -density $place_density
 
-# the legalizer keeps every other cell out of a region, so the regions end with global placement
-foreach region [[ord::get_db_block] getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 # every port that switches meets a buffer of its own
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

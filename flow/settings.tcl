@@ -85,20 +85,6 @@ set test_clock_domain pclk
 set synchronizer_first_stage {*_sync.capture*}
 
 # placement
-# regions by level, in um of the die: the power revision keeps each stage's registers between its
-# SRAM and the center, facing the SRAM's pins, and the operand network in the center, where the
-# released placement let stages 1 to 3 drift into the south-west quarter
-set placement_regions {
-  chaco_cgra_s6_lp {
-    stage_0 {g_stage\\?\[0\\?\]\.u_stage\.} {{18 30 64 98}}
-    stage_1 {g_stage\\?\[1\\?\]\.u_stage\.} {{18 98 51 202}}
-    stage_2 {g_stage\\?\[2\\?\]\.u_stage\.} {{51 98 84.7 202}}
-    stage_3 {g_stage\\?\[3\\?\]\.u_stage\.} {{118.2 98 151.6 202}}
-    stage_4 {g_stage\\?\[4\\?\]\.u_stage\.} {{151.6 98 185 202}}
-    stage_5 {g_stage\\?\[5\\?\]\.u_stage\.} {{139 30 185 98}}
-    network {u_array\.u_network\.} {{64 40 139 98} {84.7 98 118.2 117.9}}
-  }
-}
 set stitch_density 0.40
 set place_density 0.45
 set setup_margin 0.0
