@@ -38,8 +38,10 @@ BENCH_HEADERS := $(wildcard tb/*.svh)
 SYNTH_PARAMETERS ?=
 
 # checks of the project's own that make signoff runs beside the sign-off command. a level with units of
-# its own is also held to its released form, unit by unit and at the ports
-OWN_CHECKS = checks check-faults $(if $(UNITS),equiv-units equiv-units-bad check-port-record check-port-record-bad)
+# its own is also held to its released form, unit by unit and at the ports, and a level that replaces
+# another in place is held to that level's layout
+OWN_CHECKS = checks check-faults $(if $(UNITS),equiv-units equiv-units-bad check-port-record check-port-record-bad) \
+	$(if $(DROPIN_REFERENCE),check-dropin check-dropin-bad)
 
 .PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final equiv-units equiv-units-bad early \
 	signoff-ci ci ci-level signoff handoff clean FORCE

@@ -360,3 +360,67 @@ ifneq ($(CHECK_REGISTER_GATES),)
 	  register clock gate of .*u_config.u_shadow_gate_check.open_in_reset closed during rst)
 endif
 	@test ! -e $(CHECK_FAULTS)/missed
+
+# a level that an SoC fits in the place of another, with no other change, is held to that level's
+# routed layout: LEF pins and supply pins shape for shape, outline and SRAM places, the clock arrival
+# that the SoC balances against, and each rail's static IR drop, whose share the SoC keeps
+DROPIN_REFERENCE_chaco_cgra_s6_lp := chaco_cgra_s6
+DROPIN_REFERENCE = $(DROPIN_REFERENCE_$(CHECK_LEVEL))
+# each reference's static IR drop in percent of the supply, as its release measured it
+DROPIN_IR_chaco_cgra_s6 := VSS=0.72 VDD=1.00
+DROPIN_IR_RUN_chaco_cgra_s6 := release 1.1, the sign-off run of run record 'Six-stage derivative'
+DROPIN_ARRIVAL_LIMIT_PS := 10
+DROPIN_NAME ?= dropin
+DROPIN_LEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).lef
+DROPIN_DEF ?= $(CHECK_FINAL_DEF)
+DROPIN_INSERTION ?= build/$(CHECK_LEVEL)/checks
+DROPIN_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)
+
+# $(call dropin_insertion,level): the clock insertion reports of a level, as its own make writes them.
+# every setting is given, because the calling make may hold another level's or a bad input's
+dropin_insertion = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(1) CHECK_LEVEL=$(1) \
+  CHECK_DIR=build/$(1)/checks CHECK_LAYOUT_DIR=build/$(1)/layout CHECK_FINAL_DEF=build/$(1)/layout/$(1).def \
+  CHECK_SDC=$(call level_sdc,func,$(1)) CHECK_SPEF_SS= CHECK_SPEF_FF= CHECK_HANDOFF_SDC_DIR=build/$(1)/layout \
+  build/$(1)/checks/clock_insertion_ss.rpt build/$(1)/checks/clock_insertion_ff.rpt
+
+.PHONY: check-dropin check-dropin-bad
+
+check-dropin:
+	@test -n "$(DROPIN_REFERENCE)" || { echo "$(CHECK_LEVEL) is no drop-in replacement of another level"; exit 1; }
+	@mkdir -p $(CHECK_DIR); rm -f $(CHECK_DIR)/$(DROPIN_NAME).rpt
+	@( $(call dropin_insertion,$(CHECK_LEVEL)); status=$$?; $(call dropin_insertion,$(DROPIN_REFERENCE)) && exit $$status ) \
+	  > $(CHECK_DIR)/$(DROPIN_NAME).log 2>&1; \
+	$(CHECK_PYTHON) scripts/dropin.py --level $(CHECK_LEVEL) --reference $(DROPIN_REFERENCE) --status $$? \
+	  --log $(CHECK_DIR)/$(DROPIN_NAME).log --lef $(DROPIN_LEF) build/$(DROPIN_REFERENCE)/layout/$(DROPIN_REFERENCE).lef \
+	  --def $(DROPIN_DEF) build/$(DROPIN_REFERENCE)/layout/$(DROPIN_REFERENCE).def \
+	  --insertion $(DROPIN_INSERTION) build/$(DROPIN_REFERENCE)/checks --arrival-limit $(DROPIN_ARRIVAL_LIMIT_PS) \
+	  --ir-run $(DROPIN_SIGNOFF) --ir-layout $(CHECK_FINAL_DEF) --ir-reference $(DROPIN_IR_$(DROPIN_REFERENCE)) \
+	  --ir-source "$(DROPIN_IR_RUN_$(DROPIN_REFERENCE))" --report $(CHECK_DIR)/$(DROPIN_NAME).rpt > /dev/null; \
+	$(call check_report,$(DROPIN_NAME))
+
+# one bad input of each kind: a pin shape moved by two M5 tracks in the LEF, an SRAM mirrored in place
+# in the DEF, the mean register arrival at SS 11 ps later in the level's report, and one VSS pin 6 mV
+# above ground in the sign-off run's results, with its ir check's VSS figure to match
+check-dropin-bad: CHECK_FAULTS = $(CHECK_DIR)/dropin_faults
+check-dropin-bad:
+	@rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS)/arrival $(CHECK_FAULTS)/signoff/ir
+	@awk '/^ *RECT / && !moved { $$2 += 0.096; $$4 += 0.096; moved = 1 } 1' $(DROPIN_LEF) > $(CHECK_FAULTS)/pin_moved.lef
+	@test $$(diff $(DROPIN_LEF) $(CHECK_FAULTS)/pin_moved.lef | grep -c '^>') -eq 1
+	$(call expect_fail,dropin_pin_moved,check-dropin DROPIN_NAME=dropin_pin_moved DROPIN_LEF=$(CHECK_FAULTS)/pin_moved.lef,LEF pin .* shapes differ)
+	@awk '/ fakeram_256x128 \+ FIXED / && !turned { $$10 = ($$10 ~ /^F/ ? substr($$10, 2) : "F" $$10); turned = 1 } 1' \
+	  $(DROPIN_DEF) > $(CHECK_FAULTS)/sram_mirrored.def
+	@test $$(diff $(DROPIN_DEF) $(CHECK_FAULTS)/sram_mirrored.def | grep -c '^>') -eq 1
+	$(call expect_fail,dropin_sram_mirrored,check-dropin DROPIN_NAME=dropin_sram_mirrored DROPIN_DEF=$(CHECK_FAULTS)/sram_mirrored.def,SRAM .* placed)
+	@cp $(DROPIN_INSERTION)/clock_insertion_ff.rpt $(CHECK_FAULTS)/arrival/
+	@awk '/^mean arrival at the registers / { $$6 = sprintf("%.1f", $$6 + 11) } 1' $(DROPIN_INSERTION)/clock_insertion_ss.rpt \
+	  > $(CHECK_FAULTS)/arrival/clock_insertion_ss.rpt
+	@test $$(diff $(DROPIN_INSERTION)/clock_insertion_ss.rpt $(CHECK_FAULTS)/arrival/clock_insertion_ss.rpt | grep -c '^>') -eq 1
+	$(call expect_fail,dropin_arrival_late,check-dropin DROPIN_NAME=dropin_arrival_late DROPIN_INSERTION=$(CHECK_FAULTS)/arrival,SS mean at the registers.* over)
+	@cp $(DROPIN_SIGNOFF)/ir/VDD.voltage.csv $(CHECK_FAULTS)/signoff/ir/
+	@awk -F, -v OFS=, 'NR == 2 { $$NF = "0.006000" } 1' $(DROPIN_SIGNOFF)/ir/VSS.voltage.csv > $(CHECK_FAULTS)/signoff/ir/VSS.voltage.csv
+	@$(CHECK_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  item = [item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VSS"][0]; \
+	  item["text"] = "0.857143 %" + item["text"].split(" %", 1)[1]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(DROPIN_SIGNOFF)/report.json $(CHECK_FAULTS)/signoff/report.json
+	$(call expect_fail,dropin_ir_vss,check-dropin DROPIN_NAME=dropin_ir_vss DROPIN_SIGNOFF=$(CHECK_FAULTS)/signoff,IR drop on VSS .* is over)
+	@test ! -e $(CHECK_FAULTS)/missed
