@@ -14,6 +14,7 @@ A report, a summary or a figure that is missing stops the script with an error: 
 import json
 import os
 import re
+import subprocess
 import sys
 
 FIGURES = """setup_slack_func_SS_ns setup_slack_func_TT_ns setup_slack_func_FF_ns hold_slack_func_SS_ns
@@ -25,13 +26,19 @@ ir_drop_pct ir_drop_mv power_mw clock_power_mw leakage_power_mw macro_power_mw w
 branches_percent mutants_percent control_mutants_percent bench_conv_efficiency_pct bench_conv_fma_per_cycle
 bench_cycles rtl_simulation_s""".split()
 
-CHECKS = ["scan_shift", "scan_shift_placed", "four_state_rtl", "four_state_synth", "clock_insertion_ss",
-          "clock_insertion_ff", "slvt_share", "operand_network", "clock_gates", "sram_enables", "bridge",
-          "sram_abstract_spacing", "handoff_sdc", "handoff_views"]
-
 
 def fail(text):
     sys.exit("report_excerpts: " + text)
+
+
+def own_check_reports(level):
+    """The reports of the level's own checks in make signoff, as signoff/checks.mk lists them."""
+    result = subprocess.run(["make", "--no-print-directory", "-s", f"LEVEL={level}", "check-reports"],
+                            capture_output=True, text=True)
+    names = result.stdout.split()
+    if result.returncode != 0 or not names or not all(re.fullmatch(r"\w+", name) for name in names):
+        fail(f"make check-reports gave no list of reports for {level}: {result.stdout}{result.stderr}")
+    return names
 
 
 def main():
@@ -70,10 +77,7 @@ def main():
     lines = [f"# the project's own checks as run by make LEVEL={level} signoff on a clean clone, on its routed layout",
              "# " + header,
              f"# reports of build/{level}/checks joined without change, and the lines of check-faults", ""]
-    checks = list(CHECKS)
-    if os.path.exists(f"build/{level}/checks/port_record.rpt"):
-        checks.append("port_record")
-    for name in checks:
+    for name in own_check_reports(level):
         path = f"build/{level}/checks/{name}.rpt"
         if not os.path.exists(path):
             fail(f"{path} is missing")

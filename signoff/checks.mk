@@ -66,9 +66,10 @@ include tools/checks.mk
 	check-slvt-share check-operand-network check-clock-gates check-sram-enables check-bridge check-sram-abstract-spacing \
 	check-handoff-sdc check-handoff-views check-faults measure-handoff-spef
 
-checks: check-scan-shift check-scan-shift-placed check-four-state check-clock-insertion check-slvt-share \
-	check-operand-network check-clock-gates check-sram-enables check-bridge check-sram-abstract-spacing check-handoff-sdc \
-	check-handoff-views
+# the reports of the checks, in the order that they run. each report NAME is written by the target
+# check-NAME with dashes for underscores, and a check of some levels alone adds its report below
+CHECK_REPORTS := scan_shift scan_shift_placed four_state_rtl four_state_synth clock_insertion_ss clock_insertion_ff \
+	slvt_share operand_network clock_gates sram_enables bridge sram_abstract_spacing handoff_sdc handoff_views
 
 # $(call check_report,name): print the report and fail on its last line
 check_report = cat $(CHECK_DIR)/$(1).rpt; tail -n 1 $(CHECK_DIR)/$(1).rpt | grep -q '^PASS'
@@ -150,7 +151,7 @@ CHECK_REGISTER_GATES := $(filter $(CHECK_LEVEL),$(CHECK_REGISTER_GATE_LEVELS))
 
 .PHONY: check-register-gates
 ifneq ($(CHECK_REGISTER_GATES),)
-checks: check-register-gates
+CHECK_REPORTS += register_gates
 endif
 
 check-register-gates:
@@ -424,3 +425,12 @@ check-dropin-bad:
 	  $(DROPIN_SIGNOFF)/report.json $(CHECK_FAULTS)/signoff/report.json
 	$(call expect_fail,dropin_ir_vss,check-dropin DROPIN_NAME=dropin_ir_vss DROPIN_SIGNOFF=$(CHECK_FAULTS)/signoff,IR drop on VSS .* is over)
 	@test ! -e $(CHECK_FAULTS)/missed
+
+# every check above, after the ones of some levels alone have added their reports
+checks: $(addprefix check-,$(subst _,-,$(CHECK_REPORTS)))
+
+# the reports that make signoff's own checks write for this level, for the release's excerpts. the
+# units of the level's own (UNITS, from the Makefile) add the port record
+.PHONY: check-reports
+check-reports:
+	@echo $(CHECK_REPORTS) $(if $(UNITS),port_record) $(if $(DROPIN_REFERENCE),$(DROPIN_NAME))
