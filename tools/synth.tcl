@@ -37,7 +37,18 @@ if {[info exists ::env(SYNTH_WORDS)]} {
     set read_options {-undefined fixed}
     set synthesize_options [list -words $out/words.v]
 } else {
-    set_clock_gating -cells ICGx1_ASAP7_75t_L
+    # registers that a level names keep their enables as multiplexers, where a gate would pass nearly every edge
+    set ungated {}
+    if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
+        set channel [open $::env(SYNTH_UNGATED)]
+        foreach line [split [read $channel] \n] {
+            set line [string trim $line]
+            if {$line ne "" && ![string match #* $line]} { lappend ungated $line }
+        }
+        close $channel
+        if {![llength $ungated]} { error "no register patterns in $::env(SYNTH_UNGATED)" }
+    }
+    set_clock_gating -cells ICGx1_ASAP7_75t_L {*}[expr {[llength $ungated] ? [list -except $ungated] : {}}]
     set read_options {}
     set synthesize_options {}
 }

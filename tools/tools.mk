@@ -68,8 +68,8 @@ endef
 # a SYNTH_WORDS left in the environment would take the clock gates out of every synthesis
 unexport SYNTH_WORDS
 
-$(EQUIV)/strict_%/passed: rtl/$(LEVEL)/%.sv rtl/%.sv $(FUNC_SDC) tools/synth.tcl tools/eqcheck_unit_strict.yaml.in
-	$(call equiv_unit_strict,$*,rtl/$*.sv,rtl/$(LEVEL)/$*.sv,$(EQUIV)/strict_$*)
+$(EQUIV)/strict_%/passed: rtl/$(LEVEL)/%.sv rtl/%.sv $(UNIT_CONTEXT) $(FUNC_SDC) tools/synth.tcl tools/eqcheck_unit_strict.yaml.in
+	$(call equiv_unit_strict,$*,rtl/$*.sv $(UNIT_CONTEXT),rtl/$(LEVEL)/$*.sv $(UNIT_CONTEXT),$(EQUIV)/strict_$*)
 	$(call equiv_run,$$(realpath $(EQUIV)/strict_$*)) || { tail -n 5 $(EQUIV)/strict_$*/equiv.log; exit 1; }
 	tail -n 1 $(EQUIV)/strict_$*/equiv.log
 	touch $@
@@ -78,14 +78,14 @@ $(EQUIV)/strict_%/passed: rtl/$(LEVEL)/%.sv rtl/%.sv $(FUNC_SDC) tools/synth.tcl
 # addend). both jobs must end in a difference (exit 1), because an undecided one has found nothing
 EQUIV_UNIT_FAULT_exec_unit := s/{3'b000, c_exp} + 11'd1/{3'b000, c_exp} + 11'd3/
 
-$(EQUIV)/bad_%/caught: rtl/$(LEVEL)/%.sv rtl/%.sv $(FUNC_SDC) tools/synth.tcl tools/eqcheck_job.yaml.in \
+$(EQUIV)/bad_%/caught: rtl/$(LEVEL)/%.sv rtl/%.sv $(UNIT_CONTEXT) $(FUNC_SDC) tools/synth.tcl tools/eqcheck_job.yaml.in \
 		tools/eqcheck_unit_strict.yaml.in
 	rm -rf $(EQUIV)/bad_$*
 	mkdir -p $(EQUIV)/bad_$*
 	sed "$(EQUIV_UNIT_FAULT_$*)" rtl/$(LEVEL)/$*.sv > $(EQUIV)/bad_$*/$*.sv
 	! cmp -s rtl/$(LEVEL)/$*.sv $(EQUIV)/bad_$*/$*.sv
-	$(call equiv_unit_replace,$*,rtl/$*.sv,$(EQUIV)/bad_$*/$*.sv,$(EQUIV)/bad_$*/replace)
-	$(call equiv_unit_strict,$*,rtl/$*.sv,$(EQUIV)/bad_$*/$*.sv,$(EQUIV)/bad_$*/strict)
+	$(call equiv_unit_replace,$*,rtl/$*.sv $(UNIT_CONTEXT),$(EQUIV)/bad_$*/$*.sv $(UNIT_CONTEXT),$(EQUIV)/bad_$*/replace)
+	$(call equiv_unit_strict,$*,rtl/$*.sv $(UNIT_CONTEXT),$(EQUIV)/bad_$*/$*.sv $(UNIT_CONTEXT),$(EQUIV)/bad_$*/strict)
 	status=0; for job in replace strict; do \
 		$(call equiv_run,$$(realpath $(EQUIV)/bad_$*/$$job)); code=$$?; \
 		echo "$$job: exit $$code, $$(grep -o 'Verdict: .*' $(EQUIV)/bad_$*/$$job/equiv.log | cut -c 1-100)"; \
