@@ -76,8 +76,12 @@ done; test ! -e $(1)/failed
 endef
 
 # synthesis
+# a level may list registers that synthesis leaves without a clock gate of their own
+SYNTH_UNGATED := $(wildcard designs/$(LEVEL).ungated)
+export SYNTH_UNGATED
+
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VERSION) $(SYNTH_PARAMETERS))
+	$(call stamp,$(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_UNGATED),$(SYNTH_VERSION) $(SYNTH_PARAMETERS))
 
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth
 	rm -rf $(SYNTH)
@@ -134,12 +138,14 @@ $(EQUIV)/final/passed: $(FINAL_NETLIST) $(SYNTH)/$(TOP).v
 # alone and proved equal to the released text, register for register
 UNIT_FILES := $(filter-out rtl/$(LEVEL)/$(TOP).sv,$(filter rtl/$(LEVEL)/%,$(DESIGN_FILES)))
 UNITS := $(basename $(notdir $(UNIT_FILES)))
+# the released modules that a unit may instantiate, read on both sides of its proofs
+UNIT_CONTEXT := $(filter-out rtl/$(LEVEL)/%,$(DESIGN_FILES))
 
-$(EQUIV)/unit_%/passed: rtl/$(LEVEL)/%.sv rtl/%.sv $(FUNC_SDC) tools/synth.tcl
+$(EQUIV)/unit_%/passed: rtl/$(LEVEL)/%.sv rtl/%.sv $(UNIT_CONTEXT) $(FUNC_SDC) tools/synth.tcl
 	rm -rf $(EQUIV)/unit_$*
 	mkdir -p $(EQUIV)/unit_$*/in $(EQUIV)/unit_$*/synth
-	$(call equiv_unit_reference,$*,rtl/$*.sv,$(EQUIV)/unit_$*/in/ref.v)
-	$(call synthesize,$*,$(EQUIV)/unit_$*/synth,$(FUNC_SDC),,rtl/$(LEVEL)/$*.sv)
+	$(call equiv_unit_reference,$*,rtl/$*.sv $(UNIT_CONTEXT),$(EQUIV)/unit_$*/in/ref.v)
+	$(call synthesize,$*,$(EQUIV)/unit_$*/synth,$(FUNC_SDC),,rtl/$(LEVEL)/$*.sv $(UNIT_CONTEXT))
 	cp $(EQUIV)/unit_$*/synth/$*.v $(EQUIV)/unit_$*/in/net.v
 	cp -r $(EQUIV)/unit_$*/synth/hints $(EQUIV)/unit_$*/in/hints
 	$(call equiv_unit_job,$*,$(EQUIV)/unit_$*)
