@@ -205,14 +205,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("run", help="sign-off run folder with report.json, power/, activity/ and layout/final.v")
     parser.add_argument("--baseline", help="a run folder to set beside it, part by part")
+    parser.add_argument("--fold-mw", type=float, default=0.0,
+                        help="logic of units under this power in both runs goes into one row")
     arguments = parser.parse_args()
 
     parts, total_mw, note = measure(arguments.run)
     baseline = measure(arguments.baseline) if arguments.baseline else None
+    small = [part for part in parts if part.startswith("logic") and parts[part][4] * 1e3 < arguments.fold_mw
+             and (not baseline or baseline[0].get(part, [0] * 5)[4] * 1e3 < arguments.fold_mw)]
+    for table in [parts] + ([baseline[0]] if baseline else []):
+        folded = [0, 0.0, 0.0, 0.0, 0.0]
+        for part in small:
+            entry = table.pop(part, [0, 0.0, 0.0, 0.0, 0.0])
+            folded = [a + b for a, b in zip(folded, entry)]
+        if small:
+            table[f"logic: {len(small)} other units"] = folded
     names = [part for part in parts if not part.startswith("logic")]
-    names += sorted((part for part in parts if part.startswith("logic")), key=lambda part: -parts[part][4])
+    names += sorted((part for part in parts if part.startswith("logic") and "other units" not in part),
+                    key=lambda part: -parts[part][4])
+    names += [part for part in parts if "other units" in part]
     if baseline:
-        names += [part for part in baseline[0] if part not in parts]
+        names += [part for part in baseline[0] if part not in names]
         print("| part | cells | internal mW | switching mW | leakage mW | total mW | baseline cells | baseline mW | change mW |")
         print("|---|---|---|---|---|---|---|---|---|")
     else:
