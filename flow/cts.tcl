@@ -38,7 +38,7 @@ proc mean_arrival {clock} {
 
 # clk port delay, given back to the released arrival
 if {[dict exists $clock_arrival_targets $design]} {
-  set target [dict get $clock_arrival_targets $design]
+  set target [dict get $clock_arrival_targets $design clk]
   set clk_port_net [[$block findBTerm clk] getNet]
   set previous ""
   set delays 0
@@ -58,24 +58,28 @@ if {[dict exists $clock_arrival_targets $design]} {
 
 # the tester drives pclk and clk in phase in shift, where the paths between the
 # domains are timed for hold, so the short pclk tree is delayed at its root to
-# the clk tree's mean arrival
+# the clk tree's mean arrival, or to a level's own target
 estimate_parasitics -placement
 set clk_mean [mean_arrival clk]
+set pclk_target [dict get $clk_mean slow]
+if {[dict exists $clock_arrival_targets $design pclk]} {
+  set pclk_target [dict get $clock_arrival_targets $design pclk slow]
+}
 set pclk_port_net [[$block findBTerm pclk] getNet]
 set previous ""
 set delays 0
 while {1} {
   estimate_parasitics -placement
   set pclk_mean [mean_arrival pclk]
-  set gap [expr {[dict get $clk_mean slow] - [dict get $pclk_mean slow]}]
+  set gap [expr {$pclk_target - [dict get $pclk_mean slow]}]
   set step [expr {$previous eq "" ? 0 : $previous - $gap}]
   if {$gap <= $step / 2.0 || $delays >= $pclk_delay_limit} break
   insert_buffer -buffer_cell $pclk_delay_cell -net $pclk_port_net -buffer_name pclk_delay -net_name pclk_delay
   incr delays
   set previous $gap
 }
-puts [format "cts: pclk delayed by %d buffers, mean arrival %.1f ps against %.1f ps of clk at SS, %.1f against %.1f at FF" \
-  $delays [dict get $pclk_mean slow] [dict get $clk_mean slow] [dict get $pclk_mean fast] [dict get $clk_mean fast]]
+puts [format "cts: pclk delayed by %d buffers, mean arrival %.1f ps against %.1f ps of clk at SS, %.1f against %.1f at FF, target %.1f ps at SS" \
+  $delays [dict get $pclk_mean slow] [dict get $clk_mean slow] [dict get $pclk_mean fast] [dict get $clk_mean fast] $pclk_target]
 
 # buffers of the ungated tree below a net, with their output nets
 proc tree_nets {net} {

@@ -106,10 +106,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_root_sizes {
   chaco_cgra_s6_lp {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 }
-# the delay that the smaller roots take off goes back in at the clk port, up to the released
-# six-stage tree's mean register arrival at this stage, because the soc balances against it
+# the delay that the smaller roots take off goes back in at the clock ports, up to the released
+# six-stage trees' mean register arrivals at this stage, because the soc balances against them
 set clock_arrival_targets {
-  chaco_cgra_s6_lp {slow 315.5 fast 189.0}
+  chaco_cgra_s6_lp {clk {slow 315.5 fast 189.0} pclk {slow 321.8 fast 185.3}}
 }
 set clock_delay_cell BUFx4f_ASAP7_75t_L
 set clock_delay_limit 8
