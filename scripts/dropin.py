@@ -256,9 +256,9 @@ def compare_layout(level_lef, level_def, reference_def, faults, lines):
 
 # clock arrival
 
-# the clk figures are held to the limit. the pclk reference register is shown beside them, because
-# the APB budgets of 5 ns leave the SoC far more room than the AXI budgets
-JUDGED_ARRIVALS = ("mean at the registers", "reference register of clk")
+# every figure is held to the limit, the pclk reference register too, because the APB budgets count
+# from it
+JUDGED_ARRIVALS = ("mean at the registers", "reference register of clk", "reference register of pclk")
 ARRIVAL_PATTERNS = {
     "mean at the registers": r"mean arrival at the registers (-?[0-9.]+) ps late, (-?[0-9.]+) ps early",
     "reference register of clk": r"reference register of clk (-?[0-9.]+) ps late, (-?[0-9.]+) ps early at (\S+)",

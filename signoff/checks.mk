@@ -377,30 +377,34 @@ DROPIN_DEF ?= $(CHECK_FINAL_DEF)
 DROPIN_INSERTION ?= build/$(CHECK_LEVEL)/checks
 DROPIN_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)
 
-# $(call dropin_insertion,level): the clock insertion reports of a level, as its own make writes them.
-# every setting is given, because the calling make may hold another level's or a bad input's
+# $(call dropin_insertion,level,folder): the clock insertion reports of a level, as its own make writes
+# them, into the folder. every setting is given, because the calling make may hold another level's or a
+# bad input's. the reference's reports go to a folder of the calling level, so that the reference's own
+# make signoff, which may run beside it, writes none of the same files
 dropin_insertion = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(1) CHECK_LEVEL=$(1) \
-  CHECK_DIR=build/$(1)/checks CHECK_LAYOUT_DIR=build/$(1)/layout CHECK_FINAL_DEF=build/$(1)/layout/$(1).def \
+  CHECK_DIR=$(2) CHECK_LAYOUT_DIR=build/$(1)/layout CHECK_FINAL_DEF=build/$(1)/layout/$(1).def \
   CHECK_SDC=$(call level_sdc,func,$(1)) CHECK_SPEF_SS= CHECK_SPEF_FF= CHECK_HANDOFF_SDC_DIR=build/$(1)/layout \
-  build/$(1)/checks/clock_insertion_ss.rpt build/$(1)/checks/clock_insertion_ff.rpt
+  $(2)/clock_insertion_ss.rpt $(2)/clock_insertion_ff.rpt
+DROPIN_REFERENCE_DIR = build/$(CHECK_LEVEL)/checks/dropin_reference
 
 .PHONY: check-dropin check-dropin-bad
 
 check-dropin:
 	@test -n "$(DROPIN_REFERENCE)" || { echo "$(CHECK_LEVEL) is no drop-in replacement of another level"; exit 1; }
 	@mkdir -p $(CHECK_DIR); rm -f $(CHECK_DIR)/$(DROPIN_NAME).rpt
-	@( $(call dropin_insertion,$(CHECK_LEVEL)); status=$$?; $(call dropin_insertion,$(DROPIN_REFERENCE)) && exit $$status ) \
+	@( $(call dropin_insertion,$(CHECK_LEVEL),build/$(CHECK_LEVEL)/checks); status=$$?; \
+	  $(call dropin_insertion,$(DROPIN_REFERENCE),$(DROPIN_REFERENCE_DIR)) && exit $$status ) \
 	  > $(CHECK_DIR)/$(DROPIN_NAME).log 2>&1; \
 	$(CHECK_PYTHON) scripts/dropin.py --level $(CHECK_LEVEL) --reference $(DROPIN_REFERENCE) --status $$? \
 	  --log $(CHECK_DIR)/$(DROPIN_NAME).log --lef $(DROPIN_LEF) build/$(DROPIN_REFERENCE)/layout/$(DROPIN_REFERENCE).lef \
 	  --def $(DROPIN_DEF) build/$(DROPIN_REFERENCE)/layout/$(DROPIN_REFERENCE).def \
-	  --insertion $(DROPIN_INSERTION) build/$(DROPIN_REFERENCE)/checks --arrival-limit $(DROPIN_ARRIVAL_LIMIT_PS) \
+	  --insertion $(DROPIN_INSERTION) $(DROPIN_REFERENCE_DIR) --arrival-limit $(DROPIN_ARRIVAL_LIMIT_PS) \
 	  --ir-run $(DROPIN_SIGNOFF) --ir-layout $(CHECK_FINAL_DEF) --ir-reference $(DROPIN_IR_$(DROPIN_REFERENCE)) \
 	  --ir-source "$(DROPIN_IR_RUN_$(DROPIN_REFERENCE))" --report $(CHECK_DIR)/$(DROPIN_NAME).rpt > /dev/null; \
 	$(call check_report,$(DROPIN_NAME))
 
 # one bad input of each kind: a pin shape moved by two M5 tracks in the LEF, an SRAM mirrored in place
-# in the DEF, the mean register arrival at SS 11 ps later in the level's report, and one VSS pin 6 mV
+# in the DEF, the mean register arrival at SS set 11 ps after the reference's in the level's report, and one VSS pin 6 mV
 # above ground in the sign-off run's results, with its ir check's VSS figure to match
 check-dropin-bad: CHECK_FAULTS = $(CHECK_DIR)/dropin_faults
 check-dropin-bad:
@@ -413,8 +417,9 @@ check-dropin-bad:
 	@test $$(diff $(DROPIN_DEF) $(CHECK_FAULTS)/sram_mirrored.def | grep -c '^>') -eq 1
 	$(call expect_fail,dropin_sram_mirrored,check-dropin DROPIN_NAME=dropin_sram_mirrored DROPIN_DEF=$(CHECK_FAULTS)/sram_mirrored.def,SRAM .* placed)
 	@cp $(DROPIN_INSERTION)/clock_insertion_ff.rpt $(CHECK_FAULTS)/arrival/
-	@awk '/^mean arrival at the registers / { $$6 = sprintf("%.1f", $$6 + 11) } 1' $(DROPIN_INSERTION)/clock_insertion_ss.rpt \
-	  > $(CHECK_FAULTS)/arrival/clock_insertion_ss.rpt
+	@late=$$(awk '/^mean arrival at the registers / { print $$6 }' $(DROPIN_REFERENCE_DIR)/clock_insertion_ss.rpt); \
+	  test -n "$$late" && awk -v late=$$late '/^mean arrival at the registers / { $$6 = sprintf("%.1f", late + 11) } 1' \
+	  $(DROPIN_INSERTION)/clock_insertion_ss.rpt > $(CHECK_FAULTS)/arrival/clock_insertion_ss.rpt
 	@test $$(diff $(DROPIN_INSERTION)/clock_insertion_ss.rpt $(CHECK_FAULTS)/arrival/clock_insertion_ss.rpt | grep -c '^>') -eq 1
 	$(call expect_fail,dropin_arrival_late,check-dropin DROPIN_NAME=dropin_arrival_late DROPIN_INSERTION=$(CHECK_FAULTS)/arrival,SS mean at the registers.* over)
 	@cp $(DROPIN_SIGNOFF)/ir/VDD.voltage.csv $(CHECK_FAULTS)/signoff/ir/
