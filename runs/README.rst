@@ -286,3 +286,53 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router); deck: default draw clean on ``chaco_cgra`` (seed 2: 56 M4.S.2 markers at the abstracts), M4.S.2 at the SRAM abstracts only on the six-stage macros (76, 66)
      - 9,989, 11,709 and 11,892 cells (50.26%, 50.24%, 50.28%)
      - `16_release_1_3.rst`
+   * - power revision, baseline: the released RTL and flow under the name ``chaco_cgra_s6_lp``, routed, sign-off power and IR
+     - 84bad8b
+     - GDS; ``power``, ``ir`` only, 64.765 mW, ``VDD`` 0.995%, ``VSS`` 0.720%
+     - +136.9
+     - 0
+     - 
+     - 
+     - 
+     - DEF equal to ``chaco_cgra_s6``'s but for the name
+     - `17_power_revision.rst`
+   * - power revision, gated clock nets rooted by a cell sized for the load, delay given back at the ``clk`` port
+     - e72e2f2
+     - GDS; ``power`` only, 60.445 mW
+     - +96.9 (flow)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `17_power_revision.rst`
+   * - power revision, placement regions for the stages and the operand network, with and without the gating below
+     - 3aed9d5
+     - GDS; ``power``, ``ir``: 61.746 mW without the gating, 57.396 and 56.765 mW with it (network region and none), ``VDD`` 1.012 to 1.020%; regions taken out (074cd65)
+     - +108.6, +80.5, +69.5 (flow)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `17_power_revision.rst`
+   * - power revision, shadow gate and exec registers without gates of their own
+     - 0db3304
+     - GDS; full sign-off: FAIL on ``drc`` (M4.S.2 at the abstracts) and ``record`` alone, 56.171 mW, ``VDD`` 0.976%; own checks pass but the drop-in check's late-arrival fault (mended in 09bdd99); drop-in check then fails on ``pclk`` 17.3 ps early
+     - +53.0
+     - 0
+     - +9.2 (FF)
+     - 
+     - 38 M4.S.2 markers at the abstracts
+     - 11,391 um2
+     - `17_power_revision.rst`
+   * - power revision with the ``pclk`` target, sign-off with ``--record``
+     - 679aa61
+     - GDS; full sign-off: FAIL on ``drc`` alone before the pending row, 56.258 mW, ``VDD`` 0.976%, ``VSS`` 0.540%
+     - +56.6
+     - 0
+     - +9.7 (FF, func and shift)
+     - 
+     - 0 (router); 38 M4.S.2 markers at the abstracts
+     - 11,386 um2 (49.44%)
+     - `17_power_revision.rst`
