@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it, and the revised plan was reviewed again in the same way. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the review of the revised plan. DR-24 to DR-26 come from the review of the plan for the six-stage derivative ``chaco_cgra_s6``, and DR-27 to DR-31 from the review of the plan for its speed grade ``chaco_cgra_s6_1g``. Every fix stands in 'Specification', 'Interface' or 'Convolution mapping'. Bench runs are named as in 'Verification'.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it, and the revised plan was reviewed again in the same way. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the review of the revised plan. DR-24 to DR-26 come from the review of the plan for the six-stage derivative ``chaco_cgra_s6``, DR-27 to DR-31 from the review of the plan for its speed grade ``chaco_cgra_s6_1g``, and DR-32 to DR-34 from the review of the plan for its power revision ``chaco_cgra_s6_lp``. Every fix stands in 'Specification', 'Interface' or 'Convolution mapping'. Bench runs are named as in 'Verification'.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,18 @@ The move from six stages to five and from a U with turned SRAMs to upright ones 
      - Nothing shows that the grade behaves as ``chaco_cgra_s6`` at its ports in every cycle. The locked bench waits on handshakes and does not bound every latency, so an ``rvalid`` or ``bvalid`` a cycle late still passes, and a proof register by register does not apply where logic crosses a register.
      - A check of the project's own runs every bench run on both macros at the same period, records every port in every cycle and compares the records. It fails on a grade with one cycle of added latency at a port. The grade keeps every register of the released unit in place, and the changed unit is proved equivalent to the released one.
      - ``make LEVEL=chaco_cgra_s6_1g check-port-record`` over the twelve runs and its planted fault; ``make LEVEL=chaco_cgra_s6_1g equiv-units``
+   * - DR-32
+     - high
+     - The clock steps of the first plan for the power revision save about 4 mW at most, because the internal power of every clock buffer is 6.30 mW and most of the clock nets' switching charges clock gate and flop pins that stay whatever drives them. The plan missed 2,001 registers with synchronous reset and enable that synthesis never gated (1,392 configuration shadows, 1.48 mW, clocked in every cycle though written only over APB) and 486 inferred gates behind the stage gates that pass 99% of their edges (0.89 mW), so it reached about 60 mW, not 58.0.
+     - A budget for each step from sign-off's instance power by part. The configuration shadows take their clock through a gate whose enable holds the reset, so the gate is open in reset. The exec unit's pipeline registers get no gate of their own in synthesis.
+     - sign-off ``power`` of each step, by part against release 1.1's, in run record 'Power revision'; the register clock gate check and its planted fault
+   * - DR-33
+     - medium
+     - The drop-in claim covered only LEF pins and supply pins. The SoC balances ``clk`` against the block's insertion delay without adding delay at the top, and the smaller roots of the gated clock nets shorten it. Moving a stage's logic beside its SRAM also moves current to where release 1.1's worst drops lie.
+     - Every tree's root is sized for its load, and buffers at the clock ports give back the delay to the released trees' mean arrival. A check of the project's own holds the revision to ``chaco_cgra_s6``: pins and supply pins shape for shape, outline and SRAM places, the mean and reference register arrivals within 10 ps at SS and FF, and each rail's IR drop no higher. ``ir_drop_pct`` is at most 1.00 in the locked limits.
+     - ``make LEVEL=chaco_cgra_s6_lp check-dropin`` and ``check-dropin-bad``; sign-off ``ir`` and the goal
+   * - DR-34
+     - medium
+     - Judging a step at placement or after the clock tree misses what it does to wires: sign-off extracts the routed wires, and a placed layout has none of the clock buffers.
+     - Each step is judged by sign-off's power on a routed layout against release 1.1's routed instance table, part by part.
+     - the tables of run record 'Power revision'

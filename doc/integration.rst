@@ -1,9 +1,9 @@
 Integration
 ===========
 
-Chaco-CGRA is delivered as three flat ASAP7 hard macros. ``chaco_cgra`` has five stages and five 256x128 SRAMs and is release 1.0. ``chaco_cgra_s6`` has six stages and six SRAMs. Its top module is a port-for-port wrapper that instantiates ``chaco_cgra`` with ``STAGE_COUNT`` set to 6 under the instance ``u_core``. ``chaco_cgra_s6_1g`` is the speed grade of ``chaco_cgra_s6``, the six-stage block closed at a ``clk`` period of 1.000 ns (1.0 GHz) instead of 1.176 ns. Its top module is a wrapper of the same kind, with ``chaco_cgra`` at ``STAGE_COUNT`` 6 under ``u_core``, so every instance path is the same. Its execution unit has the module name, ports, registers and latencies of the released unit and differs only in the logic between the registers ('Specification', section 'Speed grade'). With the same clocks, its ports behave as those of ``chaco_cgra_s6`` in every cycle (project check ``port_record``). All three macros have the same ports, pin order, clocks, modes, register map and port budgets, and their cell, library and GDS top cell names differ, so all three can sit in one SoC library.
+Chaco-CGRA is delivered as four flat ASAP7 hard macros. ``chaco_cgra`` has five stages and five 256x128 SRAMs and is release 1.0. ``chaco_cgra_s6`` has six stages and six SRAMs. Its top module is a port-for-port wrapper that instantiates ``chaco_cgra`` with ``STAGE_COUNT`` set to 6 under the instance ``u_core``. ``chaco_cgra_s6_1g`` is the speed grade of ``chaco_cgra_s6``, the six-stage block closed at a ``clk`` period of 1.000 ns (1.0 GHz) instead of 1.176 ns. Its top module is a wrapper of the same kind, with ``chaco_cgra`` at ``STAGE_COUNT`` 6 under ``u_core``, so every instance path is the same. Its execution unit has the module name, ports, registers and latencies of the released unit and differs only in the logic between the registers ('Specification', section 'Speed grade'). With the same clocks, its ports behave as those of ``chaco_cgra_s6`` in every cycle (project check ``port_record``). ``chaco_cgra_s6_lp`` is the power revision of ``chaco_cgra_s6``, a wrapper of the same kind at 850 MHz, whose stage configuration clocks its shadows through a gate of their own. It draws less power and is a drop-in replacement for ``chaco_cgra_s6``: the same function at every port in every cycle, the same outline, pins, supply pins and SRAM places, the same clock arrival within 10 ps, and no more IR drop on either rail (section 'Power revision in place of the six-stage block'). All four macros have the same ports, pin order, clocks, modes, register map and port budgets, and their cell, library and GDS top cell names differ, so all four can sit in one SoC library.
 
-Software reads the stage count in ``INFO[3:0]``, which reads 5 on ``chaco_cgra`` and 6 on both six-stage macros. ``INFO`` holds only the stage count and the threads per stage ('Interface', section 'Register map'), and no other register tells the grade from ``chaco_cgra_s6``. Software that must know which of the two is fitted has to learn it from the SoC.
+Software reads the stage count in ``INFO[3:0]``, which reads 5 on ``chaco_cgra`` and 6 on both six-stage macros. ``INFO`` holds only the stage count and the threads per stage ('Interface', section 'Register map'), and no other register tells the grade or the power revision from ``chaco_cgra_s6``. Software that must know which is fitted has to learn it from the SoC.
 
 The SoC carries two arrays beside its application cores. Each array is configured by the host over APB and loaded and drained by the SoC's DMA engine over its AXI4 slave, with the interconnect bridge abutting the south edge. Ports, registers and the behaviour at the ports are specified in 'Interface', and the design in 'Specification'.
 
@@ -561,10 +561,60 @@ The handed-off SPEF is the layout's own extraction, with one set of rules for ev
 
 The grade's column is ``make LEVEL=chaco_cgra_s6_1g measure-handoff-spef`` on the grade's layout (flow commit 18c0d39) against the extraction of its sign-off (run record 'Speed grade').
 
+Power revision in place of the six-stage block
+----------------------------------------------
+
+An SoC fits ``chaco_cgra_s6_lp`` in the place of ``chaco_cgra_s6`` with no other change. The project's drop-in check holds the revision's LEF pins and M9 supply pins to those of ``chaco_cgra_s6`` shape for shape, and its outline and the six SRAMs' places and orientations to the same. The SoC balances ``clk`` against the block's insertion delay without adding delay at the top, so the revision's smaller clock roots are paid back at its clock ports, and the check holds the mean register arrival and each clock's reference register of the port budgets, late and early, to within 10 ps of release 1.1's at SS and FF. The SoC's share of the 2% drop budget that it reserved for ``chaco_cgra_s6`` still holds, because the revision drops less on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``chaco_cgra_s6``, release 1.1
+     - ``chaco_cgra_s6_lp``
+   * - power on the workload at TT (estimate)
+     - 64.77 mW (64.74 mW as release 1.1 recorded it)
+     - 56.26 mW
+   * - of which the block's own cells, the clock network, the SRAMs
+     - 28.74 mW, 13.0 mW, 36.0 mW
+     - 20.25 mW, 6.33 mW, 36.0 mW
+   * - static IR drop, ``VSS``
+     - 0.72% (5.04 mV), at a clock buffer east of the SRAM of stage 3
+     - 0.54% (3.78 mV), at the SRAM of stage 5
+   * - static IR drop, ``VDD``
+     - 1.00% (6.97 mV), at the SRAM of stage 4
+     - 0.98% (6.83 mV), at the SRAM of stage 4
+   * - mean arrival at the ``clk`` port registers, SS, TT, FF (sign-off ``clocks``)
+     - 301.5, 224.0, 180.3 ps
+     - 297.4, 221.6, 178.7 ps
+   * - mean arrival at the ``pclk`` port registers, SS, TT, FF (sign-off ``clocks``)
+     - 321.4, 235.1, 184.4 ps
+     - 321.8, 235.2, 184.6 ps
+   * - mean register arrival, late and early, SS (drop-in check)
+     - 310.1, 289.0 ps
+     - 305.2, 285.9 ps
+   * - mean register arrival, late and early, FF (drop-in check)
+     - 183.5, 173.0 ps
+     - 181.9, 172.6 ps
+   * - ``clk`` reference register, late and early, SS and FF (drop-in check)
+     - 309.1, 290.1 ps; 182.9, 173.6 ps
+     - 306.6, 284.3 ps; 183.0, 171.9 ps
+   * - ``pclk`` reference register, late and early, SS and FF (drop-in check)
+     - 328.2, 315.3 ps; 187.6, 181.9 ps
+     - 329.5, 315.5 ps; 187.7, 181.5 ps
+   * - insertion of all ``clk`` sinks and skew, SS
+     - 258.1 to 325.3 ps, 67.1 ps
+     - 269.8 to 320.0 ps, 50.2 ps
+   * - insertion of all ``clk`` sinks and skew, FF
+     - 157.3 to 195.9 ps, 38.6 ps
+     - 162.0 to 191.7 ps, 29.6 ps
+
+The power is sign-off's ``power`` check at TT with the activity of the sustained convolution, an estimate as for the other macros. The drop-in check's arrivals come from the project's clock insertion check on both routed layouts, with the flow's extraction and no derate, and the sign-off means from the sign-off ``clocks`` check; the latter differ from the former in their derates. The figures of ``chaco_cgra_s6`` come from its release 1.1 layout, which every later release rebuilt byte for byte, and those of the revision from its layout at flow commit 679aa61 (run record 'Power revision').
+
 Hand-off set
 ------------
 
-``make handoff`` collects the views of one macro in ``build/L/handoff``. ``make handoff`` fills ``build/chaco_cgra/handoff``, ``make LEVEL=chaco_cgra_s6 handoff`` fills ``build/chaco_cgra_s6/handoff``, and ``make LEVEL=chaco_cgra_s6_1g handoff`` fills ``build/chaco_cgra_s6_1g/handoff``. A manifest gives each file's sha256, the commit that built it and the last line of each report. The target takes the reports that ``make signoff`` left and runs a check again only for a missing or outdated report. A report that does not end in ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check. The GDS is written without time stamps, so a rebuild of the same commit gives the same checksums.
+``make handoff`` collects the views of one macro in ``build/L/handoff``. ``make handoff`` fills ``build/chaco_cgra/handoff``, ``make LEVEL=chaco_cgra_s6 handoff`` fills ``build/chaco_cgra_s6/handoff``, and so on for ``chaco_cgra_s6_1g`` and ``chaco_cgra_s6_lp``. A manifest gives each file's sha256, the commit that built it and the last line of each report. The target takes the reports that ``make signoff`` left and runs a check again only for a missing or outdated report. A report that does not end in ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check. The GDS is written without time stamps, so a rebuild of the same commit gives the same checksums.
 
 .. list-table::
    :header-rows: 1

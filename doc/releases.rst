@@ -1,6 +1,32 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds the power revision ``chaco_cgra_s6_lp`` beside the three macros of release 1.3, which do not change: their layouts are those of release 1.3, byte for byte. It is commit b4d2a3e, and the commits after it hold only records, report excerpts and notes. Its release run, ``make signoff`` and ``make handoff`` of the four macros on a clean clone, is recorded in run record 'Release 1.4'.
+
+The revision is a drop-in replacement for ``chaco_cgra_s6``. It has the same function at every port in every cycle, the same outline, pins, supply pins and SRAM places, the clock arrival within 10 ps, and no higher IR drop on either rail, and it draws 56.26 mW on the workload at 850 MHz against 64.77 mW. 'Integration' gives its power, arrivals and drops beside release 1.1's.
+
+Changes since release 1.3:
+
+- The tree builder sizes the root of every clock tree for its load on the revision, where each gated clock net had started with the trunk's ``BUFx24``, and buffers at the clock ports give back the delay to the released trees' mean arrivals (4.32 mW).
+- The revision's configuration shadows are clocked through a gate that opens on a configuration write and in reset, and its exec unit's pipeline registers get no clock gate of their own behind the stage gate, where 486 such gates passed 99% of their edges (4.27 mW with the shadows).
+- A check of the project's own holds the revision to ``chaco_cgra_s6`` as its drop-in replacement (``make check-dropin``), and a bound check holds the shadow gate open in reset (``register_gates``), each with its bad inputs in the faults.
+- ``scripts/power_parts.py`` groups sign-off's instance power by part against a baseline run.
+- The unit proofs read the released modules that a unit instantiates, and the report excerpts take the list of own checks from ``signoff/checks.mk``.
+- The clock insertion check also reports the mean register arrival and each clock's reference register of the port budgets.
+
+Tried and not kept: regions that held each stage's logic between its SRAM and the center, as 'Floorplan' asks, raised the revision's power by 0.6 to 1.2 mW and its ``VDD`` drop over release 1.1's (run record 'Power revision').
+
+Pending in 1.4: the tool row for M4.S.2 on each macro, the revision's included.
+
+Caveats of 1.4, beside those of the earlier releases below:
+
+- The revision's stages 1 to 3 lie partly in the south-west quarter of the die, as on ``chaco_cgra_s6``.
+- The memory ports' read copy and 218 registers with synchronous reset and enable on the free clock are clocked as released.
+- The power and IR figures of every macro are estimates, with a fixed SRAM power and no glitches.
+
 Release 1.3
 -----------
 

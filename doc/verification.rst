@@ -228,12 +228,12 @@ The last three stay survivors of the sign-off command's count, and the planted e
 Continuous integration
 ----------------------
 
-Every landing runs ``make ci`` (called by ``.ci/run``) for the three macros one after another: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL, and on the grade between its execution unit and the released one, at its outputs and register by register. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the locked limits themselves where they are present beside the checkout; where they are not, the check reports N/A and compares nothing.
+Every landing runs ``make ci`` (called by ``.ci/run``) for the four macros one after another: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL, and on the grade and the power revision between each unit of their own and the released one, at its outputs and register by register. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the locked limits themselves where they are present beside the checkout; where they are not, the check reports N/A and compares nothing.
 
 Project checks
 --------------
 
-These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the level and the key given here, joined by a slash (``chaco_cgra_s6_1g/handoff_views``), because keys with colons belong to the sign-off command. ``make signoff`` runs them all on the final layout (``make checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, ``gate_force`` held at 1 and at 0, an M4 shape planted 24 nm beyond a wire's end, a functional hand-off SDC whose ``clk`` period is 10 ps short, the FF view timed at SS, stage 4's clock gate with its test enable inverted at the cell, stage 1's SRAM chip enable reset to 1, the bridge's ``req_write`` left out of the ``pclk`` reset, and the bridge's link up before ``confirm`` falls. On the grade ``check-port-record-bad`` also runs, with ``axi_bvalid`` a ``clk`` cycle late and with ``apb_pready`` a ``pclk`` cycle late, and ``equiv-units-bad`` with one constant bit of the execution unit changed.
+These scripts cover what the sign-off command does not measure. A script that cannot run, or cannot read a report it needs, fails. A miss of one of them stands in ``signoff/pending`` under the level and the key given here, joined by a slash (``chaco_cgra_s6_1g/handoff_views``), because keys with colons belong to the sign-off command. ``make signoff`` runs them all on the final layout (``make checks``) and then ``check-faults``, which runs each once more on a bad input and passes only if each fails for the reason that it names: a scan netlist without a lockup latch, a four-state run whose ``presetn`` never acts, the placed layout's clock before the tree, every cell swapped to SLVT, 2 ns of extra uncertainty at the operand network, ``gate_force`` held at 1 and at 0, an M4 shape planted 24 nm beyond a wire's end, a functional hand-off SDC whose ``clk`` period is 10 ps short, the FF view timed at SS, stage 4's clock gate with its test enable inverted at the cell, stage 1's SRAM chip enable reset to 1, the bridge's ``req_write`` left out of the ``pclk`` reset, and the bridge's link up before ``confirm`` falls. On the grade and the power revision ``check-port-record-bad`` also runs, with ``axi_bvalid`` a ``clk`` cycle late and with ``apb_pready`` a ``pclk`` cycle late, and ``equiv-units-bad`` with a fault planted in each unit of their own. On the power revision ``check-faults`` also leaves the reset out of the shadow gate's enable for the register clock gate check, and ``check-dropin-bad`` runs the drop-in check on its four bad inputs.
 
 .. list-table::
    :header-rows: 1
@@ -288,11 +288,19 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - 5 ps
      - ``handoff_views``
    * - port record
-     - on a level with units of its own (the grade), runs every testbench run on that level and on ``chaco_cgra_s6`` at the level's period and one seed, with ``tb/port_recorder.sv`` bound into each top, which writes every port at each falling edge of ``clk`` and of ``pclk``, and compares the two records sample by sample; the bad inputs delay ``axi_bvalid`` by one ``clk`` cycle in a copy of the AXI slave, and the answer to a forwarded APB access (``apb_pready``) by one ``pclk`` cycle in a copy of the APB slave, and every testbench run still passes each
+     - on a level with units of its own (the grade, the power revision), runs every testbench run on that level and on ``chaco_cgra_s6`` at the level's period and one seed, with ``tb/port_recorder.sv`` bound into each top, which writes every port at each falling edge of ``clk`` and of ``pclk``, and compares the two records sample by sample; the bad inputs delay ``axi_bvalid`` by one ``clk`` cycle in a copy of the AXI slave, and the answer to a forwarded APB access (``apb_pready``) by one ``pclk`` cycle in a copy of the APB slave, and every testbench run still passes each
      - no differing sample, every run ``BENCH PASS`` on both
      - ``port_record``
+   * - register clock gates
+     - on the power revision, runs every testbench run on the RTL with ``tb/register_gate_check.sv``, which binds into the stage configuration the rule that the configuration shadows' clock gate is open after every ``clk`` edge with ``rst`` asserted; the bad input leaves the reset out of the gate's enable
+     - no failure of the rule, every run ``BENCH PASS``
+     - ``register_gates``
+   * - drop-in
+     - on the power revision, against ``chaco_cgra_s6``: the LEF's pins and supply pins shape for shape, the outline and the six SRAMs' places and orientations in the final DEFs, the mean register arrival and both clocks' reference register arrivals, late and early, from the clock insertion check of each layout at SS and FF, and each rail's static IR drop of the revision's sign-off run against release 1.1's (``VSS`` 0.72%, ``VDD`` 1.00%); bad inputs move one LEF pin shape, mirror one SRAM, set the mean arrival at SS 11 ps after the reference's, and raise one ``VSS`` pin by 6 mV in the sign-off run's results
+     - equal shapes and places, 10 ps, no higher drop
+     - ``dropin``
    * - unit equivalence
-     - on a level with units of its own, synthesizes each (``rtl/L/NAME.sv``) alone and proves it equal to the released text (``rtl/NAME.sv``) with the equivalence tool (``make equiv-units``), twice: at the outputs with registers free, and register by register with registers paired by name; ``make equiv-units-bad`` changes one constant bit of the unit, and both proofs must find it different
+     - on a level with units of its own, synthesizes each (``rtl/L/NAME.sv``) beside the released modules that it may instantiate and proves it equal to the released text (``rtl/NAME.sv``) with the equivalence tool (``make equiv-units``), twice: at the outputs with registers free, and register by register with registers paired by name; ``make equiv-units-bad`` plants a fault in the unit (one constant bit of the grade's execution unit, the reset left out of the revision's shadow gate), and both proofs must find it different
      - a proof; an unfinished one fails
      - ``equiv_units``
    * - floorplan check
@@ -305,7 +313,7 @@ Flat timing across a hierarchy does not apply, because the block is hardened fla
 Levels
 ~~~~~~
 
-The checks run for one macro at a time, the level named by ``LEVEL``: ``chaco_cgra`` (the default), the six-stage ``chaco_cgra_s6`` or its speed grade ``chaco_cgra_s6_1g``. Every path and name that a check reads is derived from the level, so a check of one macro never reads the other's files. For a level ``L`` they are:
+The checks run for one macro at a time, the level named by ``LEVEL``: ``chaco_cgra`` (the default), the six-stage ``chaco_cgra_s6``, its speed grade ``chaco_cgra_s6_1g`` or its power revision ``chaco_cgra_s6_lp``. Every path and name that a check reads is derived from the level, so a check of one macro never reads the other's files. For a level ``L`` they are:
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +322,11 @@ The checks run for one macro at a time, the level named by ``LEVEL``: ``chaco_cg
    * - input
      - file for level ``L``
    * - configuration and design description
-     - ``signoff/L.toml`` and the description that it names (``design.json``, ``designs/chaco_cgra_s6.json``, ``designs/chaco_cgra_s6_1g.json``)
+     - ``signoff/L.toml`` and the description that it names (``design.json``, ``designs/chaco_cgra_s6.json``, ``designs/chaco_cgra_s6_1g.json``, ``designs/chaco_cgra_s6_lp.json``)
    * - design top of the scan shift and four-state testbenches
      - ``L``, given to the simulator as the define ``DESIGN_TOP``
    * - testbench of the clock gating check
-     - the RTL, testbench files and top of the design description (``chaco_cgra_tb``, ``chaco_cgra_s6_tb``, ``chaco_cgra_s6_1g_tb``)
+     - the RTL, testbench files and top of the design description (``chaco_cgra_tb``, ``chaco_cgra_s6_tb``, ``chaco_cgra_s6_1g_tb``, ``chaco_cgra_s6_lp_tb``)
    * - synthesized netlist
      - ``build/L/synth/L.v``
    * - placed and final layout
