@@ -11,7 +11,9 @@ PORT_RECORD_PERIOD ?= $(shell $(CHECK_PYTHON) -c 'import json, sys; \
 PORT_RECORD_SEED ?= 1
 # each side simulates with the recorder bound into its top, so neither shares make's bench binary in
 # build/LEVEL/sim. a reference record is remade only when its sources, runs or period change
-PORT_RECORD_REFERENCE_WORK ?= build/$(PORT_RECORD_REFERENCE)/port_record
+# the reference side is simulated in a folder of the calling level, because levels at other periods read
+# the same reference and their make signoff may run side by side
+PORT_RECORD_REFERENCE_WORK ?= build/$(CHECK_LEVEL)/port_record_reference
 PORT_RECORD_WORK ?= build/$(CHECK_LEVEL)/port_record
 # RTL=OTHER simulates OTHER in place of the level's RTL file RTL (a bad input)
 PORT_RECORD_REPLACE ?=
