@@ -100,11 +100,15 @@ layout-views: $(foreach corner,slow typical fast,$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_
   $(foreach mode,func shift,$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_$(mode).sdc) $(LAYOUT_DIR)/$(LAYOUT_DESIGN).lef $(LAYOUT_DIR)/$(LAYOUT_DESIGN).spef
 layout-picture: $(LAYOUT_DIR)/6_place.png
 
-# floorplan and scan targets, held against the placed design and the stage count of the level's netlist
+# floorplan and scan targets, held against the placed design and the stage count of the level's netlist. a
+# level that replaces another in place keeps that level's core in place of its own at 46%
+FLOORPLAN_OUTLINE_OF_chaco_cgra_s6_lp := chaco_cgra_s6
+FLOORPLAN_OUTLINE_OF := $(FLOORPLAN_OUTLINE_OF_$(LAYOUT_DESIGN))
 check-floorplan: $(LAYOUT_DIR)/6_place.odb scripts/check_floorplan.py
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(LAYOUT_NETLIST) \
 	  --start $(LAYOUT_DIR)/5_scan_stitch.def --placed $(LAYOUT_DIR)/6_place.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  $(addprefix --outline-of ,$(FLOORPLAN_OUTLINE_OF)) \
 	  > $(CHECK_DIR)/floorplan.rpt; status=$$?; cat $(CHECK_DIR)/floorplan.rpt; exit $$status
 
 # the same check on the level's floorplan that breaks the targets must fail, and name each broken target
@@ -112,7 +116,8 @@ FLOORPLAN_BAD := tests/cases/floorplan_bad_$(LAYOUT_DESIGN).def
 check-floorplan-bad: scripts/check_floorplan.py $(FLOORPLAN_BAD) tests/cases/floorplan_bad.expect
 	@mkdir -p $(CHECK_DIR)
 	@$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(LAYOUT_NETLIST) --start $(FLOORPLAN_BAD) \
-	  --placed $(FLOORPLAN_BAD) $(addprefix --lef ,$(LAYOUT_LEFS)) > $(CHECK_DIR)/floorplan_bad.rpt 2>&1; \
+	  --placed $(FLOORPLAN_BAD) $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --outline-of ,$(FLOORPLAN_OUTLINE_OF)) \
+	  > $(CHECK_DIR)/floorplan_bad.rpt 2>&1; \
 	status=$$?; cat $(CHECK_DIR)/floorplan_bad.rpt; \
 	if [ $$status -eq 0 ]; then echo "the check passed a floorplan that breaks the targets"; exit 1; fi; \
 	for item in $$(grep -v '^#' tests/cases/floorplan_bad.expect); do \

@@ -211,7 +211,7 @@ def is_filler(master):
     return master.startswith(("TAPCELL", "FILLER", "DECAP"))
 
 
-def check_utilization(report, start, macros, settings):
+def check_utilization(report, start, macros, settings, outline_of=None):
     target = float(settings["start_utilization"])
     lx, ly, ux, uy = core_box(start)
     area = 0.0
@@ -221,8 +221,18 @@ def check_utilization(report, start, macros, settings):
         width, height = macros[entry["master"]]["size"]
         area += width * height
     utilization = area / ((ux - lx) * (uy - ly))
-    report.item("utilization", abs(utilization - target) <= 0.005,
-                "%.2f%% of a %.1f x %.1f um core at start, target %.0f%%" % (100 * utilization, ux - lx, uy - ly, 100 * target))
+    detail = "%.2f%% of a %.1f x %.1f um core at start" % (100 * utilization, ux - lx, uy - ly)
+    if outline_of:
+        # a drop-in replacement keeps the core of the level it replaces, which that level's netlist fixed at 46%
+        match = re.search(r"\b%s\s+\{([0-9.]+)\s+([0-9.]+)\}" % re.escape(outline_of), settings["core_sizes"])
+        if not match:
+            raise ValueError("no core size of %s in the settings" % outline_of)
+        width, height = float(match.group(1)), float(match.group(2))
+        report.item("utilization", abs(ux - lx - width) < 0.001 and abs(uy - ly - height) < 0.001,
+                    "%s, the core of %s (%.3f x %.3f um), whose own netlist started at %.0f%%"
+                    % (detail, outline_of, width, height, 100 * target))
+    else:
+        report.item("utilization", abs(utilization - target) <= 0.005, "%s, target %.0f%%" % (detail, 100 * target))
     ratio = max(ux - lx, uy - ly) / min(ux - lx, uy - ly)
     report.item("aspect", ratio <= float(settings["max_aspect"]) + 1e-6, "%.3f:1, limit %s:1" % (ratio, settings["max_aspect"]))
 
@@ -503,6 +513,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--netlist", required=True, help="the level's netlist, whose SRAM count is the stage count")
+    parser.add_argument("--outline-of", help="the level that this one replaces in place, whose core it keeps")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
@@ -521,7 +532,7 @@ def main():
         print("FAIL inputs: %s" % error)
         return 2
     report = Report()
-    for check in (lambda: check_utilization(report, start, macros, settings),
+    for check in (lambda: check_utilization(report, start, macros, settings, args.outline_of),
                   lambda: check_macros(report, placed, macros, settings, stages),
                   lambda: check_pins(report, placed, settings),
                   lambda: check_layers(report, placed, settings),
