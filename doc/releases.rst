@@ -4,7 +4,7 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 adds the power revision ``chaco_cgra_s6_lp`` beside the three macros of release 1.3, which do not change: their layouts are those of release 1.3, byte for byte. It is commit b4d2a3e, and the commits after it hold only records, report excerpts and notes. Its release run, ``make signoff`` and ``make handoff`` of the four macros on a clean clone, is recorded in run record 'Release 1.4'.
+Release 1.4 adds the power revision ``chaco_cgra_s6_lp`` beside the three macros of release 1.3, which do not change: their layouts are those of release 1.3, byte for byte. It is commit 5914ed5, and the commits after it hold only records, report excerpts and notes. Its release run, ``make signoff`` and ``make handoff`` of the four macros on a clean clone, is recorded in run record 'Release 1.4'.
 
 The revision is a drop-in replacement for ``chaco_cgra_s6``. It has the same function at every port in every cycle, the same outline, pins, supply pins and SRAM places, the clock arrival within 10 ps, and no higher IR drop on either rail, and it draws 56.26 mW on the workload at 850 MHz against 64.77 mW. 'Integration' gives its power, arrivals and drops beside release 1.1's.
 
@@ -16,6 +16,8 @@ Changes since release 1.3:
 - ``scripts/power_parts.py`` groups sign-off's instance power by part against a baseline run.
 - The unit proofs read the released modules that a unit instantiates, and the report excerpts take the list of own checks from ``signoff/checks.mk``.
 - The clock insertion check also reports the mean register arrival and each clock's reference register of the port budgets.
+- The port record check simulates its reference side in a folder of the calling level, so that the grade's and the revision's ``make signoff`` can run side by side.
+- The floorplan check holds a level that replaces another in place to that level's core, where the 46% rule would call for a larger one: the revision starts at 46.57% in the six-stage core.
 
 Tried and not kept: regions that held each stage's logic between its SRAM and the center, as 'Floorplan' asks, raised the revision's power by 0.6 to 1.2 mW and its ``VDD`` drop over release 1.1's (run record 'Power revision').
 
