@@ -336,3 +336,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router); 38 M4.S.2 markers at the abstracts
      - 11,386 um2 (49.44%)
      - `17_power_revision.rst`
+   * - release 1.4: make signoff and make handoff of the four macros on a clean clone
+     - 5914ed5 (runs at b4d2a3e and 37bd512)
+     - ``chaco_cgra`` sign-off PASS; the six-stage macros and the power revision sign-off OPEN on the pending M4.S.2 row alone; every own check and fault passes, the revision's drop-in, register gate and port record checks among them; released layouts equal to release 1.3's
+     - +90.5, +136.9, +47.0, +56.6
+     - 0
+     - +10.1, +10.4, +10.3, +9.7 (FF, func and shift)
+     - 
+     - 0 (router); deck: default draw clean on ``chaco_cgra``, M4.S.2 at the SRAM abstracts only on the six-stage macros (76, 66, 38)
+     - 9,989, 11,709, 11,892 and 11,386 um2 of cells (50.26%, 50.24%, 50.28%, 49.44%)
+     - `18_release_1_4.rst`
