@@ -35,6 +35,16 @@ def microns(text):
 
 # lef abstract
 
+def read_shape(line, words, layer, shapes, where):
+    """A LAYER or RECT line of a pin's port or of the obstructions: the layer in force after it."""
+    if re.fullmatch(r"LAYER \S+ ;", line):
+        return words[1]
+    if re.fullmatch(r"RECT( -?[0-9.]+){4} ;", line) and layer:
+        shapes.append((layer,) + tuple(microns(value) for value in words[1:]))
+        return layer
+    raise Unreadable(f"unparsed line {where}: {line}")
+
+
 def read_lef(path):
     """The macro's size, foreign origin, pins and obstructions; every line of the file must be known."""
     if not os.path.exists(path):
@@ -73,12 +83,8 @@ def read_lef(path):
             if line == "END":
                 pin["ports"].append(sorted(port))
                 port = None
-            elif re.fullmatch(r"LAYER \S+ ;", line):
-                layer = words[1]
-            elif re.fullmatch(r"RECT( -?[0-9.]+){4} ;", line) and layer:
-                port.append((layer,) + tuple(microns(value) for value in words[1:]))
             else:
-                raise Unreadable(f"unparsed line {where}: {line}")
+                layer = read_shape(line, words, layer, port, where)
             continue
         if pin is not None:
             if line == f"END {pin['name']}":
@@ -96,12 +102,8 @@ def read_lef(path):
         if in_obs:
             if line == "END":
                 in_obs = False
-            elif re.fullmatch(r"LAYER \S+ ;", line):
-                layer = words[1]
-            elif re.fullmatch(r"RECT( -?[0-9.]+){4} ;", line) and layer:
-                obstructions.append((layer,) + tuple(microns(value) for value in words[1:]))
             else:
-                raise Unreadable(f"unparsed line {where}: {line}")
+                layer = read_shape(line, words, layer, obstructions, where)
             continue
         if re.fullmatch(r"CLASS \S+ ;", line):
             macro["class"] = words[1]
