@@ -36,22 +36,29 @@ proc mean_arrival {clock} {
   return $means
 }
 
-# clk port delay, given back to the released arrival
-if {[dict exists $clock_arrival_targets $design]} {
-  set target [dict get $clock_arrival_targets $design clk]
-  set clk_port_net [[$block findBTerm clk] getNet]
+# buffers at a clock port, one at a time, until the clock's mean register arrival at SS comes within
+# half a buffer of the target. returns the buffer count and the last mean by corner
+proc delay_port {clock target cell limit} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
   set previous ""
   set delays 0
   while {1} {
     estimate_parasitics -placement
-    set clk_mean [mean_arrival clk]
-    set gap [expr {[dict get $target slow] - [dict get $clk_mean slow]}]
+    set mean [mean_arrival $clock]
+    set gap [expr {$target - [dict get $mean slow]}]
     set step [expr {$previous eq "" ? 0 : $previous - $gap}]
-    if {$gap <= $step / 2.0 || $delays >= $clock_delay_limit} break
-    insert_buffer -buffer_cell $clock_delay_cell -net $clk_port_net -buffer_name clk_delay -net_name clk_delay
+    if {$gap <= $step / 2.0 || $delays >= $limit} break
+    insert_buffer -buffer_cell $cell -net $net -buffer_name ${clock}_delay -net_name ${clock}_delay
     incr delays
     set previous $gap
   }
+  return [list $delays $mean]
+}
+
+# clk port delay, given back to the released arrival
+if {[dict exists $clock_arrival_targets $design]} {
+  set target [dict get $clock_arrival_targets $design clk]
+  lassign [delay_port clk [dict get $target slow] $clock_delay_cell $clock_delay_limit] delays clk_mean
   puts [format "cts: clk delayed by %d buffers, mean arrival %.1f ps against %.1f ps at SS, %.1f against %.1f at FF" \
     $delays [dict get $clk_mean slow] [dict get $target slow] [dict get $clk_mean fast] [dict get $target fast]]
 }
@@ -65,19 +72,7 @@ set pclk_target [dict get $clk_mean slow]
 if {[dict exists $clock_arrival_targets $design pclk]} {
   set pclk_target [dict get $clock_arrival_targets $design pclk slow]
 }
-set pclk_port_net [[$block findBTerm pclk] getNet]
-set previous ""
-set delays 0
-while {1} {
-  estimate_parasitics -placement
-  set pclk_mean [mean_arrival pclk]
-  set gap [expr {$pclk_target - [dict get $pclk_mean slow]}]
-  set step [expr {$previous eq "" ? 0 : $previous - $gap}]
-  if {$gap <= $step / 2.0 || $delays >= $pclk_delay_limit} break
-  insert_buffer -buffer_cell $pclk_delay_cell -net $pclk_port_net -buffer_name pclk_delay -net_name pclk_delay
-  incr delays
-  set previous $gap
-}
+lassign [delay_port pclk $pclk_target $pclk_delay_cell $pclk_delay_limit] delays pclk_mean
 puts [format "cts: pclk delayed by %d buffers, mean arrival %.1f ps against %.1f ps of clk at SS, %.1f against %.1f at FF, target %.1f ps at SS" \
   $delays [dict get $pclk_mean slow] [dict get $clk_mean slow] [dict get $pclk_mean fast] [dict get $clk_mean fast] $pclk_target]
 
