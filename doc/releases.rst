@@ -21,7 +21,7 @@ Changes since release 1.3:
 
 Tried and not kept: regions that held each stage's logic between its SRAM and the center, as 'Floorplan' asks, raised the revision's power by 0.6 to 1.2 mW and its ``VDD`` drop over release 1.1's (run record 'Power revision').
 
-Pending in 1.4: the tool row for M4.S.2 on each macro, the revision's included.
+Pending in 1.4: the tool row for M4.S.2 on each six-stage macro, the revision's included. The row of ``chaco_cgra``, under which its default draw fails nothing, was taken out after the release run, so a draw of another seed on ``chaco_cgra`` fails on the SRAM abstracts' own shapes.
 
 Caveats of 1.4, beside those of the earlier releases below:
 
