@@ -254,7 +254,7 @@ set swept 1
 while {$swept} {
   set swept 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set out [[$inst findITerm Y] getNet]
     if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
     if {$out ne "NULL"} { odb::dbNet_destroy $out }

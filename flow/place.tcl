@@ -9,6 +9,12 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # timing-driven placement again, now with the chains in the netlist
 global_placement -timing_driven -density $place_density
 
+# spare cells for later metal-only changes, on the levels that take them
+if {$design in $spare_levels} {
+  source [file dirname [info script]]/spares.tcl
+  insert_spares
+}
+
 # every port that switches meets a buffer of its own
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

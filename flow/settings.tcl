@@ -138,3 +138,23 @@ set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 # the margin, and sign-off's extraction reads up to 4 ps less hold at FF than the
 # router's, so the last repair, on extracted wires, pads to the margin and 4 ps more
 set eco_hold_margin [expr {$hold_margin + 4}]
+
+# spare cells, on the levels named here, after global placement (flow/spares.tcl). the grid puts a
+# cluster every spare_grid_pitch um outside the SRAMs, so that every register lies within about
+# 15 um of one; each execution unit gets a denser group at the middle of its x1 and x2 registers.
+# the kit has no two-input multiplexer cell: AO22 with an inverter on the select stands in for one
+set spare_levels {chaco_cgra_s6_lp}
+set spare_grid_pitch 20.0
+set spare_macro_clearance 2.0
+set spare_group_width 4.0
+set spare_cluster {
+  INVx1_ASAP7_75t_L 3 BUFx2_ASAP7_75t_L 2 HB1xp67_ASAP7_75t_L 3 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3
+  AO21x1_ASAP7_75t_L 2 OA21x2_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
+}
+set spare_unit_group {
+  INVx1_ASAP7_75t_L 6 BUFx2_ASAP7_75t_L 6 HB1xp67_ASAP7_75t_L 6 NAND2x1_ASAP7_75t_L 6 NOR2x1_ASAP7_75t_L 6
+  AO21x1_ASAP7_75t_L 6 OA21x2_ASAP7_75t_L 6 XOR2x1_ASAP7_75t_L 6 AO22x1_ASAP7_75t_L 6
+}
+set spare_unit_registers {g_stage\\?\[(\d+)\\?\]\.u_stage\.u_exec\.(?:x1_a|x1_op|x2_int)\\?\[}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 12
