@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it, and the revised plan was reviewed again in the same way. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the review of the revised plan. DR-24 to DR-26 come from the review of the plan for the six-stage derivative ``chaco_cgra_s6``, DR-27 to DR-31 from the review of the plan for its speed grade ``chaco_cgra_s6_1g``, and DR-32 to DR-34 from the review of the plan for its power revision ``chaco_cgra_s6_lp``. Every fix stands in 'Specification', 'Interface' or 'Convolution mapping'. Bench runs are named as in 'Verification'.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it, and the revised plan was reviewed again in the same way. DR-1 to DR-13 come from the first review and DR-14 to DR-18 from the review of the revised plan. DR-24 to DR-26 come from the review of the plan for the six-stage derivative ``chaco_cgra_s6``, DR-27 to DR-31 from the review of the plan for its speed grade ``chaco_cgra_s6_1g``, DR-32 to DR-34 from the review of the plan for its power revision ``chaco_cgra_s6_lp``, and DR-35 to DR-39 from the review of the plan for the power revision's spare cells and its metal-only revision ``chaco_cgra_s6_lp_eco1``. Every fix stands in 'Specification', 'Interface' or 'Convolution mapping'. Bench runs are named as in 'Verification'.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,28 @@ The move from six stages to five and from a U with turned SRAMs to upright ones 
      - Judging a step at placement or after the clock tree misses what it does to wires: sign-off extracts the routed wires, and a placed layout has none of the clock buffers.
      - Each step is judged by sign-off's power on a routed layout against release 1.1's routed instance table, part by part.
      - the tables of run record 'Power revision'
+   * - DR-35
+     - high
+     - The testbench checks ``INFO`` exactly right after reset in every run, and the six-stage ``ops`` run gives stage 4 thread 0 operation 11 on random integers and expects zero. On ``chaco_cgra_s6_lp_eco1`` every run would fail on ``INFO`` and ``ops`` on ``RELU``, while a change to the shared testbench, model or command files would break the released macros and the base.
+     - The released macros and the base run the testbench, model and command files as they stand. The ECO's test change is a patch that make applies to a copy. It expects ``REVISION`` 1 and ``RELU`` where ``ops`` expected zero, and adds the run ``relu`` on every stage and thread (integers and FP32 of both signs, -0, infinities and NaNs of both signs).
+     - the testbench and gate simulation of every macro and of ``chaco_cgra_s6_lp_eco1``, run ``relu`` included
+   * - DR-36
+     - high
+     - The ECO's port record was to compare only the runs that neither issue operation 11 nor read ``INFO``. Every run reads ``INFO``, so nothing would be compared and the planted faults (``axi_bvalid`` a ``clk`` cycle late, ``apb_pready`` a ``pclk`` cycle late) would pass. A new run would also break the check's rule that both sides ran the same runs.
+     - Every run but ``ops`` and ``relu`` is compared with ``chaco_cgra_s6`` in every cycle, with ``apb_prdata[11:8]`` left out only in the cycles that return ``INFO``. The planted faults still fail.
+     - the port record check of ``chaco_cgra_s6_lp_eco1`` and its two bad inputs
+   * - DR-37
+     - high
+     - In an ECO the router also moves neighbouring nets and clock trunks, whatever their wire type, and lowering the top layer on a routed database stops at the old guides. The clocks run on M4 to M7, and hold at FF in release 1.4 keeps only 1.7 ps over the 8 ps for flat timing, so an ordinary incremental route would change M5 to M7 and the clock wires and could move the clock arrivals and hold.
+     - Only the patch nets are routed, on M1 to M4, with every other net held as fixed wiring, and the result is spliced back into the base's routing. The sign-off ``frozen`` check starts from the base, lists the held layers and keeps the clock tree. Clock arrivals and hold are read again after the ECO.
+     - sign-off ``frozen`` (base layers, pins, outline, clock tree, held layers) and ``slack`` of ``chaco_cgra_s6_lp_eco1``; the drop-in check
+   * - DR-38
+     - high
+     - A plain grid of about 2% of the cells gives one or two AND-OR spares a cluster and only a handful within reach of one stage's ``x2_int`` registers, while a gate on each of their 32 inputs needs 192 such spares over six stages, with stages 1 to 3 competing in the south-west quarter. Distant spares would lengthen paths into ``x2_int``, among the tight paths of release 1.1.
+     - The patch's smallest form was found in the base netlist first. In each stage the execution unit's shared ``PASS`` select is replaced by its OR with operation 11 and not ``A[31]``, two spares a stage (an OA21 and an AO21), and bit 8 of ``INFO`` takes one OR (a NOR2 and an inverter), 14 spares in all. Beside the grid of 74 clusters of 20, each stage has a group of 54 spares next to its execution unit's x1 and x2 registers, six of each of the nine types, hold delay cells included.
+     - the ECO's record of the patch (spares used by type and distance) and setup at SS on the patched paths
+   * - DR-39
+     - high
+     - One level for both base and ECO breaks the build. The top, configuration, build folder and design description follow ``LEVEL``, the unit proofs take every RTL file of the level, and synthesis of the patched RTL would rebuild the base from it too and overwrite the ECO's own start.
+     - The base keeps the level ``chaco_cgra_s6_lp`` and its RTL and scripts as they stand once frozen. The ECO has a configuration of its own, ``chaco_cgra_s6_lp_eco1``, with its own build and sign-off folders and list of synthesis files, and the base's database as its ``frozen`` start. Its top module is kept apart from the level name, and its RTL and test change are patches applied to a copy.
+     - ``make LEVEL=chaco_cgra_s6_lp signoff`` and ``make LEVEL=chaco_cgra_s6_lp_eco1 signoff`` in one clean clone

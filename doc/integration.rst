@@ -1,9 +1,9 @@
 Integration
 ===========
 
-Chaco-CGRA is delivered as four flat ASAP7 hard macros. ``chaco_cgra`` has five stages and five 256x128 SRAMs and is release 1.0. ``chaco_cgra_s6`` has six stages and six SRAMs. Its top module is a port-for-port wrapper that instantiates ``chaco_cgra`` with ``STAGE_COUNT`` set to 6 under the instance ``u_core``. ``chaco_cgra_s6_1g`` is the speed grade of ``chaco_cgra_s6``, the six-stage block closed at a ``clk`` period of 1.000 ns (1.0 GHz) instead of 1.176 ns. Its top module is a wrapper of the same kind, with ``chaco_cgra`` at ``STAGE_COUNT`` 6 under ``u_core``, so every instance path is the same. Its execution unit has the module name, ports, registers and latencies of the released unit and differs only in the logic between the registers ('Specification', section 'Speed grade'). With the same clocks, its ports behave as those of ``chaco_cgra_s6`` in every cycle (project check ``port_record``). ``chaco_cgra_s6_lp`` is the power revision of ``chaco_cgra_s6``, a wrapper of the same kind at 850 MHz, whose stage configuration clocks its shadows through a gate of their own. It draws less power and is a drop-in replacement for ``chaco_cgra_s6``: the same function at every port in every cycle, the same outline, pins, supply pins and SRAM places, the same clock arrival within 10 ps, and no more IR drop on either rail (section 'Power revision in place of the six-stage block'). All four macros have the same ports, pin order, clocks, modes, register map and port budgets, and their cell, library and GDS top cell names differ, so all four can sit in one SoC library.
+Chaco-CGRA is delivered as four flat ASAP7 hard macros. ``chaco_cgra`` has five stages and five 256x128 SRAMs and is release 1.0. ``chaco_cgra_s6`` has six stages and six SRAMs. Its top module is a port-for-port wrapper that instantiates ``chaco_cgra`` with ``STAGE_COUNT`` set to 6 under the instance ``u_core``. ``chaco_cgra_s6_1g`` is the speed grade of ``chaco_cgra_s6``, the six-stage block closed at a ``clk`` period of 1.000 ns (1.0 GHz) instead of 1.176 ns. Its top module is a wrapper of the same kind, with ``chaco_cgra`` at ``STAGE_COUNT`` 6 under ``u_core``, so every instance path is the same. Its execution unit has the module name, ports, registers and latencies of the released unit and differs only in the logic between the registers ('Specification', section 'Speed grade'). With the same clocks, its ports behave as those of ``chaco_cgra_s6`` in every cycle (project check ``port_record``). ``chaco_cgra_s6_lp`` is the power revision of ``chaco_cgra_s6``, a wrapper of the same kind at 850 MHz, whose stage configuration clocks its shadows through a gate of their own. It draws less power and is a drop-in replacement for ``chaco_cgra_s6``: the same function at every port in every cycle, the same outline, pins, supply pins and SRAM places, the same clock arrival within 10 ps, and no more IR drop on either rail (section 'Power revision in place of the six-stage block'). ``chaco_cgra_s6_lp_eco1`` is a metal-only revision of the power revision that keeps its cell, LEF and place and adds one operation (section 'Metal-only revision of the power revision'). All four macros have the same ports, pin order, clocks, modes, register map and port budgets, and their cell, library and GDS top cell names differ, so all four can sit in one SoC library.
 
-Software reads the stage count in ``INFO[3:0]``, which reads 5 on ``chaco_cgra`` and 6 on both six-stage macros. ``INFO`` holds only the stage count and the threads per stage ('Interface', section 'Register map'), and no other register tells the grade or the power revision from ``chaco_cgra_s6``. Software that must know which is fitted has to learn it from the SoC.
+Software reads the stage count in ``INFO[3:0]``, which reads 5 on ``chaco_cgra`` and 6 on the six-stage macros, and the revision in ``INFO[11:8]`` (``REVISION``), which reads 1 on ``chaco_cgra_s6_lp_eco1`` and 0 on every other macro ('Interface', section 'Register map'). These bits read 0 as unused bits on every earlier release as well. No register tells the grade or the power revision from ``chaco_cgra_s6``, so software that must know which of these is fitted has to learn it from the SoC.
 
 The SoC carries two arrays beside its application cores. Each array is configured by the host over APB and loaded and drained by the SoC's DMA engine over its AXI4 slave, with the interconnect bridge abutting the south edge. Ports, registers and the behaviour at the ports are specified in 'Interface', and the design in 'Specification'.
 
@@ -610,6 +610,72 @@ An SoC fits ``chaco_cgra_s6_lp`` in the place of ``chaco_cgra_s6`` with no other
      - 162.0 to 191.7 ps, 29.6 ps
 
 The power is sign-off's ``power`` check at TT with the activity of the sustained convolution, an estimate as for the other macros. The drop-in check's arrivals come from the project's clock insertion check on both routed layouts, with the flow's extraction and no derate, and the sign-off means from the sign-off ``clocks`` check; the latter differ from the former in their derates. The figures of ``chaco_cgra_s6`` come from its release 1.1 layout, which every later release rebuilt byte for byte, and those of the revision from its layout at flow commit 679aa61 (run record 'Power revision').
+
+Metal-only revision of the power revision
+-----------------------------------------
+
+After release 1.4 the power revision is laid out again with spare cells, as the base of a metal-only ECO. The base is release 1.4's RTL of ``chaco_cgra_s6_lp``, unchanged, through its flow with a spare cell step after global placement, and it keeps the function of release 1.4. ``chaco_cgra_s6_lp_eco1`` is made from the base by changing wires and vias alone, with the same cells in the same places. Its top module, GDS top cell and LEF cell stay ``chaco_cgra_s6_lp``, and its LEF, outline, pins and place are those of the base, so an SoC takes it into the place of ``chaco_cgra_s6_lp`` with no change to its netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``chaco_cgra_s6_lp``, the base
+     - ``chaco_cgra_s6_lp_eco1``
+   * - top module, GDS top cell, LEF cell
+     - ``chaco_cgra_s6_lp``
+     - ``chaco_cgra_s6_lp``
+   * - operation 11
+     - reserved, result zero
+     - ``RELU``, ``A`` when ``A[31]`` is 0, else +0
+   * - ``INFO[11:8]``, ``REVISION``
+     - 0
+     - 1
+
+Nothing else changes at any port, and operations 12 to 15 stay reserved ('Interface', section 'Operations'). On the released macros a ReLU after a convolution takes three operations in three stages (an arithmetic shift by 31, an XOR with an immediate of all ones, and an AND), and software must keep that form wherever ``REVISION`` reads 0, because operation 11 gives zero there.
+
+Only the base and ``chaco_cgra_s6_lp_eco1`` carry spare cells. ``chaco_cgra``, ``chaco_cgra_s6`` and ``chaco_cgra_s6_1g`` have none, so a change to their function needs every mask again. The base holds 1,804 spare cells in two sets:
+
+- a cluster of 20 every 20 um over the core outside the SRAMs, 74 clusters and 1,480 cells, with every register within 14.7 um of one
+- a group of 54 beside the x1 and x2 registers of each stage's execution unit, 324 cells, because a change lands most often in the datapath and its decode
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - in a group
+   * - ``INVx1``
+     - 3
+     - 6
+   * - ``BUFx2``
+     - 2
+     - 6
+   * - ``HB1xp67`` (hold delay)
+     - 3
+     - 6
+   * - ``NAND2x1``
+     - 3
+     - 6
+   * - ``NOR2x1``
+     - 3
+     - 6
+   * - ``AO21x1``
+     - 2
+     - 6
+   * - ``OA21x2``
+     - 2
+     - 6
+   * - ``XOR2x1``
+     - 1
+     - 6
+   * - ``AO22x1``
+     - 1
+     - 6
+
+The kit has no two-input multiplexer cell, so an ``AO22`` with an inverter stands in for one. Every spare has its inputs tied low through 356 ``TIELO`` cells and its outputs open, and is ``dont_touch``. No spare is a flop, so none is on a clock, the clock tree or a scan chain.
+
+Release 1.4's layout of the revision, without spare cells, stays buildable from its commit 5914ed5, and the figures in section 'Power revision in place of the six-stage block' are those of that layout.
 
 Hand-off set
 ------------

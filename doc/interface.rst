@@ -3,6 +3,8 @@ Interface
 
 Chaco-CGRA is seen from outside through one AXI4 slave for the local memories, one APB slave for configuration and control, two status outputs and the scan ports. This page gives everything that a testbench or a driver needs: the ports, the register map, the meaning of every configuration field, the memory map and the outcome wherever two requests meet on one address or resource. ``STAGE_COUNT`` is written S below (default 5, legal 4 to 7).
 
+Every macro has this interface. ``chaco_cgra_s6_lp_eco1`` is a metal-only revision of the power revision ``chaco_cgra_s6_lp`` and keeps its cell name. It differs from it in operation 11, which is ``RELU``, and in ``INFO.REVISION``, by which software tells the two apart.
+
 Ports
 -----
 
@@ -234,7 +236,10 @@ Operations
    * - 10
      - PASS
      - ``A``
-   * - 11 to 15
+   * - 11
+     - RELU where ``REVISION`` is 1, else reserved
+     - ``A`` when ``A[31]`` is 0, else +0; zero where ``REVISION`` is 0
+   * - 12 to 15
      - reserved
      - zero
 
@@ -246,6 +251,8 @@ For FMA the BF16 operands are the high half (bits 31 to 16) of A or B when ``HAL
 - A result that overflows is infinity of the result's sign.
 - The result is the canonical quiet NaN ``0x7FC00000`` when any input is a NaN, when infinity is multiplied by zero, and when infinities of opposite signs are added. Other infinite cases follow IEEE 754.
 - An exact zero sum is +0, unless the product and the addend are both zeros of negative sign, which gives -0.
+
+RELU tests the sign bit alone, so it serves FP32 and 32-bit integers alike. A negative value, -0 and a NaN with the sign bit set give +0, and a NaN without it is passed unchanged.
 
 Every operation has the same latency, eight cycles from the source registers to the stage's result register.
 
@@ -288,7 +295,7 @@ Global registers
    * - ``0x000``
      - ``INFO``
      - RO
-     - ``[3:0]`` S, ``[7:4]`` threads per stage (4)
+     - ``[3:0]`` S, ``[7:4]`` threads per stage (4), ``[11:8]`` REVISION, 1 on ``chaco_cgra_s6_lp_eco1`` and 0 on every other macro
    * - ``0x004``
      - ``START``
      - WO
@@ -309,6 +316,8 @@ Global registers
      - ``STAGE_ENABLE``
      - RW, shadow
      - ``[S-1:0]``, one bit a stage
+
+``INFO`` reads ``0x00000146`` on ``chaco_cgra_s6_lp_eco1``, ``0x00000046`` on the other six-stage macros and ``0x00000045`` on ``chaco_cgra``.
 
 Stage registers
 ~~~~~~~~~~~~~~~
