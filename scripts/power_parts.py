@@ -13,13 +13,14 @@ import json
 import re
 import sys
 
+import signoff_power
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|SDFH|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 MACRO = re.compile(r"^fakeram")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
-ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 # flops by the share of clk edges at their clock pin
 RATE_BINS = [(0.99, "every cycle"), (0.5, "half of the cycles or more"), (0.0, "fewer than half of the cycles")]
@@ -29,46 +30,6 @@ PASSING = 0.99
 
 def fail(message):
     sys.exit(f"power_parts: {message}")
-
-
-def read_instances(path):
-    power = {}
-    with open(path) as table:
-        header = table.readline().rstrip("\n").split("\t")
-        if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            fail(f"{path}: unexpected header {header}")
-        for number, line in enumerate(table, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6:
-                fail(f"{path}:{number}: {len(fields)} fields")
-            try:
-                values = [float(value) for value in fields[2:]]
-            except ValueError:
-                fail(f"{path}:{number}: not a number in {fields[2:]}")
-            power[fields[0]] = (fields[1], values)
-    if not power:
-        fail(f"{path}: no instances")
-    return power
-
-
-def read_activity(path):
-    toggles = {}
-    with open(path) as text:
-        for number, line in enumerate(text, 1):
-            line = line.rstrip("\n")
-            if not line:
-                continue
-            # the table ends where the run's own code to apply it begins
-            if line.startswith("foreach "):
-                break
-            match = ACTIVITY.match(line)
-            if not match:
-                fail(f"{path}:{number}: unparsed line")
-            name = re.sub(r"\\(.)", r"\1", match.group(1))
-            toggles[name] = float(match.group(2))
-    if "clk" not in toggles:
-        fail(f"{path}: no activity for the clk port")
-    return toggles
 
 
 def read_netlist(path):
@@ -104,8 +65,11 @@ def unit_of(name):
 
 def measure(run):
     """Parts of one sign-off run: {part: [cells, internal, switching, leakage, total]} in W, and a note."""
-    power = read_instances(f"{run}/power/instances.tsv")
-    toggles = read_activity(f"{run}/activity/activity.tcl")
+    try:
+        power = signoff_power.read_instances(f"{run}/power/instances.tsv")
+        toggles = signoff_power.read_activity(f"{run}/activity/activity.tcl")
+    except signoff_power.Unreadable as error:
+        fail(error)
     cells, drivers, loads, outputs, inputs = read_netlist(f"{run}/layout/final.v")
     try:
         figures = json.load(open(f"{run}/report.json"))["figures"]
