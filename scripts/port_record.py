@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import hashlib
 import itertools
 import json
 import os
 import re
+import string
 import subprocess
 import sys
 
@@ -20,6 +22,7 @@ sources.add_argument("--work", required=True)
 runs = steps.add_parser("runs")
 runs.add_argument("--design", required=True)
 runs.add_argument("--plusargs", nargs="*", default=[])
+runs.add_argument("--skip", nargs="*", default=[], help="bench runs left out, by their plusargs")
 runs.add_argument("--work", required=True)
 compare = steps.add_parser("compare")
 compare.add_argument("--name", required=True)
@@ -28,6 +31,14 @@ compare.add_argument("--level", nargs=3, required=True, metavar=("LEVEL", "DESIG
 compare.add_argument("--report", required=True)
 compare.add_argument("--status", type=int, default=0, help="exit status of the builds and runs")
 compare.add_argument("--log", default="the make log")
+compare.add_argument("--skip", nargs="*", default=[], help="bench runs left out, by their plusargs")
+compare.add_argument("--skip-reason", default="")
+compare.add_argument("--mask", nargs="*", default=[], help="PORT[MSB:LSB]: bits left out in the samples below")
+compare.add_argument("--mask-when", nargs="*", default=[], help="PORT=HEX: the samples that take the masked value")
+compare.add_argument("--mask-held-until", nargs="*", default=[],
+                     help="PORT=HEX: the masked bits stay left out after such a sample while the port keeps its value, "
+                          "up to the next sample that meets these")
+compare.add_argument("--mask-reason", default="")
 args = parser.parse_args()
 
 
@@ -69,7 +80,10 @@ if args.step == "sources":
     # the binary is rebuilt when the content of a source, a header or the simulator changes
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
     digest = [version.strip(), hashlib.md5(files_text.encode()).hexdigest() + "  files.f"]
-    for path in [line for line in lines if not line.startswith(("+", "-"))] + args.headers:
+    folders = (design.get("inc") or []) + (design["bench"].get("inc") or [])
+    headers = args.headers + sorted(os.path.join(folder, name) for folder in folders
+                                    for name in os.listdir(folder) if name.endswith((".svh", ".vh")))
+    for path in [line for line in lines if not line.startswith(("+", "-"))] + headers:
         with open(path, "rb") as handle:
             digest.append(hashlib.md5(handle.read()).hexdigest() + "  " + path)
     write_if_changed(os.path.join(args.work, "files.f"), files_text)
@@ -77,7 +91,7 @@ if args.step == "sources":
     sys.exit(0)
 
 if args.step == "runs":
-    runs = design["bench"]["plusargs"]
+    runs = [arguments for arguments in design["bench"]["plusargs"] if arguments not in args.skip]
     if not runs:
         sys.exit("port_record: the bench lists no runs")
     extra = " ".join(args.plusargs)
@@ -127,8 +141,70 @@ def parse(line, sample):
     return None
 
 
-def compare_records(reference_path, level_path, ports, names):
-    """returns (clk samples, pclk samples, differing samples, first difference, fault)"""
+# a masked field is PORT[MSB:LSB] and a term of a condition PORT=HEX
+def field(text):
+    match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", text)
+    if not match or int(match.group(2)) < int(match.group(3)):
+        sys.exit(f"port_record: not PORT[MSB:LSB]: {text}")
+    return match.group(1), int(match.group(2)), int(match.group(3))
+
+
+def term(text):
+    match = re.fullmatch(r"(\w+)=([0-9a-fA-F]+)", text)
+    if not match:
+        sys.exit(f"port_record: not PORT=HEX: {text}")
+    return match.group(1), int(match.group(2), 16)
+
+
+def bits(value):
+    return "".join(format(int(digit, 16), "04b") if digit in string.hexdigits else digit * 4 for digit in value)
+
+
+class Mask:
+    """the masked bits of one record, sample by sample"""
+
+    def __init__(self, fields, when, until, ports):
+        index = {port: number for number, port in enumerate(ports)}
+        self.fields = [(index[port], msb, lsb) for port, msb, lsb in fields]
+        self.when = [(index[port], value) for port, value in when]
+        self.until = [(index[port], value) for port, value in until]
+        self.held = None
+
+    @staticmethod
+    def meets(values, terms):
+        return all(all(digit in string.hexdigits for digit in values[number]) and int(values[number], 16) == value
+                   for number, value in terms)
+
+    # "answer" in a sample that meets the condition, "held" while the port keeps that sample's value,
+    # otherwise None
+    def step(self, values):
+        kept = [values[number] for number, _, _ in self.fields]
+        if self.meets(values, self.when):
+            self.held = kept
+            return "answer"
+        if not self.until or self.meets(values, self.until) or kept != self.held:
+            self.held = None
+            return None
+        return "held"
+
+    def apply(self, values):
+        values = list(values)
+        for number, msb, lsb in self.fields:
+            value = bits(values[number])
+            if msb >= len(value):
+                raise ValueError(f"bit {msb} is beyond the {len(value)} bits recorded")
+            values[number] = value[:len(value) - 1 - msb] + "-" * (msb - lsb + 1) + value[len(value) - lsb:]
+        return values
+
+
+def compare_records(reference_path, level_path, ports, names, mask=None):
+    """returns (clk samples, pclk samples, differing samples, first difference, fault, masked samples by kind)"""
+    masks = mask and [Mask(*mask, ports), Mask(*mask, ports)]
+    masked = collections.Counter()
+    return compare_samples(reference_path, level_path, ports, names, masks, masked) + (masked,)
+
+
+def compare_samples(reference_path, level_path, ports, names, masks, masked):
     sample = re.compile(r"p?clk \d+ \d+(?: [0-9a-fxz]+){%d}\n?" % len(ports))
     with open(reference_path) as reference, open(level_path) as level:
         for handle, name in ((reference, names[0]), (level, names[1])):
@@ -161,10 +237,22 @@ def compare_records(reference_path, level_path, ports, names):
                         f"the end lines ({' '.join(sample_a)}, {' '.join(sample_b)}) do not count the samples read"
                 continue
             counts[sample_a[0]] += 1
-            if sample_a[3:] != sample_b[3:]:
+            values_a, values_b = sample_a[3:], sample_b[3:]
+            if masks:
+                kinds = [mask.step(values) for mask, values in zip(masks, (values_a, values_b))]
+                if all(kinds):
+                    masked[kinds[0]] += 1
+                    if values_a != values_b:
+                        masked["hidden"] += 1
+                    try:
+                        values_a, values_b = masks[0].apply(values_a), masks[1].apply(values_b)
+                    except ValueError as error:
+                        return counts["clk"], counts["pclk"], differing, first, f"line {number}: the mask: {error}"
+            if values_a != values_b:
                 differing += 1
                 if first is None:
-                    ports_differing = [(port, a, b) for port, a, b in zip(ports, sample_a[3:], sample_b[3:]) if a != b]
+                    ports_differing = [(port, a, b) for port, a, b, masked_a, masked_b in
+                                       zip(ports, sample_a[3:], sample_b[3:], values_a, values_b) if masked_a != masked_b]
                     first = f"clk cycle {sample_a[1]} (pclk cycle {sample_a[2]}, sampled on {sample_a[0]}): " + "; ".join(
                         f"{port} {names[0]} {a}, {names[1]} {b}" for port, a, b in ports_differing)
         if not ended:
@@ -193,20 +281,58 @@ except OSError:
     runs = []
     faults.append("no run list: the preparation failed")
 
-lines = [f"# {args.name}: every port of {level} against {reference_level}, sample by sample at the falling edge of clk and of pclk, in every bench run",
-         "", f"{'run':<64} {'bench':<11} {'clk':>8} {'pclk':>6} {'differ':>8}"]
+notes = []
+if args.skip:
+    benches = {}
+    for name, path in zip(names, (reference_design, level_design)):
+        with open(path) as handle:
+            benches[name] = json.load(handle)["bench"]["plusargs"]
+    where = []
+    for arguments in args.skip:
+        found = [name for name in names if arguments in benches[name]]
+        if not found:
+            faults.append(f"{arguments} is left out but is a run of neither bench")
+        where.append(f"{arguments} (" + ("both benches" if len(found) == 2 else
+                                          f"the bench of {found[0]} alone" if found else "neither bench") + ")")
+    notes.append("left out: " + ", ".join(where) + (f", because {args.skip_reason}" if args.skip_reason else ""))
+
+mask = None
+if args.mask:
+    fields = [field(text) for text in args.mask]
+    when = [term(text) for text in args.mask_when]
+    until = [term(text) for text in args.mask_held_until]
+    unknown = sorted({port for port, *_ in fields + when + until} - set(ports))
+    if not when:
+        faults.append("a mask without the condition of its samples")
+    elif unknown:
+        faults.append("the mask names ports that the block lacks: " + " ".join(unknown))
+    else:
+        mask = (fields, when, until)
+    notes.append(f"masked: {' '.join(args.mask)} in the samples with {' '.join(args.mask_when)} on both sides" +
+                 (f", and in the samples after one while the port keeps its value, up to the next with "
+                  f"{' '.join(args.mask_held_until)}" if until else "") +
+                 (f", because {args.mask_reason}" if args.mask_reason else ""))
+
+lines = [f"# {args.name}: every port of {level} against {reference_level}, sample by sample at the falling edge of clk and of pclk, in every bench run" +
+         (" but those left out" if args.skip else "")]
+lines += notes
+lines += ["", f"{'run':<64} {'bench':<11} {'clk':>8} {'pclk':>6} {'differ':>8}" + (f" {'masked':>8}" if args.mask else "")]
 total_clk = total_pclk = 0
+total_masked = collections.Counter()
 for folder, arguments in runs:
     verdicts = [bench_verdict(os.path.join(work, folder)) for work in (reference_work, level_work)]
     paths = [os.path.join(work, folder, "record.txt") for work in (reference_work, level_work)]
     clk = pclk = differing = 0
     first = fault = None
+    masked = collections.Counter()
     missing = [name for name, path in zip(names, paths) if not os.path.exists(path)]
     if missing:
         fault = "no record of " + " and ".join(missing)
     elif ports:
-        clk, pclk, differing, first, fault = compare_records(*paths, ports, names)
-    lines.append(f"{arguments:<64} {'/'.join(verdicts):<11} {clk:>8} {pclk:>6} {differing:>8}")
+        clk, pclk, differing, first, fault, masked = compare_records(*paths, ports, names, mask)
+    lines.append(f"{arguments:<64} {'/'.join(verdicts):<11} {clk:>8} {pclk:>6} {differing:>8}" +
+                 (f" {masked['answer'] + masked['held']:>8}" if args.mask else ""))
+    total_masked += masked
     for name, verdict in zip(names, verdicts):
         if verdict != "pass":
             faults.append(f"{arguments}: the run on {name} did not end in BENCH PASS with exit status 0 ({verdict})")
@@ -222,6 +348,11 @@ lines.append("")
 lines += [f"fault: {fault}" for fault in faults]
 if faults:
     lines.append(f"FAIL {args.name}")
+elif args.mask:
+    answer, held = total_masked["answer"], total_masked["held"]
+    lines.append(f"PASS {args.name}: {len(runs)} runs, {total_clk} clk cycles and {total_pclk} pclk cycles the same at every port, "
+                 f"but {' '.join(args.mask)} in {answer + held} samples ({answer} answering, {held} holding the answer), "
+                 f"{total_masked['hidden']} of them with a difference there")
 else:
     lines.append(f"PASS {args.name}: {len(runs)} runs, {total_clk} clk cycles and {total_pclk} pclk cycles the same at every port")
 os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
