@@ -66,7 +66,7 @@ proc place_spare_group {prefix mix x y} {
       $tie setLocation {*}[$inst getLocation]
       $tie setPlacementStatus PLACED
       lappend cells $tie
-      set net [odb::dbNet_create $block "${prefix}_tie_$ties"]
+      set net [odb::dbNet_create $block "${prefix}_low_$ties"]
       lappend nets $net
       foreach term [$tie getITerms] {
         if {[$term isOutputSignal]} { $term connect $net }
