@@ -192,6 +192,36 @@ dict for {name entry} $sram_taps {
   reconnect [$sram_buffer findITerm A] $tap
   puts [format "cts: %s by %s from %s beside %s, %+.1f ps from the register mean" $name $cell [$tap getName] [$buffer getName] $error]
 }
+
+# a row that ends at an SRAM's halo is fed by the strap beyond it alone, so a clock buffer at that end
+# drops its rail further than any other cell does; on the levels named, the tree's buffers move out of
+# the first strap pitch beside each SRAM
+if {$design in $rail_end_levels} {
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo [expr {round($macro_halo * $micron)}]
+  set reach [expr {round([dict get $strap_m5 pitch] * $micron)}]
+  set ends {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ends [list [expr {[$box xMin] - $halo - $reach}] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax] west]
+    lappend ends [list [expr {[$box xMax] + $halo}] [$box yMin] [expr {[$box xMax] + $halo + $reach}] [$box yMax] east]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach end $ends {
+      lassign $end x0 y0 x1 y1 side
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      set x [expr {$side eq "east" ? $x1 : $x0 - [$box dx]}]
+      $inst setLocation $x [$box yMin]
+      incr moved
+      break
+    }
+  }
+  puts "cts: $moved clock buffers moved off the rail ends beside the SRAMs"
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -111,6 +111,8 @@ set clock_root_sizes {
 set clock_arrival_targets {
   chaco_cgra_s6_lp {clk {slow 315.5 fast 189.0} pclk {slow 321.8 fast 185.3}}
 }
+# the levels whose clock buffers keep off the rail ends beside the SRAMs (flow/cts.tcl)
+set rail_end_levels {chaco_cgra_s6_lp}
 set clock_delay_cell BUFx4f_ASAP7_75t_L
 set clock_delay_limit 8
 set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
