@@ -101,3 +101,6 @@ equiv_run = (cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1)
 
 SYNTH_VERSION := $(shell gatesyn --version)
 SIM_VERSION := $(shell poppy --version)
+
+# $(call map_patch,folder,patch file,module,cells): one module of a metal-only patch on the spare cells alone
+map_patch = mkdir -p $(1) && gatesyn tools/eco_map.tcl $(1) $(2) $(3) $(4) > $(1)/$(3).log 2>&1
