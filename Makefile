@@ -1,8 +1,9 @@
 # every path and default follows the level, the name of the macro: make LEVEL=chaco_cgra_s6 signoff
 LEVEL ?= chaco_cgra
-TOP := $(LEVEL)
 CONFIG := signoff/$(LEVEL).toml
 DESIGN_JSON := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' $(CONFIG))
+# the top module, which a metal-only revision keeps from its base under a level name of its own
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 BUILD := build/$(LEVEL)
 SYNTH := $(BUILD)/synth
 # the only setting of the layout folder, from the level and never from the environment, where the make
@@ -34,16 +35,39 @@ SIM_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v
 # the bench files include their shared body
 BENCH_HEADERS := $(wildcard tb/*.svh)
 
+# a metal-only revision names its base level, whose routed layout it starts from, and takes its rtl and
+# bench from a copy of the sources with the patches of eco/ applied and the command files generated again
+ECO_BASE_chaco_cgra_s6_lp_eco1 := chaco_cgra_s6_lp
+ECO_BASE := $(ECO_BASE_$(LEVEL))
+ECO_COPY := $(BUILD)/copy
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPY_DONE := $(if $(ECO_BASE),$(ECO_COPY)/done)
+
+$(STAMPS)/copy: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find rtl tb model tests -type f | sort),)
+
+$(ECO_COPY)/done: $(STAMPS)/copy
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb model tests $(ECO_COPY)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_COPY) -i $(CURDIR)/$$patch || exit 1; done
+	cd $(ECO_COPY) && python3 model/gen_cases.py --stages 6 --output tests/cases_s6 > gen_cases.log
+	touch $@
+
+copy: $(ECO_COPY_DONE)
+
 # synthesis takes the rtl's own parameters unless a trial names others (STAGE_COUNT=5)
 SYNTH_PARAMETERS ?=
 
 # checks of the project's own that make signoff runs beside the sign-off command. a level with units of
-# its own is also held to its released form, unit by unit and at the ports, and a level that replaces
-# another in place is held to that level's layout
-OWN_CHECKS = checks check-faults $(if $(UNITS),equiv-units equiv-units-bad check-port-record check-port-record-bad) \
-	$(if $(DROPIN_REFERENCE),check-dropin check-dropin-bad)
+# its own is also held to its released form unit by unit, a level that signoff/port_record.mk lists is held
+# to its reference at the ports, a level that replaces another in place is held to that level's layout,
+# and a level with spare cells gets their count and reach
+OWN_CHECKS = checks check-faults $(if $(UNITS),equiv-units equiv-units-bad) \
+	$(if $(PORT_RECORD_REFERENCE_$(LEVEL)),check-port-record check-port-record-bad) \
+	$(if $(DROPIN_REFERENCE),check-dropin check-dropin-bad) $(if $(filter $(LEVEL),$(SPARE_LEVELS)),check-spares)
 
-.PHONY: all synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final equiv-units equiv-units-bad early \
+.PHONY: all copy synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final equiv-units equiv-units-bad early \
 	signoff-ci ci ci-level signoff handoff clean FORCE
 
 all: synth
@@ -77,10 +101,10 @@ endef
 
 # synthesis
 # a level may list registers that synthesis leaves without a clock gate of their own
-SYNTH_UNGATED := $(wildcard designs/$(LEVEL).ungated)
+SYNTH_UNGATED := $(firstword $(wildcard designs/$(LEVEL).ungated designs/$(TOP).ungated))
 export SYNTH_UNGATED
 
-$(STAMPS)/synth: FORCE
+$(STAMPS)/synth: FORCE $(ECO_COPY_DONE)
 	$(call stamp,$(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_UNGATED),$(SYNTH_VERSION) $(SYNTH_PARAMETERS))
 
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth
@@ -92,7 +116,7 @@ $(SYNTH)/$(TOP).v: $(STAMPS)/synth
 synth: $(SYNTH)/$(TOP).v
 
 # simulation
-$(STAMPS)/bench: FORCE
+$(STAMPS)/bench: FORCE $(ECO_COPY_DONE)
 	$(call stamp,$(DESIGN_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(SIM_MODELS) $(DESIGN_JSON),$(shell verilator --version) $(SIM_VERSION))
 
 $(SIM)/files.f: $(STAMPS)/bench scripts/bench_files.py
@@ -166,22 +190,25 @@ equiv-final: $(EQUIV)/final/passed
 # sign-off
 SIGNOFF_CORES ?= 8
 
-signoff-ci:
+signoff-ci: $(ECO_COPY_DONE)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-ci-level: signoff-ci early equiv-placed check-floorplan check-floorplan-bad $(if $(UNITS),equiv-units)
+# a metal-only revision is laid out whole, since it starts from its base's routed layout, and its patched
+# netlist is proved against the patched rtl
+ci-level: signoff-ci $(if $(ECO_BASE),equiv-final,early equiv-placed check-floorplan check-floorplan-bad) \
+	$(if $(UNITS),equiv-units)
 
 # the test command covers every macro through placement
-LEVELS := chaco_cgra chaco_cgra_s6 chaco_cgra_s6_1g chaco_cgra_s6_lp
+LEVELS := chaco_cgra chaco_cgra_s6 chaco_cgra_s6_1g chaco_cgra_s6_lp chaco_cgra_s6_lp_eco1
 
 ci:
 	status=0; for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || status=1; done; exit $$status
 
 # the sign-off command and the project's own checks all run, and any failure fails the target
-signoff: layout $(SYNTH)/$(TOP).v $(PLACED_DEF) $(PLACED_NETLIST)
+signoff: $(ECO_COPY_DONE) layout $(SYNTH)/$(TOP).v $(PLACED_DEF) $(PLACED_NETLIST)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k equiv-final $(OWN_CHECKS) || status=1; \

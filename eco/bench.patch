@@ -57,3 +57,14 @@
        "review": run_review();
        "axi_errors": run_axi_errors();
        "reset_clk": run_reset_clk();
+--- a/tb/chaco_cgra_s6_lp_tb.sv
++++ b/tb/chaco_cgra_s6_lp_tb.sv
+@@ -2,7 +2,7 @@
+ 
+ module chaco_cgra_s6_lp_tb;
+ 
+-`include "tb/chaco_cgra_bench.svh"
++`include "chaco_cgra_bench.svh"
+ 
+   chaco_cgra_s6_lp dut (.*);
+ 

@@ -3,9 +3,9 @@
 ifeq ($(filter file command override,$(firstword $(origin LAYOUT_DIR))),)
 $(error LAYOUT_DIR must be set from LEVEL before flow/layout.mk is included, not taken from the environment)
 endif
-LAYOUT_DESIGN := $(LEVEL)
+LAYOUT_DESIGN := $(TOP)
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
-LAYOUT_NETLIST := build/$(LAYOUT_DESIGN)/synth/$(LAYOUT_DESIGN).v
+LAYOUT_NETLIST := build/$(LEVEL)/synth/$(TOP).v
 LAYOUT_SDC := $(call mode_sdc,flow)
 LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
 VIEW_HOOKS ?= $(wildcard tools/view_hooks.tcl)
@@ -37,6 +37,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1)
 	fi
 endef
 
+ifeq ($(ECO_BASE),)
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST)))
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_pdn.odb))
@@ -47,10 +48,78 @@ $(eval $(call layout_stage,7_cts,flow/cts.tcl,$(LAYOUT_DIR)/6_place.odb))
 $(eval $(call layout_stage,8_route,flow/route.tcl,$(LAYOUT_DIR)/7_cts.odb))
 $(eval $(call layout_stage,9_eco,flow/eco.tcl,$(LAYOUT_DIR)/8_route.odb))
 $(eval $(call layout_stage,10_final,flow/finish.tcl,$(LAYOUT_DIR)/9_eco.odb))
+else
+# a metal-only revision: the base's routed layout with the patch on its spare cells, the patch nets routed
+# on the lower layers with every other wire held, and the base's placement kept
+ECO_BASE_DIR := build/$(ECO_BASE)/layout
+PATCH_DIR := $(BUILD)/patch
+export ECO_BASE_DIR PATCH_DIR
+# the spare types of settings.tcl, and how far from the centre of its pins a patch may take one
+SPARE_CELLS := $(shell echo 'source flow/settings.tcl; puts [dict keys $$spare_unit_group]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+SPARE_REACH := 25
+# the layers that keep the base's shapes, and the metal among them
+ECO_HELD_METALS := M5 M6 M7 M8 M9
+
+.PHONY: eco-base
+eco-base:
+	$(MAKE) --no-print-directory LEVEL=$(ECO_BASE) layout-finish
+
+$(ECO_BASE_DIR)/$(TOP).def $(ECO_BASE_DIR)/$(TOP).v $(ECO_BASE_DIR)/10_final.odb: eco-base ;
+
+$(LAYOUT_DIR)/5_scan_stitch.def $(LAYOUT_DIR)/6_place.def $(LAYOUT_DIR)/$(TOP)_placed.def $(LAYOUT_DIR)/$(TOP)_placed.v: \
+		$(LAYOUT_DIR)/%: $(ECO_BASE_DIR)/10_final.odb
+	@mkdir -p $(@D)
+	cmp -s $(ECO_BASE_DIR)/$* $@ || cp $(ECO_BASE_DIR)/$* $@
+
+# the patch: changed registers' cones from the resynthesized rtl, mapped onto the spare types and given spares
+$(LAYOUT_STAMPS)/patch: FORCE $(ECO_BASE_DIR)/10_final.odb $(SYNTH)/$(TOP).v
+	$(call stamp,$(ECO_BASE_DIR)/$(TOP).v $(ECO_BASE_DIR)/$(TOP).def $(SYNTH)/$(TOP).v scripts/eco_patch.py \
+	  scripts/gate_netlist.py tools/eco_map.tcl flow/settings.tcl,$(SYNTH_VERSION))
+
+$(PATCH_DIR)/patch.v: $(LAYOUT_STAMPS)/patch
+	rm -rf $(PATCH_DIR)
+	mkdir -p $(PATCH_DIR)
+	$(PYTHON) scripts/eco_patch.py find --base $(ECO_BASE_DIR)/$(TOP).v --patched $(SYNTH)/$(TOP).v \
+	  $(addprefix --liberty ,$(KIT_LIBS)) --hold scan_en --hold scan_mode --inserted 'scan_lockup*' \
+	  --def $(ECO_BASE_DIR)/$(TOP).def $(addprefix --held-layer ,$(ECO_HELD_METALS)) --out $(PATCH_DIR) \
+	  > $(PATCH_DIR)/find.log 2>&1 || { tail -n 20 $(PATCH_DIR)/find.log; exit 1; }
+	grep '^find:' $(PATCH_DIR)/find.log | grep -v ', [0-9]* endpoints$$'
+	for module in $$(sed -n 's/^module \(patch_[0-9]*\) .*/\1/p' $(PATCH_DIR)/patch.v); do \
+	  $(call map_patch,$(PATCH_DIR)/mapped,$(PATCH_DIR)/patch.v,$$module,$(SPARE_CELLS)) || exit 1; \
+	done
+
+# spares are given and the patch routed until the router reaches every pin: a spare beside a marker that is
+# left is given up for the next free one, three times at most
+$(LAYOUT_STAMPS)/11_patch: $(PATCH_DIR)/patch.v flow/eco_patch.tcl flow/eco_check.tcl scripts/eco_route.py FORCE
+	$(call stamp,$(PATCH_DIR)/patch.v $(wildcard $(PATCH_DIR)/mapped/*.v) flow/eco_patch.tcl flow/eco_check.tcl \
+	  scripts/eco_route.py scripts/eco_patch.py $(LAYOUT_INPUTS),$(LAYOUT_THREADS) $(PLACE_AND_ROUTE_VERSION))
+
+$(LAYOUT_DIR)/11_patch.odb: $(LAYOUT_STAMPS)/11_patch
+	@mkdir -p $(LAYOUT_DIR)
+	rm -f $(PATCH_DIR)/avoid.txt; touch $(PATCH_DIR)/avoid.txt
+	for attempt in 1 2 3; do \
+	  $(PYTHON) scripts/eco_patch.py assign --patch $(PATCH_DIR) --def $(ECO_BASE_DIR)/$(TOP).def \
+	    $(addprefix --liberty ,$(KIT_LIBS)) --reach $(SPARE_REACH) --avoid $(PATCH_DIR)/avoid.txt \
+	    --out $(PATCH_DIR)/edits.json > $(PATCH_DIR)/assign.log 2>&1 || { cat $(PATCH_DIR)/assign.log; exit 1; }; \
+	  $(call place_and_route,flow/eco_patch.tcl,$(LAYOUT_DIR)/11_patch.log) > $(LAYOUT_DIR)/11_patch.out 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/11_patch.out; exit 1; }; \
+	  $(call place_and_route,flow/eco_check.tcl,$(LAYOUT_DIR)/11_patch_check.log) > $(LAYOUT_DIR)/11_patch_check.out 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/11_patch_check.out; exit 1; }; \
+	  grep '^eco check' $(LAYOUT_DIR)/11_patch_check.out; \
+	  test -s $(LAYOUT_DIR)/11_patch_faults.txt || break; \
+	  cat $(LAYOUT_DIR)/11_patch_faults.txt >> $(PATCH_DIR)/avoid.txt; \
+	done; \
+	cat $(PATCH_DIR)/assign.log; \
+	if test -s $(LAYOUT_DIR)/11_patch_faults.txt; then rm -f $@; exit 1; fi
+
+$(eval $(call layout_stage,10_final,flow/eco_finish.tcl,$(LAYOUT_DIR)/11_patch.odb))
+endif
 
 # hand-off names
+ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placed.def $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placed.v: $(LAYOUT_DIR)/6_place.odb
 	cp $(LAYOUT_DIR)/6_place$(suffix $@) $@
+endif
 
 $(LAYOUT_DIR)/$(LAYOUT_DESIGN).def $(LAYOUT_DIR)/$(LAYOUT_DESIGN).v: $(LAYOUT_DIR)/10_final.odb
 	cp $(LAYOUT_DIR)/10_final$(suffix $@) $@

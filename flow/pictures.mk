@@ -7,7 +7,9 @@ doc/$(LAYOUT_DESIGN)_placement.png: $(LAYOUT_DIR)/6_place.def flow/placement_pic
 	convert $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placement.png -resize 800x -colors 128 $@
 
 # the placement stage writes its DEF beside the database
+ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/6_place.def: $(LAYOUT_DIR)/6_place.odb ;
+endif
 
 .PHONY: placement-picture
 placement-picture: doc/$(LAYOUT_DESIGN)_placement.png

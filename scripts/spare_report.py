@@ -10,7 +10,8 @@ REGISTER = re.compile(r"^(SDFH|DFFH|DFFL|DLL|ASYNC_DFF)")
 
 
 def fail(message):
-    print(f"FAIL {message}")
+    print(f"fault: {message}")
+    print("FAIL")
     sys.exit(1)
 
 
@@ -102,7 +103,11 @@ def main():
     share = 100.0 * sum(1 for distance, _ in distances if distance <= args.reach) / len(distances)
     print(f"registers {len(distances)}: distance to the nearest grid spare median {middle:.1f} um, "
           f"largest {worst:.1f} um ({worst_name}), {share:.2f}% within {args.reach:.0f} um")
-    print("PASS" if worst <= args.reach * 1.2 else f"FAIL a register lies {worst:.1f} um from the nearest grid spare")
+    if worst <= args.reach * 1.2:
+        print("PASS")
+    else:
+        print(f"fault: a register lies {worst:.1f} um from the nearest grid spare, beyond {args.reach * 1.2:.0f} um")
+        print("FAIL")
 
 
 if __name__ == "__main__":

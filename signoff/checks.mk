@@ -7,18 +7,24 @@ CHECK_DESIGN ?= $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' $(CHECK_CONFIG))
 CHECK_BENCH_TOP ?= $(shell $(CHECK_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(CHECK_DESIGN))
 CHECK_DIR ?= build/$(CHECK_LEVEL)/checks
 CHECK_LAYOUT_DIR ?= build/$(CHECK_LEVEL)/layout
-CHECK_SYNTH_NETLIST ?= build/$(CHECK_LEVEL)/synth/$(CHECK_LEVEL).v
-CHECK_PLACED_NETLIST ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_placed.v
-CHECK_PLACED_DEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_placed.def
-CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).v
-CHECK_FINAL_DEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).def
-CHECK_FINAL_GDS ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).gds
+CHECK_SYNTH_NETLIST ?= build/$(CHECK_LEVEL)/synth/$(CHECK_TOP).v
+CHECK_PLACED_NETLIST ?= $(CHECK_LAYOUT_DIR)/$(CHECK_TOP)_placed.v
+CHECK_PLACED_DEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_TOP)_placed.def
+CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT_DIR)/$(CHECK_TOP).v
+CHECK_FINAL_DEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_TOP).def
+CHECK_FINAL_GDS ?= $(CHECK_LAYOUT_DIR)/$(CHECK_TOP).gds
 CHECK_KLAYOUT ?= klayout
 CHECK_SDC ?= $(call level_sdc,func,$(CHECK_LEVEL))
 # parasitics of the layout flow by corner; without them the routed wires are extracted afresh
 CHECK_SPEF_SS ?=
 CHECK_SPEF_FF ?=
 CHECK_PYTHON ?= python3
+# the folder of the rtl that the design description lists, a copy for a metal-only revision
+CHECK_RTL_DIR ?= $(CHECK_RTL_DIR_FOUND)
+CHECK_RTL_DIR_FOUND := $(patsubst %/control.sv,%,$(filter %/control.sv,$(shell $(CHECK_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))))
+# the top module and the name of its layout files, which a metal-only revision keeps from its base
+CHECK_TOP ?= $(CHECK_TOP_FOUND)
+CHECK_TOP_FOUND := $(shell $(CHECK_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(CHECK_DESIGN))
 CHECK_CLK_PERIOD_PS := $(shell sed -n 's/^create_clock -name clk -period \([0-9]*\) .*/\1/p' $(CHECK_SDC))
 # fault injection for check-faults: plusargs of the four-state bench, and setup uncertainty added at the
 # operand network
@@ -64,7 +70,7 @@ include tools/checks.mk
 .PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
 	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
 	check-slvt-share check-operand-network check-clock-gates check-sram-enables check-bridge check-sram-abstract-spacing \
-	check-handoff-sdc check-handoff-views check-faults measure-handoff-spef
+	check-handoff-sdc check-handoff-views check-faults measure-handoff-spef check-spares
 
 # the reports of the checks, in the order that they run. each report NAME is written by the target
 # check-NAME with dashes for underscores, and a check of some levels alone adds its report below
@@ -79,7 +85,7 @@ define shift_check
 @rm -rf $(CHECK_DIR)/$(1); mkdir -p $(CHECK_DIR)/$(1)
 @{ $(CHECK_PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(2) \
 	--out $(CHECK_DIR)/$(1)/cells.v && \
-  $(CHECK_PYTHON) scripts/scan_shift.py prepare --netlist $(2) --top $(CHECK_LEVEL) --bench tb/scan_shift_tb.sv $(3) \
+  $(CHECK_PYTHON) scripts/scan_shift.py prepare --netlist $(2) --top $(CHECK_TOP) --bench tb/scan_shift_tb.sv $(3) \
 	--models $(CHECK_DIR)/$(1)/cells.v tb/models/fakeram_256x128.v --work $(CHECK_DIR)/$(1) && \
   $(call check_simulate,scan_shift_tb,$(CHECK_DIR)/$(1)/files.f,$(CHECK_DIR)/$(1)/sim.log); \
 } > $(CHECK_DIR)/$(1)/prepare.log 2>&1; \
@@ -201,7 +207,7 @@ $(CHECK_STAMPS)/clock_insertion_ff: FORCE
 
 # $(call clock_insertion_check,ss or ff,SS or FF): one corner a session. the hand-off constraints name
 # the register that each clock's port budgets count from
-CHECK_HANDOFF_FUNC_SDC = $(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_func.sdc
+CHECK_HANDOFF_FUNC_SDC = $(CHECK_HANDOFF_SDC_DIR)/$(CHECK_TOP)_func.sdc
 clock_insertion_check = $(call layout_check,clock_insertion_$(1),scripts/clock_insertion.tcl,CHECK_CORNER=$(2) \
   CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF_$(2)) CHECK_SDC=$(CHECK_SDC) \
   CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS) CHECK_HANDOFF_SDC=$(CHECK_HANDOFF_FUNC_SDC))
@@ -243,7 +249,7 @@ check-handoff-sdc:
 
 $(CHECK_DIR)/handoff_sdc/block_%.txt:
 	@TIMING_CORNER=$(lastword $(subst _, ,$*)) TIMING_DEF=$(CHECK_FINAL_DEF) \
-	  TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_$(firstword $(subst _, ,$*)).sdc \
+	  TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_TOP)_$(firstword $(subst _, ,$*)).sdc \
 	  TIMING_SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$(lastword $(subst _, ,$*)).spef TIMING_RESULT=$@ \
 	  $(call handoff_timing,$(@:.txt=.log))
 
@@ -259,13 +265,13 @@ check-handoff-views:
 # the view's session reads the block session's port budgets, which make would otherwise delete
 .PRECIOUS: $(CHECK_DIR)/handoff_views/block_func_%.txt
 $(CHECK_DIR)/handoff_views/block_func_%.txt:
-	@TIMING_CORNER=$* TIMING_DEF=$(CHECK_FINAL_DEF) TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_LEVEL)_func.sdc \
-	  TIMING_SPEF=$(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).spef TIMING_PORTS=1 TIMING_TOP_SDC=$(@D)/top_$*.sdc TIMING_RESULT=$@ \
+	@TIMING_CORNER=$* TIMING_DEF=$(CHECK_FINAL_DEF) TIMING_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(CHECK_TOP)_func.sdc \
+	  TIMING_SPEF=$(CHECK_LAYOUT_DIR)/$(CHECK_TOP).spef TIMING_PORTS=1 TIMING_TOP_SDC=$(@D)/top_$*.sdc TIMING_RESULT=$@ \
 	  $(call handoff_timing,$(@:.txt=.log))
 
 $(CHECK_DIR)/handoff_views/view_%.txt: $(CHECK_DIR)/handoff_views/block_func_%.txt
-	@TIMING_CORNER=$* TIMING_LEF=$(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).lef TIMING_VIEW=$(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_$(CHECK_VIEW_$*).lib \
-	  TIMING_NETLIST=$(CHECK_FINAL_NETLIST) TIMING_BLOCK=$(CHECK_LEVEL) TIMING_TOP=$(@D)/top_$*.v TIMING_SDC=$(@D)/top_$*.sdc TIMING_PORTS=1 \
+	@TIMING_CORNER=$* TIMING_LEF=$(CHECK_LAYOUT_DIR)/$(CHECK_TOP).lef TIMING_VIEW=$(CHECK_LAYOUT_DIR)/$(CHECK_TOP)_$(CHECK_VIEW_$*).lib \
+	  TIMING_NETLIST=$(CHECK_FINAL_NETLIST) TIMING_BLOCK=$(CHECK_TOP) TIMING_TOP=$(@D)/top_$*.v TIMING_SDC=$(@D)/top_$*.sdc TIMING_PORTS=1 \
 	  TIMING_RESULT=$@ $(call handoff_timing,$(@:.txt=.log))
 
 # the block with the hand-off SPEF against the block with sign-off's extraction, under the functional
@@ -280,7 +286,7 @@ measure-handoff-spef:
 	@rm -f $(CHECK_SPEF_SESSIONS); mkdir -p $(CHECK_DIR)/handoff_views $(CHECK_DIR)/handoff_sdc
 	@$(call handoff_sessions,$(CHECK_SPEF_SESSIONS)); \
 	$(CHECK_PYTHON) scripts/handoff_spef.py --handoff-results $(CHECK_DIR)/handoff_views --signoff-results $(CHECK_DIR)/handoff_sdc \
-	  --signoff $(CHECK_SIGNOFF_DIR)/report.json --corners $(CHECK_SPEF_CORNERS) --handoff-spef $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).spef \
+	  --signoff $(CHECK_SIGNOFF_DIR)/report.json --corners $(CHECK_SPEF_CORNERS) --handoff-spef $(CHECK_LAYOUT_DIR)/$(CHECK_TOP).spef \
 	  --signoff-parasitics $(CHECK_SIGNOFF_DIR)/parasitics --report $(CHECK_DIR)/handoff_spef.rpt; \
 	status=$$?; cat $(CHECK_DIR)/handoff_spef.rpt; exit $$status
 
@@ -297,6 +303,18 @@ $(CHECK_DIR)/clock_insertion_ss.rpt: $(CHECK_STAMPS)/clock_insertion_ss
 
 $(CHECK_DIR)/clock_insertion_ff.rpt: $(CHECK_STAMPS)/clock_insertion_ff
 	$(call clock_insertion_check,ff,FF)
+
+# spare cells of a level that has them: their count by type and region, used and free, and every
+# register within about 15 um of a grid cluster
+CHECK_SPARES := $(filter $(CHECK_LEVEL),$(SPARE_LEVELS))
+CHECK_REPORTS += $(if $(CHECK_SPARES),spares)
+CHECK_SPARE_REACH_UM ?= 15
+
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_PYTHON) scripts/spare_report.py --def $(CHECK_FINAL_DEF) --reach $(CHECK_SPARE_REACH_UM) \
+	  > $(CHECK_DIR)/spares.rpt 2>&1; true
+	@$(call check_report,spares)
 
 # every check fails once on a bad input, for the reason that it names. the small scan netlist takes the
 # level's module name, and the clock tree's fault is the placed layout, which has none
@@ -321,35 +339,36 @@ endef
 
 check-faults:
 	@rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS)
-	@sed 's/^module [A-Za-z0-9_]* /module $(CHECK_LEVEL) /' tests/cases/scan_no_lockup.v > $(CHECK_FAULTS)/scan_no_lockup.v
+	$(if $(CHECK_SPARES),$(call expect_fail,spares,check-spares CHECK_SPARE_REACH_UM=5,from the nearest grid spare))
+	@sed 's/^module [A-Za-z0-9_]* /module $(CHECK_TOP) /' tests/cases/scan_no_lockup.v > $(CHECK_FAULTS)/scan_no_lockup.v
 	$(call expect_fail,scan_shift,check-scan-shift CHECK_FINAL_NETLIST=$(CHECK_FAULTS)/scan_no_lockup.v,the chains shift)
 	$(call expect_fail,four_state_rtl,check-four-state-rtl CHECK_PLUSARGS=+skip_presetn,apb_pslverr unknown)
 	$(call expect_fail,clock_insertion_ss,check-clock-insertion-ss CHECK_FINAL_DEF=$(CHECK_PLACED_DEF),insertion)
 	@sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(CHECK_PLACED_NETLIST) > $(CHECK_FAULTS)/slvt_everywhere.v
 	$(call expect_fail,slvt_share,check-slvt-share CHECK_FINAL_NETLIST=$(CHECK_FAULTS)/slvt_everywhere.v,SLVT share)
 	$(call expect_fail,operand_network,check-operand-network CHECK_FINAL_DEF=$(CHECK_FAULT_DEF) CHECK_EXTRA_UNCERTAINTY_PS=2000,setup slack)
-	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b1;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_open.sv
-	$(call expect_fail,clock_gates_open,check-clock-gates CHECK_GATE_NAME=clock_gates_open CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_open.sv,open in an idle cycle)
-	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b0;/" rtl/control.sv > $(CHECK_FAULTS)/control_gate_shut.sv
-	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_NAME=clock_gates_shut CHECK_GATE_REPLACE=rtl/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
+	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b1;/" $(CHECK_RTL_DIR)/control.sv > $(CHECK_FAULTS)/control_gate_open.sv
+	$(call expect_fail,clock_gates_open,check-clock-gates CHECK_GATE_NAME=clock_gates_open CHECK_GATE_REPLACE=$(CHECK_RTL_DIR)/control.sv=$(CHECK_FAULTS)/control_gate_open.sv,open in an idle cycle)
+	@sed "s/^  assign gate_force = .*/  assign gate_force = 1'b0;/" $(CHECK_RTL_DIR)/control.sv > $(CHECK_FAULTS)/control_gate_shut.sv
+	$(call expect_fail,clock_gates_shut,check-clock-gates CHECK_GATE_NAME=clock_gates_shut CHECK_GATE_REPLACE=$(CHECK_RTL_DIR)/control.sv=$(CHECK_FAULTS)/control_gate_shut.sv,closed during rst)
 	@sed -e 's/^  ICGx1_ASAP7_75t_L u_cell (/  $(call planted_only_in,g_stage[4].u_stage.u_clock_gate)\n&/' \
-	  -e 's/^    \.SE   (scan_en),/    .SE   (scan_en ^ planted),/' rtl/clock_gate.sv > $(CHECK_FAULTS)/clock_gate_scan_inverted.sv
+	  -e 's/^    \.SE   (scan_en),/    .SE   (scan_en ^ planted),/' $(CHECK_RTL_DIR)/clock_gate.sv > $(CHECK_FAULTS)/clock_gate_scan_inverted.sv
 	@test $$(grep -c planted $(CHECK_FAULTS)/clock_gate_scan_inverted.sv) -eq 3
-	$(call expect_fail,clock_gates_scan_inverted,check-clock-gates CHECK_GATE_NAME=clock_gates_scan_inverted CHECK_GATE_REPLACE=rtl/clock_gate.sv=$(CHECK_FAULTS)/clock_gate_scan_inverted.sv,gated clock of .*g_stage.4.* pulsed with neither enable nor scan_en set .enable 0)
+	$(call expect_fail,clock_gates_scan_inverted,check-clock-gates CHECK_GATE_NAME=clock_gates_scan_inverted CHECK_GATE_REPLACE=$(CHECK_RTL_DIR)/clock_gate.sv=$(CHECK_FAULTS)/clock_gate_scan_inverted.sv,gated clock of .*g_stage.4.* pulsed with neither enable nor scan_en set .enable 0)
 	@sed -e 's/^  logic \[127:0\] write_data;/&\n  $(call planted_only_in,g_stage[1].u_stage.u_memory)/' \
-	  -e "/^    if (rst) begin/{n;s/^      chip_enable <= 1'b0;/      chip_enable <= planted;/}" rtl/memory_port.sv > $(CHECK_FAULTS)/memory_port_enable_reset.sv
+	  -e "/^    if (rst) begin/{n;s/^      chip_enable <= 1'b0;/      chip_enable <= planted;/}" $(CHECK_RTL_DIR)/memory_port.sv > $(CHECK_FAULTS)/memory_port_enable_reset.sv
 	@test $$(grep -c planted $(CHECK_FAULTS)/memory_port_enable_reset.sv) -eq 3
-	$(call expect_fail,sram_enables_reset,check-sram-enables CHECK_SRAM_NAME=sram_enables_reset CHECK_SRAM_REPLACE=rtl/memory_port.sv=$(CHECK_FAULTS)/memory_port_enable_reset.sv,chip enable of .*g_stage.1.* high while the port is in reset)
-	@sed "/^    if (rst) begin/{n;s/^      req_write <= 1'b0;/      req_write <= req_write;/}" rtl/reg_bridge_pclk.sv > $(CHECK_FAULTS)/bridge_write_unreset.sv
+	$(call expect_fail,sram_enables_reset,check-sram-enables CHECK_SRAM_NAME=sram_enables_reset CHECK_SRAM_REPLACE=$(CHECK_RTL_DIR)/memory_port.sv=$(CHECK_FAULTS)/memory_port_enable_reset.sv,chip enable of .*g_stage.1.* high while the port is in reset)
+	@sed "/^    if (rst) begin/{n;s/^      req_write <= 1'b0;/      req_write <= req_write;/}" $(CHECK_RTL_DIR)/reg_bridge_pclk.sv > $(CHECK_FAULTS)/bridge_write_unreset.sv
 	@test $$(grep -c 'req_write <= req_write' $(CHECK_FAULTS)/bridge_write_unreset.sv) -eq 1
-	$(call expect_fail,bridge_write_unreset,check-bridge CHECK_BRIDGE_NAME=bridge_write_unreset CHECK_BRIDGE_REPLACE=rtl/reg_bridge_pclk.sv=$(CHECK_FAULTS)/bridge_write_unreset.sv,request lines of .* hold a value after a pclk reset .req 0, write 1)
-	@sed 's/^    end else if (!hold \&\& !up \&\& !confirm_sync) begin/    end else if (!hold \&\& !up) begin/' rtl/reg_bridge_pclk.sv > $(CHECK_FAULTS)/bridge_early_link.sv
-	@! cmp -s rtl/reg_bridge_pclk.sv $(CHECK_FAULTS)/bridge_early_link.sv
-	$(call expect_fail,bridge_early_link,check-bridge CHECK_BRIDGE_NAME=bridge_early_link CHECK_BRIDGE_REPLACE=rtl/reg_bridge_pclk.sv=$(CHECK_FAULTS)/bridge_early_link.sv,link of .* up before confirm fell behind hold)
+	$(call expect_fail,bridge_write_unreset,check-bridge CHECK_BRIDGE_NAME=bridge_write_unreset CHECK_BRIDGE_REPLACE=$(CHECK_RTL_DIR)/reg_bridge_pclk.sv=$(CHECK_FAULTS)/bridge_write_unreset.sv,request lines of .* hold a value after a pclk reset .req 0, write 1)
+	@sed 's/^    end else if (!hold \&\& !up \&\& !confirm_sync) begin/    end else if (!hold \&\& !up) begin/' $(CHECK_RTL_DIR)/reg_bridge_pclk.sv > $(CHECK_FAULTS)/bridge_early_link.sv
+	@! cmp -s $(CHECK_RTL_DIR)/reg_bridge_pclk.sv $(CHECK_FAULTS)/bridge_early_link.sv
+	$(call expect_fail,bridge_early_link,check-bridge CHECK_BRIDGE_NAME=bridge_early_link CHECK_BRIDGE_REPLACE=$(CHECK_RTL_DIR)/reg_bridge_pclk.sv=$(CHECK_FAULTS)/bridge_early_link.sv,link of .* up before confirm fell behind hold)
 	$(call expect_fail,sram_abstract_spacing,check-sram-abstract-spacing CHECK_PLANT=1,that no SRAM abstract gives alone)
 	@mkdir -p $(CHECK_FAULTS)/sdc; sed 's/-period $(CHECK_CLK_PERIOD_PS).000000/-period $(shell expr $(CHECK_CLK_PERIOD_PS) - 10).000000/' \
-	  $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_func.sdc > $(CHECK_FAULTS)/sdc/$(CHECK_LEVEL)_func.sdc
-	@! cmp -s $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL)_func.sdc $(CHECK_FAULTS)/sdc/$(CHECK_LEVEL)_func.sdc
+	  $(CHECK_LAYOUT_DIR)/$(CHECK_TOP)_func.sdc > $(CHECK_FAULTS)/sdc/$(CHECK_TOP)_func.sdc
+	@! cmp -s $(CHECK_LAYOUT_DIR)/$(CHECK_TOP)_func.sdc $(CHECK_FAULTS)/sdc/$(CHECK_TOP)_func.sdc
 	$(call expect_fail,handoff_sdc,check-handoff-sdc CHECK_HANDOFF_SDC_DIR=$(CHECK_FAULTS)/sdc CHECK_HANDOFF_MODES=func CHECK_HANDOFF_CORNERS=SS,differs by)
 	$(call expect_fail,handoff_views,check-handoff-views CHECK_HANDOFF_CORNERS=SS CHECK_VIEW_SS=fast,differs by)
 ifneq ($(CHECK_REGISTER_GATES),)
@@ -366,25 +385,27 @@ endif
 # routed layout: LEF pins and supply pins shape for shape, outline and SRAM places, the clock arrival
 # that the SoC balances against, and each rail's static IR drop, whose share the SoC keeps
 DROPIN_REFERENCE_chaco_cgra_s6_lp := chaco_cgra_s6
+DROPIN_REFERENCE_chaco_cgra_s6_lp_eco1 := chaco_cgra_s6
 DROPIN_REFERENCE = $(DROPIN_REFERENCE_$(CHECK_LEVEL))
 # each reference's static IR drop in percent of the supply, as its release measured it
 DROPIN_IR_chaco_cgra_s6 := VSS=0.72 VDD=1.00
 DROPIN_IR_RUN_chaco_cgra_s6 := release 1.1, the sign-off run of run record 'Six-stage derivative'
 DROPIN_ARRIVAL_LIMIT_PS := 10
 DROPIN_NAME ?= dropin
-DROPIN_LEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_LEVEL).lef
+DROPIN_LEF ?= $(CHECK_LAYOUT_DIR)/$(CHECK_TOP).lef
 DROPIN_DEF ?= $(CHECK_FINAL_DEF)
 DROPIN_INSERTION ?= build/$(CHECK_LEVEL)/checks
 DROPIN_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)
 
-# $(call dropin_insertion,level,folder): the clock insertion reports of a level, as its own make writes
-# them, into the folder. every setting is given, because the calling make may hold another level's or a
-# bad input's. the reference's reports go to a folder of the calling level, so that the reference's own
-# make signoff, which may run beside it, writes none of the same files
+# $(call dropin_insertion,level,folder,top): the clock insertion reports of a level, as its own make writes
+# them, into the folder, with its layout and abstract built first where a checkout has none. every setting
+# is given, because the calling make may hold another level's or a bad input's. the reference's reports go
+# to a folder of the calling level, so that the reference's own make signoff, which may run beside it,
+# writes none of the same files
 dropin_insertion = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(1) CHECK_LEVEL=$(1) \
-  CHECK_DIR=$(2) CHECK_LAYOUT_DIR=build/$(1)/layout CHECK_FINAL_DEF=build/$(1)/layout/$(1).def \
+  CHECK_DIR=$(2) CHECK_LAYOUT_DIR=build/$(1)/layout CHECK_FINAL_DEF=build/$(1)/layout/$(3).def \
   CHECK_SDC=$(call level_sdc,func,$(1)) CHECK_SPEF_SS= CHECK_SPEF_FF= CHECK_HANDOFF_SDC_DIR=build/$(1)/layout \
-  $(2)/clock_insertion_ss.rpt $(2)/clock_insertion_ff.rpt
+  build/$(1)/layout/$(3).def build/$(1)/layout/$(3).lef $(2)/clock_insertion_ss.rpt $(2)/clock_insertion_ff.rpt
 DROPIN_REFERENCE_DIR = build/$(CHECK_LEVEL)/checks/dropin_reference
 
 .PHONY: check-dropin check-dropin-bad
@@ -392,8 +413,8 @@ DROPIN_REFERENCE_DIR = build/$(CHECK_LEVEL)/checks/dropin_reference
 check-dropin:
 	@test -n "$(DROPIN_REFERENCE)" || { echo "$(CHECK_LEVEL) is no drop-in replacement of another level"; exit 1; }
 	@mkdir -p $(CHECK_DIR); rm -f $(CHECK_DIR)/$(DROPIN_NAME).rpt
-	@( $(call dropin_insertion,$(CHECK_LEVEL),build/$(CHECK_LEVEL)/checks); status=$$?; \
-	  $(call dropin_insertion,$(DROPIN_REFERENCE),$(DROPIN_REFERENCE_DIR)) && exit $$status ) \
+	@( $(call dropin_insertion,$(CHECK_LEVEL),build/$(CHECK_LEVEL)/checks,$(CHECK_TOP)); status=$$?; \
+	  $(call dropin_insertion,$(DROPIN_REFERENCE),$(DROPIN_REFERENCE_DIR),$(DROPIN_REFERENCE)) && exit $$status ) \
 	  > $(CHECK_DIR)/$(DROPIN_NAME).log 2>&1; \
 	$(CHECK_PYTHON) scripts/dropin.py --level $(CHECK_LEVEL) --reference $(DROPIN_REFERENCE) --status $$? \
 	  --log $(CHECK_DIR)/$(DROPIN_NAME).log --lef $(DROPIN_LEF) build/$(DROPIN_REFERENCE)/layout/$(DROPIN_REFERENCE).lef \
@@ -438,4 +459,4 @@ checks: $(addprefix check-,$(subst _,-,$(CHECK_REPORTS)))
 # units of the level's own (UNITS, from the Makefile) add the port record
 .PHONY: check-reports
 check-reports:
-	@echo $(CHECK_REPORTS) $(if $(UNITS),port_record) $(if $(DROPIN_REFERENCE),$(DROPIN_NAME))
+	@echo $(CHECK_REPORTS) $(if $(PORT_RECORD_REFERENCE_$(CHECK_LEVEL)),port_record) $(if $(DROPIN_REFERENCE),$(DROPIN_NAME))

@@ -1,0 +1,20 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
+set_thread_count $thread_count
+set ::clock_tree_built 1
+read_kit
+read_def $layout_dir/11_patch.def
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+check_placement
+extract_and_read $layout_dir/10_final.spef
+report_stage 10_final
+foreach corner $corners {
+  report_clock_latency -scenes $corner >> $layout_dir/10_final.rpt
+  report_clock_skew -scenes $corner >> $layout_dir/10_final.rpt
+}
+
+save_stage 10_final
+write_abstract_lef -bloat_occupied_layers $layout_dir/10_final.lef

@@ -1,0 +1,135 @@
+include = "signoff/chaco_cgra_s6_lp_eco1.limits.toml"
+design = "designs/chaco_cgra_s6_lp_eco1.json"
+# both clocks run in phase from the tester in shift; in func the constraints keep them apart
+related_clocks = [["clk", "pclk"]]
+
+# the patched rtl synthesized again; the layout keeps the top module, gds and lef cell of its base
+[files]
+synth = "build/chaco_cgra_s6_lp_eco1/synth/chaco_cgra_s6_lp.v"
+def = "build/chaco_cgra_s6_lp_eco1/layout/chaco_cgra_s6_lp.def"
+gds = "build/chaco_cgra_s6_lp_eco1/layout/chaco_cgra_s6_lp.gds"
+
+# a metal-only change of the base's routed layout. base_layers: the same cells in the same places, fill
+# included, since only spare cells take the patch; pins, pin order and outline: the soc places it as the base;
+# clock_tree: arrivals stay those of the drop-in check; M5 to M9 and the vias from V4 up: the patch nets are
+# routed on M1 to M4 with every other wire held, so the upper masks are the base's
+[frozen]
+start = "build/chaco_cgra_s6_lp/layout/chaco_cgra_s6_lp.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "metal-only revision on the spare cells of chaco_cgra_s6_lp: the base layers, pins, outline and clock tree are the base's, and the patch is routed on M1 to M4 and their vias"
+
+# a metal-only revision adds, removes and moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# presetn gates apb_pready, so it is timed as a pclk input from a register beside the block
+[[timing.port]]
+name = ["presetn"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# the chains carry no data in func, and the scan ports take the axi budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# shift: the scan ports take half the period, the other ports their share of it in func
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["done", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_bridge_pclk.req", "u_core.u_reg_bridge_pclk.hold", "u_core.u_reg_bridge_clk.ack", "u_core.u_reg_bridge_clk.confirm"]
+reason = "request, acknowledge and link bring-up lines of the register bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_bridge_pclk.req_write", "u_core.u_reg_bridge_pclk.req_addr", "u_core.u_reg_bridge_pclk.req_wdata"]
+reason = "held stable from the rise of req until ack returns; the clk half loads them only on its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_bridge_clk.ack_rdata", "u_core.u_reg_bridge_clk.ack_err"]
+reason = "held stable while ack is high; the pclk half reads them only on its synchronized ack"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously; it clears the clk reset synchronizer and the pclk half's capture of it"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously; the clk half's capture of it is cleared at once and released through two clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "the burst length comes from axi_awlen, and axi_wlast is ignored as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit at word addresses and the two low address bits are ignored as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave forwards an access from its setup phase and answers in the access phase; a legal master always raises apb_penable in the cycle after setup, so its value adds nothing"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup", "scan_lockup_return"]
+reason = "lockup latches of scan chain 0 on each side of its pclk flops, open while their own clock is low, so that a shift between the clk and pclk trees keeps half a period for hold"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
