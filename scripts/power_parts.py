@@ -13,14 +13,14 @@ import json
 import re
 import sys
 
+import gate_netlist
 import signoff_power
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|SDFH|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 MACRO = re.compile(r"^fakeram")
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+OUTPUT_PINS = ("Y", "GCLK", "Q", "QN")
 
 # flops by the share of clk edges at their clock pin
 RATE_BINS = [(0.99, "every cycle"), (0.5, "half of the cycles or more"), (0.0, "fewer than half of the cycles")]
@@ -38,15 +38,15 @@ def read_netlist(path):
     loads = collections.defaultdict(list)
     outputs = {}
     inputs = collections.defaultdict(list)
-    text = open(path).read()
-    for cell, name, body in INSTANCE.findall(text):
+    text = gate_netlist.open_text(path)
+    for cell, name, body in gate_netlist.INSTANCE.findall(text):
         if cell in ("module", "input", "output", "wire", "assign"):
             continue
-        name = name.lstrip("\\")
+        name = gate_netlist.plain(name)
         cells[name] = cell
-        for pin, net in PIN.findall(body):
-            net = net.strip().lstrip("\\").strip()
-            if pin in ("Y", "GCLK", "Q", "QN"):
+        for pin, net in gate_netlist.CONNECTION.findall(body):
+            net = gate_netlist.plain(net)
+            if pin in OUTPUT_PINS:
                 drivers[net] = name
                 outputs.setdefault(name, {})[pin] = net
             else:
