@@ -189,6 +189,8 @@ equiv-final: $(EQUIV)/final/passed
 
 # sign-off
 SIGNOFF_CORES ?= 8
+# --record after a change that moves the main figures, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff-ci: $(ECO_COPY_DONE)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
@@ -210,7 +212,7 @@ ci:
 # the sign-off command and the project's own checks all run, and any failure fails the target
 signoff: $(ECO_COPY_DONE) layout $(SYNTH)/$(TOP).v $(PLACED_DEF) $(PLACED_NETLIST)
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k equiv-final $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -25,7 +25,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_netlist  # noqa: E402
 
-WIDTH = 4096
+WIDTH = int(os.environ.get("ECO_VECTORS", "8192"))
 # base nets with wire on the layers that the patch must leave as they are
 HELD_NETS = set()
 MASK = (1 << WIDTH) - 1
@@ -61,7 +61,15 @@ class SourceValues(dict):
 
     def get(self, key, default=None):
         if key not in self:
-            self[key] = random.Random(f"{self.seed} {key}").getrandbits(WIDTH)
+            # a third of the vectors uniform, a third mostly 0 and a third mostly 1, so that wide decodes
+            # (an address, a state) are met as well
+            draw = random.Random(f"{self.seed} {key}")
+            third = WIDTH // 3
+            uniform = draw.getrandbits(WIDTH)
+            low = draw.getrandbits(WIDTH) & draw.getrandbits(WIDTH) & draw.getrandbits(WIDTH)
+            high = draw.getrandbits(WIDTH) | draw.getrandbits(WIDTH) | draw.getrandbits(WIDTH)
+            band = (1 << third) - 1
+            self[key] = (uniform & band) | (low & (band << third)) | (high & (MASK & ~((1 << 2 * third) - 1)))
         return self[key]
 
 
@@ -355,9 +363,9 @@ def pick_function(care, care_one, old, new, new_cone, by_signature, patched, beh
         if net.startswith("1'b") or net in behind:
             continue
         if value & care == care_one:
-            return (0, f"base {net}", False, [], [])
+            return (0, f"base {net}", False, {}, [])
         if ~value & care & MASK == care_one and best is None:
-            best = (1, f"base {net}", True, [], [])
+            best = (1, f"base {net}", True, {}, [])
     for net in new_cone:
         value = new.values.get(net)
         if value is None:

@@ -70,7 +70,7 @@ include tools/checks.mk
 .PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
 	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
 	check-slvt-share check-operand-network check-clock-gates check-sram-enables check-bridge check-sram-abstract-spacing \
-	check-handoff-sdc check-handoff-views check-faults measure-handoff-spef check-spares
+	check-handoff-sdc check-handoff-views check-faults measure-handoff-spef check-spares check-patched-paths
 
 # the reports of the checks, in the order that they run. each report NAME is written by the target
 # check-NAME with dashes for underscores, and a check of some levels alone adds its report below
@@ -316,6 +316,29 @@ check-spares:
 	  > $(CHECK_DIR)/spares.rpt 2>&1; true
 	@$(call check_report,spares)
 
+# a metal-only revision: setup at SS and hold at FF into the registers that its patch changed, on its base
+# and on it, with the layouts' own extraction
+CHECK_ECO_BASE := $(ECO_BASE_$(CHECK_LEVEL))
+CHECK_PATCH_DIR ?= build/$(CHECK_LEVEL)/patch
+CHECK_HOLD_MARGIN_PS ?= 8
+CHECK_REPORTS += $(if $(CHECK_ECO_BASE),patched_paths)
+
+check-patched-paths:
+	@mkdir -p $(CHECK_DIR)/patched_paths
+	@$(CHECK_PYTHON) scripts/patched_paths.py --patch $(CHECK_PATCH_DIR)/patch.json \
+	  --registers $(CHECK_DIR)/patched_paths/registers.txt
+	@for side in before after; do for corner in SS FF; do \
+	  layout=$$(if [ $$side = before ]; then echo build/$(CHECK_ECO_BASE)/layout; else echo $(CHECK_LAYOUT_DIR); fi); \
+	  TIMING_CORNER=$$corner TIMING_DEF=$$layout/$(CHECK_TOP).def TIMING_SDC=$(CHECK_SDC) TIMING_SPEF=$$layout/$(CHECK_TOP).spef \
+	    TIMING_REGISTERS=$(CHECK_DIR)/patched_paths/registers.txt TIMING_RESULT=$(CHECK_DIR)/patched_paths/$${side}_$$corner.txt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_OPENROAD) -no_splash -exit scripts/patched_paths.tcl \
+	    > $(CHECK_DIR)/patched_paths/$${side}_$$corner.log 2>&1 || { tail -n 5 $(CHECK_DIR)/patched_paths/$${side}_$$corner.log; exit 1; }; \
+	done; done
+	@$(CHECK_PYTHON) scripts/patched_paths.py --patch $(CHECK_PATCH_DIR)/patch.json --hold-margin-ps $(CHECK_HOLD_MARGIN_PS) \
+	  --before $(CHECK_DIR)/patched_paths/before_SS.txt $(CHECK_DIR)/patched_paths/before_FF.txt \
+	  --after $(CHECK_DIR)/patched_paths/after_SS.txt $(CHECK_DIR)/patched_paths/after_FF.txt > $(CHECK_DIR)/patched_paths.rpt; true
+	@$(call check_report,patched_paths)
+
 # every check fails once on a bad input, for the reason that it names. the small scan netlist takes the
 # level's module name, and the clock tree's fault is the placed layout, which has none
 CHECK_FAULTS := $(CHECK_DIR)/faults
@@ -340,6 +363,7 @@ endef
 check-faults:
 	@rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS)
 	$(if $(CHECK_SPARES),$(call expect_fail,spares,check-spares CHECK_SPARE_REACH_UM=5,from the nearest grid spare))
+	$(if $(CHECK_ECO_BASE),$(call expect_fail,patched_paths,check-patched-paths CHECK_HOLD_MARGIN_PS=200,under the 200 ps kept))
 	@sed 's/^module [A-Za-z0-9_]* /module $(CHECK_TOP) /' tests/cases/scan_no_lockup.v > $(CHECK_FAULTS)/scan_no_lockup.v
 	$(call expect_fail,scan_shift,check-scan-shift CHECK_FINAL_NETLIST=$(CHECK_FAULTS)/scan_no_lockup.v,the chains shift)
 	$(call expect_fail,four_state_rtl,check-four-state-rtl CHECK_PLUSARGS=+skip_presetn,apb_pslverr unknown)
@@ -398,14 +422,16 @@ DROPIN_INSERTION ?= build/$(CHECK_LEVEL)/checks
 DROPIN_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)
 
 # $(call dropin_insertion,level,folder,top): the clock insertion reports of a level, as its own make writes
-# them, into the folder, with its layout and abstract built first where a checkout has none. every setting
+# them, into the folder, with its layout, abstract and hand-off constraints built first where a checkout
+# has none. every setting
 # is given, because the calling make may hold another level's or a bad input's. the reference's reports go
 # to a folder of the calling level, so that the reference's own make signoff, which may run beside it,
 # writes none of the same files
 dropin_insertion = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(1) CHECK_LEVEL=$(1) \
   CHECK_DIR=$(2) CHECK_LAYOUT_DIR=build/$(1)/layout CHECK_FINAL_DEF=build/$(1)/layout/$(3).def \
   CHECK_SDC=$(call level_sdc,func,$(1)) CHECK_SPEF_SS= CHECK_SPEF_FF= CHECK_HANDOFF_SDC_DIR=build/$(1)/layout \
-  build/$(1)/layout/$(3).def build/$(1)/layout/$(3).lef $(2)/clock_insertion_ss.rpt $(2)/clock_insertion_ff.rpt
+  build/$(1)/layout/$(3).def build/$(1)/layout/$(3).lef build/$(1)/layout/$(3)_func.sdc \
+  $(2)/clock_insertion_ss.rpt $(2)/clock_insertion_ff.rpt
 DROPIN_REFERENCE_DIR = build/$(CHECK_LEVEL)/checks/dropin_reference
 
 .PHONY: check-dropin check-dropin-bad
