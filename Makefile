@@ -198,9 +198,9 @@ signoff-ci: $(ECO_COPY_DONE)
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-# a metal-only revision is laid out whole, since it starts from its base's routed layout, and its patched
-# netlist is proved against the patched rtl
-ci-level: signoff-ci $(if $(ECO_BASE),equiv-final,early equiv-placed check-floorplan check-floorplan-bad) \
+# a metal-only revision is laid out whole, since it starts from its base's routed layout: its resynthesized
+# netlist is proved equal to the patched rtl, and its patched layout's netlist compared with that one
+ci-level: signoff-ci $(if $(ECO_BASE),equiv-synth check-patch-netlist,early equiv-placed check-floorplan check-floorplan-bad) \
 	$(if $(UNITS),equiv-units)
 
 # the test command covers every macro through placement

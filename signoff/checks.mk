@@ -70,7 +70,7 @@ include tools/checks.mk
 .PHONY: checks check-scan-shift check-scan-shift-placed check-four-state check-four-state-rtl \
 	check-four-state-synth check-clock-insertion check-clock-insertion-ss check-clock-insertion-ff \
 	check-slvt-share check-operand-network check-clock-gates check-sram-enables check-bridge check-sram-abstract-spacing \
-	check-handoff-sdc check-handoff-views check-faults measure-handoff-spef check-spares check-patched-paths
+	check-handoff-sdc check-handoff-views check-faults measure-handoff-spef check-spares check-patched-paths check-patch-netlist
 
 # the reports of the checks, in the order that they run. each report NAME is written by the target
 # check-NAME with dashes for underscores, and a check of some levels alone adds its report below
@@ -321,7 +321,22 @@ check-spares:
 CHECK_ECO_BASE := $(ECO_BASE_$(CHECK_LEVEL))
 CHECK_PATCH_DIR ?= build/$(CHECK_LEVEL)/patch
 CHECK_HOLD_MARGIN_PS ?= 8
-CHECK_REPORTS += $(if $(CHECK_ECO_BASE),patched_paths)
+CHECK_REPORTS += $(if $(CHECK_ECO_BASE),patched_paths patch_netlist)
+
+# the patched layout's netlist against the resynthesized patched rtl, every register's next state, the
+# macros' inputs and the outputs on the patch finder's vectors. the equivalence tool proves the
+# resynthesized netlist equal to the patched rtl (make equiv-synth)
+CHECK_PATCH_BASE_NETLIST ?= $(CHECK_FINAL_NETLIST)
+check-patch-netlist:
+	@mkdir -p $(CHECK_DIR)/patch_netlist
+	@$(CHECK_PYTHON) scripts/eco_patch.py find --base $(CHECK_PATCH_BASE_NETLIST) --patched $(CHECK_SYNTH_NETLIST) \
+	  $(addprefix --liberty ,$(KIT_LIBS)) --hold scan_en --hold scan_mode --inserted 'scan_lockup*' \
+	  --out $(CHECK_DIR)/patch_netlist > $(CHECK_DIR)/patch_netlist/find.log 2>&1; \
+	{ echo "netlist $(CHECK_PATCH_BASE_NETLIST) against $(CHECK_SYNTH_NETLIST)"; grep '^find:\|^eco_patch:' $(CHECK_DIR)/patch_netlist/find.log; \
+	  if grep -q '^eco_patch: the patched netlist changes no endpoint' $(CHECK_DIR)/patch_netlist/find.log; then echo PASS patch_netlist; \
+	  else echo "fault: endpoints differ or the comparison did not run, see $(CHECK_DIR)/patch_netlist/find.log"; echo FAIL patch_netlist; fi; } \
+	  > $(CHECK_DIR)/patch_netlist.rpt
+	@$(call check_report,patch_netlist)
 
 check-patched-paths:
 	@mkdir -p $(CHECK_DIR)/patched_paths
@@ -364,6 +379,7 @@ check-faults:
 	@rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS)
 	$(if $(CHECK_SPARES),$(call expect_fail,spares,check-spares CHECK_SPARE_REACH_UM=5,from the nearest grid spare))
 	$(if $(CHECK_ECO_BASE),$(call expect_fail,patched_paths,check-patched-paths CHECK_HOLD_MARGIN_PS=200,under the 200 ps kept))
+	$(if $(CHECK_ECO_BASE),$(call expect_fail,patch_netlist,check-patch-netlist CHECK_PATCH_BASE_NETLIST=build/$(CHECK_ECO_BASE)/layout/$(CHECK_TOP).v,endpoints differ))
 	@sed 's/^module [A-Za-z0-9_]* /module $(CHECK_TOP) /' tests/cases/scan_no_lockup.v > $(CHECK_FAULTS)/scan_no_lockup.v
 	$(call expect_fail,scan_shift,check-scan-shift CHECK_FINAL_NETLIST=$(CHECK_FAULTS)/scan_no_lockup.v,the chains shift)
 	$(call expect_fail,four_state_rtl,check-four-state-rtl CHECK_PLUSARGS=+skip_presetn,apb_pslverr unknown)
