@@ -62,7 +62,7 @@ ECO_HELD_METALS := M5 M6 M7 M8 M9
 
 .PHONY: eco-base
 eco-base:
-	$(MAKE) --no-print-directory LEVEL=$(ECO_BASE) layout-finish
+	$(MAKE) --no-print-directory LEVEL=$(ECO_BASE) layout-finish layout-place
 
 $(ECO_BASE_DIR)/$(TOP).def $(ECO_BASE_DIR)/$(TOP).v $(ECO_BASE_DIR)/10_final.odb: eco-base ;
 
