@@ -200,7 +200,7 @@ early: $(PLACED_DEF)
 
 # a metal-only revision is laid out whole, since it starts from its base's routed layout: its resynthesized
 # netlist is proved equal to the patched rtl, and its patched layout's netlist compared with that one
-ci-level: signoff-ci $(if $(ECO_BASE),equiv-synth check-patch-netlist,early equiv-placed check-floorplan check-floorplan-bad) \
+ci-level: signoff-ci $(if $(ECO_BASE),layout-finish equiv-synth check-patch-netlist,early equiv-placed check-floorplan check-floorplan-bad) \
 	$(if $(UNITS),equiv-units)
 
 # the test command covers every macro through placement
