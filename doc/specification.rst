@@ -230,7 +230,7 @@ Decisions made in 'Interface'
 - Stage ``s`` runs iteration ``j`` of its nest in rotation ``DELAY + j``, and is idle before and after. The loop indices, read row and flags follow from ``j``.
 - Between active rotations both source words of a stage hold their last values, and after reset both are 0. Only slot R loads the memory read word, never an AXI read.
 - Operand codes at or above ``2 x S``, other than the immediate, give zero. The addend comes from ``ADD_SEL``, replaced on first iterations by ``INIT0_SEL`` and ``INIT1_SEL``, with ``INIT1_SEL`` taking precedence. In iteration 0 the own result is the result register as it stands.
-- Reserved operation codes give zero, and ``WB_MODE`` 3 acts as 0.
+- Reserved operation codes give zero, and ``WB_MODE`` 3 acts as 0. On the metal-only revision ``chaco_cgra_s6_lp_eco1`` operation 11 is ``RELU`` ('Interface').
 - A read-modify-write row is written only when some lane changes, and its write takes effect after the read of iteration ``j + 3`` and before that of ``j + 4``.
 - A nest with no enabled stage ends at once. ``done`` is low from reset until the first nest ends. ``STATUS.NESTS`` counts modulo 256.
 - A refused start ends with ``apb_pslverr``, keeps the held start and sets ``IRQ.START_ERROR``.

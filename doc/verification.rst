@@ -228,7 +228,7 @@ The last three stay survivors of the sign-off command's count, and the planted e
 Continuous integration
 ----------------------
 
-Every landing runs ``make ci`` (called by ``.ci/run``) for the four macros one after another: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL, and on the grade and the power revision between each unit of their own and the released one, at its outputs and register by register. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the locked limits themselves where they are present beside the checkout; where they are not, the check reports N/A and compares nothing.
+Every landing runs ``make ci`` (called by ``.ci/run``) for the five configurations one after another: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow through placement and the early sign-off check on its placed design. Equivalence is then proved between that netlist and the RTL, and on the grade and the power revision between each unit of their own and the released one, at its outputs and register by register. The floorplan check below runs on the placed design, and once more on a floorplan that breaks its targets, where it must fail and name each broken target. The metal-only ECO starts from its base's routed layout, so on it the whole layout is built and the netlist check ``patch_netlist`` runs, after the proof of its resynthesized netlist against the patched RTL. A miss fails the landing unless it stands in ``signoff/pending`` with its figure. The lock check compares the project's copy of the locked limits with the locked limits themselves where they are present beside the checkout; where they are not, the check reports N/A and compares nothing.
 
 Project checks
 --------------
@@ -343,6 +343,19 @@ The checks run for one macro at a time, the level named by ``LEVEL``: ``chaco_cg
      - ``build/L/checks``, or the folder given as ``CHECK_DIR``
 
 The instance patterns of the operand network check begin with a wildcard, so they also find the derivative's registers under its wrapper instance ``u_core``. The bad scan netlist ``tests/cases/scan_no_lockup.v`` is written once, and ``check-faults`` gives its module the level's name before the run. The other faults are made from the level's own files.
+
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+The level ``chaco_cgra_s6_lp_eco1`` is the metal-only ECO of the power revision, and its top module, layout files and cell keep the name ``chaco_cgra_s6_lp``, so its files are ``build/chaco_cgra_s6_lp_eco1/layout/chaco_cgra_s6_lp.*`` and the checks name them by the design description's top. Its RTL, testbench, model and command files are a copy of the sources in ``build/chaco_cgra_s6_lp_eco1/copy`` with the patches of ``eco/`` applied and the command files generated again by the patched model (``make copy``); the released macros and the base run the files as they stand. The patched testbench expects ``REVISION`` 1 in ``INFO``, expects ``RELU`` where ``ops`` gives operation 11, and adds the run ``relu``: every stage and thread with positive, negative and zero integers, FP32 of both signs, -0, subnormals, infinities and NaNs of both signs, with A taken from the stage's own memory, from neighbouring stages and from the immediate.
+
+The ECO has three checks of its own beside the others:
+
+- ``patch_netlist`` compares the patched layout's netlist with the netlist synthesized from the patched RTL at every register's next state, every macro input and every output, on the patch finder's vectors (a third uniform, a third mostly 0, a third mostly 1). The equivalence tool proves the resynthesized netlist equal to the patched RTL (``make equiv-synth``). Its bad input is the base's netlist.
+- ``patched_paths`` times setup at SS and hold at FF into the registers that the patch changed, on the base and on the ECO, and fails under 0 ps of setup or under the 8 ps of hold kept. Its bad input is a hold margin of 200 ps.
+- ``spares`` counts the spare cells by type and region, used and free, and fails where a register lies more than 18 um from a grid spare. It runs on the base too, with a reach of 5 um as its bad input.
+
+The port record compares the ECO with ``chaco_cgra_s6`` over every run but ``ops`` and ``relu``, which issue operation 11. ``apb_prdata[11:8]`` is left out in the access that returns ``INFO`` and in the samples after it while the slave still holds that answer, because the slave keeps a read's data until its next response; every other bit and sample is compared. The drop-in check holds the ECO to ``chaco_cgra_s6`` as it holds the base.
 
 ``make handoff`` takes the operand network and insertion reports that ``make signoff`` left in ``build/L/checks`` and runs a check again only when its report is missing or the content of its inputs has changed: the final DEF, the constraints, the check's scripts and limits, and the tool version. The dates of these files do not matter. A report whose last line is not ``PASS`` stops the hand-off unless ``signoff/pending`` has a row for that level and check, such as ``chaco_cgra_s6/clock_insertion``, and the manifest records the last line of each report.
 
