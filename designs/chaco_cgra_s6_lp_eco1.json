@@ -76,8 +76,7 @@
       "+test=irq",
       "+test=shadows",
       "+test=regs",
-      "+test=test_mode",
-      "+test=relu"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -347,7 +347,7 @@ The instance patterns of the operand network check begin with a wildcard, so the
 Metal-only revision
 ~~~~~~~~~~~~~~~~~~~
 
-The level ``chaco_cgra_s6_lp_eco1`` is the metal-only ECO of the power revision, and its top module, layout files and cell keep the name ``chaco_cgra_s6_lp``, so its files are ``build/chaco_cgra_s6_lp_eco1/layout/chaco_cgra_s6_lp.*`` and the checks name them by the design description's top. Its RTL, testbench, model and command files are a copy of the sources in ``build/chaco_cgra_s6_lp_eco1/copy`` with the patches of ``eco/`` applied and the command files generated again by the patched model (``make copy``); the released macros and the base run the files as they stand. The patched testbench expects ``REVISION`` 1 in ``INFO``, expects ``RELU`` where ``ops`` gives operation 11, and adds the run ``relu``: every stage and thread with positive, negative and zero integers, FP32 of both signs, -0, subnormals, infinities and NaNs of both signs, with A taken from the stage's own memory, from neighbouring stages and from the immediate.
+The level ``chaco_cgra_s6_lp_eco1`` is the metal-only ECO of the power revision, and its top module, layout files and cell keep the name ``chaco_cgra_s6_lp``, so its files are ``build/chaco_cgra_s6_lp_eco1/layout/chaco_cgra_s6_lp.*`` and the checks name them by the design description's top. Its RTL, testbench, model and command files are a copy of the sources in ``build/chaco_cgra_s6_lp_eco1/copy`` with the patches of ``eco/`` applied and the command files generated again by the patched model (``make copy``); the released macros and the base run the files as they stand. The patched testbench expects ``REVISION`` 1 in ``INFO``, expects ``RELU`` where ``ops`` gives operation 11, and plays the command file ``relu.txt`` in the ``ops`` run after a fresh reset, because the sign-off command takes twelve runs at most (``+test=relu`` plays it alone): every stage and thread with positive, negative and zero integers, FP32 of both signs, -0, subnormals, infinities and NaNs of both signs, with A taken from the stage's own memory, from neighbouring stages and from the immediate.
 
 The ECO has three checks of its own beside the others:
 
@@ -355,7 +355,7 @@ The ECO has three checks of its own beside the others:
 - ``patched_paths`` times setup at SS and hold at FF into the registers that the patch changed, on the base and on the ECO, and fails under 0 ps of setup or under the 8 ps of hold kept. Its bad input is a hold margin of 200 ps.
 - ``spares`` counts the spare cells by type and region, used and free, and fails where a register lies more than 18 um from a grid spare. It runs on the base too, with a reach of 5 um as its bad input.
 
-The port record compares the ECO with ``chaco_cgra_s6`` over every run but ``ops`` and ``relu``, which issue operation 11. ``apb_prdata[11:8]`` is left out in the access that returns ``INFO`` and in the samples after it while the slave still holds that answer, because the slave keeps a read's data until its next response; every other bit and sample is compared. The drop-in check holds the ECO to ``chaco_cgra_s6`` as it holds the base.
+The port record compares the ECO with ``chaco_cgra_s6`` over every run but ``ops``, which issues operation 11 and, on the ECO, plays the ``relu`` file. ``apb_prdata[11:8]`` is left out in the access that returns ``INFO`` and in the samples after it while the slave still holds that answer, because the slave keeps a read's data until its next response; every other bit and sample is compared. The drop-in check holds the ECO to ``chaco_cgra_s6`` as it holds the base.
 
 ``make handoff`` takes the operand network and insertion reports that ``make signoff`` left in ``build/L/checks`` and runs a check again only when its report is missing or the content of its inputs has changed: the final DEF, the constraints, the check's scripts and limits, and the tool version. The dates of these files do not matter. A report whose last line is not ``PASS`` stops the hand-off unless ``signoff/pending`` has a row for that level and check, such as ``chaco_cgra_s6/clock_insertion``, and the manifest records the last line of each report.
 

@@ -36,7 +36,7 @@
    endtask
  
    // command files
-@@ -2068,6 +2070,12 @@
+@@ -2068,6 +2070,23 @@
      special_operations();
    endtask
  
@@ -46,13 +46,26 @@
 +    play({CASES, "/relu.txt"});
 +  endtask
 +
++  // the sign-off command takes twelve runs at most, so ops also plays the relu file, from a fresh reset
++  task automatic run_ops_and_relu();
++    run_ops();
++    for (int s = 0; s < 8; s++)
++      for (int r = 0; r < 256; r++)
++        memory_known[s][r] = 0;
++    apply_reset();
++    check_info();
++    run_relu();
++  endtask
++
    task automatic run_review();
      string cases;
      string names[$];
-@@ -3702,6 +3710,7 @@
+@@ -3701,7 +3720,8 @@
+     case (test_name)
        "workload": run_workload();
        "axi_rate": run_axi_rate();
-       "ops": run_ops();
+-      "ops": run_ops();
++      "ops": run_ops_and_relu();
 +      "relu": run_relu();
        "review": run_review();
        "axi_errors": run_axi_errors();

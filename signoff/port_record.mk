@@ -12,8 +12,8 @@ PORT_RECORD_REFERENCE_chaco_cgra_s6_lp_eco1 := chaco_cgra_s6
 # the metal-only revision gives RELU for operation 11 and its REVISION in INFO[11:8]. the slave keeps a
 # read's data on apb_prdata until the next response or a reset, so the bits stay masked after the access
 # that returns INFO for as long as the port holds that answer
-PORT_RECORD_SKIP_chaco_cgra_s6_lp_eco1 := +test=ops +test=relu
-PORT_RECORD_SKIP_REASON_chaco_cgra_s6_lp_eco1 := they issue operation 11, which gives RELU on the revision and zero on the reference
+PORT_RECORD_SKIP_chaco_cgra_s6_lp_eco1 := +test=ops
+PORT_RECORD_SKIP_REASON_chaco_cgra_s6_lp_eco1 := it issues operation 11 (the revision plays the relu file in it too), which gives RELU on the revision and zero on the reference
 PORT_RECORD_MASK_chaco_cgra_s6_lp_eco1 := apb_prdata[11:8]
 PORT_RECORD_MASK_WHEN_chaco_cgra_s6_lp_eco1 := apb_psel=1 apb_penable=1 apb_pwrite=0 apb_paddr=000 apb_pready=1
 PORT_RECORD_MASK_HELD_UNTIL_chaco_cgra_s6_lp_eco1 := apb_pready=1
