@@ -25,7 +25,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_netlist  # noqa: E402
 
-WIDTH = int(os.environ.get("ECO_VECTORS", "8192"))
+WIDTH = int(os.environ.get("ECO_VECTORS", "65536"))
 # base nets with wire on the layers that the patch must leave as they are
 HELD_NETS = set()
 MASK = (1 << WIDTH) - 1

@@ -324,12 +324,13 @@ CHECK_HOLD_MARGIN_PS ?= 8
 CHECK_REPORTS += $(if $(CHECK_ECO_BASE),patched_paths patch_netlist)
 
 # the patched layout's netlist against the resynthesized patched rtl, every register's next state, the
-# macros' inputs and the outputs on the patch finder's vectors. the equivalence tool proves the
+# macros' inputs and the outputs on 262,144 of the patch finder's vectors, four times as many as it draws. the equivalence tool proves the
 # resynthesized netlist equal to the patched rtl (make equiv-synth)
 CHECK_PATCH_BASE_NETLIST ?= $(CHECK_FINAL_NETLIST)
+CHECK_PATCH_VECTORS ?= 262144
 check-patch-netlist:
 	@mkdir -p $(CHECK_DIR)/patch_netlist
-	@$(CHECK_PYTHON) scripts/eco_patch.py find --base $(CHECK_PATCH_BASE_NETLIST) --patched $(CHECK_SYNTH_NETLIST) \
+	@ECO_VECTORS=$(CHECK_PATCH_VECTORS) $(CHECK_PYTHON) scripts/eco_patch.py find --base $(CHECK_PATCH_BASE_NETLIST) --patched $(CHECK_SYNTH_NETLIST) \
 	  $(addprefix --liberty ,$(KIT_LIBS)) --hold scan_en --hold scan_mode --inserted 'scan_lockup*' \
 	  --out $(CHECK_DIR)/patch_netlist > $(CHECK_DIR)/patch_netlist/find.log 2>&1; \
 	{ echo "netlist $(CHECK_PATCH_BASE_NETLIST) against $(CHECK_SYNTH_NETLIST)"; grep '^find:\|^eco_patch:' $(CHECK_DIR)/patch_netlist/find.log; \
