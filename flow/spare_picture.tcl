@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 
 read_lef $tech_lef
 foreach flavor $vt_flavors {
@@ -59,6 +60,11 @@ gui::show {
     }
     gui::add_label $legend_x $y "$label  [llength [dict get $groups $key]]" "left center" $color $font
     set y [expr {$y - $line}]
+  }
+  # a used spare is one cell among thousands, so it also gets a ring that the reduced picture keeps
+  foreach name [dict get $groups used] {
+    lassign [center [[ord::get_db_block] findInst $name]] x y
+    gui::add_label [expr {$x / double($micron)}] [expr {$y / double($micron)}] "O" "center" #ff4040 [expr {2 * $font}]
   }
   save_image -area [list -2 -2 [expr {$legend_x + $legend_width}] [expr {$die_height + 2}]] -width $width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
