@@ -17,4 +17,18 @@ foreach corner $corners {
 }
 
 save_stage 10_final
-write_abstract_lef -bloat_occupied_layers $layout_dir/10_final.lef
+
+# the abstract of a metal-only revision is its base's: the writer lists the supply pins first for a layout
+# read from DEF, so the written one must hold the same lines, and the base's is handed off
+write_abstract_lef -bloat_occupied_layers $layout_dir/10_final_written.lef
+proc lef_lines {path} {
+  set channel [open $path]
+  set lines [lsort [split [read $channel] \n]]
+  close $channel
+  return $lines
+}
+set base_lef $::env(ECO_BASE_DIR)/10_final.lef
+if {[lef_lines $layout_dir/10_final_written.lef] ne [lef_lines $base_lef]} {
+  error "the abstract of the patched layout differs from its base's ($base_lef)"
+}
+file copy -force $base_lef $layout_dir/10_final.lef

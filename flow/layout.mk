@@ -146,7 +146,7 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*.picture.log 2>&1
 
 # the routed block for the documents, small enough to keep in the repository
-doc/$(LAYOUT_DESIGN)_layout.png: $(LAYOUT_DIR)/$(LAYOUT_DESIGN).def flow/picture.tcl
+doc/$(LEVEL)_layout.png: $(LAYOUT_DIR)/$(LAYOUT_DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(LAYOUT_DIR))/$(LAYOUT_DESIGN)_routed.png PICTURE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$(LAYOUT_DESIGN).picture.log 2>&1
 	convert $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_routed.png -colors 128 $@
