@@ -198,34 +198,41 @@ The spares after the ECO (``make LEVEL=chaco_cgra_s6_lp_eco1 spare-picture``, us
 
 .. image:: ../doc/chaco_cgra_s6_lp_eco1_spares.png
 
-ECO_SIGNOFF
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=chaco_cgra_s6_lp_eco1 signoff SIGNOFF_FLAGS=--record`` in a clean worktree of 7506155 (empty ``build/``, empty HOME), which built the base, the copy, the resynthesis, the patch and its route from committed files::
+
+  PASS  frozen       16 of 16 items passed, 231 s
+  PASS  equiv        6 of 6 items passed, 640 s
+  PASS  rtl          7 of 7 items passed, 1029 s
+  OPEN  drc          3 of 4 items passed, 1847 s
+          fail rule/M4.S.2: 38 of 'Min. horizontal spacing between M4 : 40nm' at (118.16, 200.94) in chaco_cgra_s6_lp, ...
+  SIGNOFF OPEN chaco_cgra_s6_lp_eco1 (not signed off): 27 passed; open: drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+  figures: power_mw=56.35 setup_slack_ns=0.088237 hold_slack_ns=0.010594 bench_conv_efficiency_pct=95.96 synth_cells=58841
+
+``frozen`` holds the ECO to the base's routed DEF with base layers, pins, pin order, outline and clock tree kept and V4 and M5 to M9 held: ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` are 0, the goals of the configuration, and ``nets_rerouted`` is 59. ``equiv`` compares the final netlist with the resynthesized patched RTL register by register and ``rtl`` with the patched RTL; both pass, as do the bench and gate simulation of the patched copy, coverage (100% lines, 99.7% branches) and mutants (29 of 30, 19 of 20). Setup at SS +88.2 ps, hold at FF +10.6 ps, ``VDD`` 0.976% and ``VSS`` 0.540% at 56.35 mW are the base's figures to within 2 uW. ``drc`` is open on the ``M4.S.2`` tool row alone, whose 38 markers are the base's own. The run wrote the ECO's rows of ``runs/signoff.csv``.
+
+The earlier sign-off runs of the ECO that this record replaces: one (of 6c5f96d) refused thirteen bench runs (``bench/runs: 13 runs (at most 12)``), so the bench now plays the ``relu`` file inside ``ops``; the next (of fa8db48) found bit 8 of the read data register wrong in ``equiv`` and in the gate-level workload (``APBR 008: got 00000d04, expected 00000c04``), as told above.
+
+The ECO's DEF and GDS are the same in two build folders (md5 ``9708333e6bda0afe543b47a32b20d68f`` and ``f6eced3ae1eccc165cfaaff81c0e0942``), and its hand-off LEF is the base's byte for byte (the written abstract holds the same lines in another order, which ``flow/eco_finish.tcl`` checks). ``make ci`` passed on a clean clone of 7506155 in 2,455 s with the ECO level.
+
+OWN_CHECKS
 
 Proof
 ~~~~~
 
-The netlist synthesized from the patched RTL is proved equal to it by the equivalence tool (``make LEVEL=chaco_cgra_s6_lp_eco1 equiv-synth``, EQUIVALENT in 17 s). The patched layout's netlist against the patched RTL stayed undecided in every form tried, each with ``scan_en`` held at 0:
+The equivalence tool proves the ECO's final netlist equal to the patched RTL in the sign-off run's own checks (``make equiv-final``, mode ``replace`` with the resynthesized netlist's hints)::
 
-.. list-table::
-   :header-rows: 1
+  [2026-12-23 04:44:10.559] [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
 
-   * - job
-     - verdict
-   * - mode ``replace``, the resynthesized netlist's hints (``make equiv-final``)
-     - INCONCLUSIVE: no relation between the registers found, 1,278 registers without partner
-   * - the same with the base's hints, and with both sets
-     - INCONCLUSIVE
-   * - mode ``replace`` with ``rst_n`` and ``presetn`` named as the reset
-     - stopped after 18 minutes without a verdict
-   * - mode ``strict``, registers paired, against the resynthesized netlist
-     - INCONCLUSIVE: the two scan lockup latches have no partner, and the clock gates pair by name
-   * - mode ``settled`` against the resynthesized netlist
-     - INCONCLUSIVE
-
-The same job proves the base's final netlist equal to release 1.4's RTL (EQUIVALENT), and that of the first patch found the difference at ``apb_prdata[8]`` above. What stands in for the direct proof is the chain of the proof of the resynthesized netlist and the own check ``patch_netlist``, which compares the patched layout's netlist with the resynthesized one at every endpoint on the finder's vectors.
+and the resynthesized netlist equal to the patched RTL (``make equiv-synth``, EQUIVALENT in 17 s). On the two earlier patches of bit 8, every form of the job tried ended without a proof (INCONCLUSIVE in modes ``replace``, ``strict`` and ``settled``, with the base's hints, the resynthesized netlist's or both, and with the resets named), and mode ``settled`` against the resynthesized netlist found the difference at ``apb_prdata[8]``; the verdicts came from a real difference, not from the tool. The own check ``patch_netlist`` compares the patched layout's netlist with the resynthesized one on 262,144 of the finder's vectors, where 8,192 had passed the wrong patch; ``make ci`` runs it on the ECO beside the proof of the resynthesized netlist, and ``make signoff`` runs the direct proof.
 
 Still open
 ----------
 
-- The equivalence tool leaves the patched layout's netlist against the patched RTL undecided, so ``make equiv-final`` fails on the ECO and its ``make signoff`` exits 2; this is a listed miss.
+- The patch finder decides on random vectors. Its choice is judged by the equivalence tool and sign-off's ``equiv``, which caught the wrong patch above, and not by the finder itself.
+- ``make ci`` proves the ECO's resynthesized netlist and compares the patched netlist with it, but leaves the direct proof of the patched netlist to ``make signoff``.
+- The base misses the drop-in check's clock arrival by 1.5 ps at SS (listed in ``signoff/pending``), and so does the ECO, which keeps the base's tree.
 - The bench takes the ``relu`` file in the ``ops`` run, because the sign-off command refuses a thirteenth run.
 - Release 1.5 (``make signoff`` and ``make handoff`` of all five configurations on a clean clone) was not run.
