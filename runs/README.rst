@@ -346,3 +346,43 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router); deck: default draw clean on ``chaco_cgra``, M4.S.2 at the SRAM abstracts only on the six-stage macros (76, 66, 38)
      - 9,989, 11,709, 11,892 and 11,386 um2 of cells (50.26%, 50.24%, 50.28%, 49.44%)
      - `18_release_1_4.rst`
+   * - base with spare cells, first sign-off
+     - 095a857
+     - GDS; sign-off FAIL: the netlist reader stopped on tie cells and nets of one name
+     - +59.2
+     - 0
+     - +10.3 (FF)
+     - 
+     - 38 M4.S.2 markers at the abstracts
+     - 
+     - `19_spare_cells_and_eco.rst`
+   * - base with spare cells, tie nets renamed
+     - aab74e2
+     - GDS; sign-off OPEN on M4.S.2 alone, 56.333 mW; drop-in check FAIL on ``VSS`` 0.792% at a clock leaf buffer on a rail end
+     - +59.2
+     - 0
+     - +10.3 (FF)
+     - 
+     - 38 M4.S.2 markers at the abstracts
+     - 
+     - `19_spare_cells_and_eco.rst`
+   * - base with the tree's buffers off the rail ends (frozen), sign-off with ``--record``
+     - 752ffcb (run at 6c5f96d)
+     - GDS; sign-off OPEN on M4.S.2 alone, 56.348 mW, ``VDD`` 0.976%, ``VSS`` 0.540%; own checks pass but the drop-in arrival, +11.5 ps at SS early (pending)
+     - +88.2
+     - 0
+     - +10.6 (FF, func and shift)
+     - 
+     - 0 (router); 38 M4.S.2 markers at the abstracts
+     - 11,561 um2 (49.87%), 1,804 spares and 356 ties
+     - `19_spare_cells_and_eco.rst`
+   * - ECO ``chaco_cgra_s6_lp_eco1`` on the frozen base, sign-off with ``--record``
+     - 7506155
+     - GDS; sign-off OPEN on M4.S.2 alone, ``frozen`` passing (no cell added, removed, moved or resized; 59 nets rerouted), 56.35 mW; final netlist EQUIVALENT to the patched RTL
+     - +88.2
+     - 0
+     - +10.6 (FF, func and shift)
+     - 
+     - 0 (router, rule check of the patch); 38 M4.S.2 markers at the abstracts
+     - the base's, 13 spares used
+     - `19_spare_cells_and_eco.rst`
