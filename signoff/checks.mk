@@ -345,7 +345,7 @@ check-patched-paths:
 	  --registers $(CHECK_DIR)/patched_paths/registers.txt
 	@for side in before after; do for corner in SS FF; do \
 	  layout=$$(if [ $$side = before ]; then echo build/$(CHECK_ECO_BASE)/layout; else echo $(CHECK_LAYOUT_DIR); fi); \
-	  TIMING_CORNER=$$corner TIMING_DEF=$$layout/$(CHECK_TOP).def TIMING_SDC=$(CHECK_SDC) TIMING_SPEF=$$layout/$(CHECK_TOP).spef \
+	  TIMING_CORNER=$$corner TIMING_DEF=$$layout/$(CHECK_TOP).def TIMING_SDC=$(CHECK_SDC) TIMING_SPEF=$$layout/10_final.spef \
 	    TIMING_REGISTERS=$(CHECK_DIR)/patched_paths/registers.txt TIMING_RESULT=$(CHECK_DIR)/patched_paths/$${side}_$$corner.txt \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_OPENROAD) -no_splash -exit scripts/patched_paths.tcl \
 	    > $(CHECK_DIR)/patched_paths/$${side}_$$corner.log 2>&1 || { tail -n 5 $(CHECK_DIR)/patched_paths/$${side}_$$corner.log; exit 1; }; \
