@@ -254,6 +254,10 @@ def find(args):
     if not changed:
         fail("the patched netlist changes no endpoint")
     print(f"find: {len(changed)} endpoints change, of {len(old_ends)}")
+    if args.compare_only:
+        for key in changed[:20]:
+            print(f"find: differs: {key}")
+        return
 
     # signatures of the base's nets, for the cut of the patched cones
     by_signature = {}
@@ -662,6 +666,7 @@ def main():
     finder.add_argument("--hold", action="append", default=[], help="input held at 0 (scan enable)")
     finder.add_argument("--inserted", action="append", default=[], help="registers that the layout added (lockup latches)")
     finder.add_argument("--seed", type=int, default=1)
+    finder.add_argument("--compare-only", action="store_true", help="count the endpoints that differ and stop")
     finder.add_argument("--def", dest="layout", help="routed layout of the base, for the layers of its nets")
     finder.add_argument("--held-layer", action="append", default=[], help="layer that the patch leaves as it is")
     finder.add_argument("--out", required=True)

@@ -332,7 +332,7 @@ check-patch-netlist:
 	@mkdir -p $(CHECK_DIR)/patch_netlist
 	@ECO_VECTORS=$(CHECK_PATCH_VECTORS) $(CHECK_PYTHON) scripts/eco_patch.py find --base $(CHECK_PATCH_BASE_NETLIST) --patched $(CHECK_SYNTH_NETLIST) \
 	  $(addprefix --liberty ,$(KIT_LIBS)) --hold scan_en --hold scan_mode --inserted 'scan_lockup*' \
-	  --out $(CHECK_DIR)/patch_netlist > $(CHECK_DIR)/patch_netlist/find.log 2>&1; \
+	  --compare-only --out $(CHECK_DIR)/patch_netlist > $(CHECK_DIR)/patch_netlist/find.log 2>&1; \
 	{ echo "netlist $(CHECK_PATCH_BASE_NETLIST) against $(CHECK_SYNTH_NETLIST)"; grep '^find:\|^eco_patch:' $(CHECK_DIR)/patch_netlist/find.log; \
 	  if grep -q '^eco_patch: the patched netlist changes no endpoint' $(CHECK_DIR)/patch_netlist/find.log; then echo PASS patch_netlist; \
 	  else echo "fault: endpoints differ or the comparison did not run, see $(CHECK_DIR)/patch_netlist/find.log"; echo FAIL patch_netlist; fi; } \
