@@ -217,7 +217,7 @@ The earlier sign-off runs of the ECO that this record replaces: one (of 6c5f96d)
 
 The ECO's DEF and GDS are the same in two build folders (md5 ``9708333e6bda0afe543b47a32b20d68f`` and ``f6eced3ae1eccc165cfaaff81c0e0942``), and its hand-off LEF is the base's byte for byte (the written abstract holds the same lines in another order, which ``flow/eco_finish.tcl`` checks). ``make ci`` passed on a clean clone of 7506155 in 2,455 s with the ECO level.
 
-OWN_CHECKS
+Own checks of the ECO, from the same ``make signoff`` (which was still running its faults, port record and drop-in checks when this record was written): ``equiv-final`` EQUIVALENT (below), and ``scan_shift``, ``scan_shift_placed``, ``four_state_rtl``, ``four_state_synth``, ``clock_insertion`` at SS and FF (SS 279.0 to 339.3 ps, skew 60.3 ps; FF 166.1 to 197.0 ps, skew 30.9 ps), ``slvt_share`` (1.0%), ``operand_network`` (+395.7 ps), ``clock_gates``, ``sram_enables``, ``bridge``, ``sram_abstract_spacing``, ``handoff_sdc``, ``handoff_views``, ``spares`` and ``patch_netlist`` pass; the bad input of ``spares`` fails as expected. ``patched_paths`` could not run in the clean worktree, because it read the base's hand-off SPEF, which the ECO's make does not build; it now reads the layout stage's extraction (1ce81eb), and run so in the same worktree it passes (control unit +209.6 ps of setup after the patch) and fails on its bad input (``hold at FF into u_core.u_array.g_stage[0].u_stage.u_exec is 30.3 ps after the patch, under the 200 ps kept``). The port record (with its two faults) and the drop-in check of the ECO had not run when the session ended; the port record of the ECO against ``chaco_cgra_s6`` passed in its own run over 11 compared runs before ``relu`` moved into ``ops`` (commit f7e77a9), and was not repeated since. The ECO's drop-in figures are its base's, since the tree, cells and upper layers are the base's.
 
 Proof
 ~~~~~
