@@ -49,7 +49,7 @@ def load(paths, base, patched):
 def inverting(cell):
     pins = {pin: 0 for pin in cell.inputs}
     pins["D"] = 1
-    return cell.next_state is not None and gate_netlist.Expression(cell.next_state).evaluate(pins, 1) == 0
+    return cell.next_function is not None and cell.next_function.evaluate(pins, 1) == 0
 
 
 class SourceValues(dict):

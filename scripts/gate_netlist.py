@@ -1,8 +1,8 @@
 """Flat gate-level netlists and the kit's cell functions, for the project's netlist scripts.
 
-A netlist is read into instances (name, cell, pin to net), ports and the nets' drivers and loads. Cell
-functions come from the Liberty files, and Netlist.simulate evaluates the combinational logic on bit
-vectors held in Python integers, with registers, macro outputs and inputs as free sources.
+A netlist is read into instances (name, cell, pin to net), ports and the nets' drivers and loads, with its
+combinational cells in evaluation order. Cell functions come from the Liberty files, compiled to evaluate
+on bit vectors held in Python integers.
 """
 import gzip
 import re
@@ -274,28 +274,6 @@ class Netlist:
         if inst.cell.sequential or inst.cell.clock_gate or self.is_macro(inst):
             return None
         return driver
-
-    def simulate(self, sources, mask, constants=None, forced=None):
-        """net values from source values ({source name: int}); forced nets keep the value given"""
-        values = {"1'b0": 0, "1'b1": mask}
-        for net in self.inputs:
-            values[net] = sources.get(f"port {net}", 0)
-        for net, value in (constants or {}).items():
-            values[net] = value
-        for net, (inst, pin) in self.driver.items():
-            source = self.source_name(net)
-            if source is not None:
-                values[net] = sources.get(source, 0)
-        forced = forced or {}
-        values.update(forced)
-        for inst in self.order():
-            pins = {pin: self.value(values, inst.pins.get(pin)) for pin in inst.cell.inputs}
-            for pin, function in inst.cell.functions.items():
-                net = inst.pins.get(pin)
-                if net is None or net in forced:
-                    continue
-                values[net] = function.evaluate(pins, mask)
-        return values
 
     def value(self, values, net):
         if net is None:
