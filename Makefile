@@ -68,7 +68,7 @@ OWN_CHECKS = checks check-faults $(if $(UNITS),equiv-units equiv-units-bad) \
 	$(if $(DROPIN_REFERENCE),check-dropin check-dropin-bad) $(if $(filter $(LEVEL),$(SPARE_LEVELS)),check-spares)
 
 .PHONY: all copy synth sim sim-verilator sim-4state equiv-synth equiv-placed equiv-final equiv-units equiv-units-bad early \
-	signoff-ci ci ci-level signoff handoff clean FORCE
+	signoff-ci ci ci-level signoff handoff power-parts clean FORCE
 
 all: synth
 
@@ -215,6 +215,12 @@ signoff: $(ECO_COPY_DONE) layout $(SYNTH)/$(TOP).v $(PLACED_DEF) $(PLACED_NETLIS
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k equiv-final $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# power by part of the level's last sign-off run, beside another run folder where POWER_BASELINE names one
+POWER_BASELINE ?=
+power-parts:
+	python3 scripts/power_parts.py build/signoff/$(LEVEL) $(addprefix --liberty ,$(KIT_LIBS)) \
+	  $(if $(POWER_BASELINE),--baseline $(POWER_BASELINE)) --fold-mw 0.3
 
 # the hand-off set in one folder, with the sha256 of each file and the commit that built them
 HANDOFF := $(BUILD)/handoff

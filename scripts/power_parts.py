@@ -3,8 +3,9 @@
 
 Reads the sign-off power run's instance table (power/instances.tsv) and activity (activity/activity.tcl),
 and the routed netlist that the run read, and writes one table: the clock network by kind of cell, the
-flops by the share of clk edges that reach them, the SRAMs, and the other cells by unit. A missing file, a
-line that does not parse, or a clock cell or flop without power or clock activity is an error.
+flops by the share of clk edges that reach them, the SRAMs, and the other cells by unit. A pin drives its net
+where the cell's Liberty makes it an output. A missing file, a line that does not parse, a cell with pins
+and no Liberty, or a clock cell or flop without power or clock activity is an error.
 """
 
 import argparse
@@ -20,7 +21,7 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|SDFH|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 MACRO = re.compile(r"^fakeram")
-OUTPUT_PINS = ("Y", "GCLK", "Q", "QN")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # flops by the share of clk edges at their clock pin
 RATE_BINS = [(0.99, "every cycle"), (0.5, "half of the cycles or more"), (0.0, "fewer than half of the cycles")]
@@ -32,7 +33,7 @@ def fail(message):
     sys.exit(f"power_parts: {message}")
 
 
-def read_netlist(path):
+def read_netlist(path, library):
     cells = {}
     drivers = {}
     loads = collections.defaultdict(list)
@@ -40,13 +41,20 @@ def read_netlist(path):
     inputs = collections.defaultdict(list)
     text = gate_netlist.open_text(path)
     for cell, name, body in gate_netlist.INSTANCE.findall(text):
-        if cell in ("module", "input", "output", "wire", "assign"):
+        if cell in ("module", "input", "output", "inout", "wire", "assign"):
             continue
         name = gate_netlist.plain(name)
         cells[name] = cell
-        for pin, net in gate_netlist.CONNECTION.findall(body):
+        connections = gate_netlist.CONNECTION.findall(body)
+        if cell not in library:
+            if connections and not PHYSICAL.match(cell):
+                fail(f"{path}: cell {cell} of {name} has no liberty")
+            continue
+        for pin, net in connections:
             net = gate_netlist.plain(net)
-            if pin in OUTPUT_PINS:
+            if not net:
+                continue
+            if pin in library[cell].outputs:
                 drivers[net] = name
                 outputs.setdefault(name, {})[pin] = net
             else:
@@ -63,14 +71,14 @@ def unit_of(name):
     return ".".join(path[:2]) if path else "outside every register's input (ports, ties)"
 
 
-def measure(run):
+def measure(run, library):
     """Parts of one sign-off run: {part: [cells, internal, switching, leakage, total]} in W, and a note."""
     try:
         power = signoff_power.read_instances(f"{run}/power/instances.tsv")
         toggles = signoff_power.read_activity(f"{run}/activity/activity.tcl")
     except signoff_power.Unreadable as error:
         fail(error)
-    cells, drivers, loads, outputs, inputs = read_netlist(f"{run}/layout/final.v")
+    cells, drivers, loads, outputs, inputs = read_netlist(f"{run}/layout/final.v", library)
     try:
         figures = json.load(open(f"{run}/report.json"))["figures"]
         total_mw, macro_mw = figures["power_mw"], figures["macro_power_mw"]
@@ -171,10 +179,16 @@ def main():
     parser.add_argument("--baseline", help="a run folder to set beside it, part by part")
     parser.add_argument("--fold-mw", type=float, default=0.0,
                         help="logic of units under this power in both runs goes into one row")
+    parser.add_argument("--liberty", action="append", required=True,
+                        help="a Liberty file of the kit's cells or the SRAM, for the pins' directions (repeated)")
     arguments = parser.parse_args()
 
-    parts, total_mw, note = measure(arguments.run)
-    baseline = measure(arguments.baseline) if arguments.baseline else None
+    try:
+        library = gate_netlist.read_liberty(arguments.liberty)
+    except (OSError, gate_netlist.Unreadable) as error:
+        fail(error)
+    parts, total_mw, note = measure(arguments.run, library)
+    baseline = measure(arguments.baseline, library) if arguments.baseline else None
     small = [part for part in parts if part.startswith("logic") and parts[part][4] * 1e3 < arguments.fold_mw
              and (not baseline or baseline[0].get(part, [0] * 5)[4] * 1e3 < arguments.fold_mw)]
     for table in [parts] + ([baseline[0]] if baseline else []):
