@@ -59,19 +59,19 @@ chaco_cgra_s6_lp,bench_axi_load_beat_pct,100
 chaco_cgra_s6_lp,bench_conv_efficiency_pct,95.96
 chaco_cgra_s6_lp,bench_conv_fma_per_cycle,5.757
 chaco_cgra_s6_lp,bench_cycles,28813
-chaco_cgra_s6_lp,cell_area_um2,11560.8
+chaco_cgra_s6_lp,cell_area_um2,11538.9
 chaco_cgra_s6_lp,core_area_um2,40320.2
 chaco_cgra_s6_lp,die_area_um2,41192.3
 chaco_cgra_s6_lp,excepted_endpoints,188
 chaco_cgra_s6_lp,exceptions,9
-chaco_cgra_s6_lp,hold_slack_ns,0.010594
+chaco_cgra_s6_lp,hold_slack_ns,0.00986
 chaco_cgra_s6_lp,max_delays_ns,1.176
 chaco_cgra_s6_lp,period_ns,1.176
-chaco_cgra_s6_lp,power_mw,56.3482
-chaco_cgra_s6_lp,setup_slack_ns,0.088237
+chaco_cgra_s6_lp,power_mw,56.3543
+chaco_cgra_s6_lp,setup_slack_ns,0.059808
 chaco_cgra_s6_lp,synth_cells,58813
 chaco_cgra_s6_lp,timed_endpoints,67436
-chaco_cgra_s6_lp,wire_length_um,682489
+chaco_cgra_s6_lp,wire_length_um,685059
 chaco_cgra_s6_lp_eco1,bench_axi_drain_beat_pct,100
 chaco_cgra_s6_lp_eco1,bench_axi_load_beat_pct,100
 chaco_cgra_s6_lp_eco1,bench_conv_efficiency_pct,95.96
