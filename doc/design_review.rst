@@ -215,7 +215,7 @@ The move from six stages to five and from a U with turned SRAMs to upright ones 
    * - DR-38
      - high
      - A plain grid of about 2% of the cells gives one or two AND-OR spares a cluster and only a handful within reach of one stage's ``x2_int`` registers, while a gate on each of their 32 inputs needs 192 such spares over six stages, with stages 1 to 3 competing in the south-west quarter. Distant spares would lengthen paths into ``x2_int``, among the tight paths of release 1.1.
-     - The patch's smallest form was found in the base netlist first. In each stage the execution unit's shared ``PASS`` select is replaced by its OR with operation 11 and not ``A[31]``, two spares a stage (an OA21 and an AO21), and bit 8 of the read data register, which returns ``INFO``, is driven through one spare from a net of the base that already has the new function, 13 spares in all (run record 'Spare cells and a metal-only ECO of the power revision'). Beside the grid of 74 clusters of 20, each stage has a group of 54 spares next to its execution unit's x1 and x2 registers, six of each of the nine types, hold delay cells included.
+     - The patch's smallest form was found in the base netlist first. In each stage the execution unit's shared ``PASS`` select is replaced by its OR with operation 11 and not ``A[31]``, two spares a stage (an OA21 and an AO21), and bit 8 of the read data register, which returns ``INFO``, takes one spare over nets of the base (an OA21 on the frozen base), 13 spares in all (run record 'Spare cells and a metal-only ECO of the power revision'). Beside the grid of 74 clusters of 20, each stage has a group of 54 spares next to its execution unit's x1 and x2 registers, six of each of the nine types, hold delay cells included.
      - the ECO's record of the patch (spares used by type and distance) and setup at SS on the patched paths
    * - DR-39
      - high

@@ -675,9 +675,20 @@ Only the base and ``chaco_cgra_s6_lp_eco1`` carry spare cells. ``chaco_cgra``, `
 
 The kit has no two-input multiplexer cell, so an ``AO22`` with an inverter stands in for one. Every spare has its inputs tied low through 356 ``TIELO`` cells and its outputs open, and is ``dont_touch``. No spare is a flop, so none is on a clock, the clock tree or a scan chain.
 
-The base and the ECO draw 56.35 mW on the workload, with 0.98% of drop on ``VDD`` and 0.54% on ``VSS``, and meet setup at SS with +88.2 ps and hold at FF with +10.6 ps, the 8 ps for flat timing included. The ECO keeps the base's cells, places, clock tree and every shape on V4 and M5 to M9; its patch takes 13 spares and is routed on M2 to M4. Their mean ``clk`` arrival at the registers is within 10 ps of ``chaco_cgra_s6``'s at FF and late at SS, but the early one at SS is 11.5 ps later, so the SoC's balance of this clock against its neighbours must allow 1.5 ps more than for release 1.4's revision until the base is laid out again (run record 'Spare cells and a metal-only ECO of the power revision').
+The base and the ECO draw 56.35 mW on the workload, with 0.98% of drop on ``VDD`` and 0.54% on ``VSS``, and meet setup at SS with +59.8 ps and hold at FF with +9.9 ps, the 8 ps for flat timing included. The ECO keeps the base's cells, places, clock tree and every shape on V4 and M5 to M9; its patch takes 13 spares and is routed on M2 to M4. Their mean ``clk`` arrivals at the registers are 4.6 to 7.8 ps earlier than ``chaco_cgra_s6``'s at SS and FF, within the 10 ps of the drop-in check, and the ``pclk`` reference register is within 1 ps of it (run record 'Spare cells and a metal-only ECO of the power revision').
 
-Release 1.4's layout of the revision, without spare cells, stays buildable from its commit 5914ed5, and the figures in section 'Power revision in place of the six-stage block' are those of that layout.
+The routed ECO (left, ``make LEVEL=chaco_cgra_s6_lp_eco1 doc/chaco_cgra_s6_lp_eco1_layout.png``) and its spares (right, ``make LEVEL=chaco_cgra_s6_lp_eco1 spare-picture``; grid clusters blue, execution unit groups green, the 13 used ringed in red, ties yellow), drawn from the layouts of 90eea64:
+
+.. list-table::
+
+   * - .. image:: chaco_cgra_s6_lp_eco1_layout.png
+          :width: 300
+          :alt: routed metal-only revision, the floorplan of the six-stage block
+     - .. image:: chaco_cgra_s6_lp_eco1_spares.png
+          :width: 300
+          :alt: spare cells of the base on its placement, the ones that the ECO uses ringed
+
+Release 1.4's layout of the revision, without spare cells, stays buildable from its commit 5914ed5: a clone of that commit rebuilt its GDS and DEF with the checksums of release 1.4 (run record 'Spare cells and a metal-only ECO of the power revision'). The figures in section 'Power revision in place of the six-stage block' are those of that layout.
 
 Hand-off set
 ------------

@@ -366,7 +366,7 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 38 M4.S.2 markers at the abstracts
      - 
      - `19_spare_cells_and_eco.rst`
-   * - base with the tree's buffers off the rail ends (frozen), sign-off with ``--record``
+   * - base with the tree's buffers off the rail ends (first freeze), sign-off with ``--record``
      - 752ffcb (run at 6c5f96d)
      - GDS; sign-off OPEN on M4.S.2 alone, 56.348 mW, ``VDD`` 0.976%, ``VSS`` 0.540%; own checks pass but the drop-in arrival, +11.5 ps at SS early (pending)
      - +88.2
@@ -382,6 +382,26 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - +88.2
      - 0
      - +10.6 (FF, func and shift)
+     - 
+     - 0 (router, rule check of the patch); 38 M4.S.2 markers at the abstracts
+     - the base's, 13 spares used
+     - `19_spare_cells_and_eco.rst`
+   * - base with one ``clk`` port delay buffer less (frozen), sign-off with ``--record``
+     - 90eea64
+     - GDS; sign-off OPEN on M4.S.2 alone, 56.354 mW, ``VDD`` 0.976%, ``VSS`` 0.540%; every own check passes, the drop-in arrivals 4.6 to 7.8 ps earlier than ``chaco_cgra_s6``'s
+     - +59.8
+     - 0
+     - +9.9 (FF, func and shift)
+     - 
+     - 0 (router); 38 M4.S.2 markers at the abstracts
+     - 11,539 um2 (49.82%), 1,804 spares and 356 ties
+     - `19_spare_cells_and_eco.rst`
+   * - ECO ``chaco_cgra_s6_lp_eco1`` on the frozen base, sign-off with ``--record``
+     - 8ec7641 (run from f7d41d6)
+     - GDS; sign-off OPEN on M4.S.2 alone, ``frozen`` passing (no cell added, removed, moved or resized; 58 nets rerouted), 56.356 mW; final netlist EQUIVALENT to the patched RTL
+     - +59.8
+     - 0
+     - +9.9 (FF, func and shift)
      - 
      - 0 (router, rule check of the patch); 38 M4.S.2 markers at the abstracts
      - the base's, 13 spares used
