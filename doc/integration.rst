@@ -693,7 +693,7 @@ Release 1.4's layout of the revision, without spare cells, stays buildable from 
 Hand-off set
 ------------
 
-``make handoff`` collects the views of one macro in ``build/L/handoff``. ``make handoff`` fills ``build/chaco_cgra/handoff``, ``make LEVEL=chaco_cgra_s6 handoff`` fills ``build/chaco_cgra_s6/handoff``, and so on for ``chaco_cgra_s6_1g`` and ``chaco_cgra_s6_lp``. A manifest gives each file's sha256, the commit that built it and the last line of each report. The target takes the reports that ``make signoff`` left and runs a check again only for a missing or outdated report. A report that does not end in ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check. The GDS is written without time stamps, so a rebuild of the same commit gives the same checksums.
+``make handoff`` collects the views of one macro in ``build/L/handoff``. ``make handoff`` fills ``build/chaco_cgra/handoff``, ``make LEVEL=chaco_cgra_s6 handoff`` fills ``build/chaco_cgra_s6/handoff``, and so on for ``chaco_cgra_s6_1g``, ``chaco_cgra_s6_lp`` and ``chaco_cgra_s6_lp_eco1``, whose files are named by its cell ``chaco_cgra_s6_lp``. A manifest gives each file's sha256, the commit that built it and the last line of each report. The target takes the reports that ``make signoff`` left and runs a check again only for a missing or outdated report. A report that does not end in ``PASS`` stops the hand-off unless ``signoff/pending`` lists its check. The GDS is written without time stamps, so a rebuild of the same commit gives the same checksums.
 
 .. list-table::
    :header-rows: 1

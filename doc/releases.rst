@@ -1,6 +1,31 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds the metal-only revision ``chaco_cgra_s6_lp_eco1`` and lays the power revision ``chaco_cgra_s6_lp`` out again with spare cells as its base. ``chaco_cgra``, ``chaco_cgra_s6`` and the grade do not change: their DEF and GDS are those of release 1.4, byte for byte. It is commit 8ec7641; the build files of ``chaco_cgra``, ``chaco_cgra_s6`` and the grade there equal those of 90eea64, where their release runs ran, and the commits after it hold records, notes, pictures and a wiring report script. Its release run, ``make signoff`` and ``make handoff`` of the five configurations on clean clones, is recorded in run record 'Release 1.5'.
+
+The base keeps release 1.4's RTL of the revision and its cell name, outline, pins and SRAM places, and holds 1,804 spare cells (74 grid clusters of 20 over the core and a group of 54 beside each execution unit, every register within 15 um of a grid cluster) with 356 tie cells. The ECO is made on that base in metal alone: operation 11 becomes ``RELU`` and ``INFO[11:8]`` reads ``REVISION`` 1, with 13 spares and wiring on M2 to M4, no cell added, removed, moved or resized, and V4 and M5 to M9 held. The SoC takes it into the same place with the same LEF and no netlist change ('Integration', section 'Metal-only revision of the power revision').
+
+Changes since release 1.4:
+
+- Spare cells on the power revision after global placement (``flow/spares.tcl``), each ``dont_touch`` with its inputs tied; the tree's buffer sweep leaves ``dont_touch`` cells, the tree's buffers move out of the first strap pitch beside each SRAM, where a leaf buffer at a rail end had raised the ``VSS`` drop to 0.79%, and the ``clk`` port delay aims 11.5 ps lower to keep the drop-in check's clock arrivals.
+- The ECO's flow: the patched RTL and bench as patches in ``eco/`` applied to a copy, the patch found on the base's netlist and mapped onto the spare types (``scripts/eco_patch.py``), routed with every other net held as special wiring and spliced into the base's DEF (``scripts/eco_route.py``), and its own sign-off configuration with a ``[frozen]`` table.
+- Own checks: ``spares`` (count, type and reach of the spare cells), ``patched_paths`` (setup and hold on the patched registers before and after the ECO) and ``patch_netlist`` (the patched layout's netlist against the resynthesized patched RTL on 262,144 vectors), each with its bad input.
+- ``make power-parts`` groups sign-off's power by part, with pin directions from the kit's Liberty, where a fixed list of pin names had left the logic behind the adders without its unit.
+- ``scripts/def_wiring_diff.py`` reports the wiring changed between two routed DEFs, net by net.
+
+Pending in 1.5: the tool row for M4.S.2 on each six-stage macro, the base and the ECO included (38 markers on their default draws).
+
+Caveats of 1.5, beside those of the earlier releases below:
+
+- The patch finder decides on random vectors; the equivalence tool and sign-off's ``equiv`` judge its result, and caught two wrong patches of the read-back on the first base.
+- ``make ci`` proves the ECO's resynthesized netlist and compares the patched layout's netlist with it on vectors; the direct proof of the patched netlist runs in ``make signoff``.
+- The bench plays the ``relu`` command file inside the ``ops`` run of the ECO, because the sign-off command takes twelve bench runs at most.
+- One ECO has been made on the base; 1,791 spares stay free for the next, which is untried.
+- The patch of the read-back's bit 8 takes an OA21 whose farthest pin is 29.7 um away; it meets setup with +184 ps.
+
 Release 1.4
 -----------
 
