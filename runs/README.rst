@@ -406,3 +406,13 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router, rule check of the patch); 38 M4.S.2 markers at the abstracts
      - the base's, 13 spares used
      - `19_spare_cells_and_eco.rst`
+   * - release 1.5: make signoff and make handoff of the five configurations on clean clones
+     - 8ec7641 (runs at 90eea64, f75b0f2 and 8ec7641)
+     - ``chaco_cgra`` sign-off PASS; the six-stage macros, the base and the ECO OPEN on the pending M4.S.2 row alone; every own check and fault passes; released layouts equal to release 1.4's, the base's to the frozen run's and the ECO's to its recorded run's
+     - +90.5, +136.9, +47.0, +59.8, +59.8
+     - 0
+     - +10.1, +10.4, +10.3, +9.9, +9.9 (FF, func and shift)
+     - 
+     - 0 (router); M4.S.2 at the SRAM abstracts only on the six-stage configurations (76, 66, 38, 38)
+     - as released; base and ECO 11,539 um2 (49.82%)
+     - `20_release_1_5.rst`
