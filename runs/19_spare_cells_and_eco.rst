@@ -209,17 +209,17 @@ The fourth form holds the patch nets with wire on M5 and above as well. The wire
   eco check: 0 markers, 0 wiring faults, spares beside the markers:
   splice: 45 nets changed, 13 nets added, 18 taps joined to their nets
 
-Changed wiring against the base, read from the two routed DEFs piece by piece (``python3 scripts/def_wiring_diff.py BASE.def ECO.def``, 3d4e6b7)::
+Changed wiring against the base, read from the two routed DEFs piece by piece (``python3 scripts/def_wiring_diff.py BASE.def ECO.def``, 3d4e6b7, the via names as since its reader was shared)::
 
   nets changed 45, added 13, removed 0, of 71972 in build/chaco_cgra_s6_lp_eco1/layout/chaco_cgra_s6_lp.def
   layer     added        um  removed        um
   M2          114      34.4       60       9.3
   M3          156     189.9       40       8.0
   M4           72     110.7        2       4.4
-  VIA12        60       0.0       47       0.0
-  VIA23       138       0.0       35       0.0
-  VIA34       151       0.0        3       0.0
-  layers with no piece added or removed: M5 M6 M7 VIA45 VIA56 VIA67
+  V1           60       0.0       47       0.0
+  V2          138       0.0       35       0.0
+  V3          151       0.0        3       0.0
+  layers with no piece added or removed: M5 M6 M7 V4 V5 V6
 
 Part of the removed length is wire that was split, not taken away. Sign-off's ``frozen`` counts 58 nets rerouted and no change on V4 to V9 and M5 to M9.
 

@@ -220,7 +220,7 @@ Each manifest as written.
 Continuous integration
 ----------------------
 
-``.ci/run`` with an empty ``HOME`` (``env -i``, only ``PATH`` kept) on a clean clone of commit 8ec7641 passed in 4,550 s while the release run went on beside it, with no ``../shared`` beside the clone. It runs ``make ci`` over the five configurations: the function checks of the sign-off command, the early run on the placed DEF, the equivalence of the placed netlist and the floorplan check with its bad input on the four macros, the unit proofs of the grade and the revision, and on the ECO its whole layout, the proof of its resynthesized netlist and the patched netlist check.
+``.ci/run`` with an empty ``HOME`` (``env -i``, only ``PATH`` kept) on a clean clone of commit 8ec7641 passed in 4,550 s while the release run went on beside it, with no locked limits beside the clone. It runs ``make ci`` over the five configurations: the function checks of the sign-off command, the early run on the placed DEF, the equivalence of the placed netlist and the floorplan check with its bad input on the four macros, the unit proofs of the grade and the revision, and on the ECO its whole layout, the proof of its resynthesized netlist and the patched netlist check.
 
 Not run
 -------

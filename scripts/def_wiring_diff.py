@@ -1,20 +1,19 @@
 #!/usr/bin/env python3
 """Routed wiring of two DEFs of one block, net by net and shape by shape.
 
-Reads the NETS section of each DEF and splits every net's routing into its pieces (a wire, a via or a patch,
-each with its layer and points). A piece that stands in one layout and not in the other is added or removed;
+Reads the NETS section of each DEF with the ECO router's DEF reader (scripts/eco_route.py) and splits every
+net's routing into its pieces (a wire segment, a via or a patch, each with its layer and points). A piece that stands in one layout and not in the other is added or removed;
 the report gives the nets that changed or are new, and for each layer the pieces and the wire length added and
-removed. A file without a NETS section, or a routing statement that does not parse, is an error.
+removed. A file without UNITS or a NETS section, or routing that the reader does not handle, is an error.
 """
 
 import argparse
 import collections
-import gzip
 import re
 import sys
 
-POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
-TOKEN = re.compile(r"\(\s*[^()]*\)|\S+")
+import eco_route
+import gate_netlist
 
 
 def fail(message):
@@ -22,66 +21,28 @@ def fail(message):
 
 
 def read_nets(path):
-    """{net: Counter of pieces}, each piece (layer, kind, text); and the DEF's units per micron"""
-    opener = gzip.open if path.endswith(".gz") else open
-    with opener(path, "rt") as handle:
-        text = handle.read()
+    """{net: Counter of pieces}, each piece (layer, kind, DEF text) as the ECO router's DEF reader splits the
+    routing; and the DEF's units per micron"""
+    text = gate_netlist.open_text(path)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
-    if not units or not section:
-        fail(f"{path}: no UNITS or no NETS section")
+    if not units:
+        fail(f"{path}: no UNITS")
     nets = {}
-    for statement in section.group(1).split(";"):
-        statement = statement.strip()
-        if not statement:
-            continue
-        if not statement.startswith("- "):
-            fail(f"{path}: a net statement that does not start with '- ': {statement[:60]!r}")
-        name = statement[2:].split(None, 1)[0]
+    found, _, _ = eco_route.entries(text, "NETS")
+    for name, entry in found:
+        _, _, routing = eco_route.split_entry(entry)
         pieces = collections.Counter()
-        routed = re.search(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\s(.*)", statement, re.S)
-        if routed:
-            for segment in re.split(r"\bNEW\b", routed.group(1)):
-                segment = re.split(r"\+ (?!ROUTED|FIXED|COVER)\w+", segment)[0]
-                tokens = TOKEN.findall(segment)
-                if not tokens:
-                    continue
-                layer = tokens[0]
-                points = [token for token in tokens[1:] if token.startswith("(")]
-                words = [token for token in tokens[1:] if not token.startswith("(")]
-                if "RECT" in words:
-                    pieces[(layer, "patch", " ".join(tokens))] += 1
-                    continue
-                if len(points) > 1:
-                    wire = [token for token in tokens if token.startswith("(") or token == layer or token.isdigit()]
-                    pieces[(layer, "wire", " ".join(wire))] += 1
-                vias = [word for word in words if not word.isdigit() and word not in ("TAPER", "STYLE", "MASK")
-                        and not word.startswith("TAPERRULE")]
-                for via in vias:
-                    pieces[(via, "via", points[-1] if points else "")] += 1
-                if not points:
-                    fail(f"{path}: net {name}: a routing piece without points: {segment.strip()[:60]!r}")
+        for element in eco_route.parse_routing(name, routing):
+            layer = element.via_layer() if element.kind == "via" else element.layer
+            pieces[(layer, element.kind, element.def_text())] += 1
         nets[name] = pieces
     return nets, int(units.group(1))
 
 
 def wire_length(text, units):
-    previous = None
-    length = 0
-    for x, y in POINT.findall(text):
-        if previous is not None:
-            x = previous[0] if x == "*" else int(x)
-            y = previous[1] if y == "*" else int(y)
-            length += abs(x - previous[0]) + abs(y - previous[1])
-        else:
-            x, y = int(x), int(y)
-        previous = (x, y)
-    return length / units
-
-
-def via_layer(name):
-    match = re.match(r"(VIA\d\d|V\d)", name, re.I)
-    return match.group(1).upper() if match else name
+    """length of one wire piece, ``LAYER ( x y [ext] ) ( x y [ext] )``"""
+    (x1, y1), (x2, y2) = [point.split()[:2] for point in re.findall(r"\(([^()]*)\)", text)]
+    return (abs(int(x1) - int(x2)) + abs(int(y1) - int(y2))) / units
 
 
 def main():
@@ -101,16 +62,15 @@ def main():
         old, new = before.get(name, collections.Counter()), after.get(name, collections.Counter())
         for sign, pieces in ((0, new - old), (2, old - new)):
             for (layer, kind, text), count in pieces.items():
-                key = via_layer(layer) if kind == "via" else layer
-                table[key][sign] += count
+                table[layer][sign] += count
                 if kind == "wire":
-                    table[key][sign + 1] += count * wire_length(text, units)
+                    table[layer][sign + 1] += count * wire_length(text, units)
     print(f"nets changed {len(changed)}, added {len(added)}, removed {len(removed)}, of {len(after)} in {arguments.after}")
     print(f"{'layer':8} {'added':>6} {'um':>9} {'removed':>8} {'um':>9}")
-    for layer in sorted(table, key=lambda name: (not name.startswith("M"), name)):
+    for layer in sorted(table, key=lambda name: (name[0] != "M", name)):
         add, add_um, cut, cut_um = table[layer]
         print(f"{layer:8} {add:6} {add_um:9.1f} {cut:8} {cut_um:9.1f}")
-    used = {via_layer(layer) if kind == "via" else layer for pieces in after.values() for layer, kind, _ in pieces}
+    used = {layer for pieces in after.values() for layer, _, _ in pieces}
     untouched = sorted(used - set(table))
     print("layers with no piece added or removed: " + (" ".join(untouched) if untouched else "none"))
 
