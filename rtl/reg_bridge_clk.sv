@@ -54,17 +54,19 @@ module reg_bridge_clk (
 
   assign bridge_rst = rst | pclk_rst;
 
-  // Link bring-up: confirm a hold seen after this half's reset, up once it
-  // falls. A hold that rises while up is left alone, because every reset
-  // that raises it also reaches this half through its own capture.
+  // link bring-up, led by the pclk half: confirm answers every rise of hold and takes this half
+  // down, and the half is up once hold has fallen behind its confirm. a reset of the pclk half can
+  // reach it after this half has left a reset of its own and gone up on an older hold, so a hold
+  // that rises while up is answered too
   logic up;
 
   always_ff @(posedge clk) begin
     if (bridge_rst) begin
       confirm <= 1'b0;
       up <= 1'b0;
-    end else if (!up && !confirm && hold_sync) begin
+    end else if (hold_sync && !confirm) begin
       confirm <= 1'b1;
+      up <= 1'b0;
     end else if (confirm && !hold_sync) begin
       confirm <= 1'b0;
       up <= 1'b1;
@@ -110,12 +112,10 @@ module reg_bridge_clk (
     end
   end
 
-  // result held for the pclk half while ack is high
+  // result for the pclk half, loaded only where ack rises and never cleared, because the pclk half
+  // can still take it on an ack in its synchronizer after a reset has cut the access
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ack_rdata <= '0;
-      ack_err <= 1'b0;
-    end else if (busy && reg_ack) begin
+    if (!bridge_rst && busy && reg_ack) begin
       ack_rdata <= reg_rdata;
       ack_err <= reg_err;
     end

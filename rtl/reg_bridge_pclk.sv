@@ -56,11 +56,12 @@ module reg_bridge_pclk (
 
   assign bridge_rst = rst | clk_rst;
 
-  // Link bring-up after either reset. hold stays high until the clk half,
-  // itself out of reset, answers with confirm; after hold falls the link is
-  // up once confirm has fallen again. The clk half leaves its bring-up only
-  // by seeing hold fall, so neither side can use a line the other drove
-  // before the reset.
+  // link bring-up after either reset: hold stays high until confirm_sync shows confirm, and the
+  // link is up once confirm has fallen behind hold. a confirm raised before a reset of the clk half
+  // can still drop hold, but the capture of that reset follows within two pclk edges and raises it
+  // again, and an access taken meanwhile ends with an error. the first confirm read after this
+  // half's last reset is sampled 9.5 ns or more after a presetn release and 20 ns or more after an
+  // rst_n release, when the clk half (at most six clk cycles) has left both of its resets
   logic up;
   logic link_up;
 

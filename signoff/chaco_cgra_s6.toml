@@ -61,12 +61,12 @@ reason = "request, acknowledge and link bring-up lines of the register bridge, e
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_reg_bridge_pclk.req_write", "u_core.u_reg_bridge_pclk.req_addr", "u_core.u_reg_bridge_pclk.req_wdata"]
-reason = "held stable from the rise of req until ack returns; the clk half loads them only on its synchronized req"
+reason = "loaded at the pclk edge where req rises and cleared only with req by a pclk reset; the clk half loads them once, when its synchronizer first shows req, within four clk cycles of the rise and before req can fall"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_reg_bridge_clk.ack_rdata", "u_core.u_reg_bridge_clk.ack_err"]
-reason = "held stable while ack is high; the pclk half reads them only on its synchronized ack"
+reason = "loaded only at the clk edge where ack rises and cleared by no reset; the pclk half reads them only on its synchronized ack, and the next load waits for a request that the pclk half raises only after it has seen ack low"
 
 [[crossing]]
 scheme = "reset"
