@@ -110,11 +110,11 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
      - DR-16
    * - ``reset_clk``
      - directed
-     - ``rst_n`` alone, falling between clock edges in the middle of an APB access, an AXI burst and a nest; no handshake completes after the pin falls; APB ends with ``apb_pslverr`` meanwhile; an access in the first cycle after the reset ends; every register at its reset value after a reset in mid-nest; ``rst_n`` pulsed while every stage is idle with its clock gate closed and nonzero words held, then each stage run alone to copy every other stage's words, which must all be 0; ``rst_n`` pulses of two ``clk`` periods, shorter than one ``pclk`` period, while the ``pclk`` half holds a start request, with no access performed after the pulse; ``rst_n`` held for four ``pclk`` cycles or for two ``clk`` periods at 13 points of an APB write or read (its setup cycle, each access cycle with ``apb_pready`` low, the cycle with ``apb_pready`` high and the three cycles after), every register at its reset value afterwards and the first access after the release either completed or refused with no effect; ``rst_n`` after 0 to 16 beats of a 16-beat write burst beside a read burst, rows beyond the accepted beats keeping their data, at most one row neither old nor new, and no response, beat or row write afterwards; a nest checked against the model at the end
+     - ``rst_n`` alone, falling between clock edges in the middle of an APB access, an AXI burst and a nest; no handshake completes after the pin falls; APB ends with ``apb_pslverr`` meanwhile; an access in the first cycle after the reset ends; every register at its reset value after a reset in mid-nest; ``rst_n`` pulsed while every stage is idle with its clock gate closed and nonzero words held, then each stage run alone to copy every other stage's words, which must all be 0; ``rst_n`` pulses of two ``clk`` periods, shorter than one ``pclk`` period, while the ``pclk`` half holds a start request, with no access performed after the pulse; ``rst_n`` held for four ``pclk`` cycles or for two ``clk`` periods at 13 points of an APB write or read (its setup cycle, each access cycle with ``apb_pready`` low, the cycle with ``apb_pready`` high and the three cycles after), a read that ends without ``apb_pslverr`` giving the value from before the reset, every register at its reset value afterwards and the first access after the release either completed or refused with no effect; ``rst_n`` after 0 to 16 beats of a 16-beat write burst beside a read burst, rows beyond the accepted beats keeping their data, at most one row neither old nor new, and no response, beat or row write afterwards; two ``rst_n`` pulses of 1.1 to 39.8 ns with the bridge idle, the second falling 0.4 to 49.9 ns after the first one's release in steps of 2.75 ns, and an ``INFO`` read whose setup phase is at the ninth ``pclk`` edge after the later release, in every second case followed by a write and its read-back, all completing normally (174 pairs); an ``rst_n`` pulse of 5.2 to 39.5 ns falling every 2.9 ns from 14 ns before the ``pclk`` edge that takes the setup phase to 50 ns after it, across a read of ``INFO`` and a read and a write of the unlisted address ``0x018`` (138 cases), each access ending, with ``apb_pslverr`` or, for ``INFO`` only, normally with its value, and an ``INFO`` read at the ninth ``pclk`` edge after the release or later completing normally; a nest checked against the model at the end
      - DR-3, DR-6, DR-15, DR-17, DR-18
    * - ``reset_pclk``
      - directed
-     - ``presetn`` alone in the middle of an APB access while a nest and AXI traffic go on; no access replayed or invented; an access in the first cycle after the reset ends; ``presetn`` while a start write is in flight, long and then shorter than one ``clk`` period; ``presetn`` with no access in flight invents none; ``presetn``, long and shorter than a ``clk`` period, at the same 13 points of an APB write or read, with the access before it to another register and the first one after it reading a third, and the stage's registers read back against the written configuration, so that a write replayed, lost after it completed or invented fails; ``presetn`` after 0 to 16 beats of a 16-beat write burst beside a read burst, both bursts completing with their data; a nest on the configuration written across the resets, checked against the model
+     - ``presetn`` alone in the middle of an APB access while a nest and AXI traffic go on; no access replayed or invented; an access in the first cycle after the reset ends; ``presetn`` while a start write is in flight, long and then shorter than one ``clk`` period; ``presetn`` with no access in flight invents none; ``presetn`` and ``rst_n`` close together in both orders with the bridge idle, ``presetn`` low for 1, 2 or 4 ``pclk`` periods from 0.05 to 0.45 ns after a ``pclk`` edge to 0.05 to 0.45 ns after a later one, ``rst_n`` for 1.1 to 39.8 ns, the later pulse falling 0.4 to 49.9 ns after the earlier one's release in steps of 2.75 ns, and the same accesses after the later release as in ``reset_clk`` (267 pairs); ``presetn``, long and shorter than a ``clk`` period, at the same 13 points of an APB write or read, with the access before it to another register and the first one after it reading a third, and the stage's registers read back against the written configuration, so that a write replayed, lost after it completed or invented fails; ``presetn`` after 0 to 16 beats of a 16-beat write burst beside a read burst, both bursts completing with their data; a nest on the configuration written across the resets, checked against the model
      - DR-3, DR-6, DR-15, DR-17
    * - ``test_mode``
      - directed
@@ -123,7 +123,7 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
 
 The project's clock gating check (below) binds an assertion into every stage that its clock gate's enable is 1 in every cycle where ``rst`` is asserted and in the two cycles after (DR-18), and 0 in every other cycle where the stage neither reads, issues, computes nor merges. The testbench asserts that no AXI or APB handshake completes while the corresponding reset pin is low.
 
-Two outcomes at a ``rst_n`` edge are not fixed by 'Interface', and the reset runs accept either. An APB read already forwarded to the ``clk`` side when ``rst_n`` falls may end without ``apb_pslverr`` and with read data 0 instead of an error. After an ``rst_n`` pulse shorter than one ``pclk`` period, the next APB access may wait before it is refused, because the ``pclk`` half sees such a pulse two ``pclk`` edges late. Neither changes a register.
+The reset runs check an APB access that ``rst_n`` cuts against 'Interface', section 'Resets'. A read that ends without ``apb_pslverr`` must give the value from before the fall, and an access to an unlisted address must end with ``apb_pslverr``. One outcome at an ``rst_n`` edge is not fixed by 'Interface'. After an ``rst_n`` pulse shorter than one ``pclk`` period, the next APB access may wait before it is refused, because the ``pclk`` half sees such a pulse two ``pclk`` edges late, and the reset runs accept it with or without wait states. The refused access changes no register.
 
 The figures become goals of the sign-off configuration. ``conv_efficiency_pct`` is 100 times the useful FMAs divided by S times the ``clk`` cycles from the first data handshake of the tile's load to the last data handshake of the drain of its last output channel, inclusive, and its target is 95. The window holds the tile load, which no nest overlaps, because a sustained convolution loads one tile after another. ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` are 100 times the beats of one 256-beat burst to an idle array divided by the cycles from its first to its last data handshake inclusive, and their target is 100.
 

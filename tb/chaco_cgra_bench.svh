@@ -2354,6 +2354,11 @@
     end
   endtask
 
+  // orders of two resets close together
+  localparam int PRESETN_THEN_RST_N = 0;
+  localparam int RST_N_THEN_PRESETN = 1;
+  localparam int RST_N_TWICE = 2;
+
   // resets of the clk domain
   task automatic run_reset_clk();
     logic [127:0] old_rows [0:63];
@@ -2630,9 +2635,12 @@
 
     idle_stage_reset();
 
-    // rst_n at every point of APB accesses and inside AXI bursts, then a nest on a new configuration
+    // rst_n at every point of APB accesses and inside AXI bursts, in pairs and swept across whole
+    // accesses, then a nest on a new configuration
     resets_in_apb_accesses(1);
     resets_in_bursts(1);
+    reset_pairs(RST_N_TWICE);
+    rst_n_across_accesses();
     run_after_resets("nest after the rst_n cases", 1);
   endtask
 
@@ -2756,6 +2764,10 @@
       fail("a nest started after presetn pulses with no APB access in flight");
     apb_check(stage_reg(0, 'h14), stage_config[0].imm[0]);
     apb_check(REG_IRQ_ENABLE, 32'h1);
+
+    // presetn and rst_n close together, in both orders
+    reset_pairs(PRESETN_THEN_RST_N);
+    reset_pairs(RST_N_THEN_PRESETN);
 
     // presetn at every point of APB accesses and inside AXI bursts, then a nest on the
     // configuration written across them
@@ -2936,11 +2948,11 @@
   endtask
 
   // rst_n at point p of a write or a read of one IMM register, low for a few pclk cycles or for two
-  // clk periods only: the access completes, a read without pslverr with the value before the reset
-  // or the reset value, every register is at its reset value afterwards, so a write done again
-  // after the release shows, and the first access after the release, in its first pclk cycle, ends
-  // with pslverr and no effect, or normally. A pulse shorter than a pclk period reaches the pclk half
-  // two pclk edges late, so that access may already wait when it is refused.
+  // clk periods only: the access completes, a read without pslverr with the value before the reset,
+  // every register is at its reset value afterwards, so a write done again after the release shows,
+  // and the first access after the release, in its first pclk cycle, ends with pslverr and no effect,
+  // or normally. A pulse shorter than a pclk period reaches the pclk half two pclk edges late, so that
+  // access may already wait when it is refused.
   task automatic rst_n_in_access(input bit write, input int stage, input int thread, input int p, input bit short_pulse);
     logic [11:0] addr;
     logic [11:0] next_addr;
@@ -2969,9 +2981,8 @@
         apb_access(write, addr, value, rdata, rerror, done_access);
         if (!done_access)
           fail($sformatf("APB access to %h across rst_n did not complete", addr));
-        if (!write && rerror === 1'b0 && rdata !== old_value && rdata !== 32'h0)
-          fail($sformatf("APB read of %h across rst_n ended without pslverr with %h, expected %h or the reset value 0",
-                         addr, rdata, old_value));
+        if (!write && rerror === 1'b0 && rdata !== old_value)
+          fail($sformatf("APB read of %h across rst_n ended without pslverr with %h, expected %h", addr, rdata, old_value));
       end
       begin
         wait_apb_point(p);
@@ -3025,6 +3036,247 @@
     end
     for (int s = 0; s < stage_count; s++)
       check_stage_registers(s, clk_side ? "after the rst_n cases" : "after the presetn cases");
+  endtask
+
+  // two resets close together, from presetn then rst_n, rst_n then presetn, or rst_n twice, with the
+  // bridge idle. presetn falls and rises a fraction of a ns after a pclk edge, as from a pclk register,
+  // and rst_n at any time. An access whose setup phase is at the ninth pclk edge after the later
+  // release must complete normally, and so must a write and its read-back after it.
+  task automatic reset_pair(input int order, input real rst_length, input real gap, input real second_length,
+                            input int presetn_periods, input real presetn_fall, input real presetn_rise,
+                            input real phase, input logic [31:0] info, input int index);
+    realtime start;
+    realtime target;
+    realtime presetn_low;
+    realtime presetn_high;
+    realtime rst_low [0:1];
+    realtime rst_high [0:1];
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    string what;
+    int stage;
+    int thread;
+
+    @(posedge pclk);
+    start = $realtime;
+    rst_low[1] = 0.0;
+    rst_high[1] = 0.0;
+    case (order)
+      PRESETN_THEN_RST_N: begin
+        #(presetn_fall);
+        presetn = 1'b0;
+        presetn_low = $realtime;
+        repeat (presetn_periods) @(posedge pclk);
+        #(presetn_rise);
+        presetn = 1'b1;
+        presetn_high = $realtime;
+        #(gap);
+        rst_n = 1'b0;
+        rst_low[0] = $realtime;
+        #(rst_length);
+        rst_n = 1'b1;
+        rst_high[0] = $realtime;
+      end
+      RST_N_THEN_PRESETN: begin
+        target = start + 10.0 * $ceil((rst_length + gap) / 10.0) + 10.0 + presetn_fall;
+        #(target - rst_length - gap - $realtime);
+        rst_n = 1'b0;
+        rst_low[0] = $realtime;
+        #(rst_length);
+        rst_n = 1'b1;
+        rst_high[0] = $realtime;
+        #(target - $realtime);
+        presetn = 1'b0;
+        presetn_low = $realtime;
+        repeat (presetn_periods) @(posedge pclk);
+        #(presetn_rise);
+        presetn = 1'b1;
+        presetn_high = $realtime;
+      end
+      default: begin
+        #(phase);
+        rst_n = 1'b0;
+        rst_low[0] = $realtime;
+        #(rst_length);
+        rst_n = 1'b1;
+        rst_high[0] = $realtime;
+        #(gap);
+        rst_n = 1'b0;
+        rst_low[1] = $realtime;
+        #(second_length);
+        rst_n = 1'b1;
+        rst_high[1] = $realtime;
+      end
+    endcase
+    clear_clk_side_model();
+
+    // times from the pclk edge before the first pulse
+    if (order == RST_N_TWICE)
+      what = $sformatf("rst_n low %0.3f to %0.3f ns and %0.3f to %0.3f ns", rst_low[0] - start, rst_high[0] - start,
+                       rst_low[1] - start, rst_high[1] - start);
+    else
+      what = $sformatf("presetn low %0.3f to %0.3f ns, rst_n low %0.3f to %0.3f ns", presetn_low - start,
+                       presetn_high - start, rst_low[0] - start, rst_high[0] - start);
+    what = $sformatf("%s after the pclk edge at %0.3f ns", what, start);
+
+    // apb_access drives psel after the eighth edge, so the ninth takes the setup phase
+    repeat (7) @(posedge pclk);
+    apb_access(0, REG_INFO, 32'h0, data, error, completed);
+    if (error !== 1'b0 || data !== info)
+      fail($sformatf("%s: INFO read with its setup phase at the ninth pclk edge after the later release gave %h with apb_pslverr %b, expected %h",
+                     what, data, error, info));
+    if (index % 2 == 0)
+      return;
+
+    stage = index % stage_count;
+    thread = (index / stage_count) % THREADS;
+    addr = imm_reg(stage, thread);
+    value = $urandom;
+    apb_access(1, addr, value, data, error, completed);
+    if (error !== 1'b0)
+      fail($sformatf("%s: write of %h after the INFO read ended with apb_pslverr", what, addr));
+    apb_access(0, addr, 32'h0, data, error, completed);
+    if (error !== 1'b0 || data !== value)
+      fail($sformatf("%s: read-back of %h gave %h with apb_pslverr %b, expected %h", what, addr, data, error, value));
+    stage_config[stage].imm[thread] = value;
+  endtask
+
+  // gaps of 0.4 to 49.9 ns in steps of 2.75 ns, rst_n pulses of 1.1 to 39.8 ns, and presetn pulses of
+  // 1, 2 or 4 pclk periods, exact or up to 0.4 ns shorter or longer
+  task automatic reset_pairs(input int order);
+    real lengths [$];
+    real first_lengths [$];
+    real second_lengths [$];
+    real offsets [3];
+    logic [31:0] info;
+    int cases;
+    apb_read(REG_INFO, info);
+    lengths = '{1.1, 3.0, 6.4, 11.1, 16.7, 24.9, 39.8};
+    first_lengths = '{3.0, 3.0, 3.0, 3.0, 1.1, 7.7, 17.3, 39.8, 5.1};
+    second_lengths = '{1.2, 4.7, 9.8, 14.2, 6.1, 2.4, 11.6, 3.3, 39.2};
+    offsets = '{0.2, 0.45, 0.05};
+    cases = 0;
+
+    // presetn for one period, then rst_n 15 ns after its release for 3 ns
+    if (order == PRESETN_THEN_RST_N) begin
+      reset_pair(order, 3.0, 15.0, 0.0, 1, 0.2, 0.2, 0.0, info, cases);
+      cases++;
+    end
+
+    // rst_n for 3 ns, then a short pulse 30 to 50 ns after its release
+    if (order == RST_N_TWICE) begin
+      reset_pair(order, 3.0, 30.0, 3.0, 0, 0.0, 0.0, 0.2, info, 0);
+      reset_pair(order, 3.0, 41.0, 9.0, 0, 0.0, 0.0, 4.4, info, 1);
+      reset_pair(order, 3.0, 49.6, 14.0, 0, 0.0, 0.0, 7.9, info, 2);
+      cases = 3;
+    end
+
+    /*verilator unroll_disable*/
+    for (int g = 0; g < 19; g++) begin
+      real gap;
+      gap = 0.4 + 2.75 * g;
+      if (order == RST_N_TWICE) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < first_lengths.size(); i++) begin
+          reset_pair(order, first_lengths[i], gap, second_lengths[i], 0, 0.0, 0.0, 0.15 + 1.3 * ((7 * g + 3 * i) % 8), info, cases);
+          cases++;
+        end
+      end
+      else begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < lengths.size(); i++) begin
+          int periods;
+          periods = (g + i) % 3 == 2 ? 4 : (g + i) % 3 + 1;
+          reset_pair(order, lengths[i], gap, 0.0, periods, offsets[(g + 2 * i) % 3], offsets[(2 * g + i) % 3], 0.0, info,
+                     cases);
+          cases++;
+        end
+      end
+    end
+    if (order == PRESETN_THEN_RST_N)
+      $display("%0d pairs of resets, presetn then rst_n, each access after them normal", cases);
+    else if (order == RST_N_THEN_PRESETN)
+      $display("%0d pairs of resets, rst_n then presetn, each access after them normal", cases);
+    else
+      $display("%0d pairs of resets, rst_n twice, each access after them normal", cases);
+  endtask
+
+  // an rst_n pulse placed from before the setup phase of an access to after its end, with the access a
+  // read of INFO or a read or write of an unlisted address. The access ends, with apb_pslverr or
+  // normally with INFO's value, never normally at the unlisted address, and the bridge comes back.
+  localparam logic [11:0] REG_UNLISTED = 12'h018;
+
+  int cut_okay = 0;
+  int cut_refused = 0;
+
+  task automatic rst_n_across_access(input int kind, input real offset, input real length, input logic [31:0] info);
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    realtime setup_edge;
+    string what;
+    addr = kind == 0 ? REG_INFO : REG_UNLISTED;
+    @(posedge pclk);
+    setup_edge = $realtime + 20.0;
+    what = $sformatf("rst_n low %0.3f to %0.3f ns after the setup edge (%0.3f ns) of an APB", offset, offset + length, setup_edge);
+    if (kind == 2)
+      what = $sformatf("%s write of %h", what, addr);
+    else
+      what = $sformatf("%s read of %h", what, addr);
+    fork
+      apb_access(kind == 2, addr, $urandom, data, error, completed);
+      begin
+        #(setup_edge + offset - $realtime);
+        rst_n = 1'b0;
+        #(length);
+        rst_n = 1'b1;
+      end
+    join
+    clear_clk_side_model();
+    if (apb_setup_time + 9.5 - setup_edge > 0.01 || setup_edge - apb_setup_time - 9.5 > 0.01)
+      fail($sformatf("bench: setup phase at %0.3f ns, expected %0.3f ns", apb_setup_time, setup_edge - 9.5));
+
+    if (!completed)
+      fail($sformatf("%s: the access did not end", what));
+    else if (error !== 1'b0 && error !== 1'b1)
+      fail($sformatf("%s: apb_pslverr %b", what, error));
+    else if (error === 1'b0 && kind != 0)
+      fail($sformatf("%s: ended without apb_pslverr", what));
+    else if (error === 1'b0 && data !== info)
+      fail($sformatf("%s: ended without apb_pslverr with %h, expected %h", what, data, info));
+    if (error === 1'b0)
+      cut_okay++;
+    else
+      cut_refused++;
+
+    repeat (7) @(posedge pclk);
+    apb_access(0, REG_INFO, 32'h0, data, error, completed);
+    if (error !== 1'b0 || data !== info)
+      fail($sformatf("%s: INFO read with its setup phase at the ninth pclk edge after the release or later gave %h with apb_pslverr %b, expected %h",
+                     what, data, error, info));
+  endtask
+
+  // falls every 2.9 ns from 14 ns before the setup edge to 50 ns after it, each with two lengths
+  task automatic rst_n_across_accesses();
+    real lengths [4];
+    logic [31:0] info;
+    apb_read(REG_INFO, info);
+    lengths = '{5.2, 12.7, 21.4, 39.5};
+    cut_okay = 0;
+    cut_refused = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 23; i++) begin
+      /*verilator unroll_disable*/
+      for (int kind = 0; kind < 3; kind++) begin
+        rst_n_across_access(kind, -14.0 + 2.9 * i, lengths[(i + kind) % 4], info);
+        rst_n_across_access(kind, -14.0 + 2.9 * i, lengths[(i + kind + 2) % 4], info);
+      end
+    end
+    $display("rst_n across APB accesses: %0d ended normally, %0d with apb_pslverr", cut_okay, cut_refused);
   endtask
 
   // AXI handshakes at the pins, for resets placed by beat
