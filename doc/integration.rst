@@ -240,11 +240,11 @@ Clocks and resets
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk`` in functional operation, with the same uncertainty and drive
    * - ``rst_n``
-     - active low, may be asserted at any time and for any length, synchronized inside the block
+     - active low, may be asserted at any time for 0.1 ns or longer, synchronized inside the block
    * - ``presetn``
      - active low, asserted asynchronously inside the block, but timed as a ``pclk`` input from a register beside the block, at most 0.5 ns after the ``pclk`` edge, because it gates ``apb_pready``
 
-The SoC needs no reset synchronizer for either reset. Each domain can be reset alone, with the effects listed in 'Interface', section 'Resets'. The AXI master must be idle or reset together with the block when ``rst_n`` falls, and the APB master is reset with ``presetn``. In test mode a reset pulse must last at least two ``pclk`` periods.
+The SoC needs no reset synchronizer for either reset. Each domain can be reset alone, with the effects listed in 'Interface', section 'Resets'. The AXI master must be idle or reset together with the block when ``rst_n`` falls, and the APB master is reset with ``presetn``. A ``presetn`` pulse must also last at least 0.1 ns. That covers the minimum pulse width of the clear pins of the synchronizer flops (``DFFASRHQNx1``) with the transitions that reach them, at most 84 ps at SS, where the kit gives 30 ps for a sharp edge (run record 'Register bridge resets'). In test mode a reset pulse must last at least two ``pclk`` periods.
 
 The SoC balances ``clk`` to each array against the two neighbours that share the DMA path, without adding delay in front of the block. The insertion delay from the ``clk`` pin to every sink is the figure to balance against. The sinks are 13,489 registers, one lockup latch and five SRAM clock pins on ``chaco_cgra``, and 15,622 registers, one lockup latch and six SRAM clock pins on each six-stage macro. Note that the derivative's tree arrives later, by 36.8 ps in the mean at SS (301.5 against 264.7 ps), so an SoC that carries one of each macro must balance them apart. The grade's tree arrives 27.5 ps earlier than the derivative's (274.0 ps), so an SoC that fits the grade in place of ``chaco_cgra_s6`` must balance the clock again.
 
@@ -333,9 +333,9 @@ AXI port for the DMA
 Each stage's local memory is one 4 KB page of the 15-bit AXI address space. Address bits [14:12] select the stage and [11:4] the row, and each beat carries one 128-bit row. The full rules are in 'Interface', section 'Local memories over AXI'. The DMA engine must keep to the following:
 
 - Bursts are INCR with ``size`` 4 (16 bytes), aligned to 16 bytes, with all 16 strobes set on each beat, to stages 0 to 4 on ``chaco_cgra`` and 0 to 5 on the two six-stage macros.
-- While the array is idle, a write burst and a read burst to different memories each move one beat per cycle (13.6 GB/s each way at 850 MHz, 16 GB/s on the grade). A write and a read burst to the same memory take alternate cycles.
+- While the array is idle, a write burst and a read burst to different memories each move one beat per cycle (13.6 GB/s each way at 850 MHz, 16 GB/s on the grade), but back-to-back single-beat write bursts move only four beats in seven cycles. A write and a read burst to the same memory take alternate cycles.
 - While a nest runs, the whole array takes one load beat and one drain beat per rotation of four cycles, and each beat waits for its slot. Loads may overlap a run, but the order between an AXI access and the nest's read or write-back of the same row is free, so the DMA must use rows that the running nest does not touch.
-- IDs are returned as received, and responses complete in the order of the accepted addresses. The next burst's address is accepted while the current burst's data moves.
+- IDs are returned as received. Write responses keep the order of the write addresses and read bursts that of the read addresses, with no order between the two channels. The next burst's address is accepted while the current burst's data moves.
 - In test mode (``scan_mode`` at 1) the port follows its protocol but writes nothing and returns undefined read data.
 
 .. list-table::

@@ -247,7 +247,7 @@ For FMA the BF16 operands are the high half (bits 31 to 16) of A or B when ``HAL
 
 - The product of the two BF16 values is exact, the sum with the addend is exact, and the result is rounded once to FP32, to nearest with ties to even.
 - A subnormal input (BF16 operand or FP32 addend) is taken as zero of the same sign.
-- A result whose rounded magnitude is below 2^-126 is returned as zero with the sign of the exact result.
+- A result whose magnitude, rounded to 24 significant bits with an unbounded exponent (IEEE 754 tininess after rounding), is below 2^-126 is returned as zero with the sign of the exact result.
 - A result that overflows is infinity of the result's sign.
 - The result is the canonical quiet NaN ``0x7FC00000`` when any input is a NaN, when infinity is multiplied by zero, and when infinities of opposite signs are added. Other infinite cases follow IEEE 754.
 - An exact zero sum is +0, unless the product and the addend are both zeros of negative sign, which gives -0.
@@ -269,18 +269,18 @@ The write of iteration ``j`` takes effect after the read of iteration ``j + 3`` 
 Nests, start and done
 ~~~~~~~~~~~~~~~~~~~~~
 
-A stage finishes when its last iteration's result has reached its result register and that iteration's write-back, if any, has taken effect. A nest ends when every enabled stage has finished. A nest with no enabled stage ends at once.
+A stage finishes when its last iteration's result has reached its result register and that iteration's write-back, if any, has taken effect. A nest ends when every enabled stage has finished, exactly 4 R + 15 cycles after the rotation boundary at which its start is taken, where R is the greatest ``DELAY`` + N of its enabled stages. A nest with no enabled stage ends three cycles after that boundary, so ``done`` is low for three cycles, also when the nest follows as a held start.
 
 - A start written while the array is idle is taken at once.
 - A start written while a nest runs is held. It is taken in the cycle after the running nest ends, with the shadow registers as they stand then. ``STATUS.HELD`` shows it. The shadows must not be written again until it is taken.
 - A start written while one is already held is refused: the APB access ends with ``apb_pslverr``, the held start is kept, and ``IRQ.START_ERROR`` is set.
 
-At the end of each nest ``STATUS.NESTS`` counts up and ``IRQ.NEST_DONE`` is set. ``irq`` is ``IRQ.NEST_DONE & IRQ_ENABLE.NEST_DONE``, or ``IRQ.START_ERROR & IRQ_ENABLE.START_ERROR``, and stays high until the host clears the bit. ``done`` is high while no nest runs and no start is held, from the end of the first nest after reset on. When a held start follows a nest, ``done`` is high for exactly one cycle, so a host tracks consecutive nests by ``irq`` and ``STATUS.NESTS``, not by ``done``.
+At the end of each nest ``STATUS.NESTS`` counts up and ``IRQ.NEST_DONE`` is set. ``irq`` is ``IRQ.NEST_DONE & IRQ_ENABLE.NEST_DONE``, or ``IRQ.START_ERROR & IRQ_ENABLE.START_ERROR``, and stays high until the host clears the bit. At a nest end ``irq`` rises at the same ``clk`` edge as ``done`` when ``IRQ_ENABLE.NEST_DONE`` is set. A clear of an ``IRQ`` bit takes effect in one ``clk`` cycle of the access, and a bit set in that cycle or later stays set. ``done`` is high while no nest runs and no start is held, from the end of the first nest after reset on. When a held start follows a nest, ``done`` is high for exactly one cycle, so a host tracks consecutive nests by ``irq`` and ``STATUS.NESTS``, not by ``done``.
 
 Register map
 ------------
 
-Registers are 32 bits wide at word addresses on APB; ``apb_paddr[1:0]`` are ignored. Writes to ``INFO`` and ``STATUS`` are ignored without an error. Every field that a running nest reads is a shadow register: a read returns the shadow, and a start copies it into the active register. Unused bits read 0. An access to an address that is not listed, or to a stage at or above S, ends with ``apb_pslverr`` and has no effect.
+Registers are 32 bits wide at word addresses on APB; ``apb_paddr[1:0]`` are ignored. Writes to ``INFO`` and ``STATUS`` are ignored without an error. Every field that a running nest reads is a shadow register: a read returns the shadow, and a start copies it into the active register. Unused bits read 0. A read returns the register as it stands in one ``clk`` cycle between the setup phase and the end of the access. An access to an address that is not listed, or to a stage at or above S, ends with ``apb_pslverr`` and has no effect.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -376,12 +376,12 @@ A burst is legal when it is INCR, ``size`` is 4 (16 bytes), the address is align
    * - INCR burst running past row 255, which AXI4 forbids because it crosses a 4 KB page
      - the row address wraps to row 0 of the same memory
 
-IDs are returned as received. Write responses and read bursts complete in the order in which their addresses were accepted. The slave takes the next burst's address while the current burst's data moves.
+IDs are returned as received. Write responses complete in the order of the write addresses and read bursts in the order of the read addresses. As in AXI4, the write and read channels are not ordered against each other. The slave takes the next burst's address while the current burst's data moves.
 
 Rates
 ~~~~~
 
-While the array is idle, each memory takes one access per cycle. A write burst and a read burst to different memories each move one beat per cycle. A write burst and a read burst to the same memory share it and take alternate cycles.
+While the array is idle, each memory takes one access per cycle. A write burst and a read burst to different memories each move one beat per cycle. Back-to-back single-beat write bursts move only four beats in seven cycles (40 bursts take 67 cycles from the first data handshake to the last), because at most four write bursts wait inside the slave for their beats to be written. A write burst and a read burst to the same memory share it and take alternate cycles.
 
 While a nest runs, each rotation has one load slot and one drain slot for the whole array. A write beat waits for the next load slot and a read beat for the next drain slot, so bursts move at one beat per rotation in each direction. A beat already accepted when a start is taken waits for its slot; no beat meets a thread read.
 
@@ -424,24 +424,24 @@ Resets
      - ``pclk`` side
    * - ``rst_n`` low
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` fall with the pin. Bursts in flight are lost. Configuration, status, NESTS and IRQ are cleared and a running nest stops. Memory contents are kept, except a row whose write was under way.
-     - every APB access completes without wait states with ``apb_pslverr`` and has no effect, until the ``clk`` side is out of reset
+     - an APB access whose setup phase is at the third ``pclk`` edge after the fall or later completes without wait states with ``apb_pslverr`` and has no effect, until the ``clk`` side is out of reset. An access whose setup phase is earlier and which has not ended before the fall ends with ``apb_pslverr`` and no effect, or, where the ``clk`` side had already done it, as it would have ended without the reset, a read with the value read before the fall and a write having taken effect before the reset clears the register
    * - ``presetn`` low
      - a running nest and AXI traffic go on; an APB write in flight has taken effect or not, and is never repeated
      - ``apb_pready`` falls with the pin
    * - ``rst_n`` released
-     - the synchronizer releases the ``clk`` side two or three ``clk`` edges later; AXI ready outputs stay low until then, so an AXI request in the first cycle after the release waits and then completes normally
-     - APB accesses keep ending with ``apb_pslverr`` until the ``pclk`` side has seen the release through its own synchronizer and the bridge handshake has been confirmed idle on both sides, at most eight ``pclk`` cycles; the first access after that completes normally
+     - the synchronizer releases the ``clk`` side two or three ``clk`` edges later. AXI ready outputs rise after the third ``clk`` edge after the release, or after the fourth where the release comes close to an edge, so an AXI request in the first cycle after the release waits and then completes normally
+     - APB accesses keep ending with ``apb_pslverr`` until the ``pclk`` side has seen the release through its own synchronizer and the bridge handshake has been confirmed idle on both sides. An access whose setup phase is at the ninth ``pclk`` edge after the release or later completes normally
    * - ``presetn`` released
      - no effect
      - ``apb_pready`` stays low until the ``pclk`` side is out of reset and both halves of the bridge have confirmed each other idle; an access started in the first cycle after the release waits and then completes normally
 
 The APB master is reset with ``presetn`` and the AXI master with ``rst_n``: an access that a master keeps presenting across its own domain's reset is taken as a new access once the bridge is up again.
 
-A reset pulse of any length, even shorter than one period of the other clock, resets both halves of the register bridge together, so no access is replayed or invented after it. A reset of the other domain reaches each half through a synchronizer that asserts asynchronously and is stretched to at least two of the receiving clock's cycles, and no logic of the running domain uses it before two flops of that domain.
+A reset pulse of 0.1 ns or longer, even one shorter than one period of the other clock, resets both halves of the register bridge together, so no access is replayed or invented after it. A reset of the other domain reaches each half through a synchronizer that asserts asynchronously and is stretched to at least two of the receiving clock's cycles, and no logic of the running domain uses it before two flops of that domain.
 
 Test mode
 ---------
 
 With ``scan_mode`` at 1 the reset synchronizers pass ``rst_n`` and ``presetn`` through directly, every local memory's chip enable is held low, and every clock gate is open while ``scan_en`` is 1. In functional operation ``scan_mode`` and ``scan_en`` are 0.
 
-With ``scan_mode`` at 1 and ``scan_en`` at 0 the ports still follow their protocols. An AXI write completes with OKAY and leaves the memories unchanged, and AXI read data is undefined. Because the bridge's captures of the other domain's reset are bypassed too, a reset pulse in test mode must last at least two ``pclk`` periods; a shorter one can leave the register bridge down until the next reset.
+With ``scan_mode`` at 1 and ``scan_en`` at 0 the ports still follow their protocols. AXI writes and reads get the responses of functional operation, writes leave the memories unchanged, and read data is undefined. Because the bridge's captures of the other domain's reset are bypassed too, a reset pulse in test mode must last at least two ``pclk`` periods; a shorter one can leave the register bridge down until the next reset.

@@ -89,7 +89,7 @@ Reset of one domain alone
 A reset of one domain leaves the other domain working, with the port behaviour given in 'Interface'. The register bridge is the only logic that spans both domains, and it is built so that no access is replayed or invented by a reset of either side:
 
 - Each half of the bridge is held in reset while its own reset or the other domain's reset is asserted.
-- The other domain's reset is captured by a flop with asynchronous assertion, followed by two ordinary flops of the receiving clock. The capture holds until the receiving clock has sampled it, so a pulse of any length, even one shorter than a period of the receiving clock, reaches the receiving half for at least two of its cycles. No logic of the running domain sees the foreign reset before those two flops.
+- The other domain's reset is captured by a flop with asynchronous assertion, followed by two ordinary flops of the receiving clock. The capture holds until the receiving clock has sampled it, so a pulse of 0.1 ns or longer, even one shorter than a period of the receiving clock, reaches the receiving half for at least two of its cycles. No logic of the running domain sees the foreign reset before those two flops.
 - Each half stays in reset until the other half confirms, through a synchronizer, that it has been reset and is idle. A short ``rst_n`` pulse while the ``pclk`` half has a request raised therefore clears the request before either half leaves reset.
 - While the ``clk`` half is in reset, an APB access completes at once with ``apb_pslverr`` and has no effect.
 
@@ -218,7 +218,7 @@ The kit's simulation model of the macro ORs each write into the old row and driv
 Host interfaces
 ---------------
 
-The AXI slave keeps its input and output registers next to the pins. It accepts the next burst's address during the current burst and moves one beat per cycle in each direction while the array is idle, as long as the two directions use different memories. While the array runs, a beat for stage ``s`` waits for that stage's slot L or D. Address bits [14:12] select the stage and [11:4] the row, so each memory is one 4 KB page. Only full beats with all strobes set are written. The response to every other request is given in 'Interface'.
+The AXI slave keeps its input and output registers next to the pins. It accepts the next burst's address during the current burst and moves one beat per cycle in each direction while the array is idle, as long as the two directions use different memories, except that back-to-back single-beat write bursts move four beats in seven cycles. While the array runs, a beat for stage ``s`` waits for that stage's slot L or D. Address bits [14:12] select the stage and [11:4] the row, so each memory is one 4 KB page. Only full beats with all strobes set are written. The response to every other request is given in 'Interface'.
 
 The APB slave runs on ``pclk``. Each access crosses to ``clk`` through a request and acknowledge handshake with two-flop synchronizers, and the ``pclk`` half holds address and data stable until the acknowledge returns. Configuration, loop bounds, start, status and interrupt registers sit on the ``clk`` side. ``done`` and ``irq`` are registered outputs on ``clk``.
 
@@ -231,11 +231,11 @@ Decisions made in 'Interface'
 - Between active rotations both source words of a stage hold their last values, and after reset both are 0. Only slot R loads the memory read word, never an AXI read.
 - Operand codes at or above ``2 x S``, other than the immediate, give zero. The addend comes from ``ADD_SEL``, replaced on first iterations by ``INIT0_SEL`` and ``INIT1_SEL``, with ``INIT1_SEL`` taking precedence. In iteration 0 the own result is the result register as it stands.
 - Reserved operation codes give zero, and ``WB_MODE`` 3 acts as 0. On the metal-only revision ``chaco_cgra_s6_lp_eco1`` operation 11 is ``RELU`` ('Interface').
-- A read-modify-write row is written only when some lane changes, and its write takes effect after the read of iteration ``j + 3`` and before that of ``j + 4``.
-- A nest with no enabled stage ends at once. ``done`` is low from reset until the first nest ends. ``STATUS.NESTS`` counts modulo 256.
+- A read-modify-write row is written when at least one thread's mode selects the iteration, and its write takes effect after the read of iteration ``j + 3`` and before that of ``j + 4``.
+- A nest with no enabled stage ends three cycles after its start is taken. ``done`` is low from reset until the first nest ends. ``STATUS.NESTS`` counts modulo 256.
 - A refused start ends with ``apb_pslverr``, keeps the held start and sets ``IRQ.START_ERROR``.
 - ``apb_paddr[1:0]`` are ignored, unused bits read 0, and an unmapped address or a stage at or above S ends with ``apb_pslverr``.
-- An illegal AXI burst (FIXED or WRAP, narrow, unaligned, stage at or above S) is accepted in full and writes nothing, or reads zero, with SLVERR. A beat of a legal write burst with any strobe clear is not written and turns the burst's response into SLVERR. ``axi_wlast`` is ignored, the length comes from the address channel, and responses keep the order of the addresses.
+- An illegal AXI burst (FIXED or WRAP, narrow, unaligned, stage at or above S) is accepted in full and writes nothing, or reads zero, with SLVERR. A beat of a legal write burst with any strobe clear is not written and turns the burst's response into SLVERR. ``axi_wlast`` is ignored, the length comes from the address channel, and each channel's responses keep the order of its own addresses.
 - Where two requests meet on one row, the outcome or the freedom of order is as listed there, in rotation steps while a nest runs.
 - A reset of one domain keeps the memory contents, except a row whose write was under way, and the other domain goes on. After ``rst_n`` is released, APB accesses end with ``apb_pslverr`` for at most eight ``pclk`` cycles.
 

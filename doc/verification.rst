@@ -123,7 +123,7 @@ The testbench ``tb/chaco_cgra_tb.sv`` selects a run with ``+test=NAME``. Every r
 
 The project's clock gating check (below) binds an assertion into every stage that its clock gate's enable is 1 in every cycle where ``rst`` is asserted and in the two cycles after (DR-18), and 0 in every other cycle where the stage neither reads, issues, computes nor merges. The testbench asserts that no AXI or APB handshake completes while the corresponding reset pin is low.
 
-The reset runs check an APB access that ``rst_n`` cuts against 'Interface', section 'Resets'. A read that ends without ``apb_pslverr`` must give the value from before the fall, and an access to an unlisted address must end with ``apb_pslverr``. One outcome at an ``rst_n`` edge is not fixed by 'Interface'. After an ``rst_n`` pulse shorter than one ``pclk`` period, the next APB access may wait before it is refused, because the ``pclk`` half sees such a pulse two ``pclk`` edges late, and the reset runs accept it with or without wait states. The refused access changes no register.
+The reset runs check an APB access that ``rst_n`` cuts against 'Interface', section 'Resets'. A read that ends without ``apb_pslverr`` must give the value from before the fall, and an access to an unlisted address must end with ``apb_pslverr``. After an ``rst_n`` pulse shorter than one ``pclk`` period, the next APB access may wait before it is refused, because the ``pclk`` half sees such a pulse two ``pclk`` edges late. 'Interface' allows the wait for an access whose setup phase is before the third ``pclk`` edge after the fall, and the reset runs accept the refusal with or without wait states. The refused access changes no register.
 
 The figures become goals of the sign-off configuration. ``conv_efficiency_pct`` is 100 times the useful FMAs divided by S times the ``clk`` cycles from the first data handshake of the tile's load to the last data handshake of the drain of its last output channel, inclusive, and its target is 95. The window holds the tile load, which no nest overlaps, because a sustained convolution loads one tile after another. ``axi_load_beat_pct`` and ``axi_drain_beat_pct`` are 100 times the beats of one 256-beat burst to an idle array divided by the cycles from its first to its last data handshake inclusive, and their target is 100.
 
