@@ -106,14 +106,13 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_root_sizes {
   chaco_cgra_s6_lp {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 }
-# the delay that the smaller roots take off goes back in at the clock ports, up to the released
-# six-stage trees' mean register arrivals at this stage, because the soc balances against them.
-# the clk target of the power revision stands 11.5 ps under the released mean (315.5 ps), since
-# moving the tree's buffers off the rail ends, after the port delay, made the routed early mean at
-# SS 11.5 ps later than chaco_cgra_s6's (run record 'Spare cells and a metal-only ECO of the power
-# revision')
+# the delay that the smaller roots take off goes back in at the clock ports, up to chaco_cgra_s6's
+# mean register arrivals at this stage (clk 287.0 ps, pclk 282.7 ps at SS), because the soc
+# balances against them. the clk target stands 11.5 ps under that mean, since moving the tree's
+# buffers off the rail ends, after the port delay, made the routed early mean at SS 11.5 ps later
+# than chaco_cgra_s6's (run record 'Spare cells and a metal-only ECO of the power revision')
 set clock_arrival_targets {
-  chaco_cgra_s6_lp {clk {slow 304.0 fast 189.0} pclk {slow 321.8 fast 185.3}}
+  chaco_cgra_s6_lp {clk {slow 275.5 fast 171.9} pclk {slow 282.7 fast 162.5}}
 }
 # the levels whose clock buffers keep off the rail ends beside the SRAMs (flow/cts.tcl)
 set rail_end_levels {chaco_cgra_s6_lp}
