@@ -427,14 +427,33 @@ def pick_pair(care, care_one, old, pair_nets, behind):
                 cost = 1 + first[1] + second[1]
                 if best is None or cost < best[0]:
                     best = (cost, "or", first, second)
+    # where no pair serves, three nets by two gates, as a decode that synthesis spread over its cone needs
+    if best is None:
+        best = pick_triple(ones, care_zero, "and") or pick_triple(zeros, care_one, "or")
     if best is None:
         return None
-    cost, operator, first, second = best
+    cost, operator, *terms = best
     symbol = "&" if operator == "and" else "|"
-    terms = [("~" if inverted else "") + name for name, inverted, _ in (first, second)]
-    expression = f" {symbol} ".join(f"{{{term.lstrip('~')}}}" if not term.startswith("~") else f"~{{{term[1:]}}}"
-                                     for term in terms)
-    return (cost, f"expression {expression}", False, {first[0]: [first[0]], second[0]: [second[0]]}, [])
+    expression = f" {symbol} ".join(f"~{{{name}}}" if inverted else f"{{{name}}}" for name, inverted, _ in terms)
+    return (cost, f"expression {expression}", False, {name: [name] for name, _, _ in terms}, [])
+
+
+def pick_triple(signals, care_other, operator):
+    """the cheapest three signals whose and is 0 (or is 1) on every care vector of the other value"""
+    best = None
+    for first_index, first in enumerate(signals):
+        for second_index in range(first_index + 1, len(signals)):
+            second = signals[second_index]
+            if operator == "and":
+                left = first[2] & second[2] & care_other
+            else:
+                left = ~(first[2] | second[2]) & care_other & MASK
+            for third in signals[second_index + 1:]:
+                if (left & third[2] if operator == "and" else left & ~third[2]) == 0:
+                    cost = 2 + first[1] + second[1] + third[1]
+                    if best is None or cost < best[0]:
+                        best = (cost, operator, first, second, third)
+    return best
 
 
 def copy_cone(netlist, model, net, by_signature):
