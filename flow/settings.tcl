@@ -24,6 +24,7 @@ set max_aspect 1.2
 set core_margin 1.08
 # core width and height by level, once fixed
 set core_sizes {
+  chaco_cgra {184.410 184.680}
   chaco_cgra_s6 {200.718 200.880}
   chaco_cgra_s6_1g {201.852 201.420}
   chaco_cgra_s6_lp {200.718 200.880}
