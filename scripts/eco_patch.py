@@ -259,6 +259,13 @@ def find(args):
             print(f"find: differs: {key}")
         return
 
+    # a function of base nets that agrees only on this draw's care vectors can be wrong elsewhere, so it
+    # must also give every reached endpoint its new value on a second draw
+    second_sources = SourceValues(args.seed + 1)
+    second_old = Model(base, second_sources, constants, inserted)
+    second_new = Model(patched, second_sources, constants)
+    second_ends = second_new.endpoints(second_new.values)
+
     # signatures of the base's nets, for the cut of the patched cones
     by_signature = {}
     for net, value in old.values.items():
@@ -335,6 +342,9 @@ def find(args):
                 continue
             cost, source, inverted, cut, gates = choice[:5]
             operator = choice[5] if len(choice) > 5 else None
+            if not holds_again(second_old, second_ends, net, source, inverted, operator, instances, reached):
+                print(f"find: {group}: {net} as {source} fails on a second draw of vectors")
+                continue
             held = (net in HELD_NETS) + sum(all(name in HELD_NETS for name in names) for names in cut.values())
             if source.startswith("base ") and source.split(" ", 1)[1] in HELD_NETS:
                 held += 1
@@ -351,6 +361,34 @@ def find(args):
         patches.append({"group": group, "endpoints": keys, "affected": affected, "net": net, "source": source,
                         "inverted": inverted, "operator": operator, "inputs": cut, "cells": gates})
     write_modules(args, patches, patched)
+
+
+def holds_again(model, ends, net, source, inverted, operator, instances, reached):
+    """the net replaced by a function of base nets, checked at the reached endpoints on the second draw.
+    a cone copied from the patched netlist is left to the proofs"""
+    kind, text = source.split(" ", 1)
+    if kind == "patched":
+        return True
+    values = dict(model.values)
+    if kind == "base":
+        value = values[text]
+    else:
+        terms = [values[name] ^ (MASK if negated else 0) for negated, name in re.findall(r"(~?)\{([^}]*)\}", text)]
+        value = terms[0]
+        for term in terms[1:]:
+            value = value & term if " & " in text else value | term
+    value ^= MASK if inverted else 0
+    if operator:
+        value = values[net] | value if operator == "or" else values[net] & value
+    values[net] = value
+    for inst in instances:
+        pins = {pin: model.netlist.value(values, inst.pins.get(pin)) for pin in inst.cell.inputs}
+        for pin, function in inst.cell.functions.items():
+            target = inst.pins.get(pin)
+            if target is not None and target != net:
+                values[target] = function.evaluate(pins, MASK)
+    found = model.endpoints(values, reached)
+    return all(found[key] == ends[key] for key in reached)
 
 
 def pick_function(care, care_one, old, new, new_cone, by_signature, patched, behind, pair_nets=()):
