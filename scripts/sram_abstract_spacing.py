@@ -8,7 +8,8 @@
 # marker of the whole die, finds those of each SRAM instance's abstract alone, and fails on any
 # marker that the abstracts do not give by themselves: a marker of the block's own metal.
 #
-# -rd plant=1 adds one M4 shape 24 nm beyond the end of a routed M4 wire, as a bad input.
+# -rd plant=1 adds one M4 shape 24 nm beyond the end of a routed M4 wire with no other M4 near, as a
+# bad input.
 # -rd violations=FILE also holds the M4.S.2 markers of a sign-off DRC draw (its violations.txt) to the
 # abstracts' own, and fails on any other.
 
@@ -80,13 +81,20 @@ if block.is_empty():
     finish()
 
 if plant == "1":
-    wires = db.Region(top.shapes(layout.find_layer(*M4)))
-    wire = next(iter(wire.bbox() for wire in wires.each() if wire.bbox().width() > wire.bbox().height()), None)
-    if wire is None:
-        faults.append("no routed M4 wire to plant a fault beside")
-        finish()
+    # a wire end with no other M4 within the rule's reach, where the merge could close the gap
     gap = int(round(0.024 / layout.dbu))
-    planted = db.Box(wire.right + gap, wire.bottom, wire.right + gap + wire.height(), wire.top)
+    wire = planted = None
+    for shape in db.Region(top.shapes(layout.find_layer(*M4))).each():
+        box = shape.bbox()
+        if box.width() <= box.height():
+            continue
+        candidate = db.Box(box.right + gap, box.bottom, box.right + gap + box.height(), box.top)
+        if ((block & db.Region(candidate.enlarged(space, space))) - db.Region(box)).is_empty():
+            wire, planted = box, candidate
+            break
+    if wire is None:
+        faults.append("no routed M4 wire end to plant a fault beside")
+        finish()
     block.insert(planted)
     lines.append("planted: an M4 shape at %s, 24 nm beyond the end of the wire at %s" % (
         planted.to_dtype(layout.dbu), wire.to_dtype(layout.dbu)))
