@@ -95,6 +95,27 @@ proc repair_hold_across_clocks {{margin ""}} {
   set_propagated_clock [all_clocks]
 }
 
+# a repair can take out the buffer that buffer_ports put at a port, and leave the port on logic
+# alone. such a port gets a buffer again; where every port keeps one, nothing changes
+proc buffer_bare_ports {} {
+  set added {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$term getName] in {clk pclk}} continue
+    set pins 0
+    set buffers 0
+    foreach pin [$net getITerms] {
+      if {[$term getIoType] eq "INPUT" ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+      incr pins
+      if {[regexp {^(BUF|HB)} [[[$pin getInst] getMaster] getName]]} { incr buffers }
+    }
+    if {$pins == 0 || $buffers > 0} continue
+    insert_buffer -buffer_cell $::port_buffer_cell -net $net -buffer_name port_buffer
+    lappend added [$term getName]
+  }
+  if {[llength $added]} { puts "ports buffered again: $added" }
+}
+
 proc check_supplies {} {
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {

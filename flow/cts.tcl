@@ -321,6 +321,7 @@ report_clock_skew
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 repair_hold_across_clocks
+buffer_bare_ports
 detailed_placement
 check_placement
 check_supplies

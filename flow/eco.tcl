@@ -18,6 +18,7 @@ if {$missed} {
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $eco_hold_margin
   repair_hold_across_clocks $eco_hold_margin
+  buffer_bare_ports
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/9_eco_drc.rpt -verbose 1

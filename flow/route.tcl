@@ -14,6 +14,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $routed_hold_margin
 repair_hold_across_clocks $routed_hold_margin
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -118,6 +118,7 @@ set clock_arrival_targets {
 # the levels whose clock buffers keep off the rail ends beside the SRAMs (flow/cts.tcl)
 set rail_end_levels {chaco_cgra_s6_lp}
 set clock_delay_cell BUFx4f_ASAP7_75t_L
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set clock_delay_limit 8
 set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set sram_tap_radius 80
