@@ -57,6 +57,9 @@ export ECO_BASE_DIR PATCH_DIR
 # the spare types of settings.tcl, and how far from the centre of its pins a patch may take one
 SPARE_CELLS := $(shell echo 'source flow/settings.tcl; puts [dict keys $$spare_unit_group]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 SPARE_REACH := 25
+# a patch with more loads than this drives them through a spare BUFx2: an inverter at the end of a mapped
+# cone gave 341 ps of slew on 44 loads, over the 320 ps limit
+SPARE_BUFFER_LOADS := 40
 # the layers that keep the base's shapes, and the metal among them
 ECO_HELD_METALS := M5 M6 M7 M8 M9
 
@@ -99,7 +102,7 @@ $(LAYOUT_DIR)/11_patch.odb: $(LAYOUT_STAMPS)/11_patch
 	rm -f $(PATCH_DIR)/avoid.txt; touch $(PATCH_DIR)/avoid.txt
 	for attempt in 1 2 3; do \
 	  $(PYTHON) scripts/eco_patch.py assign --patch $(PATCH_DIR) --def $(ECO_BASE_DIR)/$(TOP).def \
-	    $(addprefix --liberty ,$(KIT_LIBS)) --reach $(SPARE_REACH) --avoid $(PATCH_DIR)/avoid.txt \
+	    $(addprefix --liberty ,$(KIT_LIBS)) --reach $(SPARE_REACH) --buffer-loads $(SPARE_BUFFER_LOADS) --avoid $(PATCH_DIR)/avoid.txt \
 	    --out $(PATCH_DIR)/edits.json > $(PATCH_DIR)/assign.log 2>&1 || { cat $(PATCH_DIR)/assign.log; exit 1; }; \
 	  $(call place_and_route,flow/eco_patch.tcl,$(LAYOUT_DIR)/11_patch.log) > $(LAYOUT_DIR)/11_patch.out 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/11_patch.out; exit 1; }; \

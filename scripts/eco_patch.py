@@ -26,6 +26,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_netlist  # noqa: E402
 
 WIDTH = int(os.environ.get("ECO_VECTORS", "65536"))
+BUFFER = "BUFx2_ASAP7_75t_L"
 # base nets with wire on the layers that the patch must leave as they are
 HELD_NETS = set()
 MASK = (1 << WIDTH) - 1
@@ -659,7 +660,13 @@ def assign(args):
         edits.append({"edit": "net", "net": source})
         edits.append({"edit": "driver", "net": old, "to": source})
         changed.update({old, source})
-        internal = {"out": old}
+        # a patch with many loads drives them through a spare buffer, since a x1 spare at the end of the
+        # mapped cone is too weak for them
+        buffered = len(loads) > args.buffer_loads
+        internal = {"out": f"eco_{module}_drive" if buffered else old}
+        if buffered:
+            edits.append({"edit": "net", "net": internal["out"]})
+            changed.add(internal["out"])
         for net in sorted(set(mapped.driver) | set(mapped.loads)):
             if net in inputs or net.startswith("1'b") or net in internal:
                 continue
@@ -692,6 +699,19 @@ def assign(args):
                     reached.append(nearest_pin(where(net), nearest[1:]))
             far = max(reached, default=0.0)
             record.append((module, patch["group"], nearest[0], master, reach, far))
+        if buffered:
+            candidates = free.get(BUFFER, [])
+            if not candidates:
+                fail(f"{module}: no free spare {BUFFER} for its {len(loads)} loads")
+            nearest = min(candidates, key=lambda item: distance(item[1:], target))
+            reach = distance(nearest[1:], target)
+            if reach > args.reach:
+                fail(f"{module}: the nearest free spare {BUFFER} is {reach:.1f} um away, beyond {args.reach} um")
+            candidates.remove(nearest)
+            edits.append({"edit": "use", "inst": nearest[0], "pins": {"A": internal["out"], "Y": old}})
+            changed.update(spare_nets.get(nearest[0], []))
+            far = max((nearest_pin(where(net), nearest[1:]) for net in (old,) if where(net)), default=0.0)
+            record.append((module, patch["group"], nearest[0], BUFFER, reach, far))
     with open(args.out, "w") as handle:
         json.dump(edits, handle, indent=1)
     with open(os.path.join(args.patch, "changed_nets.txt"), "w") as handle:
@@ -732,6 +752,8 @@ def main():
     assigner.add_argument("--def", dest="layout", required=True, help="routed layout of the base")
     assigner.add_argument("--liberty", action="append", required=True)
     assigner.add_argument("--reach", type=float, required=True, help="farthest spare from the patch's centre, um")
+    assigner.add_argument("--buffer-loads", type=int, required=True,
+                          help="a patch with more loads drives them through a spare buffer")
     assigner.add_argument("--avoid", help="spares whose pins the router could not reach before, one a line")
     assigner.add_argument("--out", required=True, help="the edits, as json")
     args = parser.parse_args()
