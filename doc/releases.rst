@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of the register bridge that every macro shares, and lays every macro out again on the mended RTL. A short ``rst_n`` pulse during a bring-up of the bridge no longer locks the APB port, and an APB access cut by ``rst_n`` ends with ``apb_pslverr`` or with the value read before the fall, never OKAY with a cleared word ('Interface', section 'Resets'). The ECO of the power revision is made again on its new base by the same scripts. Every macro's LEF is that of release 1.5, byte for byte, and the SRAM places and register map are unchanged. Its release run, ``make signoff`` and ``make handoff`` of the five configurations on clean clones, is recorded in run record 'Release 1.6'.
+
+Changes since release 1.5:
+
+- The ``clk`` half of the register bridge answers every rise of ``hold`` and leaves up, and its result word is loaded only where ``ack`` rises and cleared by no reset. The reasons of the qualified crossings state this in every configuration.
+- The testbench's reset runs hold two resets close together in every order (441 cases) and an ``rst_n`` pulse swept across whole accesses (138 cases), which fail on the RTL of release 1.5.
+- 'Interface', 'Specification' and 'Integration' give the least reset pulse (0.1 ns), the outcome of an access cut by ``rst_n``, the rate of single-beat write bursts, the end of a nest (exactly 4 R + 15 cycles after its start is taken), the order of the AXI channels and the other items of the documents' review.
+- The power revision's clock port delays aim at the new arrivals of ``chaco_cgra_s6``, whose tree arrives 28.5 ps earlier at the clock tree stage than in release 1.1's layout, so that the drop-in check holds.
+- ``chaco_cgra`` keeps its released outline as a fixed setting, where its grown cell area would have widened it.
+- A port whose buffer a repair took out gets one again (``rst_n`` on ``chaco_cgra``).
+- The ECO's patch finder tries three nets of the base by two gates and keeps a function of base nets only if it also holds on a second draw of vectors, and a patch with more than 40 loads drives them through a spare buffer. The ECO takes 16 spares, where the frozen base of release 1.5 took 13, one of them a buffer that drives the 44 loads of stage 5's patch.
+- The bad input of ``sram_abstract_spacing`` is planted at a wire end that no other M4 closes in on.
+
+Release 1.5's layouts, the power revision's frozen base of 90eea64 and its ECO included, are built from commit 8ec7641 and stay buildable there.
+
+Pending in 1.6: the tool row for M4.S.2 on each six-stage macro, the base and the ECO included.
+
+Open in 1.6: on ``chaco_cgra`` the own check ``handoff_sdc`` fails. The hand-off SDC reads the worst setup path (to ``axi_arready``) 1.74 ps easier than sign-off at TT and 1.37 ps at FF, over the check's 1 ps, because it takes one reference register for the port budgets at all corners, where sign-off takes one for each corner. At SS it agrees exactly. ``make signoff`` of ``chaco_cgra`` exits 2 on this check alone.
+
+Caveats of 1.6, beside those of the earlier releases below:
+
+- The new layouts change the clock arrivals at every macro's pins ('Integration'), so an SoC balances its clocks again.
+- The bring-up of the bridge relies on the ratio of the clocks: the first ``confirm`` that the ``pclk`` half reads after its last reset is sampled after the ``clk`` half has left both of its resets, 9.5 ns or more after a ``presetn`` release against at most six ``clk`` cycles. With a far slower ``clk`` that would not hold.
+- The power revision's ``scan_mode`` meets a NOR2 beside its port buffer, which sign-off's port check passes.
+- The release ran in three clones, on four commits, whose build files differ only as the release record lists.
+
 Release 1.5
 -----------
 

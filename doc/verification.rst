@@ -276,7 +276,7 @@ These scripts cover what the sign-off command does not measure. A script that ca
      - no failure of either rule, every run ``BENCH PASS``
      - ``bridge``
    * - SRAM abstract spacing
-     - reads the final GDS in KLayout with pin shapes counted as metal and finds every place on the die where M4 shapes face each other closer than 40 nm across their ends (the kit's rule M4.S.2, minimum horizontal spacing of M4), then the places that each SRAM's abstract gives alone at its placement; it stands in for the sign-off command's ``drc`` item ``rule/M4.S.2``, which judges the abstract's own shapes and is pending; the bad input plants one M4 shape 24 nm beyond a wire's end; given a sign-off draw's ``violations.txt`` (``-rd violations=``), it also holds that draw's M4.S.2 markers to the abstracts' own
+     - reads the final GDS in KLayout with pin shapes counted as metal and finds every place on the die where M4 shapes face each other closer than 40 nm across their ends (the kit's rule M4.S.2, minimum horizontal spacing of M4), then the places that each SRAM's abstract gives alone at its placement; it stands in for the sign-off command's ``drc`` item ``rule/M4.S.2``, which judges the abstract's own shapes and is pending; the bad input plants one M4 shape 24 nm beyond the end of a wire with no other M4 within 40 nm; given a sign-off draw's ``violations.txt`` (``-rd violations=``), it also holds that draw's M4.S.2 markers to the abstracts' own
      - no marker but the abstracts' own
      - ``sram_abstract_spacing``
    * - hand-off constraints
@@ -362,7 +362,7 @@ The port record compares the ECO with ``chaco_cgra_s6`` over every run but ``ops
 Results
 -------
 
-The figures are those of the five-stage ``chaco_cgra``, and each names the run that gave it. "Sign-off run" is the whole run ``signoff run signoff/chaco_cgra.toml -j 8`` recorded in 'Runs' as 'Sign-off of the five-stage layout', on the layout of flow commit 8f31994 and RTL freeze commit 5709f99. The release run, ``make signoff`` on a clean clone of commit 895cfab (record 'Clean rebuild, other DRC draws and the SRAM abstract'), rebuilt that layout and gave the same figures, and ran every own check below; its report excerpts are in ``signoff/reports/``. "Function run" is ``signoff run signoff/chaco_cgra.toml --only lock,design,bench,coverage,mutants -j 4`` at commit 50efda5, after the efficiency window of the workload was changed (record 'Sustained workload over the tile load').
+The figures are those of the five-stage ``chaco_cgra``, and each names the run that gave it. "Sign-off run" is the whole run ``signoff run signoff/chaco_cgra.toml -j 8`` recorded in 'Runs' as 'Sign-off of the five-stage layout', on the layout of flow commit 8f31994 and RTL freeze commit 5709f99. The release run, ``make signoff`` on a clean clone of commit 895cfab (record 'Clean rebuild, other DRC draws and the SRAM abstract'), rebuilt that layout and gave the same figures, and ran every own check below. "Release run of 1.6" is ``make signoff`` of the layout of release 1.6 on a clean clone of de6e1b3 (run record 'Release 1.6'), whose report excerpts are in ``signoff/reports/``; rows that name an earlier run were not measured again on it, but for the ones that its sign-off command and own checks repeat, which passed. "Function run" is ``signoff run signoff/chaco_cgra.toml --only lock,design,bench,coverage,mutants -j 4`` at commit 50efda5, after the efficiency window of the workload was changed (record 'Sustained workload over the tile load').
 
 .. list-table::
    :header-rows: 1
@@ -381,14 +381,14 @@ The figures are those of the five-stage ``chaco_cgra``, and each names the run t
      - all 12 runs pass on the synthesized and on the final netlist, from three random starts and from all ones. They ran with the workload's earlier window and host sequence and have not been repeated since.
      - sign-off run and release run, gatesim
    * - coverage
-     - lines 806 of 806 and branches 355 of 355 (100% each); the coverage check reported no toggle item
-     - release run and function run, coverage
+     - lines 804 of 804 and branches 354 of 354 (100% each); the coverage check reported no toggle item
+     - release run of 1.6, coverage
    * - mutants
      - 29 of 30 caught over all modules (bar 26), 20 of 20 in control logic (bar 14); survivor listed above
-     - sign-off run, release run and function run, mutants
+     - sign-off run, release runs of 1.0 to 1.6 and function run, mutants
    * - equivalence
-     - the synthesized, placed and final netlists are proved equal to the RTL, with 27 compare points settled by random simulation only
-     - release run, equiv and rtl, and ``make equiv-final``
+     - the synthesized, placed and final netlists are proved equal to the RTL, with 23 of 41,620 compare points settled by random simulation only
+     - release run of 1.6, equiv and rtl, and ``make equiv-final``
    * - scan shift simulation
      - 8 chains of 1,696 and 1,697 flops, 13,573 of 13,573 flops shifted, chains 0 to 4 inverting
      - release run, own checks on the final netlist
@@ -396,14 +396,14 @@ The figures are those of the five-stage ``chaco_cgra``, and each names the run t
      - no control output unknown after each reset, on the RTL and the synthesized netlist
      - release run, own checks
    * - insertion delay and skew at SS and FF
-     - SS 241.1 to 287.1 ps, skew 46.0 ps; FF 141.9 to 169.7 ps, skew 27.9 ps
-     - release run, own checks
+     - SS 242.2 to 291.7 ps, skew 49.5 ps; FF 140.6 to 173.9 ps, skew 33.3 ps
+     - release run of 1.6, own checks
    * - SLVT share
-     - 1.6% of cells
-     - release run, own checks
+     - 1.2% of cells
+     - release run of 1.6, own checks
    * - operand network slack and longest net
-     - setup +494.4 ps at SS, longest net 206.2 um; rest of the block +82.5 ps and 232.7 um
-     - release run, own checks
+     - setup +482.0 ps at SS, longest net 183.4 um; rest of the block +62.0 ps and 252.8 um
+     - release run of 1.6, own checks
    * - clock gating rule
      - no failure in any of the 12 runs; both bad inputs fail in every run
      - release run, own checks and ``check-faults``
@@ -414,7 +414,7 @@ The figures are those of the five-stage ``chaco_cgra``, and each names the run t
      - every item passes on the placed and on the routed DEF; the bad floorplan fails as expected
      - ``make ci`` on a clean clone; ``make check-floorplan`` after the release run, and the same script on its routed DEF
 
-The results of ``chaco_cgra_s6`` are in run record 'Six-stage derivative', and those of the speed grade below come from the sign-off of its layout (flow commit 18c0d39) and the own checks on it, in run record 'Speed grade', except the rows that name the release run of release 1.3 (commit 7dc4612, run record 'Release 1.3'), on the same layout.
+The results of ``chaco_cgra_s6`` on its layout of release 1.6 are in run record 'Release 1.6'. Those of the speed grade below come from its release run of 1.6 (commit 27f6c21, run record 'Release 1.6') where a row names it, and otherwise from the release run of 1.3 (commit 7dc4612, run record 'Release 1.3') on the layout of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -425,16 +425,16 @@ The results of ``chaco_cgra_s6`` are in run record 'Six-stage derivative', and t
      - run
    * - testbench runs on RTL, gate-level runs
      - all 12 runs pass at 1.000 ns (``conv_efficiency_pct`` 95.94, 28,817 cycles, ``conv_fma_per_cycle`` 5.757), and all 12 on the synthesized and final netlists
-     - sign-off, bench and gatesim
+     - release run of 1.6, bench and gatesim
    * - coverage, mutants
-     - lines 838 of 838 and branches 362 of 362; 28 of 30 and 19 of 20 caught, the survivors those of ``chaco_cgra_s6``
-     - sign-off, coverage and mutants
+     - lines 836 of 836 and branches 361 of 361; 28 of 30 and 19 of 20 caught, the survivors those of ``chaco_cgra_s6``
+     - release run of 1.6, coverage and mutants
    * - port record
-     - 12 runs at 1.000 ns with the cases of release 1.3, 483,351 ``clk`` and 48,326 ``pclk`` cycles the same at every port as ``chaco_cgra_s6``; ``axi_bvalid`` one ``clk`` cycle late and ``apb_pready`` one ``pclk`` cycle late each fail on their own port
-     - release run of 1.3, own checks and ``check-port-record-bad``
+     - 12 runs at 1.000 ns with the cases of release 1.6, 625,653 ``clk`` and 62,556 ``pclk`` cycles the same at every port as ``chaco_cgra_s6``; ``axi_bvalid`` one ``clk`` cycle late and ``apb_pready`` one ``pclk`` cycle late each fail on their own port
+     - release run of 1.6, own checks and ``check-port-record-bad``
    * - equivalence
      - the execution unit equals the released one at its outputs with registers free and register by register (585 register bits paired); both proofs find the bad unit different; the final netlist equals the grade's RTL
-     - release run of 1.3, ``make equiv-units``, ``equiv-units-bad``, ``equiv-final``
+     - release run of 1.6, ``make equiv-units``, ``equiv-units-bad``, ``equiv-final``
    * - hand-off views
      - PASS at SS, TT and FF, every port within 3.20 ps of the block; ``axi_rready`` setup reads 2.40, 2.15 and 2.41 ps above the block's. With the views of release 1.2, written with a gate's inputs on one net switching together, it read 9.12 and 6.14 ps below at SS and TT and failed
      - release run of 1.3, own checks
