@@ -77,16 +77,16 @@ chaco_cgra_s6_lp_eco1,bench_axi_load_beat_pct,100
 chaco_cgra_s6_lp_eco1,bench_conv_efficiency_pct,95.96
 chaco_cgra_s6_lp_eco1,bench_conv_fma_per_cycle,5.757
 chaco_cgra_s6_lp_eco1,bench_cycles,28813
-chaco_cgra_s6_lp_eco1,cell_area_um2,11538.9
+chaco_cgra_s6_lp_eco1,cell_area_um2,11515.6
 chaco_cgra_s6_lp_eco1,core_area_um2,40320.2
 chaco_cgra_s6_lp_eco1,die_area_um2,41192.3
 chaco_cgra_s6_lp_eco1,excepted_endpoints,188
 chaco_cgra_s6_lp_eco1,exceptions,9
-chaco_cgra_s6_lp_eco1,hold_slack_ns,0.00986
+chaco_cgra_s6_lp_eco1,hold_slack_ns,0.00893
 chaco_cgra_s6_lp_eco1,max_delays_ns,1.176
 chaco_cgra_s6_lp_eco1,period_ns,1.176
-chaco_cgra_s6_lp_eco1,power_mw,56.3558
-chaco_cgra_s6_lp_eco1,setup_slack_ns,0.059808
-chaco_cgra_s6_lp_eco1,synth_cells,58841
+chaco_cgra_s6_lp_eco1,power_mw,55.8099
+chaco_cgra_s6_lp_eco1,setup_slack_ns,0.074493
+chaco_cgra_s6_lp_eco1,synth_cells,58732
 chaco_cgra_s6_lp_eco1,timed_endpoints,67436
-chaco_cgra_s6_lp_eco1,wire_length_um,685372
+chaco_cgra_s6_lp_eco1,wire_length_um,654934
