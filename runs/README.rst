@@ -416,3 +416,23 @@ Every run that decided something has a record in this folder. Figures are at SS 
      - 0 (router); M4.S.2 at the SRAM abstracts only on the six-stage configurations (76, 66, 38, 38)
      - as released; base and ECO 11,539 um2 (49.82%)
      - `20_release_1_5.rst`
+   * - register bridge resets: the RTL mend, its tests, every macro laid out again and the ECO made again on the new base
+     - cb0b886 to f631298
+     - layout of all five configurations; the flow's faults found in the release clones mended (clock arrival targets of the power revision, ``chaco_cgra``'s outline, a port buffer, a bad input, the ECO finder)
+     - +75.4, +90.5, +31.9, +74.6, +74.5
+     - 0
+     - +10.6, +9.4, +10.5, +8.9, +8.9 (FF, func and shift)
+     - 
+     - 0 (router)
+     - 34,858.7 and 41,192.3 um2, the grade 41,532.8 um2
+     - `21_register_bridge_resets.rst`
+   * - release 1.6: make signoff and make handoff of the five configurations on clean clones
+     - b6f9dc3 (runs at 6cb5b35, 27f6c21, 8fa7d5c, de6e1b3 and f631298)
+     - ``chaco_cgra`` sign-off PASS, its own check ``handoff_sdc`` failing (1.74 ps at TT, limit 1 ps); the six-stage macros, the base and the ECO OPEN on the pending M4.S.2 row alone; every other own check and every fault passes
+     - +75.4, +90.5, +31.9, +74.6, +74.5
+     - 0
+     - +10.6, +9.4, +10.5, +8.9, +8.9 (FF, func and shift)
+     - 
+     - 0 (router); M4.S.2 at the SRAM abstracts only on the six-stage configurations (76, 80, 38, 38)
+     - as released; every LEF release 1.5's
+     - `22_release_1_6.rst`
