@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Chaco-CGRA is delivered as four flat ASAP7 hard macros. ``chaco_cgra`` has five stages and five 256x128 SRAMs and is release 1.0. ``chaco_cgra_s6`` has six stages and six SRAMs. Its top module is a port-for-port wrapper that instantiates ``chaco_cgra`` with ``STAGE_COUNT`` set to 6 under the instance ``u_core``. ``chaco_cgra_s6_1g`` is the speed grade of ``chaco_cgra_s6``, the six-stage block closed at a ``clk`` period of 1.000 ns (1.0 GHz) instead of 1.176 ns. Its top module is a wrapper of the same kind, with ``chaco_cgra`` at ``STAGE_COUNT`` 6 under ``u_core``, so every instance path is the same. Its execution unit has the module name, ports, registers and latencies of the released unit and differs only in the logic between the registers ('Specification', section 'Speed grade'). With the same clocks, its ports behave as those of ``chaco_cgra_s6`` in every cycle (project check ``port_record``). ``chaco_cgra_s6_lp`` is the power revision of ``chaco_cgra_s6``, a wrapper of the same kind at 850 MHz, whose stage configuration clocks its shadows through a gate of their own. It draws less power and is a drop-in replacement for ``chaco_cgra_s6``: the same function at every port in every cycle, the same outline, pins, supply pins and SRAM places, the same clock arrival within 10 ps, and no more IR drop on either rail (section 'Power revision in place of the six-stage block'). ``chaco_cgra_s6_lp_eco1`` is a metal-only revision of the power revision that keeps its cell, LEF and place and adds one operation (section 'Metal-only revision of the power revision'). All four macros have the same ports, pin order, clocks, modes, register map and port budgets, and their cell, library and GDS top cell names differ, so all four can sit in one SoC library.
+Chaco-CGRA is delivered as four flat ASAP7 hard macros. ``chaco_cgra`` has five stages and five 256x128 SRAMs and was first released in release 1.0. ``chaco_cgra_s6`` has six stages and six SRAMs. Its top module is a port-for-port wrapper that instantiates ``chaco_cgra`` with ``STAGE_COUNT`` set to 6 under the instance ``u_core``. ``chaco_cgra_s6_1g`` is the speed grade of ``chaco_cgra_s6``, the six-stage block closed at a ``clk`` period of 1.000 ns (1.0 GHz) instead of 1.176 ns. Its top module is a wrapper of the same kind, with ``chaco_cgra`` at ``STAGE_COUNT`` 6 under ``u_core``, so every instance path is the same. Its execution unit has the module name, ports, registers and latencies of the released unit and differs only in the logic between the registers ('Specification', section 'Speed grade'). With the same clocks, its ports behave as those of ``chaco_cgra_s6`` in every cycle (project check ``port_record``). ``chaco_cgra_s6_lp`` is the power revision of ``chaco_cgra_s6``, a wrapper of the same kind at 850 MHz, whose stage configuration clocks its shadows through a gate of their own. It draws less power and is a drop-in replacement for ``chaco_cgra_s6``: the same function at every port in every cycle, the same outline, pins, supply pins and SRAM places, the same clock arrival within 10 ps, and no more IR drop on either rail (section 'Power revision in place of the six-stage block'). ``chaco_cgra_s6_lp_eco1`` is a metal-only revision of the power revision that keeps its cell, LEF and place and adds one operation (section 'Metal-only revision of the power revision'). All four macros have the same ports, pin order, clocks, modes, register map and port budgets, and their cell, library and GDS top cell names differ, so all four can sit in one SoC library.
 
 Software reads the stage count in ``INFO[3:0]``, which reads 5 on ``chaco_cgra`` and 6 on the six-stage macros, and the revision in ``INFO[11:8]`` (``REVISION``), which reads 1 on ``chaco_cgra_s6_lp_eco1`` and 0 on every other macro ('Interface', section 'Register map'). These bits read 0 as unused bits on every earlier release as well. No register tells the grade or the power revision from ``chaco_cgra_s6``, so software that must know which of these is fitted has to learn it from the SoC.
 
@@ -43,15 +43,15 @@ The SoC carries two arrays beside its application cores. Each array is configure
      - 202.878 x 203.040
      - 204.012 x 203.580
    * - cells after synthesis, placed
-     - 47,357, 58,069
-     - 55,844, 68,281
-     - 57,240, 69,778
+     - 47,414, 58,079
+     - 55,635, 68,234
+     - 57,258, 69,953
    * - sign-off
-     - SIGNOFF PASS
+     - SIGNOFF PASS, and every own check passes but ``handoff_sdc`` (see 'Timing views')
      - SIGNOFF OPEN: ``drc`` fails on the pending tool row alone (see 'SRAM model'), every other check passes
-     - every check passes but ``drc``, which fails on the pending tool row alone (see 'SRAM model'), and ``record``, which found no row for the grade until a run with ``--record`` wrote one
+     - SIGNOFF OPEN: ``drc`` fails on the pending tool row alone (see 'SRAM model'), every other check passes
 
-The five-stage figures come from the sign-off of release 1.0, ``make signoff`` on the layout of flow commit 1697882 (run record 'Release 1.0'), except its FMAs per cycle, which the bench check recorded later over the same window (commit 04f40a5). The derivative's figures come from the sign-off of the derivative's layout (flow commit 76d1161, run record 'Six-stage derivative'), which is the run ``signoff run signoff/chaco_cgra_s6.toml -j 6 --record`` followed by ``make LEVEL=chaco_cgra_s6 equiv-final checks check-faults``. In the second step the final netlist was proved equal to the RTL, every own check passed and each of the ten faults failed as expected. The grade's figures come from the sign-off of the grade's layout (flow commit 18c0d39, run record 'Speed grade'), which is the run ``signoff run signoff/chaco_cgra_s6_1g.toml -j 4`` with ``drc`` in a run of its own, and from the project's own checks on the same layout. Every own check of the grade passed there but ``handoff_views``, which passes since release 1.3 (run record 'Release 1.3', commit 7dc4612; see 'Timing views'). The text beside each table names the report that gave its figures. Figures that rest on the kit's SRAM model are marked as estimates.
+The five-stage figures come from the sign-off of the five-stage layout of release 1.6 (commit de6e1b3, run record 'Release 1.6'), which is the run ``signoff run signoff/chaco_cgra.toml -j 4 --record`` with the project's own checks, as ``make signoff`` ran them on a clean clone. Every own check passed there but ``handoff_sdc``, and each of the fourteen faults failed as expected. The derivative's figures come from the sign-off of the derivative's layout of release 1.6 (commit 6cb5b35, run record 'Release 1.6'), which is the run ``signoff run signoff/chaco_cgra_s6.toml -j 4 --record`` with the project's own checks, as ``make LEVEL=chaco_cgra_s6 signoff`` ran them on a clean clone. Every own check passed there and each of the fourteen faults failed as expected. The grade's figures come from the sign-off of the grade's layout of release 1.6 (commit 27f6c21, run record 'Release 1.6'), which is the run ``signoff run signoff/chaco_cgra_s6_1g.toml -j 4 --record``, and from the project's own checks on the same layout. Every own check of the grade passed there and each of its sixteen faults failed as expected. The text beside each table names the report that gave its figures. Figures that rest on the kit's SRAM model are marked as estimates.
 
 Outline and pins
 ----------------
@@ -76,7 +76,7 @@ Outline and pins
      - the goal ``die_area_um2`` of the locked limits ``signoff/chaco_cgra_s6.limits.toml``
      - the goal ``die_area_um2`` of ``signoff/chaco_cgra_s6_1g.toml``
 
-Die and core are whole numbers of row pairs (0.54 um) high and of sites (0.054 um) wide, and the die adds 1.08 um to the core on each side. All three outlines follow from 46% starting utilization. The five-stage outline was fixed at RTL freeze and the derivative's at its first floorplan, and neither moved during closure. The grade's outline was derived from its frozen scan netlist (46.01% at start) and fixed in the flow settings at commit 18c0d39, whose layout is the one signed off. The grade's die is 1.134 um wider and 0.540 um higher than the derivative's, so a floorplan made for ``chaco_cgra_s6`` must leave that room to take the grade. A macro may be placed in R0, MX, MY or R180, but not turned by 90 degrees, because the process has one gate direction.
+Die and core are whole numbers of row pairs (0.54 um) high and of sites (0.054 um) wide, and the die adds 1.08 um to the core on each side. All three outlines follow from 46% starting utilization. The five-stage outline was fixed at RTL freeze and the derivative's at its first floorplan, and neither moved during closure. Both cores are fixed in the flow settings at their released sizes, where the floorplan starts at 46.04% on ``chaco_cgra`` and 45.98% on ``chaco_cgra_s6``. The grade's outline was derived from its frozen scan netlist (45.99% at start) and fixed in the flow settings at commit 18c0d39. The grade's die is 1.134 um wider and 0.540 um higher than the derivative's, so a floorplan made for ``chaco_cgra_s6`` must leave that room to take the grade. A macro may be placed in R0, MX, MY or R180, but not turned by 90 degrees, because the process has one gate direction.
 
 All 465 signal pins, the clocks included, lie in one field on the south edge (y = 0), grouped by interface from west to east in the same order on all three macros. The pins alternate between M5 and M3 at a pitch of 0.192 um, so each field is 89.09 um wide. An M5 pin is 0.024 x 0.084 um and an M3 pin 0.018 x 0.038 um. The field is placed so that ``clk`` stands at the middle of the core, which moves it 8.16 um east on the derivative and 8.69 um east on the grade (0.53 um east of the derivative's field). The floorplan places the pins from 41.09 to 130.18 um on ``chaco_cgra``, from 49.24 to 138.33 um on ``chaco_cgra_s6`` and from 49.78 to 138.87 um on ``chaco_cgra_s6_1g`` (the lines ``floorplan:`` of each ``1_floorplan.log``). The table gives the pin centres of each LEF (``chaco_cgra.lef``, ``chaco_cgra_s6.lef`` and ``chaco_cgra_s6_1g.lef``), which lie up to 0.02 um east of those positions. The positions of single pins are in the LEF.
 
@@ -173,27 +173,27 @@ The static drop limit of 2% on each rail covers the whole path from the SoC's su
      - ``chaco_cgra_s6_1g``, block's drop
      - ``chaco_cgra_s6_1g``, SoC's share at most
    * - ``VSS``
-     - 0.66% (4.62 mV), at the SRAM of stage 3
-     - 1.34% (9.38 mV)
-     - 0.72% (5.04 mV), at a clock buffer east of the SRAM of stage 3
-     - 1.28% (8.96 mV)
-     - 0.77% (5.41 mV), at a clock buffer east of the SRAM of stage 3
-     - 1.23% (8.59 mV)
+     - 0.65% (4.58 mV), at the SRAM of stage 3
+     - 1.35% (9.42 mV)
+     - 0.55% (3.84 mV), at the SRAM of stage 5
+     - 1.45% (10.16 mV)
+     - 0.62% (4.31 mV), at the SRAM of stage 5
+     - 1.38% (9.69 mV)
    * - ``VDD``
-     - 0.59% (4.10 mV), at the SRAM of stage 3
-     - 1.41% (9.90 mV)
-     - 1.00% (6.97 mV), at the SRAM of stage 4
-     - 1.00% (7.03 mV)
-     - 0.80% (5.58 mV), at the same clock buffer
-     - 1.20% (8.42 mV)
+     - 0.58% (4.05 mV), at the SRAM of stage 3
+     - 1.42% (9.95 mV)
+     - 1.00% (6.98 mV), at the SRAM of stage 4
+     - 1.00% (7.02 mV)
+     - 0.64% (4.48 mV), at the SRAM of stage 0
+     - 1.36% (9.52 mV)
 
 Per macro, the block's own drop and the share left to the SoC are:
 
-- ``chaco_cgra`` drops 0.66% on ``VSS`` and 0.59% on ``VDD``. The SoC may drop up to 1.34% on ``VSS`` and 1.41% on ``VDD``.
-- ``chaco_cgra_s6`` drops 0.72% on ``VSS`` and 1.00% on ``VDD``, half the limit. The SoC may drop up to 1.28% on ``VSS`` and 1.00% on ``VDD``, which leaves the SoC's grid 7 mV on that rail.
-- ``chaco_cgra_s6_1g`` drops 0.77% on ``VSS`` and 0.80% on ``VDD``. The SoC may drop up to 1.23% on ``VSS`` and 1.20% on ``VDD``.
+- ``chaco_cgra`` drops 0.65% on ``VSS`` and 0.58% on ``VDD``. The SoC may drop up to 1.35% on ``VSS`` and 1.42% on ``VDD``.
+- ``chaco_cgra_s6`` drops 0.55% on ``VSS`` and 1.00% on ``VDD``, half the limit. The SoC may drop up to 1.45% on ``VSS`` and 1.00% on ``VDD``, which leaves the SoC's grid 7 mV on that rail.
+- ``chaco_cgra_s6_1g`` drops 0.62% on ``VSS`` and 0.64% on ``VDD``. The SoC may drop up to 1.38% on ``VSS`` and 1.36% on ``VDD``.
 
-The drop is the sign-off ``ir`` check at TT (0.70 V), with the activity of the testbench's sustained convolution run. It is an estimate, because the SRAM power is taken from the kit's Liberty view and a fixed power per macro (3.5 mW, and 4.12 mW on the grade, which is 3.5 mW scaled with the clock), and the SoC's share moves with the real SRAM power. The grade draws more power than the derivative but drops less. The grade's tenth ``VDD`` strap lies over the east SRAMs, where the derivative's worst ``VDD`` drop lay, and the grade's worst drop of each rail lies at a clock buffer beside the SRAM of stage 3. Note that the SoC's own drop grows with the current that the macro draws, so a grid checked against the derivative's share must be checked again with the grade's current before the grade is fitted in its place. The same runs give the block's power, without glitch power, because the activity comes from a simulation without cell delays (sign-off ``power`` check):
+The drop is the sign-off ``ir`` check at TT (0.70 V), with the activity of the testbench's sustained convolution run. It is an estimate, because the SRAM power is taken from the kit's Liberty view and a fixed power per macro (3.5 mW, and 4.12 mW on the grade, which is 3.5 mW scaled with the clock), and the SoC's share moves with the real SRAM power. The grade draws more power than the derivative but drops less on ``VDD``. The grade's tenth ``VDD`` strap lies over the east SRAMs, where the derivative's worst ``VDD`` drop lies, and the grade's worst ``VDD`` drop lies at the SRAM of stage 0 and its worst ``VSS`` drop at the SRAM of stage 5. Note that the SoC's own drop grows with the current that the macro draws, so a grid checked against the derivative's share must be checked again with the grade's current before the grade is fitted in its place. The same runs give the block's power, without glitch power, because the activity comes from a simulation without cell delays (sign-off ``power`` check):
 
 .. list-table::
    :header-rows: 1
@@ -203,29 +203,29 @@ The drop is the sign-off ``ir`` check at TT (0.70 V), with the activity of the t
      - ``chaco_cgra_s6``
      - ``chaco_cgra_s6_1g``
    * - total (estimate)
-     - 54.1
-     - 64.7
-     - 75.1
+     - 54.0
+     - 64.4
+     - 75.0
    * - clock network
      - 10.9
-     - 13.0
-     - 14.7
+     - 12.7
+     - 14.6
    * - registers and latches, clock pins aside
      - 8.3
      - 9.9
-     - 11.4
+     - 11.5
    * - combinational logic
      - 4.7
-     - 5.9
+     - 5.7
      - 6.8
    * - SRAMs (estimate)
-     - 30.2 (five)
+     - 30.1 (five)
      - 36.0 (six)
      - 42.1 (six)
    * - leakage, included above
      - 0.74
+     - 0.89
      - 0.91
-     - 0.90
 
 Clocks and resets
 -----------------
@@ -246,7 +246,7 @@ Clocks and resets
 
 The SoC needs no reset synchronizer for either reset. Each domain can be reset alone, with the effects listed in 'Interface', section 'Resets'. The AXI master must be idle or reset together with the block when ``rst_n`` falls, and the APB master is reset with ``presetn``. A ``presetn`` pulse must also last at least 0.1 ns. That covers the minimum pulse width of the clear pins of the synchronizer flops (``DFFASRHQNx1``) with the transitions that reach them, at most 84 ps at SS, where the kit gives 30 ps for a sharp edge (run record 'Register bridge resets'). In test mode a reset pulse must last at least two ``pclk`` periods.
 
-The SoC balances ``clk`` to each array against the two neighbours that share the DMA path, without adding delay in front of the block. The insertion delay from the ``clk`` pin to every sink is the figure to balance against. The sinks are 13,489 registers, one lockup latch and five SRAM clock pins on ``chaco_cgra``, and 15,622 registers, one lockup latch and six SRAM clock pins on each six-stage macro. Note that the derivative's tree arrives later, by 36.8 ps in the mean at SS (301.5 against 264.7 ps), so an SoC that carries one of each macro must balance them apart. The grade's tree arrives 27.5 ps earlier than the derivative's (274.0 ps), so an SoC that fits the grade in place of ``chaco_cgra_s6`` must balance the clock again.
+The SoC balances ``clk`` to each array against the two neighbours that share the DMA path, without adding delay in front of the block. The insertion delay from the ``clk`` pin to every sink is the figure to balance against. The sinks are 13,489 registers, one lockup latch and five SRAM clock pins on ``chaco_cgra``, and 15,622 registers, one lockup latch and six SRAM clock pins on each six-stage macro. Note that the derivative's tree arrives later, by 8.2 ps in the mean at SS (275.6 against 267.3 ps), so an SoC that carries one of each macro must balance them apart. The grade's tree arrives 0.8 ps earlier than the derivative's (274.8 ps), so an SoC that fits the grade in place of ``chaco_cgra_s6`` must check the balance of the clock again.
 
 .. list-table::
    :header-rows: 1
@@ -259,42 +259,42 @@ The SoC balances ``clk`` to each array against the two neighbours that share the
      - ``chaco_cgra_s6_1g``, SS
      - ``chaco_cgra_s6_1g``, FF
    * - insertion, all sinks
-     - 241.1 to 287.1
-     - 141.9 to 169.7
-     - 258.1 to 325.3
-     - 157.3 to 195.9
-     - 248.3 to 297.4
-     - 148.3 to 177.2
+     - 242.2 to 291.7
+     - 140.6 to 173.9
+     - 246.8 to 296.0
+     - 147.9 to 175.6
+     - 249.8 to 297.3
+     - 149.7 to 177.5
    * - SRAM clock pins
-     - 244.7 to 267.6
-     - 147.4 to 163.6
-     - 258.1 to 310.8
-     - 157.3 to 179.7
-     - 248.3 to 275.8
-     - 150.8 to 167.5
+     - 244.9 to 269.9
+     - 148.9 to 158.8
+     - 246.8 to 276.3
+     - 150.0 to 165.4
+     - 253.0 to 281.3
+     - 151.8 to 168.4
    * - skew
-     - 46.0
-     - 27.9
-     - 67.1
-     - 38.6
-     - 49.1
-     - 28.9
+     - 49.5
+     - 33.3
+     - 49.2
+     - 27.7
+     - 47.5
+     - 27.7
    * - mean at ``clk`` registers
-     - 264.7
-     - 156.8
-     - 301.5
-     - 180.3
-     - 274.0
-     - 163.9
+     - 267.3
+     - 158.5
+     - 275.6
+     - 164.7
+     - 274.8
+     - 164.9
    * - mean at ``pclk`` registers
-     - 273.0
-     - 156.8
-     - 321.4
-     - 184.4
-     - 279.5
-     - 161.0
+     - 275.2
+     - 158.4
+     - 280.5
+     - 160.8
+     - 282.5
+     - 163.4
 
-SS is 0.63 V and 100 C. The limits are 350 ps of insertion and 80 ps of skew at SS and FF. The insertion, SRAM and skew rows are the project's checks ``clock_insertion_ss`` and ``clock_insertion_ff``, on the routed block with the flow's extracted parasitics. The means are the sign-off ``clocks`` check. On the derivative the latest sink (a register of stage 1) is 24.7 ps inside the insertion limit and the skew 12.9 ps inside its own, against 62.9 and 34.0 ps on ``chaco_cgra``. On the grade the latest sink, a register of stage 1 too, is 52.6 ps inside the limit and the skew 30.9 ps inside its own. The insertion range was measured at SS and FF only. At TT the sign-off check gives means of 195.8 ps (``clk``) and 199.7 ps (``pclk``) on ``chaco_cgra``, 224.0 and 235.1 ps on ``chaco_cgra_s6``, and 203.8 and 204.8 ps on ``chaco_cgra_s6_1g``. The ``pclk`` tree is delayed at its root to arrive with ``clk`` (at SS 8.3 ps after it on ``chaco_cgra``, 19.9 ps on ``chaco_cgra_s6`` and 5.5 ps on ``chaco_cgra_s6_1g``), which matters only in ``shift``.
+SS is 0.63 V and 100 C. The limits are 350 ps of insertion and 80 ps of skew at SS and FF. The insertion, SRAM and skew rows are the project's checks ``clock_insertion_ss`` and ``clock_insertion_ff``, on the routed block with the flow's extracted parasitics. The means are the sign-off ``clocks`` check. On the derivative the latest sink (a register of stage 4) is 54.0 ps inside the insertion limit and the skew 30.8 ps inside its own, against 58.3 and 30.5 ps on ``chaco_cgra``. On the grade the latest sink, a register of stage 0, is 52.7 ps inside the limit and the skew 32.5 ps inside its own. The insertion range was measured at SS and FF only. At TT the sign-off check gives means of 197.7 ps (``clk``) and 201.5 ps (``pclk``) on ``chaco_cgra``, 204.5 and 205.0 ps on ``chaco_cgra_s6``, and 204.8 and 207.5 ps on ``chaco_cgra_s6_1g``. The ``pclk`` tree is delayed at its root to arrive with ``clk`` (at SS 7.8 ps after it on ``chaco_cgra``, 4.9 ps on ``chaco_cgra_s6`` and 7.8 ps on ``chaco_cgra_s6_1g``), which matters only in ``shift``.
 
 Port timing
 -----------
@@ -325,7 +325,7 @@ The port budgets are the same for all three macros. They are absolute, so on the
      - 5 ns, against ``clk``
      - ``BUFx2_ASAP7_75t_L``, 5 fF
 
-The delays count from the mean clock arrival at the registers and have a minimum of 0, and the hold check of each port lies inside the block. ``rst_n`` is bounded to one ``clk`` period without a port budget, and ``scan_mode`` and ``scan_en`` are held constant in each mode. The ``clk`` port registers lie within 13.5 ps of the mean at SS on ``chaco_cgra``, within 14.1 ps on ``chaco_cgra_s6`` and within 12.4 ps on ``chaco_cgra_s6_1g`` (sign-off ``clocks`` check).
+The delays count from the mean clock arrival at the registers and have a minimum of 0, and the hold check of each port lies inside the block. ``rst_n`` is bounded to one ``clk`` period without a port budget, and ``scan_mode`` and ``scan_en`` are held constant in each mode. The ``clk`` port registers lie within 14.7 ps of the mean at SS on ``chaco_cgra``, within 15.0 ps on ``chaco_cgra_s6`` and within 11.6 ps on ``chaco_cgra_s6_1g`` (sign-off ``clocks`` check).
 
 AXI port for the DMA
 --------------------
@@ -377,9 +377,9 @@ Full scan has eight chains, from ``scan_in[i]`` to ``scan_out[i]``, that hold al
      - 0 and 1: 1,964; 2 to 7: 1,963, inverted
      - 0 and 1: 1,964; 2 to 7: 1,963, inverted
    * - chain 0 from ``scan_in[0]``
-     - 1,607 ``clk`` flops, ``scan_lockup``, 88 ``pclk`` flops, ``scan_lockup_return``, 2 ``clk`` flops
-     - 1,867 ``clk`` flops, ``scan_lockup``, 88 ``pclk`` flops, ``scan_lockup_return``, 9 ``clk`` flops
-     - 1,854 ``clk`` flops, ``scan_lockup``, 88 ``pclk`` flops, ``scan_lockup_return``, 22 ``clk`` flops
+     - 22 ``clk`` flops, ``scan_lockup``, 88 ``pclk`` flops, ``scan_lockup_return``, 1,587 ``clk`` flops
+     - 1,874 ``clk`` flops, ``scan_lockup``, 88 ``pclk`` flops, ``scan_lockup_return``, 2 ``clk`` flops
+     - 1,875 ``clk`` flops, ``scan_lockup``, 88 ``pclk`` flops, ``scan_lockup_return``, 1 ``clk`` flop
    * - clock gates with ``scan_en`` as test enable
      - 1,537
      - 1,764
@@ -394,12 +394,12 @@ The test protocol is as follows:
 3. The tester drives ``clk`` and ``pclk`` at 100 MHz in phase and holds ``rst_n`` and ``presetn`` at 1 while shifting.
 4. In functional operation ``scan_mode`` and ``scan_en`` are 0.
 
-The shift passes sign-off at 100 MHz in mode ``shift``, with 4,569.0 ps of setup slack at SS and 10.1 ps of hold slack at FF on ``chaco_cgra``, 4,554.3 ps and 10.4 ps on ``chaco_cgra_s6``, and 4,597.9 ps and 10.3 ps on ``chaco_cgra_s6_1g``. Capture cycles with ``scan_en`` at 0 have no timing mode and were not simulated on the netlist, and no test patterns were generated.
+The shift passes sign-off at 100 MHz in mode ``shift``, with 4,555.6 ps of setup slack at SS and 10.6 ps of hold slack at FF on ``chaco_cgra``, 4,574.9 ps and 9.4 ps on ``chaco_cgra_s6``, and 4,558.9 ps and 10.5 ps on ``chaco_cgra_s6_1g``. Capture cycles with ``scan_en`` at 0 have no timing mode and were not simulated on the netlist, and no test patterns were generated.
 
 Shift timing at the SoC
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's clock gate ``ICGx1_ASAP7_75t_L`` has a ``when`` condition on its arc from ``CLK`` to ``GCLK``, the line ``when : "(ENA) + (!ENA * SE)";`` of the kit's sequential Liberty files. With ``SE`` held at 1, as ``scan_en`` is in ``shift``, OpenSTA passes no clock edge through that arc, and every register behind a clock gate is left untimed in ``shift``. An SoC that times ``shift`` with the final netlist, the SPEF and the hand-off shift constraints must therefore read a run-time copy of each sequential library with that line removed, and leave the kit's files as they are. The project's own timing checks do so (``read_sequential_liberty`` in ``scripts/kit.tcl``), and sign-off times these registers. Before the project's checks read the copy (commit c437b14), the check ``handoff_sdc`` read shift hold at SS on the derivative as +26.97 ps, where sign-off reads +22.56 ps on a register of stage 5 behind two clock gates. In ``func``, with ``SE`` at 0, the check agreed with sign-off within 0.21 ps before the change as well.
+The kit's clock gate ``ICGx1_ASAP7_75t_L`` has a ``when`` condition on its arc from ``CLK`` to ``GCLK``, the line ``when : "(ENA) + (!ENA * SE)";`` of the kit's sequential Liberty files. With ``SE`` held at 1, as ``scan_en`` is in ``shift``, OpenSTA passes no clock edge through that arc, and every register behind a clock gate is left untimed in ``shift``. An SoC that times ``shift`` with the final netlist, the SPEF and the hand-off shift constraints must therefore read a run-time copy of each sequential library with that line removed, and leave the kit's files as they are. The project's own timing checks do so (``read_sequential_liberty`` in ``scripts/kit.tcl``), and sign-off times these registers. Before the project's checks read the copy (commit c437b14), the check ``handoff_sdc`` read shift hold at SS on the derivative as +26.97 ps, where sign-off read +22.56 ps on a register of stage 5 behind two clock gates. In ``func``, with ``SE`` at 0, the check agreed with sign-off within 0.21 ps before the change as well.
 
 SRAM model
 ----------
@@ -408,14 +408,14 @@ The SRAMs are the kit's ``fakeram_256x128``, which has an abstract layout and a 
 
 - In the GDS each SRAM is the abstract, with pins, supply bars and outline only. The memory's real layout must replace it before tape-out, with its pins and M4 supply bars where the abstract has them, and DRC and LVS must then run again on the merged GDS. Because the kit has no LVS deck, the sign-off LVS traced the metal to the pins of the cells and SRAMs, extracted no device and did not look inside the SRAMs.
 - The abstract alone breaks the M4 spacing rule M4.S.2 at 134 places, where a signal pin ends 24 nm short of a supply bar in line with it. The project's check ``sram_abstract_spacing`` found 670 such markers over the die of ``chaco_cgra`` and 804 over that of each six-stage macro, all of them the abstracts' own and none in the block's metal.
-- The sign-off DRC samples windows of 10 um. On ``chaco_cgra`` its default draw took 73 of the die's 361 windows and found no marker beyond the rules that stock blocks break. The draws of seeds 2 to 4 (on the layout before the ECO) and 5 to 12 (run record 'DRC draws of seeds 5 to 12') found M4.S.2 alone, every marker at the abstracts. On ``chaco_cgra_s6`` the default draw took 89 of 441 windows and found 76 markers of M4.S.2, all of them on the pin edges of the abstracts of stages 2 and 3, and nothing else beyond the stock rules. The rule stands in ``signoff/pending`` for each macro as a fault of the sign-off command, so the derivative's sign-off ends OPEN on that row, and the draws of seeds 2 to 4 found M4.S.2 alone too, every marker the abstracts' own (run record 'Six-stage derivative'). On ``chaco_cgra_s6_1g`` the default draw took 89 of 441 windows and found 66 markers of M4.S.2, on the pin edges of the abstracts of stages 2 and 4, and nothing else beyond the stock rules. The check ``sram_abstract_spacing``, given that draw's markers, found all 66 among the abstracts' own, so the pending row was extended to the grade. The grade's draws of seeds 2 to 4 are not reported here.
+- The sign-off DRC samples windows of 10 um. On ``chaco_cgra`` its default draw took 73 of the die's 361 windows and found no marker beyond the rules that stock blocks break. The draws of seeds 2 to 4 and 5 to 12 on its layouts up to release 1.0 (run record 'DRC draws of seeds 5 to 12') found M4.S.2 alone, every marker at the abstracts. On ``chaco_cgra_s6`` the default draw took 89 of 441 windows and found 76 markers of M4.S.2, all of them on the pin edges of the abstracts of stages 2 and 3, and nothing else beyond the stock rules. The rule stands in ``signoff/pending`` for each macro as a fault of the sign-off command, so the derivative's sign-off ends OPEN on that row, and the draws of seeds 2 to 4 found M4.S.2 alone too, every marker the abstracts' own (run record 'Six-stage derivative'). On ``chaco_cgra_s6_1g`` the default draw took 89 of 441 windows and found 80 markers of M4.S.2, on the pin edges of the abstracts of stages 2 and 4, and nothing else beyond the stock rules. The check ``sram_abstract_spacing`` finds every M4.S.2 marker over the grade's die among the abstracts' own, so the pending row was extended to the grade. The grade's draws of seeds 2 to 4 are not reported here.
 - Paths to and from an SRAM are timed on the typical view derated by 10% at each corner, so their slacks and the Liberty arcs that include them are estimates. The SRAM power, and with it the total power and the IR drop, are estimates too.
 - The kit's simulation model ORs each write into the old row and drives X on its read data without a chip enable. Simulations of the netlist need a model with a plain write, such as the project's model named in each sign-off configuration.
 
 Timing views
 ------------
 
-The constraints are handed off as ``L_func.sdc`` and ``L_shift.sdc``, where ``L`` is the macro's name, written from the routed block. Each port budget names the register whose clock arrival lies nearest the mean at SS, TT and FF, and the files source nothing. Timed with them and sign-off's parasitics, the block's worst setup and hold slack equal sign-off's within 0.89 ps on ``chaco_cgra`` in release 1.0, within 0.65 ps on ``chaco_cgra_s6`` and within 0.85 ps on ``chaco_cgra_s6_1g``, in both modes at every corner (project check ``handoff_sdc``, limit 1 ps).
+The constraints are handed off as ``L_func.sdc`` and ``L_shift.sdc``, where ``L`` is the macro's name, written from the routed block. Each port budget names the register whose clock arrival lies nearest the mean at SS, TT and FF, and the files source nothing. Timed with them and sign-off's parasitics, the block's worst setup and hold slack equal sign-off's within 0.27 ps on ``chaco_cgra_s6`` and within 0.83 ps on ``chaco_cgra_s6_1g``, in both modes at every corner (project check ``handoff_sdc``, limit 1 ps). On ``chaco_cgra`` the check fails, and the miss is listed as open in 'Releases', section 'Release 1.6'. The two agree exactly for setup at SS and within 0.98 ps for hold and in ``shift``, but at TT and FF the hand-off SDC reads the worst functional setup path, which ends at ``axi_arready``, 1.74 ps and 1.37 ps better than sign-off. Sign-off takes the register nearest the mean of each corner in a session of its own, while the hand-off SDC takes one register nearest the mean at all three corners at once.
 
 The Liberty views describe the block in ``func`` only, and ``shift`` is timed at the top with the netlist, the SPEF and the shift constraints. The views' setup and hold arcs include the block's 5% derates and the SRAMs' 10%, but their clock-to-output and combinational arcs are nominal. The SoC must derate the block's delay arcs as it derates its own cells (``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell delays) and must not derate the views' checks. The project check ``handoff_views`` times one instance of each view so, under the block's own port budgets, and compares each port's worst slack with the block's timing on the handed-off SPEF. The table gives the largest difference over SS, TT and FF, and the check's report gives each corner.
 
@@ -430,70 +430,70 @@ The Liberty views describe the block in ``func`` only, and ``shift`` is timed at
      - ``chaco_cgra_s6_1g``, setup
      - ``chaco_cgra_s6_1g``, hold
    * - AXI inputs (213)
-     - +2.23
-     - -2.68
-     - +2.69
-     - -3.23
-     - +2.46
-     - -2.93
-   * - AXI outputs (146)
-     - +4.47
-     - +2.23
-     - -3.63
-     - +2.73
+     - +2.29
+     - -2.79
+     - +2.75
+     - -3.33
+     - +2.54
      - -3.14
-     - +2.49
+   * - AXI outputs (146)
+     - +4.33
+     - +2.33
+     - -3.72
+     - +2.81
+     - -3.47
+     - +2.61
    * - APB inputs (44)
-     - -0.09
-     - -0.14
-     - -0.12
+     - -0.18
      - -0.13
-     - -0.11
-     - -0.12
-   * - APB outputs (34)
-     - -0.36
-     - -0.21
-     - -0.56
-     - -0.36
-     - -0.59
-     - -0.29
-   * - ``done``, ``irq``
-     - -2.94
-     - +2.06
-     - -3.41
-     - +2.72
-     - -3.01
-     - +2.43
-   * - ``scan_in`` (8)
-     - +2.13
-     - -2.61
-     - +2.59
-     - -3.04
-     - +2.39
-     - -2.86
-   * - ``scan_out`` (8)
-     - -2.99
-     - +2.22
-     - -3.39
-     - +2.69
-     - -3.20
-     - +2.36
-   * - ``presetn``
-     - +137.0 to +224.1
-     - -0.05
-     - +157.7 to +258.7
-     - -0.07
-     - +145.3 to +235.9
+     - -0.06
+     - -0.09
+     - -0.06
      - -0.10
+   * - APB outputs (34)
+     - -0.37
+     - -0.21
+     - -0.37
+     - -0.25
+     - -0.41
+     - -0.23
+   * - ``done``, ``irq``
+     - -3.14
+     - +2.20
+     - -3.52
+     - +2.80
+     - -3.20
+     - +2.66
+   * - ``scan_in`` (8)
+     - +2.25
+     - -2.82
+     - +2.67
+     - -3.17
+     - +2.49
+     - -3.00
+   * - ``scan_out`` (8)
+     - -3.17
+     - +2.34
+     - -3.73
+     - +2.63
+     - -3.24
+     - +2.53
+   * - ``presetn``
+     - +138.5 to +228.9
+     - -0.06
+     - +140.8 to +233.1
+     - -0.09
+     - +146.9 to +236.1
+     - -0.01 to +0.01
    * - ``rst_n``
-     - +168.4 to +287.3
+     - +170.8 to +290.7
      - untimed
-     - +191.8 to +324.4
+     - +175.1 to +296.2
      - untimed
-     - +175.4 to +295.3
+     - +176.8 to +298.0
      - untimed
 
-The limit of the check is 5 ps for every port but ``rst_n`` and ``presetn``. The bounds on ``rst_n`` and on the paths from ``presetn`` into the ``clk`` domain leave clock latency out. A Liberty check arc counts from the clock pin and holds the insertion up to the register, so no view can carry such a bound, and the views read them better than the block by about the insertion. The block's own timing holds them at SS, with +538.9 ps for ``rst_n`` and +231.5 ps for ``presetn`` on ``chaco_cgra``, +563.9 ps and +148.2 ps on ``chaco_cgra_s6``, and +366.7 ps and +181.2 ps on ``chaco_cgra_s6_1g`` under its bound of 1.000 ns, and the SoC times these two inputs only up to the block's pins.
+The limit of the check is 5 ps for every port but ``rst_n`` and ``presetn``. The bounds on ``rst_n`` and on the paths from ``presetn`` into the ``clk`` domain leave clock latency out. A Liberty check arc counts from the clock pin and holds the insertion up to the register, so no view can carry such a bound, and the views read them better than the block by about the insertion. The block's own timing holds them at SS, with +509.7 ps for ``rst_n`` and +223.4 ps for ``presetn`` on ``chaco_cgra``, +553.3 ps and +209.4 ps on ``chaco_cgra_s6``, and +370.0 ps and +151.7 ps on ``chaco_cgra_s6_1g`` under its bound of 1.000 ns, and the SoC times these two inputs only up to the block's pins.
 
 Every port of every macro lies within the limit at SS, TT and FF. The views are written by the router with the inputs of a gate that share a net timed one by one, as sign-off times them. With the router's default, which takes such inputs as switching together, the grade's views of release 1.2 gave ``axi_rready`` 9.12 ps (SS) and 6.14 ps (TT) less setup slack than the block, through one AO33x2 on its path whose A1 and B1 share a net; the views of release 1.3 read its setup slack 2.40 ps above the block's (run record 'Timing views and mutant survivors'). The spread of about 3 ps at the ``clk`` ports comes from the top's driving cell, which reaches a view's clock pin through the pin's capacitance alone where the block gives it the wire of its root net.
 
@@ -507,31 +507,31 @@ At the top each budget counts from the block's ``clk`` or ``pclk`` pin. An input
      - ``chaco_cgra_s6``
      - ``chaco_cgra_s6_1g``
    * - ``clk``, SS
-     - 287.6, 241.2
-     - 324.6, 275.8
-     - 295.5, 249.3
+     - 291.1, 243.5
+     - 296.5, 248.4
+     - 298.2, 248.2
    * - ``pclk``, SS
-     - 293.4, 254.5
-     - 344.6, 299.5
-     - 300.9, 261.0
+     - 296.1, 256.6
+     - 301.0, 261.1
+     - 302.7, 262.6
    * - ``clk``, TT
-     - 211.5, 178.8
-     - 240.1, 205.2
-     - 218.9, 185.7
+     - 214.3, 180.5
+     - 218.8, 184.5
+     - 220.8, 185.5
    * - ``pclk``, TT
-     - 214.3, 186.6
-     - 251.7, 219.6
-     - 219.7, 191.3
+     - 216.5, 188.3
+     - 219.6, 191.3
+     - 221.9, 193.3
    * - ``clk``, FF
-     - 168.5, 143.4
-     - 192.1, 165.0
-     - 175.6, 149.4
+     - 170.9, 144.9
+     - 175.3, 148.6
+     - 176.9, 149.5
    * - ``pclk``, FF
-     - 167.8, 146.9
-     - 197.0, 172.7
-     - 172.0, 150.5
+     - 169.8, 148.5
+     - 171.8, 150.4
+     - 174.4, 152.7
 
-The figures of the two six-stage macros are read from the top constraints that ``handoff_views`` writes.
+The figures are read from the top constraints that ``handoff_views`` writes.
 
 The handed-off SPEF is the layout's own extraction, with one set of rules for every corner. ``make measure-handoff-spef`` times the routed block under the functional hand-off SDC with that SPEF and with sign-off's extraction of the same layout. Setup read with the hand-off SPEF is slightly pessimistic and hold slightly optimistic:
 
@@ -543,78 +543,78 @@ The handed-off SPEF is the layout's own extraction, with one set of rules for ev
      - ``chaco_cgra_s6``, sign-off / hand-off
      - ``chaco_cgra_s6_1g``, sign-off / hand-off
    * - setup, SS
-     - +90.46 / +84.07
-     - +136.90 / +129.33
-     - +46.96 / +39.18
+     - +75.39 / +67.63
+     - +90.55 / +83.77
+     - +31.93 / +25.48
    * - hold, SS
-     - +30.05 / +30.57
-     - +22.56 / +23.36
-     - +26.99 / +28.36
+     - +28.89 / +30.75
+     - +29.82 / +31.02
+     - +27.31 / +28.59
    * - setup, FF
-     - +403.00 / +400.66
-     - +382.11 / +380.95
-     - +314.26 / +312.35
+     - +415.91 / +412.74
+     - +416.00 / +414.94
+     - +300.13 / +296.58
    * - hold, FF
-     - +10.12 / +11.74
-     - +10.39 / +11.86
-     - +10.00 / +11.88
+     - +10.58 / +12.02
+     - +9.36 / +12.01
+     - +10.52 / +11.86
 
-The grade's column is ``make LEVEL=chaco_cgra_s6_1g measure-handoff-spef`` on the grade's layout (flow commit 18c0d39) against the extraction of its sign-off (run record 'Speed grade').
+All three columns are sign-off's figures of release 1.6 against the block's timing on the handed-off SPEF that each macro's check ``handoff_views`` wrote, the results that ``make measure-handoff-spef`` compares (commits de6e1b3, 6cb5b35 and 27f6c21, run record 'Release 1.6'). The target itself was not run in release 1.6.
 
 Power revision in place of the six-stage block
 ----------------------------------------------
 
-An SoC fits ``chaco_cgra_s6_lp`` in the place of ``chaco_cgra_s6`` with no other change. The project's drop-in check holds the revision's LEF pins and M9 supply pins to those of ``chaco_cgra_s6`` shape for shape, and its outline and the six SRAMs' places and orientations to the same. The SoC balances ``clk`` against the block's insertion delay without adding delay at the top, so the revision's smaller clock roots are paid back at its clock ports, and the check holds the mean register arrival and each clock's reference register of the port budgets, late and early, to within 10 ps of release 1.1's at SS and FF. The SoC's share of the 2% drop budget that it reserved for ``chaco_cgra_s6`` still holds, because the revision drops less on each rail.
+An SoC fits ``chaco_cgra_s6_lp`` in the place of ``chaco_cgra_s6`` with no other change. The project's drop-in check holds the revision's LEF pins and M9 supply pins to those of ``chaco_cgra_s6`` shape for shape, and its outline and the six SRAMs' places and orientations to the same. The SoC balances ``clk`` against the block's insertion delay without adding delay at the top, so the revision's smaller clock roots are paid back at its clock ports, and the check holds the mean register arrival and each clock's reference register of the port budgets, late and early, to within 10 ps of those of ``chaco_cgra_s6`` at SS and FF, and each rail's static drop to at most the drop that release 1.1 recorded for ``chaco_cgra_s6`` (0.72% on ``VSS``, 1.00% on ``VDD``). The SoC's share of the 2% drop budget that it reserved for ``chaco_cgra_s6`` still holds, because the revision drops less on each rail.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``chaco_cgra_s6``, release 1.1
+     - ``chaco_cgra_s6``
      - ``chaco_cgra_s6_lp``
    * - power on the workload at TT (estimate)
-     - 64.77 mW (64.74 mW as release 1.1 recorded it)
-     - 56.26 mW
+     - 64.35 mW (64.74 mW as release 1.1 recorded it)
+     - 55.81 mW
    * - of which the block's own cells, the clock network, the SRAMs
-     - 28.74 mW, 13.0 mW, 36.0 mW
-     - 20.25 mW, 6.33 mW, 36.0 mW
+     - 28.35 mW, 12.7 mW, 36.0 mW
+     - 19.89 mW, 6.24 mW, 35.9 mW
    * - static IR drop, ``VSS``
-     - 0.72% (5.04 mV), at a clock buffer east of the SRAM of stage 3
-     - 0.54% (3.78 mV), at the SRAM of stage 5
+     - 0.55% (3.84 mV), at the SRAM of stage 5
+     - 0.54% (3.79 mV), at the SRAM of stage 5
    * - static IR drop, ``VDD``
-     - 1.00% (6.97 mV), at the SRAM of stage 4
-     - 0.98% (6.83 mV), at the SRAM of stage 4
+     - 1.00% (6.98 mV), at the SRAM of stage 4
+     - 0.98% (6.89 mV), at the SRAM of stage 4
    * - mean arrival at the ``clk`` port registers, SS, TT, FF (sign-off ``clocks``)
-     - 301.5, 224.0, 180.3 ps
-     - 297.4, 221.6, 178.7 ps
+     - 275.6, 204.5, 164.7 ps
+     - 272.1, 202.2, 163.0 ps
    * - mean arrival at the ``pclk`` port registers, SS, TT, FF (sign-off ``clocks``)
-     - 321.4, 235.1, 184.4 ps
-     - 321.8, 235.2, 184.6 ps
+     - 280.5, 205.0, 160.8 ps
+     - 272.5, 198.9, 155.8 ps
    * - mean register arrival, late and early, SS (drop-in check)
-     - 310.1, 289.0 ps
-     - 305.2, 285.9 ps
+     - 282.2, 261.5 ps
+     - 280.7, 262.8 ps
    * - mean register arrival, late and early, FF (drop-in check)
-     - 183.5, 173.0 ps
-     - 181.9, 172.6 ps
+     - 166.9, 156.6 ps
+     - 166.7, 157.7 ps
    * - ``clk`` reference register, late and early, SS and FF (drop-in check)
-     - 309.1, 290.1 ps; 182.9, 173.6 ps
-     - 306.6, 284.3 ps; 183.0, 171.9 ps
+     - 282.3, 261.4 ps; 167.1, 156.5 ps
+     - 281.6, 261.9 ps; 167.3, 157.2 ps
    * - ``pclk`` reference register, late and early, SS and FF (drop-in check)
-     - 328.2, 315.3 ps; 187.6, 181.9 ps
-     - 329.5, 315.5 ps; 187.7, 181.5 ps
+     - 286.7, 274.9 ps; 163.7, 158.3 ps
+     - 279.3, 267.1 ps; 158.6, 153.4 ps
    * - insertion of all ``clk`` sinks and skew, SS
-     - 258.1 to 325.3 ps, 67.1 ps
-     - 269.8 to 320.0 ps, 50.2 ps
+     - 246.8 to 296.0 ps, 49.2 ps
+     - 244.3 to 298.0 ps, 53.6 ps
    * - insertion of all ``clk`` sinks and skew, FF
-     - 157.3 to 195.9 ps, 38.6 ps
-     - 162.0 to 191.7 ps, 29.6 ps
+     - 147.9 to 175.6 ps, 27.7 ps
+     - 147.3 to 184.6 ps, 37.4 ps
 
-The power is sign-off's ``power`` check at TT with the activity of the sustained convolution, an estimate as for the other macros. The drop-in check's arrivals come from the project's clock insertion check on both routed layouts, with the flow's extraction and no derate, and the sign-off means from the sign-off ``clocks`` check; the latter differ from the former in their derates. The figures of ``chaco_cgra_s6`` come from its release 1.1 layout, which every later release rebuilt byte for byte, and those of the revision from its layout at flow commit 679aa61 (run record 'Power revision').
+The power is sign-off's ``power`` check at TT with the activity of the sustained convolution, an estimate as for the other macros. The drop-in check's arrivals come from the project's clock insertion check on both routed layouts, with the flow's extraction and no derate, and the sign-off means from the sign-off ``clocks`` check; the latter differ from the former in their derates. The figures of both macros come from their layouts of release 1.6 at commit 6cb5b35 (run record 'Release 1.6'), the revision's being the base with spare cells of section 'Metal-only revision of the power revision'.
 
 Metal-only revision of the power revision
 -----------------------------------------
 
-After release 1.4 the power revision is laid out again with spare cells, as the base of a metal-only ECO. The base is release 1.4's RTL of ``chaco_cgra_s6_lp``, unchanged, through its flow with a spare cell step after global placement, and it keeps the function of release 1.4. ``chaco_cgra_s6_lp_eco1`` is made from the base by changing wires and vias alone, with the same cells in the same places. Its top module, GDS top cell and LEF cell stay ``chaco_cgra_s6_lp``, and its LEF, outline, pins and place are those of the base, so an SoC takes it into the place of ``chaco_cgra_s6_lp`` with no change to its netlist.
+After release 1.4 the power revision is laid out again with spare cells, as the base of a metal-only ECO. The base is release 1.4's RTL of ``chaco_cgra_s6_lp`` with the register bridge mended as in every macro of release 1.6, through its flow with a spare cell step after global placement. Its function is that of release 1.4 but for the bridge's behaviour at resets ('Releases', section 'Release 1.6'). ``chaco_cgra_s6_lp_eco1`` is made from the base by changing wires and vias alone, with the same cells in the same places. Its top module, GDS top cell and LEF cell stay ``chaco_cgra_s6_lp``, and its LEF, outline, pins and place are those of the base, so an SoC takes it into the place of ``chaco_cgra_s6_lp`` with no change to its netlist.
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +636,7 @@ Nothing else changes at any port, and operations 12 to 15 stay reserved ('Interf
 
 Only the base and ``chaco_cgra_s6_lp_eco1`` carry spare cells. ``chaco_cgra``, ``chaco_cgra_s6`` and ``chaco_cgra_s6_1g`` have none, so a change to their function needs every mask again. The base holds 1,804 spare cells in two sets:
 
-- a cluster of 20 every 20 um over the core outside the SRAMs, 74 clusters and 1,480 cells, with every register within 14.7 um of one
+- a cluster of 20 every 20 um over the core outside the SRAMs, 74 clusters and 1,480 cells, with every register within 14.9 um of one
 - a group of 54 beside the x1 and x2 registers of each stage's execution unit, 324 cells, because a change lands most often in the datapath and its decode
 
 .. list-table::
@@ -675,9 +675,9 @@ Only the base and ``chaco_cgra_s6_lp_eco1`` carry spare cells. ``chaco_cgra``, `
 
 The kit has no two-input multiplexer cell, so an ``AO22`` with an inverter stands in for one. Every spare has its inputs tied low through 356 ``TIELO`` cells and its outputs open, and is ``dont_touch``. No spare is a flop, so none is on a clock, the clock tree or a scan chain.
 
-The base and the ECO draw 56.35 mW on the workload, with 0.98% of drop on ``VDD`` and 0.54% on ``VSS``, and meet setup at SS with +59.8 ps and hold at FF with +9.9 ps, the 8 ps for flat timing included. The ECO keeps the base's cells, places, clock tree and every shape on V4 and M5 to M9; its patch takes 13 spares and is routed on M2 to M4. Their mean ``clk`` arrivals at the registers are 4.6 to 7.8 ps earlier than ``chaco_cgra_s6``'s at SS and FF, within the 10 ps of the drop-in check, and the ``pclk`` reference register is within 1 ps of it (run record 'Spare cells and a metal-only ECO of the power revision').
+The base draws 55.81 mW on the workload, with 0.98% of drop on ``VDD`` and 0.54% on ``VSS``, and meets setup at SS with +74.6 ps and hold at FF with +8.9 ps, the 8 ps for flat timing included. Its mean ``clk`` arrivals at the registers lie within 1.5 ps of ``chaco_cgra_s6``'s at SS and FF and its ``pclk`` reference register 4.9 to 7.8 ps earlier, within the 10 ps of the drop-in check (run record 'Release 1.6'). The ECO draws 55.81 mW on the workload, with 0.98% of drop on ``VDD`` and 0.54% on ``VSS``, and meets setup at SS with +74.5 ps and hold at FF with +8.9 ps. The ECO keeps the base's cells, places, clock tree and every shape on V4 and M5 to M9; its patch takes 16 spares, one of them a buffer for the 44 loads of stage 5's patch, and is routed on M2 to M4. Its clock arrivals are the base's, and its drop-in check reads the base's figures (run record 'Release 1.6').
 
-The routed ECO (left, ``make LEVEL=chaco_cgra_s6_lp_eco1 doc/chaco_cgra_s6_lp_eco1_layout.png``) and its spares (right, ``make LEVEL=chaco_cgra_s6_lp_eco1 spare-picture``; grid clusters blue, execution unit groups green, the 13 used ringed in red, ties yellow), drawn from the layouts of 90eea64:
+The routed ECO (left, ``make LEVEL=chaco_cgra_s6_lp_eco1 doc/chaco_cgra_s6_lp_eco1_layout.png``) and its spares (right, ``make LEVEL=chaco_cgra_s6_lp_eco1 spare-picture``; grid clusters blue, execution unit groups green, the 16 used ringed in red, ties yellow), drawn from the layouts of release 1.6:
 
 .. list-table::
 
@@ -688,7 +688,7 @@ The routed ECO (left, ``make LEVEL=chaco_cgra_s6_lp_eco1 doc/chaco_cgra_s6_lp_ec
           :width: 300
           :alt: spare cells of the base on its placement, the ones that the ECO uses ringed
 
-Release 1.4's layout of the revision, without spare cells, stays buildable from its commit 5914ed5: a clone of that commit rebuilt its GDS and DEF with the checksums of release 1.4 (run record 'Spare cells and a metal-only ECO of the power revision'). The figures in section 'Power revision in place of the six-stage block' are those of that layout.
+Release 1.4's layout of the revision, without spare cells, stays buildable from its commit 5914ed5: a clone of that commit rebuilt its GDS and DEF with the checksums of release 1.4 (run record 'Spare cells and a metal-only ECO of the power revision'). The figures in section 'Power revision in place of the six-stage block' are those of the base.
 
 Hand-off set
 ------------
@@ -743,13 +743,13 @@ The operand network report gives the network's figures apart from the rest of th
      - ``chaco_cgra_s6``
      - ``chaco_cgra_s6_1g``
    * - operand network, worst slack, longest routed net
-     - +494.4 ps, 206.2 um
-     - +454.1 ps, 163.8 um
-     - +402.2 ps, 150.1 um
+     - +482.0 ps, 183.4 um
+     - +482.4 ps, 147.8 um
+     - +355.2 ps, 158.8 um
    * - rest of the block
-     - +82.5 ps, 232.7 um
-     - +128.6 ps, 246.2 um
-     - +39.1 ps, 226.0 um
+     - +62.0 ps, 252.8 um
+     - +79.9 ps, 296.7 um
+     - +25.4 ps, 234.7 um
    * - source bits into operand bits
      - 320 into 480
      - 384 into 576
