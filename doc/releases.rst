@@ -28,7 +28,7 @@ Caveats of 1.6, beside those of the earlier releases below:
 - The new layouts change the clock arrivals at every macro's pins ('Integration'), so an SoC balances its clocks again.
 - The bring-up of the bridge relies on the ratio of the clocks: the first ``confirm`` that the ``pclk`` half reads after its last reset is sampled after the ``clk`` half has left both of its resets, 9.5 ns or more after a ``presetn`` release against at most six ``clk`` cycles. With a far slower ``clk`` that would not hold.
 - The power revision's ``scan_mode`` meets a NOR2 beside its port buffer, which sign-off's port check passes.
-- The release ran in three clones, on four commits, whose build files differ only as the release record lists.
+- The release ran in three clones, on five commits, whose build files differ only as the release record lists.
 
 Release 1.5
 -----------
