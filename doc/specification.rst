@@ -627,7 +627,7 @@ The six SRAMs stand upright, two on each of the west, north and east edges, in r
 
 Stages 1 and 2 face the north-west channel and stages 3 and 4 the north-east one, each about 62.6 um wide between the halos. Stages 0 and 5 face the open lower half of the core, and a band of 28.6 um runs across the full width below the side columns. As on the five-stage block, every ``rd_out`` group faces the middle height of the block.
 
-No region is set. Placement draws the operand network to the center, with its 576 ``OPR`` registers centred at (97.1, 114.0) um, just below the north pair. It does not hold each stage's logic between its SRAM and the center: the AXI path draws it toward the host interfaces on the south edge too, and 54%, 36% and 27% of the named registers of stages 1, 2 and 3 lie in the south-west quarter of the die. Regions that held each stage between its SRAM and the center were routed on the power revision and raised its power by 0.6 to 1.2 mW and its ``VDD`` drop over release 1.1's (run record 'Power revision'), so the six-stage macros keep this placement. In the routed block (the project's own operand network check on the sign-off of the derivative's layout) the worst network path keeps 454.1 ps of setup slack at SS with the flow's extracted parasitics and its longest routed net is 163.8 um, against 128.6 ps and 246.2 um for the rest of the block.
+No region is set. On release 1.1's layout, placement drew the operand network to the center, with its 576 ``OPR`` registers centred at (97.1, 114.0) um, just below the north pair. It does not hold each stage's logic between its SRAM and the center: the AXI path draws it toward the host interfaces on the south edge too, and there 54%, 36% and 27% of the named registers of stages 1, 2 and 3 lay in the south-west quarter of the die. These shares were not measured again on the layouts of release 1.6. Regions that held each stage between its SRAM and the center were routed on the power revision and raised its power by 0.6 to 1.2 mW and its ``VDD`` drop over release 1.1's (run record 'Power revision'), so the six-stage macros keep this placement. In the routed block (the project's own operand network check on the sign-off of the derivative's layout) the worst network path keeps 454.1 ps of setup slack at SS with the flow's extracted parasitics and its longest routed net is 163.8 um, against 128.6 ps and 246.2 um for the rest of the block.
 
 Pins, grid, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
