@@ -302,12 +302,7 @@ def find(args):
             for forced_value in (0, MASK):
                 values = dict(old.values)
                 values[net] = forced_value
-                for inst in instances:
-                    pins = {pin: base.value(values, inst.pins.get(pin)) for pin in inst.cell.inputs}
-                    for pin, function in inst.cell.functions.items():
-                        target = inst.pins.get(pin)
-                        if target is not None and target != net:
-                            values[target] = function.evaluate(pins, MASK)
+                propagate(base, values, net, instances)
                 outcome[forced_value] = old.endpoints(values, reached)
             matches = {}
             for forced_value in (0, MASK):
@@ -364,6 +359,16 @@ def find(args):
     write_modules(args, patches, patched)
 
 
+def propagate(netlist, values, net, instances):
+    """the values behind a net given a new value, through the instances that it reaches, in order"""
+    for inst in instances:
+        pins = {pin: netlist.value(values, inst.pins.get(pin)) for pin in inst.cell.inputs}
+        for pin, function in inst.cell.functions.items():
+            target = inst.pins.get(pin)
+            if target is not None and target != net:
+                values[target] = function.evaluate(pins, MASK)
+
+
 def holds_again(model, ends, net, source, inverted, operator, instances, reached):
     """the net replaced by a function of base nets, checked at the reached endpoints on the second draw.
     a cone copied from the patched netlist is left to the proofs"""
@@ -382,12 +387,7 @@ def holds_again(model, ends, net, source, inverted, operator, instances, reached
     if operator:
         value = values[net] | value if operator == "or" else values[net] & value
     values[net] = value
-    for inst in instances:
-        pins = {pin: model.netlist.value(values, inst.pins.get(pin)) for pin in inst.cell.inputs}
-        for pin, function in inst.cell.functions.items():
-            target = inst.pins.get(pin)
-            if target is not None and target != net:
-                values[target] = function.evaluate(pins, MASK)
+    propagate(model.netlist, values, net, instances)
     found = model.endpoints(values, reached)
     return all(found[key] == ends[key] for key in reached)
 
@@ -632,6 +632,21 @@ def assign(args):
             if inst.startswith("spare_"):
                 spare_nets.setdefault(inst, set()).add(net)
     record, changed, edits = [], set(), []
+
+    def take(module, master, target, connections, need=""):
+        """the nearest free spare of a type within reach of the patch's centre, used with these pins"""
+        candidates = free.get(master, [])
+        if not candidates:
+            fail(f"{module}: no free spare {master}{need}")
+        nearest = min(candidates, key=lambda item: distance(item[1:], target))
+        reach = distance(nearest[1:], target)
+        if reach > args.reach:
+            fail(f"{module}: the nearest free spare {master} is {reach:.1f} um away, beyond {args.reach} um")
+        candidates.remove(nearest)
+        edits.append({"edit": "use", "inst": nearest[0], "pins": connections})
+        changed.update(spare_nets.get(nearest[0], []))
+        return nearest, reach
+
     for index, patch in enumerate(patches):
         module = f"patch_{index}"
         path = os.path.join(args.patch, "mapped", f"{module}.v")
@@ -679,17 +694,8 @@ def assign(args):
             changed.add(net)
         for inst in sorted(mapped.instances.values(), key=lambda item: item.name):
             master = inst.cell.name
-            candidates = free.get(master, [])
-            if not candidates:
-                fail(f"{module}: no free spare {master}")
-            nearest = min(candidates, key=lambda item: distance(item[1:], target))
-            reach = distance(nearest[1:], target)
-            if reach > args.reach:
-                fail(f"{module}: the nearest free spare {master} is {reach:.1f} um away, beyond {args.reach} um")
-            candidates.remove(nearest)
-            edits.append({"edit": "use", "inst": nearest[0],
-                          "pins": {pin: inputs.get(net, internal.get(net, net)) for pin, net in inst.pins.items()}})
-            changed.update(spare_nets.get(nearest[0], []))
+            nearest, reach = take(module, master, target,
+                                  {pin: inputs.get(net, internal.get(net, net)) for pin, net in inst.pins.items()})
             reached = []
             for pin, net in inst.pins.items():
                 net = inputs.get(net, internal.get(net, net))
@@ -700,17 +706,9 @@ def assign(args):
             far = max(reached, default=0.0)
             record.append((module, patch["group"], nearest[0], master, reach, far))
         if buffered:
-            candidates = free.get(BUFFER, [])
-            if not candidates:
-                fail(f"{module}: no free spare {BUFFER} for its {len(loads)} loads")
-            nearest = min(candidates, key=lambda item: distance(item[1:], target))
-            reach = distance(nearest[1:], target)
-            if reach > args.reach:
-                fail(f"{module}: the nearest free spare {BUFFER} is {reach:.1f} um away, beyond {args.reach} um")
-            candidates.remove(nearest)
-            edits.append({"edit": "use", "inst": nearest[0], "pins": {"A": internal["out"], "Y": old}})
-            changed.update(spare_nets.get(nearest[0], []))
-            far = max((nearest_pin(where(net), nearest[1:]) for net in (old,) if where(net)), default=0.0)
+            nearest, reach = take(module, BUFFER, target, {"A": internal["out"], "Y": old},
+                                  f" for its {len(loads)} loads")
+            far = nearest_pin(where(old), nearest[1:]) if where(old) else 0.0
             record.append((module, patch["group"], nearest[0], BUFFER, reach, far))
     with open(args.out, "w") as handle:
         json.dump(edits, handle, indent=1)
