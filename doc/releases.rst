@@ -21,7 +21,7 @@ Release 1.5's layouts, the power revision's frozen base of 90eea64 and its ECO i
 
 Pending in 1.6: the tool row for M4.S.2 on each six-stage macro, the base and the ECO included.
 
-Open in 1.6: on ``chaco_cgra`` the own check ``handoff_sdc`` fails. The hand-off SDC reads the worst setup path (to ``axi_arready``) 1.74 ps easier than sign-off at TT and 1.37 ps at FF, over the check's 1 ps, because it takes one reference register for the port budgets at all corners, where sign-off takes one for each corner. At SS it agrees exactly. ``make signoff`` of ``chaco_cgra`` exits 2 on this check alone.
+Open in 1.6: on ``chaco_cgra`` the own check ``handoff_sdc`` fails. The hand-off SDC reads the worst setup path (to ``axi_arready``) 1.74 ps easier than sign-off at TT and 1.37 ps at FF, over the check's 1 ps, because it takes one reference register for the port budgets at all corners, where sign-off takes one for each corner. At SS it agrees exactly. ``make signoff`` of ``chaco_cgra`` exits 2 on this check alone. The miss stands in ``signoff/pending`` as ``chaco_cgra/handoff_sdc``.
 
 Caveats of 1.6, beside those of the earlier releases below:
 
